@@ -1,0 +1,587 @@
+kanjira-LAP specification
+=========================
+
+kanjira-LAP predicts load addresses at rename and keeps the predicted words in
+a small buffer, so that a load pipe can take its data at issue instead of
+waiting for the L1 data cache. Retiring loads train a stride table. Confident
+table entries claim stream slots. A run-ahead engine reads each stream's next
+words from the L1 into a banked buffer, and the three load pipes probe that
+buffer with their predicted addresses. The AGU address of a probe is compared
+one cycle later, and the probe reports a hit only when the prediction was
+right and the word is still valid, so a wrong prediction costs neither a second
+cache access nor a flush. Committed stores and L1 line invalidations clear
+buffer words and poison fills in flight.
+
+The block is one flat level, ``kanjira_lap``, in ASAP7 at 850 MHz. Each of the
+die's 96 cores holds one instance. Ports, ring registers and the outcome of
+every collision at the ports are given in ``interface.rst``.
+
+Parameters and sizes
+--------------------
+
+================  =======  ==============================================================
+Name              Value    Meaning
+================  =======  ==============================================================
+``STREAM_SLOTS``  16       stream slots, accepted range 12 to 24, set from the first
+                           synthesis (see ``runs/``)
+table entries     512      four table banks of 128 rows, one ``fakeregfile_128x64`` each
+buffer words      1,024    eight buffer banks of 128 rows, each one data and one tag
+                           ``fakeram7_128x64``
+fill entries      32       four in each buffer bank
+fill distance     8        words a stream runs ahead at most
+================  =======  ==============================================================
+
+Addresses and PCs are 48-bit byte addresses. Slot numbers are five bits wide
+for every legal ``STREAM_SLOTS``.
+
+Buffer address map
+~~~~~~~~~~~~~~~~~~
+
+A byte address ``a`` maps to one buffer word:
+
+- bank = a[5:3] ^ a[8:6] ^ a[11:9] ^ a[14:12]
+- row = a[12:6]
+- tag = a[47:13], 35 bits, held in the bank's tag macro
+
+The eight words of a line fall in eight different banks on one row, and a[5:3]
+follows from bank, row and tag, so the map is exact. The hash spreads streams
+with strides of 64 to 4,096 bytes over all eight banks. A tag macro word holds
+the tag in bits 34:0 and zero above.
+
+Stride table entry
+~~~~~~~~~~~~~~~~~~
+
+=========  ======  ==========================================================
+Bits       Field   Meaning
+=========  ======  ==========================================================
+63         valid   entry holds a load
+62:47      tag     16-bit tag of the hashed PC
+46:19      last    bits 27:0 of the last retired address
+18:3       stride  signed byte stride
+2:0        conf    saturating confidence, 0 to 7
+=========  ======  ==========================================================
+
+The low 28 address bits are enough to compute any stride that fits 16 bits. A
+stream takes its full starting address from the retiring load that claims it.
+
+Clocks, resets and modes
+------------------------
+
+==============  ==============  ===============  ==============================================
+Clock           Port            Period           Domain
+==============  ==============  ===============  ==============================================
+``clk``         ``clk``         1,176 ps in      everything except the ring side of the ring
+                                ``func``, 10 ns  node
+                                in ``shift``
+``ring_clk``    ``ring_clk``    10 ns            ring stage, configuration registers, counter
+                                                 copies; asynchronous to ``clk``
+==============  ==============  ===============  ==============================================
+
+Uncertainty is 35 ps for setup and 8 ps for hold on both clocks. Timing is
+signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each is sampled
+by a two-flop synchronizer (``lap_reset_sync``) of its own clock, whose output
+is the synchronous, active-high reset of that domain. ASAP7 has no scan flop
+with an asynchronous reset, so no other flop sees either reset pin. Cycle n is
+the clock period that ends with the n-th rising edge. If ``rst_n`` is low in
+cycle C, the core domain is in reset in cycle C+2. If ``rst_n`` is high in
+cycle C after a reset, cycle C+2 is the first cycle out of reset, and inputs
+on the ports in cycle C+2 are the first to be taken. The clock must run during
+reset, and a reset is held for at least four cycles of its clock.
+
+The synchronized reset is part of every clock gate's enable, so gated flops are
+reset too. The macros are not reset.
+
+A core reset alone:
+
+- clears the stream slots, fill entries, valid bits, probe pipes, trainer state,
+  event counters and the core's copy of the configuration (defaults, prediction
+  off);
+- holds every ready low and ignores every valid input while the domain is in
+  reset, and drives every valid output low;
+- starts a sweep that writes all 128 rows of the four table macros invalid, one
+  row of each macro a cycle. Retiring loads are not trained until the sweep
+  ends (128 cycles after reset);
+- makes the block drop every fill return, and send no fill request, until it
+  has sampled ``fill_idle`` high. A return of a request made before the reset
+  can therefore never be written under a reused ID;
+- asks the ring for a configuration reload, which arrives through the crossing
+  some 10 ring cycles later.
+
+A ring reset alone returns the ring's configuration registers to their defaults
+(prediction off), clears the ring stage and the counter copies, and starts one
+configuration update to the core in the first ring cycle after the reset. The
+core's counters keep counting.
+
+Modes
+~~~~~
+
+``func`` holds ``scan_en`` at 0. ``shift`` holds ``scan_en`` at 1, with both
+clocks at 10 ns. Clock gates are kit ICG cells behind ``lap_clock_gate``, and
+``scan_en`` drives their test enable, so every gated flop shifts. Scan uses 16
+chains on ``clk`` and one on ``ring_clk``. No chain ends on a synchronizer's
+first stage.
+
+Units
+-----
+
+===================  ====================  ==================================================
+Unit                 Module                Contents
+===================  ====================  ==================================================
+Top                  ``kanjira_lap``       instances and wiring only
+Stream slots         ``lap_stream_slots``  rename port registers, slot state, rename match,
+                                           pointer loop, prediction output registers, AGU
+                                           anchoring, usefulness, store window compare, claim
+Run-ahead engine     ``lap_runahead``      L1 ports: fill request skid buffer, fill return
+                                           port, store and invalidation port registers and
+                                           word split; slot selection, fill entry allocation
+Buffer bank (x8)     ``lap_bank``          data and tag macro, 128 valid flops, four fill
+                                           entries with wait counters, grant, tag compare,
+                                           clears and poison, result register
+Probe pipe (x3)      ``lap_probe_pipe``    probe and AGU port registers, bank select, address
+                                           check, result select, output registers, slot events
+Trainer              ``lap_trainer``       retire port registers, path history, hash, four
+                                           table macros, four read-modify-write pipelines,
+                                           sweep, claim requests
+Ring node            ``lap_ring``          ring stage, configuration registers, event
+                                           counters, both crossings
+Wrappers             ``lap_sram_1rw``,     one macro, ICG cell or synchronizer each
+                     ``lap_sram_2p``,
+                     ``lap_clock_gate``,
+                     ``lap_sync``,
+                     ``lap_reset_sync``
+===================  ====================  ==================================================
+
+Rename and stream slots
+-----------------------
+
+A slot holds:
+
+==============  =====  ============================================================
+Field           Bits   Meaning
+==============  =====  ============================================================
+valid           1      slot is claimed
+anchored        1      an AGU result has fixed the pointer
+pc              32     load PC bits 33:2
+ptr             48     predicted address of the next load renamed
+stride          16     signed byte stride, with 2x and 3x kept as 48-bit constants
+gen             1      generation, carried in the prediction tag
+useful          2      usefulness, set to 2 at claim
+ahead           4      elements fetched ahead of ``ptr``, 0 to 8
+faddr           48     address of the next element to fetch, ``ptr + ahead*stride``
+fetched0        1      a stride-0 slot has requested its word
+stopped         1      run-ahead reached the end of the address space
+stores          4      stores seen inside the run-ahead window
+index, ttag     25     table index and tag of the entry that claimed the slot
+referenced      1      matched at rename since the refusal hand last passed
+==============  =====  ============================================================
+
+Rename pipeline
+~~~~~~~~~~~~~~~
+
+Cycle T is the cycle in which a rename group is on the port, and the port
+register takes it at the end of that cycle. In cycle T+1 every lane compares PC bits 33:2 with every
+valid slot. Claims keep the PCs of valid slots distinct, so a lane matches at
+most one slot. A lane that matches slot s gets ``ptr + k*stride``, where k
+counts the earlier lanes of the group that also matched s (0, 1 or 2). The
+prediction, with tag {gen, s}, enters the output register at the end of cycle T+1,
+so ``ren_pred_*`` is valid in cycle T+2. Predictions are made only while the
+configuration enables them, and then for anchored and unanchored slots alike.
+
+The pointer loop closes in the same cycle. Slot s advances by ``n*stride``,
+where n is the number of lanes that matched it (0 to 3), by selecting one of
+the constants 0, stride, 2x or 3x and adding it to ``ptr``. The group that
+arrives one cycle later sees the advanced pointer. The lane additions
+``ptr + k*stride`` use the same constants and lie outside the loop.
+
+Anchoring and usefulness
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot is claimed unanchored. It predicts at rename but sends no fills and
+counts no stores, because the loads renamed between the retiring load and the
+claim leave its pointer behind.
+
+Each probe pipe reports its AGU result to the slots in cycle T+3 of its probe:
+the slot and generation of the probe's tag, whether the AGU address equalled
+the predicted address, and their difference (AGU minus predicted). A report
+counts only when its generation equals the slot's, and of the reports for one
+slot in one cycle only the lowest-numbered pipe's counts.
+
+- An unanchored slot is anchored by its first counting report: ``ptr`` moves by
+  the difference, the generation flips and run-ahead starts from the new
+  pointer (``ahead`` = 0, ``faddr`` = new ``ptr``).
+- An anchored slot that gets a mismatch is re-anchored the same way, once for
+  each generation, because the flip makes the older predictions stop counting.
+- A match raises ``useful`` by one, saturating at 3. A mismatch lowers it by one.
+  A slot whose ``useful`` reaches 0 is released.
+
+Rename and a report can move the same pointer in one cycle: the pointer then
+becomes ``ptr + n*stride + difference``.
+
+Loads renamed on a wrong path advance a slot's pointer, and the rename port has
+no squash input. The first mismatch of the generation re-anchors the slot, and
+the loads renamed in between miss.
+
+Claims
+~~~~~~
+
+The trainer sends at most one claim a cycle: PC, stride, start address
+(retired address plus stride), table index and tag. The slots act on it in the
+cycle after the trainer's request register:
+
+1. A valid slot with the same PC and the same stride: nothing happens.
+2. A valid slot with the same PC and another stride: the slot takes the new
+   stride, its pointer is set to the start address, it becomes unanchored, its
+   generation flips, ``useful`` is set to 2 and its run-ahead state is cleared.
+   This counts as a claim.
+3. Otherwise the lowest-numbered free slot is claimed: valid, unanchored,
+   pointer at the start address, ``useful`` = 2, generation flipped from its
+   last value, run-ahead state and store count cleared.
+4. With no free slot the claim is refused, and the least recently matched slot
+   is aged: starting at the refusal hand, the first slot whose ``referenced``
+   bit is clear loses one ``useful`` (and is released at 0), the ``referenced``
+   bits of the slots passed over are cleared, and the hand moves past the aged
+   slot. If every slot is referenced, all ``referenced`` bits are cleared and no
+   slot is aged. ``referenced`` is set by every rename match.
+
+A claim or restride of a slot wins over a rename advance or AGU report of that
+slot in the same cycle.
+
+Store window
+~~~~~~~~~~~~
+
+The run-ahead window of an anchored slot is the set of elements from ``ptr``
+(inclusive) to ``faddr`` (exclusive) in the direction of the stride, compared
+at word granularity (address bits 47:3). A stride-0 slot's window is its one
+word while ``fetched0`` is set. Each cycle the slot compares the store words of
+the store port register (``interface.rst``) with its window. If any store word
+lies inside it, ``stores`` rises by one. When ``stores`` reaches the
+configured store limit (not 0), the slot is released and a confidence clear
+for its table entry (index and tag) is offered to the trainer through a
+one-entry buffer. A release that finds the buffer full sends no clear.
+
+Run-ahead
+---------
+
+An anchored slot is eligible to fetch when run-ahead is enabled, it is not
+stopped, ``ahead`` is below the configured distance (at most 8), a stride-0
+slot has not yet fetched, and the buffer bank of its next word has a free fill
+entry. Each cycle the engine picks one eligible slot in rotation, starting
+after the slot it picked last, provided its fill request skid buffer can take
+an entry. The picked word's bank then allocates its lowest free fill entry.
+
+If a fill entry of that bank already holds a word on the same row, the pick is
+cancelled in that cycle and the rotation moves on. This caps the window so that
+no two words of a stream in flight share a bank and row.
+
+A picked slot advances: ``ahead`` rises by one and ``faddr`` by the stride.
+Rename then lowers ``ahead`` by n, and if rename overtakes the window (``ahead``
+would fall below 0), ``ahead`` becomes 0 and ``faddr`` follows the new
+pointer. A slot whose next element lies in the same word as the element before
+it advances without a request (strides below 8). A stride-0 slot sets
+``fetched0`` when it fetches, and clears it when a store falls on its word or
+when a probe tagged with the slot and its generation misses. An invalidation of
+its line is seen through the next probe miss. A slot whose ``faddr`` would wrap
+past either end of the 48-bit space is stopped until it is anchored again.
+
+The request carries the word address and the fill ID (bank and entry). The
+skid buffer has two entries, its head drives ``fill_req_*`` from flops, and the
+engine pushes only when the buffer held at most one entry at the start of the
+cycle, so no request is lost or sent twice whatever ``fill_req_ready`` does.
+The L1 answers every accepted request exactly once.
+
+Buffer banks
+------------
+
+Each bank holds one data macro and one tag macro (row = a[12:6]), 128 valid
+flops and four fill entries. A macro access takes the whole bank for one cycle,
+so a bank serves either one probe read or one fill write in a cycle.
+
+Probe pipeline
+~~~~~~~~~~~~~~
+
+======  ======  ==============================================================
+Stage   Cycle   Work
+======  ======  ==============================================================
+P0      T       probe on the port, taken by the port register
+P1      T+1     bank and row from the address; each bank reads the valid flop
+                of every probe that addresses it; a probe whose valid bit is
+                clear misses without taking the bank; the bank grants one of
+                the remaining probes and drives its row to both macros; the
+                AGU port register takes ``agu_*``
+P2      T+2     the bank compares the tag macro word with the probe's tag and
+                reads the valid flop again, so clears of stores and
+                invalidations in cycle T or earlier are seen; the pipe
+                compares the AGU address with the predicted address; both
+                results are registered
+P3      T+3     the pipe selects its bank's result, forms the hit and loads the
+                output register; the AGU report goes to the slots
+P4      T+4     ``prb_hit`` and ``prb_data`` on the port
+======  ======  ==============================================================
+
+The hit is the bank hit (tag equal and valid bit set in P2), the AGU valid in
+cycle T+1 with an address equal to the predicted one, and the access lying in
+one word (a[2:0] + 2^size <= 8). ``prb_data`` is the 64-bit word at bits
+47:3 of the address, or zero when the probe misses.
+
+Grant priority rotates among the pipes: in the n-th cycle after the core reset
+ends (n = 0, 1, 2, ...), pipe n mod 3 has the highest priority, then the next
+pipe numbers in order. Probes that lose are lost to the bank conflict and miss.
+In the base revision a fill write takes the bank only in a cycle that no probe
+takes it.
+
+Fill entries
+~~~~~~~~~~~~
+
+Each fill entry holds its word address, state, a poison flag, its data and a
+3-bit wait counter.
+
+===========  ================================================================
+State        Meaning
+===========  ================================================================
+free         may be allocated
+requested    allocated by the engine, request queued or sent; a return for it
+             may be in the fill return port register ("returning")
+returned     data held, waiting for the bank
+===========  ================================================================
+
+A return on the port in cycle T sits in the port register in cycle T+1, where the bank loads the entry's data. From cycle T+2 the entry is
+returned and may be written in any cycle that no probe takes the bank (the
+write cycle). An error return frees its entry in cycle T+1 without a write. A
+return whose entry is not requested is dropped. Among returned entries the
+lowest-numbered is written first. The wait counter counts the cycles a returned
+entry spends without a write, saturating at 7. A write after four or more such
+cycles counts as a delayed fill. The entry is free again in the cycle after its
+write cycle.
+
+The write sets the row's valid bit and writes data and tag, unless the entry is
+poisoned, in which case the valid bit is cleared instead.
+
+Stores and invalidations
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A store in cycle T clears, at the end of cycle T+1, the valid bit of every
+word it touches: one word, or two when it crosses a word boundary. An
+invalidation in cycle T clears the line's row in all eight banks at the
+same time. Rows are cleared without a tag compare, so an unrelated word may be
+lost but a stale word is never kept. A clear beats a set on the same valid flop
+in the same cycle.
+
+In cycle T+1 each bank also compares the store words and the invalidated line
+with its four fill entries in every state, including the returning and write
+cycles, and poisons every match. The compare uses the word's bank, its row and
+tag bits 20:13 (a[20:13]); a partial match poisons too, which can only lose a
+word. A match in the write cycle forces the written valid bit to zero.
+
+Because a probe reads its valid bit again in P2, a probe in cycle P sees every
+store and invalidation in cycle P or earlier.
+
+Training
+--------
+
+Path history and hash
+~~~~~~~~~~~~~~~~~~~~~
+
+The path history h is 16 bits. Each trained retiring load shifts its PC bit 2
+into it, lane 0 first, as in the path-based address prediction summarized in
+the review of Register File Prefetching (ISCA 2022), section 2.2. Lane 0 hashes
+with h, and lane 1 with h after lane 0's load. For a PC p and history h:
+
+- index[8:0] = p[10:2] ^ p[19:11] ^ h[8:0]
+- tag[15:0] = p[17:2] ^ p[33:18] ^ {h[7:0], h[15:8]}
+- table bank = index[1:0], row = index[8:2]
+
+Read-modify-write pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each table bank has its own pipeline, so one bank takes at most one update a
+cycle.
+
+======  ======  ==============================================================
+Stage   Cycle   Work
+======  ======  ==============================================================
+R0      T       retire on the port, taken by the port register
+R1      T+1     history, hash, pairing of the lanes; the row goes to the
+                bank's read port
+R2      T+2     entry read, forwarded from the bank's two younger writes (the
+                one in R3 this cycle and the one written last cycle); update;
+                claim decision; result registered
+R3      T+3     write port writes the entry; the claim request register is
+                loaded
+======  ======  ==============================================================
+
+Lane pairing in R1:
+
+- Same index and same tag (two instances of one load in a loop): one merged
+  update applies lane 0 and then lane 1 to the entry in one read-modify-write,
+  so the stride is not learned twice.
+- Same table bank otherwise: lane 1 is dropped (a training bank conflict), and
+  its bank and row are kept in that bank's one-entry drop record.
+- Different banks: two independent updates.
+
+Update of an entry for a retired address A (all arithmetic on 28 bits):
+
+- Entry invalid or tag different: allocate with the new tag, last = A,
+  stride = 0, conf = 0.
+- Row in the drop record of its bank: last = A only, and the record is
+  cleared, because the dropped load's address was never seen.
+- Otherwise d = A - last. If d equals the sign-extended stride, conf rises by
+  one (saturating at 7). If not, conf = 0 and stride = d when d fits 16 signed
+  bits, else 0. Then last = A.
+
+After the update, an entry with conf at or above the configured threshold
+requests a claim with start address A + stride (48 bits) and its PC bits 33:2.
+Of two requests in one cycle, the one of the lower table bank is sent and the
+other is dropped; the entry's next update retries.
+
+A confidence clear from the slots enters R1 of its bank in a cycle that no lane
+uses that bank, and in R2 sets conf to 0 if the entry is valid with the same
+tag.
+
+Training is done only while the configuration enables it and the sweep is over.
+A retiring load that is not trained for those reasons is counted as ignored,
+and does not shift the history.
+
+Configuration ring
+------------------
+
+The ring is a daisy chain of nodes on ``ring_clk``. A packet is 46 bits: write
+flag in bit 45, hop count in bits 44:38, register number in bits 37:32 and data
+in bits 31:0. Each node delays the ring by one ``ring_clk`` cycle. A node that
+receives a packet with hop count 0 performs the access and forwards the packet
+with hop count 127 and, for a read, the register's value as data. Any other
+packet is forwarded with its hop count lowered by one. The ring holds fewer than
+127 nodes, so no later node repeats the access.
+
+Crossings
+~~~~~~~~~
+
+Configuration crosses from the ring domain to the core as a held 14-bit word
+with a four-phase request and acknowledge handshake. The ring raises its
+request only when its request is low and the synchronized acknowledge is low,
+loading the held word from the configuration registers at that moment. It
+starts an update after a configuration write, in the first ring cycle after a
+ring reset, and when the synchronized reload request from the core is high. The
+core captures the word when the synchronized request is high and its
+acknowledge is low, raises its acknowledge, and drops it when the synchronized
+request falls. The core raises its reload request at every core reset and drops
+it at the next capture.
+
+Counter snapshots cross back the same way. The ring asks for counters 0 to 15
+in turn, holding the counter number with its request. The core copies that
+counter into its 32-bit snapshot word only between seeing the request and
+raising its acknowledge, and the ring copies the snapshot word into its own
+copy of that counter when the synchronized acknowledge rises. A ring read of a
+counter returns that copy, which is at most one round of 16 handshakes old
+(about 100 ring cycles).
+
+All signals that cross are held levels, each through a two-flop ``lap_sync``.
+
+Floorplan and clocking
+----------------------
+
+The block is a 4:1 strip between the scheduler and register file on the north
+edge and the L1 data cache on the south. Starting utilization is standard-cell
+and macro area over core area, 52%. The core is sized from the first synthesis
+as (macro area + placed cell area) / 0.52, with a height of a whole number of
+rows. The macros take 6,902 um2 (16 at 361.2 um2 and 4 at 280.9 um2).
+
+==========================  =============================================================
+Region                      Contents
+==========================  =============================================================
+West                        rename and retire registers at the west edge, the trainer and
+                            its four table macros in a row with pins facing the trainer
+                            logic, the stream slots, the run-ahead engine near the south
+                            edge
+East                        eight bank columns, bank 0 nearest the slots, each a data
+                            macro above a tag macro with both pin edges facing the
+                            column's channel
+North band over the banks   probe and AGU port registers and the result return
+South band under the banks  fill entries under their columns, fill return distribution,
+                            store and invalidation registers
+East end                    ring node and scan ports
+==========================  =============================================================
+
+Only the macro-facing logic of a bank (grant, address and write-data
+multiplexers, valid flops and their read multiplexer, tag compare, result
+register and hold buffers) is placed in the channel beside its macro pins,
+because the macros block M1 to M4 and every macro pin is on M4 at the macro's
+left edge. Buses cross the bank row over the macros on M5 to M7. A placement
+blockage beside each bank's grant logic keeps a pocket for the functional ECO.
+
+Signal routing uses M1 to M7. M8 and M9 carry the power grid, fed at the
+block's M9 pins. The macros' M4 supply stripes are joined by M5 straps. Static
+drop is held to 3% of each rail with each macro at 2 mW, measured from the M9
+pins.
+
+The clock enters at the centre of the north edge. Macro clock pins join the
+register tree after it is built, each bank's pair on its own leaf buffer about
+40 to 50 ps ahead of the bank's flops, because macro inputs need 50 ps of hold
+and a launching flop gives about 32 ps at FF.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+=========================  =========  ==================================================
+Path                       Outside    Inside (period less budget and 35 ps uncertainty)
+=========================  =========  ==================================================
+``prb_*`` in               590 ps     551 ps to the port register
+``prb_*`` out              530 ps     611 ps from the output register
+``agu_*`` in               640 ps     501 ps
+``fill_*`` in and out      470 ps     671 ps
+``st_*``, ``inv_*`` in     530 ps     611 ps
+``ren_*`` in and out       590 ps     551 ps
+``ret_*`` in               420 ps     721 ps
+=========================  =========  ==================================================
+
+A macro read gives its data 218 ps after the clock (240 ps with the 10%
+derate), which leaves the P2 tag compare more than half the period.
+
+Unit boundaries
+---------------
+
+The units meet only through the signals below, all in the core domain except
+the ring ports. "Registered" means driven from flops of the sending unit.
+
+=====================  ===================  ==================================================
+Signals                From, to             Meaning and timing
+=====================  ===================  ==================================================
+``cfg_*``              ring, all            core copy of the configuration, registered
+``prq_bank``,          pipe, banks          P1, from the pipe's port register: one-hot bank
+``prq_row``,                                of a valid probe, row a[12:6] and tag a[47:13]
+``prq_tag``
+``res_valid``,         bank, pipes          registered at the end of P2: the bank served a
+``res_pipe``,                               probe of pipe ``res_pipe``, with the tag compare
+``res_hit``,                                and valid bit (``res_hit``) and the data word
+``res_data``
+``res_lost``           bank, pipes          aligned with ``res_*``: pipe p's probe had its
+                                            valid bit set in this bank in P1 and lost the
+                                            grant
+``rpt_*``              pipes, slots         P3: probe valid, AGU valid, AGU equal to the
+                                            prediction, final hit, slot and generation of the
+                                            tag, and AGU minus predicted address
+``stw_valid``,         run-ahead, slots     cycle T+1 of a store in cycle T, from the store
+``stw_word``           and banks            port register: up to four word addresses (byte
+                                            address bits 47:3), lane 0 first word, lane 0
+                                            second word, lane 1 first word, lane 1 second word
+``invl_valid``,        run-ahead, banks     cycle T+1 of an invalidation in cycle T, the line
+``invl_line``                               address from the port register
+``fetch_ready``,       slots, run-ahead     registered slot state: slot may fetch (all
+``fetch_addr``                              conditions but the bank and the skid buffer), and
+                                            the byte address of its next element
+``fetch_issue``        run-ahead, slots     one-hot pick in the cycle; the slot advances at
+                                            the end of it
+``entry_busy``,        banks, run-ahead     registered: fill entry not free, and the row of
+``entry_row``                               its word
+``alloc_*``            run-ahead, banks     in the pick cycle: bank, entry and word address;
+                                            the entry is requested from the next cycle
+``rsp_*``              run-ahead, banks     the fill return port register (cycle T+1), with
+                                            ``rsp_valid`` low for returns that are dropped
+``claim_*``            trainer, slots       registered claim request
+``unconf_*``           slots, trainer       valid/ready, transferred in a cycle with both high
+``ev_*``               all, ring            event pulses or counts of one cycle
+=====================  ===================  ==================================================
