@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, for faults
+in ordinary operation, at limits, errors and mode changes, and against the
+budgets. The probe pipeline stages, the rename loop, the port budgets, the pin
+pitch on every edge and the IR budget of each macro were recomputed and found to
+close. Each finding below gives the failing case, the fix now in the
+specification, and the test or run that covers it. Bench runs are named by their
+``+test=`` argument.
+
+Ordinary operation
+------------------
+
+====  ====================================  ========  ======================================  ==========================
+ID    Failing case                          Severity  Fix                                     Covered by
+====  ====================================  ========  ======================================  ==========================
+O1    A one-load loop retires two           serious   A same-entry pair is one read-modify-   bench ``training``;
+      iterations a cycle. Both lanes index            write that applies lane 0 then lane 1;  Python model test
+      one entry, lane 1 is dropped every              a dropped lane's row is recorded so
+      cycle, and the entry learns 2s.                 that the next update only refreshes
+                                                      the address.
+O2    Records of 64 bytes: bank = a[5:3]    serious   Bank = a[5:3] ^ a[8:6] ^ a[11:9] ^      bench ``strides``;
+      is constant, every probe and fill of            a[14:12]; a line still spans all        Python model test
+      the stream meets on one bank, fills             eight banks.
+      never get a free cycle.
+O3    A probe whose valid bit is clear      serious   A probe takes its bank only when its    bench ``workload``
+      wins its bank each cycle, so the                valid flop is set.                      (fill rate)
+      fill that would make it hit is never
+      written.
+O4    A store the cycle before a fill's     serious   Stores and invalidations are compared   pipeline Murphi model;
+      write: the poison comes too late and            with fills in every state, the write    bench ``races``
+      the clear and the set meet on one               cycle included; a clear beats a set.
+      valid flop.
+O5    A load's stride changes between       serious   2-bit usefulness per slot, released at  bench ``anchoring``
+      calls. Re-anchoring fixes an offset,            zero; a confident update with another
+      not a stride, and the slot is never             stride rewrites the slot.
+      released.
+O6    24 strided loads on 16 slots: each    serious   Claims take only a free slot; a         bench ``workload``
+      claim evicts the stream that rename             refused claim ages the least recently   (24 streams)
+      reaches next.                                   matched slot, and ages none while
+                                                      every slot has been matched since the
+                                                      hand last passed.
+O7    40 instances are renamed between the  moderate  Claim unanchored, with no fills and no  bench ``anchoring``
+      retiring load and the claim.                    store counting until the first tagged
+                                                      AGU result anchors the slot.
+O8    A loop-invariant load rereads its     moderate  Window in elements; a stride-0 slot     bench ``strides``
+      word on every fill cycle.                       fetches once, and again after a store
+                                                      on its word or a tagged miss.
+O9    Three matches move the pointer to     moderate  Each slot holds stride, 2x and 3x;      placement timing of the
+      ptr+3s, and the next group needs                the loop selects one and adds it.       rename loop (``runs/``)
+      ptr+4s to ptr+6s.
+O10   Wrong-path loads advance the          moderate  None in the interface, which has no     bench ``workload``
+      pointer.                                        squash input; the first mismatch of     (hit rate with
+                                                      the generation re-anchors the slot.     wrong-path loads)
+====  ====================================  ========  ======================================  ==========================
+
+Limits, errors and mode changes
+-------------------------------
+
+====  ====================================  ========  ======================================  ==========================
+ID    Failing case                          Severity  Fix                                     Covered by
+====  ====================================  ========  ======================================  ==========================
+L1    A request is accepted, the core       serious   After a core reset, returns are         bench ``resets``;
+      resets, the ID is reused and the old            dropped and no request is sent until    message Murphi model
+      return is written as the new word.              ``fill_idle`` has been seen.
+L2    A toggle crossing misses a one-sided  serious   Four-phase handshakes on held levels;   bench ``resets``
+      reset: after an even number of ring             each domain asks for or sends an
+      writes the core keeps its old                   update after its own reset; the
+      configuration.                                  snapshot word changes only inside a
+                                                      handshake.
+L3    A run-ahead read past a mapped page   serious   ``fill_rsp_error`` frees the entry      bench ``l1errors``
+      cannot be served: the entry never               without a valid bit; the L1 answers
+      frees, or garbage is written valid.             every accepted request once; no issue
+                                                      across address wrap.
+L4    Valid flops behind a closed clock     serious   The synchronized reset is part of       four-state reset
+      gate keep old words through reset.              every clock gate's enable.              simulation
+L5    A registered ``fill_req_ready``       serious   Two-entry skid buffer on the request    bench ``l1errors``
+      loses or repeats a request.                     port.                                   (random ready)
+L6    Table macros cannot be reset, so a    moderate  Sweep every row invalid after each      four-state reset
+      retire in the first cycle reads X.              core reset; no training meanwhile.      simulation
+L7    Negative strides run away; large      moderate  Window in elements; a pick whose bank   bench ``strides``
+      power-of-two strides put a window's             already has the same row in flight is
+      words on one bank and row.                      cancelled.
+====  ====================================  ========  ======================================  ==========================
+
+Budgets
+-------
+
+====  ====================================  ========  ======================================  ==========================
+ID    Failing case                          Severity  Fix                                     Covered by
+====  ====================================  ========  ======================================  ==========================
+B1    A channel of about 290 um2 beside a   serious   Only macro-facing logic in the          floorplan and placement
+      43.2 um macro stack must hold about             channel; fill entries in the south      run, density map
+      390 um2 of bank logic.                          band; an ECO pocket per bank.           (``runs/``)
+B2    53,000 cells from synthesis at 16     serious   Budget placed cells with the buffer     first synthesis and
+      slots plus about 6,500 buffers is               allowance and set ``STREAM_SLOTS``      placement count
+      about 59,500 placed.                            from the first synthesis; no function   (``runs/``)
+                                                      is cut or padded.
+B3    Macro inputs need 50 ps of hold at    serious   Each bank's macros are clocked about    hold at FF after the
+      FF against about 32 ps from a flop.             40 to 50 ps early on their own leaf.    clock tree
+B4    Per-entry wait counters and the new   moderate  The wait counters are in the base       ECO run, frozen cell
+      grant exceed the 300 cells of the               revision; the ECO rewrites only the     count
+      ECO.                                            grant cones.
+B5    14,500 um2 in 340 by 85 um is 50.2%.  moderate  The core is sized from the synthesis    utilization check
+                                                      as (macros + cells) / 0.52, in whole
+                                                      rows.
+B6    The block's 3% plus the core grid's   moderate  None: the block is one level and the    IR check, integration
+      drop exceeds 3% at the bumps.                   3% is its own; the integration notes    notes
+                                                      give the drop and current at its M9
+                                                      pins.
+====  ====================================  ========  ======================================  ==========================
+
+Findings from the specification
+-------------------------------
+
+====  ====================================  ========  ======================================  ==========================
+ID    Failing case                          Severity  Fix                                     Covered by
+====  ====================================  ========  ======================================  ==========================
+S1    Exact 45-bit compares of four store   moderate  Fill entries compare bank, row and      bench ``races``;
+      words and a line with 32 fill                   address bits 20:13; a partial match     pipeline Murphi model
+      entries cost about 9,600 cells.                 poisons, which can only lose a word.
+S2    A misaligned store touches two        moderate  Each store lane gives up to two words;  bench ``races``
+      words, and clearing only the first              both are cleared and compared.
+      keeps a stale word.
+S3    Two confident retires in one cycle    minor     One claim a cycle, the lower table      bench ``workload``
+      both ask for a slot.                            bank first; the other entry retries on
+                                                      its next update.
+====  ====================================  ========  ======================================  ==========================

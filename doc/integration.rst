@@ -1,0 +1,62 @@
+Integration notes
+=================
+
+kanjira-LAP is delivered as one hardened block, ``kanjira_lap``, placed once in
+each of the die's 96 cores between the scheduler and register file on its north
+edge and the L1 data cache on its south edge. These notes give what the core
+must provide and what it can rely on. The ports, registers and collision rules
+are in ``interface.rst``.
+
+Clocks and resets
+-----------------
+
+``clk`` enters at the centre of the north edge and is the core clock at
+850 MHz. ``ring_clk`` is the configuration ring's 100 MHz clock and has no
+phase relation to ``clk``. Both resets are asynchronous, active low, and are
+synchronized inside the block, so each may be asserted and released at any time
+while its clock runs. A reset must last at least four cycles of its clock.
+Either domain may be reset alone; the block restores its configuration through
+the ring without software help, but a core reset clears the event counters.
+
+L1 obligations
+--------------
+
+- Every fill request taken (``fill_req_valid`` and ``fill_req_ready`` high in
+  one cycle) is answered exactly once on ``fill_rsp_*``, with
+  ``fill_rsp_error`` where the word cannot be read. Returns may come in any
+  order.
+- ``fill_idle`` is high only while the L1 holds no request of this block and no
+  return for it is on the way. After a core reset the block sends no request and
+  drops every return until it has seen ``fill_idle`` high.
+- A return carries the word as it is in the L1 at any time after the request was
+  taken. Stores and invalidations that reach the block in or after the cycle of
+  the request's transfer are applied to the block's copy by poisoning.
+- Every committed store and every L1 line invalidation (including those caused
+  by other cores' writes) must be sent on ``st_*`` and ``inv_*`` no later than the
+  cycle in which a younger load could first be probed against the changed word.
+
+Load pipe obligations
+---------------------
+
+The AGU address of a probe arrives exactly one cycle after the probe, on the
+same pipe. A probe whose AGU result does not arrive then misses. A hit
+guarantees that the data equals memory after every store and invalidation sent
+in the probe's cycle or earlier. A miss costs the load its ordinary L1 access.
+
+Port timing
+-----------
+
+Port budgets are the specification's and are given outside the block, from the
+mean clock arrival at the block's port registers, with a ``BUFx2_ASAP7_75t_R``
+driver and a 5 fF load.
+
+==============================  ==========  ===========
+Ports                           Input       Output
+==============================  ==========  ===========
+``prb_*``                       590 ps      530 ps
+``agu_*``                       640 ps
+``fill_*``                      470 ps      470 ps
+``st_*``, ``inv_*``             530 ps
+``ren_*``                       590 ps      590 ps
+``ret_*``                       420 ps
+==============================  ==========  ===========

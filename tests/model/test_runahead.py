@@ -1,0 +1,107 @@
+import random
+
+from lap_driver import L1, Driver, rename, stores
+from lap_model import FILL_REQUESTS, REQUESTED
+
+
+def started(l1=None, **fields):
+    driver = Driver(l1=l1)
+    driver.start(ctrl=3, **fields)
+    return driver
+
+
+def anchored(driver, number, ptr, stride, pc=None, **fields):
+    values = dict(valid=1, anchored=1, pc=0x100 + number if pc is None else pc, ptr=ptr, faddr=ptr, stride=stride,
+                  useful=2)
+    values.update(fields)
+    driver.set_slot(number, **values)
+
+
+def requested(driver):
+    return [word for _, word, _ in driver.l1.requests]
+
+
+def test_window_is_counted_in_elements_up_to_the_distance():
+    driver = started(l1=L1(latency=3), distance=5)
+    anchored(driver, 0, 0x10000, -40)
+    driver.run(30)
+    assert requested(driver) == [(0x10000 - 40 * k) >> 3 for k in range(5)]
+    driver.cycle(**rename(0x400))
+    driver.run(6)
+    assert requested(driver)[5:] == [(0x10000 - 40 * 5) >> 3]
+
+
+def test_small_stride_fetches_each_word_once():
+    driver = started(l1=L1(latency=3))
+    anchored(driver, 0, 0x20000, 2)
+    driver.run(30)
+    assert requested(driver) == [0x20000 >> 3, (0x20000 >> 3) + 1]
+    assert driver.model.slots[0].ahead == 8
+
+
+def test_stride_zero_fetches_again_only_after_a_store():
+    driver = started(l1=L1(latency=3))
+    anchored(driver, 0, 0x30008, 0)
+    driver.run(20)
+    assert requested(driver) == [0x30008 >> 3]
+    driver.cycle(**stores((0x3000C, 2)))
+    driver.run(20)
+    assert requested(driver) == [0x30008 >> 3] * 2
+    assert driver.model.slots[0].stores == 1
+
+
+def test_words_on_one_bank_and_row_wait_for_the_first():
+    driver = started(l1=L1(latency=40))
+    anchored(driver, 0, 0x40000, 16384)
+    driver.run(30)
+    assert requested(driver) == [0x40000 >> 3, (0x40000 + 16384) >> 3]
+    driver.run(30)
+    assert requested(driver)[2:4] == [(0x40000 + 2 * 16384) >> 3, (0x40000 + 3 * 16384) >> 3]
+
+
+def test_slot_stops_at_the_end_of_the_address_space():
+    driver = started(l1=L1(latency=3))
+    top = (1 << 48) - 3 * 64
+    anchored(driver, 0, top, 64)
+    driver.run(30)
+    assert requested(driver) == [(top + 64 * k) >> 3 for k in range(3)]
+    assert driver.model.slots[0].stopped == 1
+
+
+def test_slots_are_picked_in_rotation():
+    driver = started(l1=L1(latency=3))
+    for number in (1, 4, 9):
+        anchored(driver, number, 0x100040 * number, 64)
+    driver.run(12)
+    assert [word >> 17 for word in requested(driver)[:6]] == [1, 4, 9, 1, 4, 9]
+
+
+def test_skid_buffer_loses_and_repeats_no_request():
+    rng = random.Random(5)
+    l1 = L1(latency=6, ready=lambda cycle: rng.random() < 0.4)
+    driver = started(l1=l1)
+    for number, stride in enumerate((64, -72, 8, 4096, 200)):
+        anchored(driver, number, 0x1000000 * (number + 1), stride)
+    held = None
+    outstanding = set()
+    for cycle in range(400):
+        inputs = rename(*[0x400 + 4 * number for number in range(3)]) if cycle % 50 == 0 else {}
+        now = driver.model.cycle
+        outputs = driver.cycle(**inputs)
+        if held is not None:
+            assert (outputs["fill_req_valid"], outputs["fill_req_addr"], outputs["fill_req_id"]) == held
+        transferred = [number for when, _, number in l1.requests if when == now]
+        held = None
+        if outputs["fill_req_valid"] and not transferred:
+            held = (1, outputs["fill_req_addr"], outputs["fill_req_id"])
+        for when, number in l1.responses:
+            if when == now:
+                outstanding.discard(number)
+        for number in transferred:
+            assert number not in outstanding
+            outstanding.add(number)
+    driver.configure(ctrl=0)
+    driver.run(40)
+    assert driver.model.counters[FILL_REQUESTS] == len(l1.requests) > 60
+    assert not driver.model.skid
+    assert all(entry.state != REQUESTED for bank in driver.model.banks for entry in bank.entries)
