@@ -1,0 +1,615 @@
+module lap_stream_slots #(
+  parameter int SLOTS = 16
+) (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                scan_en,
+
+  input  logic                cfg_predict_en,
+  input  logic                cfg_runahead_en,
+  input  logic [3:0]          cfg_distance,
+  input  logic [3:0]          cfg_store_limit,
+
+  input  logic [2:0]          ren_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [143:0]        ren_pc,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [2:0]          ren_pred_valid,
+  output logic [143:0]        ren_pred_addr,
+  output logic [17:0]         ren_pred_tag,
+
+  input  logic                claim_valid,
+  input  logic [31:0]         claim_pc,
+  input  logic [15:0]         claim_stride,
+  input  logic [47:0]         claim_addr,
+  input  logic [8:0]          claim_index,
+  input  logic [15:0]         claim_tag,
+
+  output logic                unconf_valid,
+  output logic [8:0]          unconf_index,
+  output logic [15:0]         unconf_tag,
+  input  logic                unconf_ready,
+
+  input  logic [2:0]          rpt_valid,
+  input  logic [2:0]          rpt_agu,
+  input  logic [2:0]          rpt_match,
+  input  logic [2:0]          rpt_hit,
+  input  logic [14:0]         rpt_slot,
+  input  logic [2:0]          rpt_gen,
+  input  logic [143:0]        rpt_delta,
+
+  input  logic [3:0]          stw_valid,
+  input  logic [179:0]        stw_word,
+
+  output logic [SLOTS-1:0]    fetch_ready,
+  output logic [SLOTS*48-1:0] fetch_addr,
+  input  logic [SLOTS-1:0]    fetch_issue,
+
+  output logic [2:0]          ev_prediction,
+  output logic                ev_claim,
+  output logic                ev_claim_refused,
+  output logic [4:0]          ev_release,
+  output logic [1:0]          ev_anchor
+);
+
+  // rename lanes at the port
+  logic [2:0]  ren_on;
+  logic [95:0] ren_word;
+  logic [2:0]  ren_claim_pc;
+
+  always_comb begin
+    for (int lane = 0; lane < 3; lane++) begin
+      ren_on[lane] = ren_valid[lane] && !rst;
+      ren_word[lane*32 +: 32] = ren_pc[lane*48+2 +: 32];
+      ren_claim_pc[lane] = ren_word[lane*32 +: 32] == claim_pc;
+    end
+  end
+
+  function automatic logic [SLOTS-1:0] lower_than(input int s);
+    return (SLOTS'(1) << s) - SLOTS'(1);
+  endfunction
+
+  function automatic logic [SLOTS-1:0] lowest(input logic [SLOTS-1:0] bits);
+    for (int s = 0; s < SLOTS; s++) begin
+      lowest[s] = bits[s] && !(|(bits & lower_than(s)));
+    end
+  endfunction
+
+  // the element before faddr lies in faddr's word (strides below 8)
+  function automatic logic same_word(input logic narrow_stride, input logic [2:0] low, input logic [3:0] stride_low);
+    return narrow_stride && {1'b0, low} - stride_low < 4'd8;
+  endfunction
+
+  function automatic logic [4:0] count(input logic [SLOTS-1:0] bits);
+    logic [31:0] padded;
+    logic [1:0]  pairs [16];
+    logic [2:0]  quads [8];
+    logic [3:0]  octets [4];
+    padded = 32'(bits);
+    for (int i = 0; i < 16; i++) begin
+      pairs[i] = {1'b0, padded[2*i]} + {1'b0, padded[2*i+1]};
+    end
+    for (int i = 0; i < 8; i++) begin
+      quads[i] = {1'b0, pairs[2*i]} + {1'b0, pairs[2*i+1]};
+    end
+    for (int i = 0; i < 4; i++) begin
+      octets[i] = {1'b0, quads[2*i]} + {1'b0, quads[2*i+1]};
+    end
+    return ({1'b0, octets[0]} + {1'b0, octets[1]}) + ({1'b0, octets[2]} + {1'b0, octets[3]});
+  endfunction
+
+  // shared slot signals
+  logic [SLOTS-1:0]    slot_valid;
+  logic [SLOTS-1:0]    slot_gen;
+  logic [SLOTS-1:0]    slot_referenced;
+  logic [SLOTS-1:0]    lane0_match;
+  logic [SLOTS-1:0]    lane1_match;
+  logic [SLOTS-1:0]    lane2_match;
+  logic [SLOTS-1:0]    lane0_match_next;
+  logic [SLOTS-1:0]    lane1_match_next;
+  logic [SLOTS-1:0]    lane2_match_next;
+  logic [SLOTS*48-1:0] slot_ptr;
+  logic [SLOTS*16-1:0] slot_stride;
+  logic [SLOTS*25-1:0] slot_entry;
+  logic [SLOTS-1:0]    claim_same_pc;
+  logic [SLOTS-1:0]    claim_same_stride;
+  logic [SLOTS-1:0]    claim_take;
+  logic [SLOTS-1:0]    age;
+  logic [SLOTS-1:0]    referenced_clear;
+  logic [SLOTS-1:0]    released;
+  logic [SLOTS-1:0]    store_released;
+  logic [SLOTS-1:0]    anchored_now;
+
+  // claim constants
+  logic [17:0] claim_stride3;
+  logic        claim_zero;
+  logic        claim_narrow;
+
+  assign claim_stride3 = {claim_stride[15], claim_stride, 1'b0} + {{2{claim_stride[15]}}, claim_stride};
+  assign claim_zero = claim_stride == 16'd0;
+  assign claim_narrow = !claim_zero && claim_stride[15:3] == {13{claim_stride[15]}};
+
+  // run-ahead distance
+  logic [3:0] distance;
+
+  assign distance = cfg_distance > 4'd8 ? 4'd8 : cfg_distance;
+
+  // store lanes as word ranges
+  logic [44:0] store_first [2];
+  logic [44:0] store_last [2];
+  logic [1:0]  store_on;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      store_on[lane] = stw_valid[2*lane];
+      store_first[lane] = stw_word[90*lane +: 45];
+      store_last[lane] = stw_valid[2*lane+1] ? stw_word[90*lane+45 +: 45] : stw_word[90*lane +: 45];
+    end
+  end
+
+  // AGU reports
+  logic [2:0] rpt_count;
+
+  assign rpt_count = rpt_valid & rpt_agu;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic        valid;
+    logic        anchored;
+    logic        gen;
+    logic        referenced;
+    logic [1:0]  useful;
+    logic [47:0] ptr;
+    logic [3:0]  ahead;
+    logic [47:0] faddr;
+    logic        fetched0;
+    logic        stopped;
+    logic        self_advance;
+    logic [3:0]  stores;
+    logic [31:0] pc;
+    logic [15:0] stride;
+    logic [17:0] stride3;
+    logic        zero;
+    logic        narrow;
+    logic [8:0]  index;
+    logic [15:0] ttag;
+
+    // claim fields
+    logic gclk;
+
+    lap_clock_gate u_claim_gate (
+      .clk         (clk),
+      .enable      (claim_take[s] | rst),
+      .test_enable (scan_en),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      pc <= claim_pc;
+      stride <= claim_stride;
+      stride3 <= claim_stride3;
+      zero <= claim_zero;
+      narrow <= claim_narrow;
+      index <= claim_index;
+      ttag <= claim_tag;
+    end
+
+    assign slot_valid[s] = valid;
+    assign slot_gen[s] = gen;
+    assign slot_referenced[s] = referenced;
+    assign slot_ptr[s*48 +: 48] = ptr;
+    assign slot_stride[s*16 +: 16] = stride;
+    assign slot_entry[s*25 +: 25] = {index, ttag};
+    assign fetch_addr[s*48 +: 48] = faddr;
+
+    assign claim_same_pc[s] = valid && pc == claim_pc;
+    assign claim_same_stride[s] = stride == claim_stride;
+
+    // rename match, registered at the port
+    logic [2:0] match;
+
+    assign match[0] = lane0_match[s];
+    assign match[1] = lane1_match[s];
+    assign match[2] = lane2_match[s];
+
+    // pointer step
+    logic [1:0]  step;
+    logic [17:0] step_amount;
+
+    always_comb begin
+      step = {1'b0, match[0]} + {1'b0, match[1]} + {1'b0, match[2]};
+      case (step)
+        2'd1: step_amount = {{2{stride[15]}}, stride};
+        2'd2: step_amount = {stride[15], stride, 1'b0};
+        2'd3: step_amount = stride3;
+        default: step_amount = '0;
+      endcase
+    end
+
+    // reports, lowest pipe first
+    logic [2:0]  report_on;
+    logic [2:0]  report_first;
+    logic [2:0]  probe_miss;
+    logic        report;
+    logic        report_match;
+    logic        anchor;
+    logic [47:0] delta;
+
+    always_comb begin
+      for (int pipe = 0; pipe < 3; pipe++) begin
+        report_on[pipe] = rpt_count[pipe] && valid && rpt_slot[pipe*5 +: 5] == 5'(s) && rpt_gen[pipe] == gen;
+        probe_miss[pipe] = rpt_valid[pipe] && !rpt_hit[pipe] && rpt_slot[pipe*5 +: 5] == 5'(s) && rpt_gen[pipe] == gen;
+      end
+      report_first[0] = report_on[0];
+      report_first[1] = report_on[1] && !report_on[0];
+      report_first[2] = report_on[2] && !report_on[1] && !report_on[0];
+      report = |report_on;
+      report_match = |(report_first & rpt_match);
+      anchor = report && (!anchored || !report_match);
+      delta = '0;
+      for (int pipe = 0; pipe < 3; pipe++) begin
+        delta = delta | ({48{report_first[pipe]}} & rpt_delta[pipe*48 +: 48]);
+      end
+    end
+
+    // pointer loop, carry-save before the one add
+    // a matching report carries a zero difference, so the difference is added without waiting for the anchor decision.
+    logic [47:0] step_wide;
+    logic [47:0] csa_sum;
+    logic [47:0] csa_carry;
+    logic [47:0] ptr_sum;
+
+    assign step_wide = {{30{step_amount[17]}}, step_amount};
+    assign csa_sum = ptr ^ step_wide ^ delta;
+    assign csa_carry = {(ptr[46:0] & step_wide[46:0]) | (ptr[46:0] & delta[46:0]) | (step_wide[46:0] & delta[46:0]), 1'b0};
+    assign ptr_sum = csa_sum + csa_carry;
+
+    // usefulness: the report saturates before the refusal ages the slot
+    logic [1:0] useful_report;
+    logic       useful_out;
+    logic [1:0] useful_next;
+
+    always_comb begin
+      if (report && report_match) begin
+        useful_report = useful == 2'd3 ? 2'd3 : useful + 2'd1;
+      end else if (report) begin
+        useful_report = useful - 2'd1;
+      end else begin
+        useful_report = useful;
+      end
+      useful_out = useful_report == 2'd0 || (useful_report == 2'd1 && age[s]);
+      useful_next = useful_out ? 2'd0 : useful_report - {1'b0, age[s]};
+    end
+
+    // store window: words from ptr's word up to faddr's word, faddr's word excluded
+    // faddr lies within eight strides of ptr, so the low 16 word bits tell whether the window is empty.
+    logic        positive;
+    logic        negative;
+    logic        window_on;
+    logic [45:0] bound_high;
+    logic [45:0] bound_low;
+    logic [1:0]  store_in;
+    logic        store_hit;
+    logic        store_out;
+
+    always_comb begin
+      positive = !stride[15] && !zero;
+      negative = stride[15];
+      window_on = valid && anchored && (zero ? fetched0 : faddr[18:3] != ptr[18:3]);
+      bound_high = positive ? {faddr[47:3], 1'b0} : {ptr[47:3], 1'b1};
+      bound_low = negative ? {faddr[47:3], 1'b1} : {ptr[47:3], 1'b0};
+      for (int lane = 0; lane < 2; lane++) begin
+        store_in[lane] = store_on[lane] && {store_first[lane], 1'b1} <= bound_high && {store_last[lane], 1'b0} >= bound_low;
+      end
+      store_hit = window_on && |store_in;
+      store_out = store_hit && cfg_store_limit != 4'd0 && {1'b0, stores} + 5'd1 >= {1'b0, cfg_store_limit};
+    end
+
+    // release
+    logic release_slot;
+
+    assign release_slot = !claim_take[s] && ((valid && useful_out) || store_out);
+    assign released[s] = release_slot;
+    assign store_released[s] = !claim_take[s] && store_out;
+    assign anchored_now[s] = !claim_take[s] && anchor;
+
+    // next element
+    logic [47:0] faddr_plus;
+    logic        faddr_carry;
+    logic        wrap;
+
+    assign {faddr_carry, faddr_plus} = {1'b0, faddr} + {1'b0, {32{stride[15]}}, stride};
+    assign wrap = faddr_carry ^ stride[15];
+
+    // the pick arrives late from the run-ahead engine, so the window state is formed for both outcomes and selected last.
+    logic       advance;
+    logic       restart;
+    logic [3:0] ahead_up;
+    logic       over_hold;
+    logic       over_advance;
+    logic [3:0] ahead_hold;
+    logic [3:0] ahead_advance;
+    logic       stopped_hold;
+    logic       stopped_advance;
+    logic       same_hold;
+    logic       same_advance;
+    logic       fetched0_hold;
+    logic       fetched0_advance;
+    logic       may_base;
+    logic       may_hold;
+    logic       may_advance;
+    logic       follow;
+    logic       valid_next;
+    logic       anchored_next;
+
+    always_comb begin
+      advance = fetch_issue[s] || self_advance;
+      restart = claim_take[s] || anchor;
+      ahead_up = ahead + 4'd1;
+      over_hold = {2'b00, step} > ahead;
+      over_advance = {2'b00, step} > ahead_up;
+      ahead_hold = restart || over_hold ? 4'd0 : ahead - {2'b00, step};
+      ahead_advance = restart || over_advance ? 4'd0 : ahead_up - {2'b00, step};
+      stopped_hold = !restart && stopped;
+      stopped_advance = !restart && (stopped || (wrap && !over_advance));
+      same_hold = same_word(narrow, anchor || over_hold ? ptr_sum[2:0] : faddr[2:0], stride[3:0]);
+      same_advance = same_word(narrow, anchor || over_advance ? ptr_sum[2:0] : faddr_plus[2:0], stride[3:0]);
+      fetched0_hold = !restart && fetched0 && !(zero && store_hit) && !(|probe_miss);
+      fetched0_advance = !restart && (zero || fetched0_hold);
+      valid_next = claim_take[s] || (valid && !release_slot);
+      anchored_next = !claim_take[s] && (anchored || anchor);
+      may_base = valid_next && anchored_next && cfg_runahead_en;
+      may_hold = may_base && !stopped_hold && ahead_hold < distance && !(zero && fetched0_hold);
+      may_advance = may_base && !stopped_advance && ahead_advance < distance && !(zero && fetched0_advance);
+      follow = anchor || (advance ? over_advance : over_hold);
+    end
+
+    // the lanes at the port are compared with this slot as it will be in the next cycle
+    logic [2:0] match_next;
+
+    always_comb begin
+      for (int lane = 0; lane < 3; lane++) begin
+        match_next[lane] = ren_on[lane] && valid_next && (claim_take[s] ? ren_claim_pc[lane] : ren_word[lane*32 +: 32] == pc);
+      end
+    end
+
+    assign lane0_match_next[s] = match_next[0];
+    assign lane1_match_next[s] = match_next[1];
+    assign lane2_match_next[s] = match_next[2];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid <= 1'b0;
+        anchored <= 1'b0;
+        gen <= 1'b0;
+        referenced <= 1'b0;
+        useful <= 2'd0;
+        ahead <= 4'd0;
+        fetched0 <= 1'b0;
+        stopped <= 1'b0;
+        self_advance <= 1'b0;
+        stores <= 4'd0;
+        fetch_ready[s] <= 1'b0;
+      end else begin
+        valid <= valid_next;
+        anchored <= anchored_next;
+        gen <= gen ^ restart;
+        referenced <= (valid || !claim_take[s]) && ((referenced && !referenced_clear[s]) || |match);
+        useful <= claim_take[s] ? 2'd2 : useful_next;
+        ahead <= advance ? ahead_advance : ahead_hold;
+        fetched0 <= advance ? fetched0_advance : fetched0_hold;
+        stopped <= advance ? stopped_advance : stopped_hold;
+        self_advance <= advance ? may_advance && same_advance : may_hold && same_hold;
+        fetch_ready[s] <= advance ? may_advance && !same_advance : may_hold && !same_hold;
+        // a restride keeps the store count
+        if (claim_take[s] && !valid) begin
+          stores <= 4'd0;
+        end else if (!claim_take[s] && store_hit && stores != 4'hf) begin
+          stores <= stores + 4'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (claim_take[s]) begin
+        ptr <= claim_addr;
+        faddr <= claim_addr;
+      end else begin
+        ptr <= ptr_sum;
+        if (follow) begin
+          faddr <= ptr_sum;
+        end else if (advance) begin
+          faddr <= faddr_plus;
+        end
+      end
+    end
+  end
+
+  // rename port register
+  always_ff @(posedge clk) begin
+    lane0_match <= lane0_match_next;
+    lane1_match <= lane1_match_next;
+    lane2_match <= lane2_match_next;
+  end
+
+  // claim target
+  logic [SLOTS-1:0] free_first;
+  logic             claim_refused;
+
+  always_comb begin
+    free_first = lowest(~slot_valid);
+    if (!claim_valid) begin
+      claim_take = '0;
+    end else if (|claim_same_pc) begin
+      claim_take = claim_same_pc & ~claim_same_stride;
+    end else begin
+      claim_take = free_first;
+    end
+    claim_refused = claim_valid && !(|claim_same_pc) && &slot_valid;
+  end
+
+  // refusal hand, kept as a mask of the slots at or after it
+  logic [SLOTS-1:0] hand;
+  logic [SLOTS-1:0] unreferenced;
+  logic [SLOTS-1:0] after_hand;
+  logic [SLOTS-1:0] age_pick;
+  logic [SLOTS-1:0] age_below;
+  logic [SLOTS-1:0] age_above;
+  logic [SLOTS-1:0] passed;
+
+  always_comb begin
+    unreferenced = ~slot_referenced;
+    after_hand = unreferenced & hand;
+    age_pick = |after_hand ? lowest(after_hand) : lowest(unreferenced);
+    for (int s = 0; s < SLOTS; s++) begin
+      age_above[s] = |(age_pick & lower_than(s));
+      age_below[s] = |(age_pick & ~lower_than(s + 1));
+    end
+    if (|after_hand) begin
+      passed = hand & age_below;
+    end else if (|unreferenced) begin
+      passed = hand | age_below;
+    end else begin
+      passed = '1;
+    end
+    age = claim_refused ? age_pick : '0;
+    referenced_clear = claim_refused ? passed : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hand <= '1;
+    end else if (claim_refused && |unreferenced) begin
+      hand <= age_above;
+    end
+  end
+
+  // confidence clear buffer
+  logic [SLOTS-1:0] clear_first;
+  logic [24:0]      clear_entry;
+  logic             clear_load;
+
+  always_comb begin
+    clear_first = lowest(store_released);
+    clear_entry = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      clear_entry = clear_entry | ({25{clear_first[s]}} & slot_entry[s*25 +: 25]);
+    end
+    clear_load = |store_released && (!unconf_valid || unconf_ready);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unconf_valid <= 1'b0;
+    end else if (clear_load) begin
+      unconf_valid <= 1'b1;
+    end else if (unconf_ready) begin
+      unconf_valid <= 1'b0;
+    end
+  end
+
+  logic unconf_gclk;
+
+  lap_clock_gate u_unconf_gate (
+    .clk         (clk),
+    .enable      (clear_load | rst),
+    .test_enable (scan_en),
+    .gclk        (unconf_gclk)
+  );
+
+  always_ff @(posedge unconf_gclk) begin
+    {unconf_index, unconf_tag} <= clear_entry;
+  end
+
+  // prediction, ptr + k*stride
+  logic [SLOTS-1:0] lane_match [3];
+  logic [2:0]       lane_hit;
+  logic [47:0]      lane_ptr [3];
+  logic [15:0]      lane_stride [3];
+  logic [5:0]       lane_tag [3];
+  logic [16:0]      lane_offset [3];
+  logic [47:0]      lane_addr [3];
+  logic             pair01;
+  logic             pair02;
+  logic             pair12;
+
+  always_comb begin
+    lane_match[0] = lane0_match;
+    lane_match[1] = lane1_match;
+    lane_match[2] = lane2_match;
+    for (int lane = 0; lane < 3; lane++) begin
+      lane_hit[lane] = |lane_match[lane];
+      lane_ptr[lane] = '0;
+      lane_stride[lane] = '0;
+      lane_tag[lane] = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        lane_ptr[lane] = lane_ptr[lane] | ({48{lane_match[lane][s]}} & slot_ptr[s*48 +: 48]);
+        lane_stride[lane] = lane_stride[lane] | ({16{lane_match[lane][s]}} & slot_stride[s*16 +: 16]);
+        lane_tag[lane] = lane_tag[lane] | ({6{lane_match[lane][s]}} & {slot_gen[s], 5'(s)});
+      end
+    end
+    pair01 = |(lane0_match & lane1_match);
+    pair02 = |(lane0_match & lane2_match);
+    pair12 = |(lane1_match & lane2_match);
+    lane_offset[0] = '0;
+    lane_offset[1] = pair01 ? {lane_stride[1][15], lane_stride[1]} : 17'd0;
+    if (pair02 && pair12) begin
+      lane_offset[2] = {lane_stride[2], 1'b0};
+    end else if (pair02 || pair12) begin
+      lane_offset[2] = {lane_stride[2][15], lane_stride[2]};
+    end else begin
+      lane_offset[2] = 17'd0;
+    end
+    lane_addr[0] = lane_ptr[0];
+    for (int lane = 1; lane < 3; lane++) begin
+      lane_addr[lane] = lane_ptr[lane] + {{31{lane_offset[lane][16]}}, lane_offset[lane]};
+    end
+  end
+
+  // prediction output register; with prediction off the lanes still match and move the pointers
+  logic [2:0] lane_out;
+
+  assign lane_out = lane_hit & {3{cfg_predict_en && !rst}};
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 3; lane++) begin
+      ren_pred_valid[lane] <= lane_out[lane];
+      ren_pred_addr[lane*48 +: 48] <= {48{lane_out[lane]}} & lane_addr[lane];
+      ren_pred_tag[lane*6 +: 6] <= {6{lane_out[lane]}} & lane_tag[lane];
+    end
+  end
+
+  assign ev_prediction = ren_pred_valid;
+
+  // events
+  // releases are counted a cycle late to keep the count off the store compare path.
+  logic [SLOTS-1:0] released_late;
+  logic [4:0]       release_count;
+  logic [1:0]       anchor_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      released_late <= '0;
+    end else begin
+      released_late <= released;
+    end
+  end
+
+  // each pipe anchors at most one slot, so two bits hold the count.
+  assign release_count = count(released_late);
+  assign anchor_count = 2'(count(anchored_now));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_claim <= 1'b0;
+      ev_claim_refused <= 1'b0;
+      ev_release <= '0;
+      ev_anchor <= '0;
+    end else begin
+      ev_claim <= |claim_take;
+      ev_claim_refused <= claim_refused;
+      ev_release <= release_count;
+      ev_anchor <= anchor_count;
+    end
+  end
+
+endmodule

@@ -1,0 +1,488 @@
+module lap_trainer (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic         cfg_train_en,
+  input  logic [2:0]   cfg_conf_threshold,
+
+  input  logic [1:0]   ret_valid,
+  input  logic [95:0]  ret_pc,
+  input  logic [95:0]  ret_addr,
+
+  output logic         claim_valid,
+  output logic [31:0]  claim_pc,
+  output logic [15:0]  claim_stride,
+  output logic [47:0]  claim_addr,
+  output logic [8:0]   claim_index,
+  output logic [15:0]  claim_tag,
+
+  input  logic         unconf_valid,
+  input  logic [8:0]   unconf_index,
+  input  logic [15:0]  unconf_tag,
+  output logic         unconf_ready,
+
+  output logic [1:0]   ev_train,
+  output logic         ev_train_conflict,
+  output logic [1:0]   ev_train_ignored
+);
+
+  function automatic logic [2:0] saturate(input logic [2:0] conf);
+    saturate = (conf == 3'd7) ? conf : conf + 3'd1;
+  endfunction
+
+  function automatic logic fits_stride(input logic [12:0] high);
+    fits_stride = (&high) | ~(|high);
+  endfunction
+
+  // a + b == sum, from the carry each bit needs and the carry the bit below gives
+  function automatic logic sum_equal(input logic [27:0] a, input logic [27:0] b, input logic [27:0] sum);
+    logic [27:0] carry;
+    carry = {(a[26:0] & b[26:0]) | ((a[26:0] | b[26:0]) & ~sum[26:0]), 1'b0};
+    sum_equal = (a ^ b ^ sum) == carry;
+  endfunction
+
+  // sweep after reset
+  logic       sweeping;
+  logic [6:0] sweep_row;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweeping <= 1'b1;
+      sweep_row <= '0;
+    end else if (sweeping) begin
+      sweeping <= sweep_row != 7'd127;
+      sweep_row <= sweep_row + 7'd1;
+    end
+  end
+
+  // retire port registers
+  logic             retire_gclk;
+  logic [1:0]       retire_valid;
+  logic             train_open;
+  logic [1:0][31:0] retire_pc;
+  logic [1:0][47:0] retire_addr;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retire_valid <= '0;
+      train_open <= 1'b0;
+    end else begin
+      retire_valid <= ret_valid;
+      train_open <= cfg_train_en & ~sweeping;
+    end
+  end
+
+  lap_clock_gate u_retire_gate (
+    .clk         (clk),
+    .enable      (|ret_valid),
+    .test_enable (scan_en),
+    .gclk        (retire_gclk)
+  );
+
+  always_ff @(posedge retire_gclk) begin
+    retire_pc[0] <= ret_pc[33:2];
+    retire_pc[1] <= ret_pc[81:50];
+    retire_addr[0] <= ret_addr[47:0];
+    retire_addr[1] <= ret_addr[95:48];
+  end
+
+  // path history and hash
+  logic [1:0]       lane_live;
+  logic [1:0]       lane_ignored;
+  logic [15:0]      history;
+  logic [15:0]      lane1_history;
+  logic [1:0][8:0]  lane_index;
+  logic [1:0][15:0] lane_tag;
+
+  assign lane_live = retire_valid & {2{train_open}};
+  assign lane_ignored = retire_valid & {2{~train_open}};
+  assign lane1_history = lane_live[0] ? {history[14:0], retire_pc[0][0]} : history;
+
+  assign lane_index[0] = retire_pc[0][8:0] ^ retire_pc[0][17:9] ^ history[8:0];
+  assign lane_index[1] = retire_pc[1][8:0] ^ retire_pc[1][17:9] ^ lane1_history[8:0];
+  assign lane_tag[0] = retire_pc[0][15:0] ^ retire_pc[0][31:16] ^ {history[7:0], history[15:8]};
+  assign lane_tag[1] = retire_pc[1][15:0] ^ retire_pc[1][31:16] ^ {lane1_history[7:0], lane1_history[15:8]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      history <= '0;
+    end else if (lane_live[1]) begin
+      history <= {lane1_history[14:0], retire_pc[1][0]};
+    end else begin
+      history <= lane1_history;
+    end
+  end
+
+  // lane pairing
+  logic merge;
+  logic conflict;
+  logic lane1_alone;
+
+  assign merge = (&lane_live) & (lane_index[0] == lane_index[1]) & (lane_tag[0] == lane_tag[1]);
+  assign conflict = (&lane_live) & (lane_index[0][1:0] == lane_index[1][1:0]) & ~merge;
+  assign lane1_alone = lane_live[1] & ~merge & ~conflict;
+
+  // confidence clears take a bank that no lane uses
+  logic [1:0] clear_bank;
+  logic       clear_take;
+
+  assign clear_bank = unconf_index[1:0];
+  assign unconf_ready = ~rst & ~sweeping & ~(lane_live[0] & (lane_index[0][1:0] == clear_bank)) & ~(lane_live[1] & (lane_index[1][1:0] == clear_bank));
+  assign clear_take = unconf_valid & unconf_ready;
+
+  // update stage, one lane register each
+  logic             stage_gclk;
+  logic             stage_lane0;
+  logic             stage_lane1;
+  logic             stage_merged;
+  logic             stage_conflict;
+  logic [1:0]       stage_ignored;
+  logic [1:0][47:0] stage_addr;
+  logic [1:0][31:0] stage_pc;
+  logic [1:0][8:0]  stage_index;
+  logic [1:0][15:0] stage_tag;
+  logic [15:0]      stage_clear_tag;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_lane0 <= 1'b0;
+      stage_lane1 <= 1'b0;
+      stage_merged <= 1'b0;
+      stage_conflict <= 1'b0;
+      stage_ignored <= '0;
+    end else begin
+      stage_lane0 <= lane_live[0];
+      stage_lane1 <= lane1_alone;
+      stage_merged <= merge;
+      stage_conflict <= conflict;
+      stage_ignored <= lane_ignored;
+    end
+  end
+
+  lap_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      ((|lane_live) | clear_take),
+    .test_enable (scan_en),
+    .gclk        (stage_gclk)
+  );
+
+  always_ff @(posedge stage_gclk) begin
+    stage_addr <= retire_addr;
+    stage_pc <= retire_pc;
+    stage_index <= lane_index;
+    stage_tag <= lane_tag;
+    stage_clear_tag <= unconf_tag;
+  end
+
+  assign ev_train = {stage_lane1 | stage_merged, stage_lane0};
+  assign ev_train_conflict = stage_conflict;
+  assign ev_train_ignored = stage_ignored;
+
+  // second delta of a merged pair
+  logic [27:0] merge_delta;
+  logic        merge_fits;
+  logic        merge_zero;
+  logic [27:0] merge_last;
+
+  assign merge_delta = stage_addr[1][27:0] - stage_addr[0][27:0];
+  assign merge_fits = fits_stride(merge_delta[27:15]);
+  assign merge_zero = merge_delta == '0;
+  assign merge_last = {stage_addr[0][26:0], 1'b0} - stage_addr[1][27:0];
+
+  // table bank pipelines
+  logic        write_enable [4];
+  logic [6:0]  write_row [4];
+  logic [63:0] write_data [4];
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic        use_lane0;
+    logic        use_lane1;
+    logic        use_clear;
+    logic        read_enable;
+    logic [6:0]  read_row;
+    logic [63:0] table_data;
+
+    logic        op_valid;
+    logic        op_clear;
+    logic        op_lane1;
+    logic        op_merged;
+    logic        op_drop;
+    logic        op_refresh;
+    logic [6:0]  op_row;
+    logic        forward_write;
+    logic        forward_last;
+    logic [63:0] last_data;
+
+    logic        drop_valid;
+    logic [6:0]  drop_row;
+    logic        refresh_next;
+
+    logic [63:0] entry;
+    logic        entry_hit;
+    logic [27:0] first_addr;
+    logic [27:0] last_addr;
+    logic [15:0] op_tag;
+    logic [27:0] stride_wide;
+    logic [15:0] delta_low;
+    logic        borrow;
+    logic [12:0] first_above;
+    logic [12:0] first_below;
+    logic        first_fits;
+    logic        first_matches;
+    logic        merge_repeats;
+    logic        merge_entry;
+    logic        merge_matches;
+    logic [15:0] step_stride;
+    logic [2:0]  step_conf;
+    logic [15:0] new_stride;
+    logic [2:0]  new_conf;
+    logic [63:0] result;
+
+    // read address
+    assign use_lane0 = lane_live[0] & (lane_index[0][1:0] == bank);
+    assign use_lane1 = lane1_alone & (lane_index[1][1:0] == bank);
+    assign use_clear = clear_take & (clear_bank == bank);
+    assign read_enable = use_lane0 | use_lane1 | use_clear;
+
+    always_comb begin
+      if (use_lane0) begin
+        read_row = lane_index[0][8:2];
+      end else if (use_lane1) begin
+        read_row = lane_index[1][8:2];
+      end else begin
+        read_row = unconf_index[8:2];
+      end
+    end
+
+    // the drop record as the update in flight will leave it
+    always_comb begin
+      if (op_valid & op_drop) begin
+        refresh_next = stage_index[1][8:2] == read_row;
+      end else if (op_valid & ~op_clear & op_refresh) begin
+        refresh_next = 1'b0;
+      end else begin
+        refresh_next = drop_valid & (drop_row == read_row);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        op_valid <= 1'b0;
+      end else begin
+        op_valid <= read_enable;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      op_clear <= use_clear;
+      op_lane1 <= use_lane1;
+      op_merged <= use_lane0 & merge;
+      op_drop <= use_lane0 & conflict;
+      op_refresh <= refresh_next;
+      op_row <= read_row;
+      forward_write <= op_valid & (op_row == read_row);
+      forward_last <= write_enable[bank] & (write_row[bank] == read_row);
+    end
+
+    lap_sram_2p u_table (
+      .clk   (clk),
+      .ren   (read_enable),
+      .raddr (read_row),
+      .rdata (table_data),
+      .wen   (write_enable[bank]),
+      .waddr (write_row[bank]),
+      .wdata (write_data[bank])
+    );
+
+    // entry with the two writes not yet in the read
+    always_comb begin
+      if (forward_write) begin
+        entry = write_data[bank];
+      end else if (forward_last) begin
+        entry = last_data;
+      end else begin
+        entry = table_data;
+      end
+    end
+
+    assign first_addr = op_lane1 ? stage_addr[1][27:0] : stage_addr[0][27:0];
+    assign last_addr = (op_lane1 | op_merged) ? stage_addr[1][27:0] : stage_addr[0][27:0];
+    assign first_above = first_addr[27:15] + 13'd1;
+    assign first_below = first_addr[27:15] - 13'd1;
+
+    always_comb begin
+      if (op_clear) begin
+        op_tag = stage_clear_tag;
+      end else if (op_lane1) begin
+        op_tag = stage_tag[1];
+      end else begin
+        op_tag = stage_tag[0];
+      end
+    end
+
+    assign entry_hit = entry[63] & (entry[62:47] == op_tag);
+    assign stride_wide = {{12{entry[18]}}, entry[18:3]};
+
+    // deltas and their compares, kept clear of a 28-bit carry chain
+    assign delta_low = first_addr[15:0] - entry[34:19];
+    assign borrow = delta_low[15] ^ first_addr[15] ^ entry[34];
+    assign first_fits = (first_addr[27:15] == entry[46:34]) | (borrow ? (first_below == entry[46:34]) : (first_above == entry[46:34]));
+    assign first_matches = sum_equal(entry[46:19], stride_wide, first_addr);
+    assign merge_repeats = entry[46:19] == merge_last;
+    assign merge_entry = merge_fits & (merge_delta[15:0] == entry[18:3]);
+
+    // update, with a merged pair applied lane 0 first
+    always_comb begin
+      if (!entry_hit) begin
+        step_stride = '0;
+        step_conf = '0;
+        merge_matches = merge_zero;
+      end else if (op_refresh) begin
+        step_stride = entry[18:3];
+        step_conf = entry[2:0];
+        merge_matches = merge_entry;
+      end else if (first_matches) begin
+        step_stride = entry[18:3];
+        step_conf = saturate(entry[2:0]);
+        merge_matches = merge_entry;
+      end else begin
+        step_stride = first_fits ? delta_low : '0;
+        step_conf = '0;
+        merge_matches = first_fits ? merge_repeats : merge_zero;
+      end
+
+      if (!op_merged) begin
+        new_stride = step_stride;
+        new_conf = step_conf;
+      end else if (merge_matches) begin
+        new_stride = step_stride;
+        new_conf = saturate(step_conf);
+      end else begin
+        new_stride = merge_fits ? merge_delta[15:0] : '0;
+        new_conf = '0;
+      end
+    end
+
+    always_comb begin
+      if (!op_clear) begin
+        result = {1'b1, op_tag, last_addr, new_stride, new_conf};
+      end else if (entry_hit) begin
+        result = {entry[63:3], 3'd0};
+      end else begin
+        result = entry;
+      end
+    end
+
+    // write back, or the sweep
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_enable[bank] <= 1'b0;
+      end else begin
+        write_enable[bank] <= sweeping | op_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      write_row[bank] <= sweeping ? sweep_row : op_row;
+      write_data[bank] <= sweeping ? '0 : result;
+      last_data <= write_data[bank];
+    end
+
+    // drop record
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        drop_valid <= 1'b0;
+      end else if (op_valid & op_drop) begin
+        drop_valid <= 1'b1;
+      end else if (op_valid & ~op_clear & op_refresh) begin
+        drop_valid <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (op_valid & op_drop) begin
+        drop_row <= stage_index[1][8:2];
+      end
+    end
+  end
+
+  // write stage, one lane register each
+  logic             final_gclk;
+  logic             final_lane0;
+  logic             final_lane1;
+  logic             final_merged;
+  logic [1:0][1:0]  final_bank;
+  logic [1:0][31:0] final_pc;
+  logic [1:0][47:0] final_addr;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      final_lane0 <= 1'b0;
+      final_lane1 <= 1'b0;
+    end else begin
+      final_lane0 <= stage_lane0;
+      final_lane1 <= stage_lane1;
+    end
+  end
+
+  lap_clock_gate u_final_gate (
+    .clk         (clk),
+    .enable      (stage_lane0 | stage_lane1),
+    .test_enable (scan_en),
+    .gclk        (final_gclk)
+  );
+
+  always_ff @(posedge final_gclk) begin
+    final_merged <= stage_merged;
+    final_bank[0] <= stage_index[0][1:0];
+    final_bank[1] <= stage_index[1][1:0];
+    final_pc <= stage_pc;
+    final_addr <= stage_addr;
+  end
+
+  // claim, lower table bank first
+  logic [3:0]  confident;
+  logic        request0;
+  logic        request1;
+  logic        pick1;
+  logic        take_lane1;
+  logic [1:0]  pick_bank;
+  logic [15:0] pick_stride;
+  logic        claim_gclk;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_confident
+    assign confident[bank] = write_data[bank][2:0] >= cfg_conf_threshold;
+  end
+
+  assign request0 = final_lane0 & confident[final_bank[0]];
+  assign request1 = final_lane1 & confident[final_bank[1]];
+  assign pick1 = request1 & (~request0 | (final_bank[1] < final_bank[0]));
+  assign take_lane1 = pick1 | final_merged;
+  assign pick_bank = pick1 ? final_bank[1] : final_bank[0];
+  assign pick_stride = write_data[pick_bank][18:3];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      claim_valid <= 1'b0;
+    end else begin
+      claim_valid <= request0 | request1;
+    end
+  end
+
+  lap_clock_gate u_claim_gate (
+    .clk         (clk),
+    .enable      (request0 | request1),
+    .test_enable (scan_en),
+    .gclk        (claim_gclk)
+  );
+
+  always_ff @(posedge claim_gclk) begin
+    claim_pc <= take_lane1 ? final_pc[1] : final_pc[0];
+    claim_stride <= pick_stride;
+    claim_addr <= (take_lane1 ? final_addr[1] : final_addr[0]) + {{32{pick_stride[15]}}, pick_stride};
+    claim_index <= {write_row[pick_bank], pick_bank};
+    claim_tag <= write_data[pick_bank][62:47];
+  end
+
+endmodule
