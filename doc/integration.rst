@@ -28,9 +28,9 @@ L1 obligations
 - ``fill_idle`` is high only while the L1 holds no request of this block and no
   return for it is on the way. After a core reset the block sends no request and
   drops every return until it has seen ``fill_idle`` high.
-- A return carries the word as it is in the L1 at any time after the request was
-  taken. Stores and invalidations that reach the block in or after the cycle of
-  the request's transfer are applied to the block's copy by poisoning.
+- A return for a request transferred in cycle R must carry the word with every
+  store and invalidation that the block was sent in cycle R-2 or earlier. Later
+  ones are applied to the block's copy by poisoning.
 - Every committed store and every L1 line invalidation (including those caused
   by other cores' writes) must be sent on ``st_*`` and ``inv_*`` no later than the
   cycle in which a younger load could first be probed against the changed word.

@@ -156,8 +156,10 @@ Store or invalidation and a valid word          The word's valid bit is cleared 
 Store or invalidation and a fill entry          In cycle T+1 the entry is poisoned in every
 (requested, returning, returned, writing)       state; a poisoned entry is written with its
                                                 valid bit clear. In the write cycle itself the
-                                                clear beats the set. Requests made after the
-                                                store carry its data.
+                                                clear beats the set. The L1's data for a
+                                                request transferred in cycle R must include
+                                                every store and invalidation of cycle R-2 or
+                                                earlier; later ones are covered by poisoning.
 Store and fill write in the same cycle          The clear beats the set: the word stays invalid.
 Two stores on one word in one cycle             Both clear it; the order is free.
 Store crossing a word boundary                  Both words are cleared.

@@ -102,12 +102,14 @@ A core reset alone:
   event counters and the core's copy of the configuration (defaults, prediction
   off);
 - holds every ready low and ignores every valid input while the domain is in
-  reset, and drives every valid output low;
+  reset, and drives every valid output low from the first cycle in reset (the
+  registered data outputs follow one cycle later);
 - starts a sweep that writes all 128 rows of the four table macros invalid, one
-  row of each macro a cycle. Retiring loads are not trained until the sweep
-  ends (128 cycles after reset);
-- makes the block drop every fill return, and send no fill request, until it
-  has sampled ``fill_idle`` high. A return of a request made before the reset
+  row of each macro a cycle. Retiring loads on the port in the first 128 cycles
+  out of reset are not trained; the first trained one is on the port in cycle
+  128;
+- makes the block drop every fill return, and send no fill request, until the
+  cycle after it has sampled ``fill_idle`` high. A return of a request made before the reset
   can therefore never be written under a reused ID;
 - asks the ring for a configuration reload, which arrives through the crossing
   some 10 ring cycles later.
@@ -189,8 +191,9 @@ valid slot. Claims keep the PCs of valid slots distinct, so a lane matches at
 most one slot. A lane that matches slot s gets ``ptr + k*stride``, where k
 counts the earlier lanes of the group that also matched s (0, 1 or 2). The
 prediction, with tag {gen, s}, enters the output register at the end of cycle T+1,
-so ``ren_pred_*`` is valid in cycle T+2. Predictions are made only while the
+so ``ren_pred_*`` is valid in cycle T+2. Predictions are sent only while the
 configuration enables them, and then for anchored and unanchored slots alike.
+With prediction off, lanes still match and advance the pointers.
 
 The pointer loop closes in the same cycle. Slot s advances by ``n*stride``,
 where n is the number of lanes that matched it (0 to 3), by selecting one of
@@ -208,16 +211,17 @@ claim leave its pointer behind.
 Each probe pipe reports its AGU result to the slots in cycle T+3 of its probe:
 the slot and generation of the probe's tag, whether the AGU address equalled
 the predicted address, and their difference (AGU minus predicted). A report
-counts only when its generation equals the slot's, and of the reports for one
-slot in one cycle only the lowest-numbered pipe's counts.
+counts only when the AGU result was valid and its generation equals the
+slot's, and of the reports for one slot in one cycle only the lowest-numbered
+pipe's counts.
 
 - An unanchored slot is anchored by its first counting report: ``ptr`` moves by
   the difference, the generation flips and run-ahead starts from the new
   pointer (``ahead`` = 0, ``faddr`` = new ``ptr``).
 - An anchored slot that gets a mismatch is re-anchored the same way, once for
   each generation, because the flip makes the older predictions stop counting.
-- A match raises ``useful`` by one, saturating at 3. A mismatch lowers it by one.
-  A slot whose ``useful`` reaches 0 is released.
+- A match raises ``useful`` by one, saturating at 3. A mismatch lowers it by one,
+  the anchoring report included. A slot whose ``useful`` reaches 0 is released.
 
 Rename and a report can move the same pointer in one cycle: the pointer then
 becomes ``ptr + n*stride + difference``.
@@ -237,7 +241,8 @@ cycle after the trainer's request register:
 2. A valid slot with the same PC and another stride: the slot takes the new
    stride, its pointer is set to the start address, it becomes unanchored, its
    generation flips, ``useful`` is set to 2 and its run-ahead state is cleared.
-   This counts as a claim.
+   It takes the claim's table index and tag and keeps its store count. This
+   counts as a claim.
 3. Otherwise the lowest-numbered free slot is claimed: valid, unanchored,
    pointer at the start address, ``useful`` = 2, generation flipped from its
    last value, run-ahead state and store count cleared.
@@ -245,8 +250,9 @@ cycle after the trainer's request register:
    is aged: starting at the refusal hand, the first slot whose ``referenced``
    bit is clear loses one ``useful`` (and is released at 0), the ``referenced``
    bits of the slots passed over are cleared, and the hand moves past the aged
-   slot. If every slot is referenced, all ``referenced`` bits are cleared and no
-   slot is aged. ``referenced`` is set by every rename match.
+   slot. If every slot is referenced, all ``referenced`` bits are cleared, no
+   slot is aged and the hand stays. ``referenced`` is set by every rename match,
+   which wins over a clear in the same cycle. The hand starts at slot 0.
 
 A claim or restride of a slot wins over a rename advance or AGU report of that
 slot in the same cycle.
@@ -256,13 +262,14 @@ Store window
 
 The run-ahead window of an anchored slot is the set of elements from ``ptr``
 (inclusive) to ``faddr`` (exclusive) in the direction of the stride, compared
-at word granularity (address bits 47:3). A stride-0 slot's window is its one
+at word granularity (address bits 47:3), words between elements included. A stride-0 slot's window is its one
 word while ``fetched0`` is set. Each cycle the slot compares the store words of
 the store port register (``interface.rst``) with its window. If any store word
-lies inside it, ``stores`` rises by one. When ``stores`` reaches the
-configured store limit (not 0), the slot is released and a confidence clear
-for its table entry (index and tag) is offered to the trainer through a
-one-entry buffer. A release that finds the buffer full sends no clear.
+lies inside it, ``stores`` rises by one, saturating at 15. When ``stores``
+reaches the configured store limit (not 0), the slot is released and a
+confidence clear for its table entry (index and tag) is offered to the trainer
+through a one-entry buffer, the lowest-numbered slot first when several are
+released together. A release that finds the buffer full sends no clear.
 
 Run-ahead
 ---------
@@ -282,7 +289,10 @@ A picked slot advances: ``ahead`` rises by one and ``faddr`` by the stride.
 Rename then lowers ``ahead`` by n, and if rename overtakes the window (``ahead``
 would fall below 0), ``ahead`` becomes 0 and ``faddr`` follows the new
 pointer. A slot whose next element lies in the same word as the element before
-it advances without a request (strides below 8). A stride-0 slot sets
+it (strides below 8) advances by one element a cycle without a request, under
+the same conditions as a fetch. Right after an anchor this also skips the first
+element's word when the element before it shares that word, so that word
+misses once. A stride-0 slot sets
 ``fetched0`` when it fetches, and clears it when a store falls on its word or
 when a probe tagged with the slot and its generation misses. An invalidation of
 its line is seen through the next probe miss. A slot whose ``faddr`` would wrap
@@ -328,9 +338,10 @@ cycle T+1 with an address equal to the predicted one, and the access lying in
 one word (a[2:0] + 2^size <= 8). ``prb_data`` is the 64-bit word at bits
 47:3 of the address, or zero when the probe misses.
 
-Grant priority rotates among the pipes: in the n-th cycle after the core reset
-ends (n = 0, 1, 2, ...), pipe n mod 3 has the highest priority, then the next
-pipe numbers in order. Probes that lose are lost to the bank conflict and miss.
+Grant priority rotates among the pipes: in P1 cycle n, counting the first cycle
+out of core reset as 0, pipe n mod 3 has the highest priority, then the next
+pipe numbers in order. A probe on the port in cycle T is therefore granted with
+pipe (T+1) mod 3 first. Probes that lose are lost to the bank conflict and miss.
 In the base revision a fill write takes the bank only in a cycle that no probe
 takes it.
 
@@ -359,7 +370,10 @@ cycles counts as a delayed fill. The entry is free again in the cycle after its
 write cycle.
 
 The write sets the row's valid bit and writes data and tag, unless the entry is
-poisoned, in which case the valid bit is cleared instead.
+poisoned, in which case the valid bit is cleared instead. Fill events count in
+the write cycle: a poisoned write counts as poisoned, any other as written (even
+when an unrelated clear of the row leaves the bit clear), and a write after four
+or more waiting cycles also counts as delayed.
 
 Stores and invalidations
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -428,13 +442,16 @@ Update of an entry for a retired address A (all arithmetic on 28 bits):
 - Entry invalid or tag different: allocate with the new tag, last = A,
   stride = 0, conf = 0.
 - Row in the drop record of its bank: last = A only, and the record is
-  cleared, because the dropped load's address was never seen.
+  cleared, because the dropped load's address was never seen. The record holds
+  the row alone, is cleared by the next update of that row whatever it does, and
+  a newer drop in the bank replaces it.
 - Otherwise d = A - last. If d equals the sign-extended stride, conf rises by
   one (saturating at 7). If not, conf = 0 and stride = d when d fits 16 signed
   bits, else 0. Then last = A.
 
 After the update, an entry with conf at or above the configured threshold
 requests a claim with start address A + stride (48 bits) and its PC bits 33:2.
+A merged pair claims with lane 1's PC and address.
 Of two requests in one cycle, the one of the lower table bank is sent and the
 other is dropped; the entry's next update retries.
 
@@ -444,7 +461,8 @@ tag.
 
 Training is done only while the configuration enables it and the sweep is over.
 A retiring load that is not trained for those reasons is counted as ignored,
-and does not shift the history.
+and does not shift the history. A lane 1 dropped on a bank conflict does shift
+it, so the history stays a record of the retired path.
 
 Configuration ring
 ------------------
@@ -473,13 +491,17 @@ it at the next capture.
 
 Counter snapshots cross back the same way. The ring asks for counters 0 to 15
 in turn, holding the counter number with its request. The core copies that
-counter into its 32-bit snapshot word only between seeing the request and
-raising its acknowledge, and the ring copies the snapshot word into its own
-copy of that counter when the synchronized acknowledge rises. A ring read of a
+counter and its number into its 36-bit snapshot word only between seeing the
+request and raising its acknowledge, and the ring copies the snapshot into its
+own copy of the counter that the snapshot names when the synchronized
+acknowledge rises, then asks for the next number. Naming the counter in the
+snapshot keeps the copies right when a core reset answers one request twice. A ring read of a
 counter returns that copy, which is at most one round of 16 handshakes old
 (about 100 ring cycles).
 
-All signals that cross are held levels, each through a two-flop ``lap_sync``.
+All signals that cross are held levels, each through a two-flop ``lap_sync``,
+and each side samples a held word one cycle after the synchronized request or
+acknowledge that qualifies it. Synchronizers that carry data are not reset.
 
 Floorplan and clocking
 ----------------------
