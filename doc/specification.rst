@@ -234,8 +234,8 @@ Claims
 ~~~~~~
 
 The trainer sends at most one claim a cycle: PC, stride, start address
-(retired address plus stride), table index and tag. The slots act on it in the
-cycle after the trainer's request register:
+(retired address plus stride), table index and tag. A retire in cycle T claims
+in cycle T+5, and the slots act on the claim as follows:
 
 1. A valid slot with the same PC and the same stride: nothing happens.
 2. A valid slot with the same PC and another stride: the slot takes the new
@@ -421,11 +421,13 @@ Stage   Cycle   Work
 R0      T       retire on the port, taken by the port register
 R1      T+1     history, hash, pairing of the lanes; the row goes to the
                 bank's read port
-R2      T+2     entry read, forwarded from the bank's two younger writes (the
-                one in R3 this cycle and the one written last cycle); update;
-                claim decision; result registered
-R3      T+3     write port writes the entry; the claim request register is
-                loaded
+R2      T+2     entry read; valid, tag and last address forwarded from the
+                bank's three younger updates (in R3, in R4, and written last
+                cycle); tag compare and the difference A - last
+R3      T+3     stride and confidence forwarded from the write stage; update;
+                result registered
+R4      T+4     write port writes the entry; the claim request register is
+                loaded, so the slots see the claim in cycle T+5
 ======  ======  ==============================================================
 
 Lane pairing in R1:
@@ -456,8 +458,9 @@ Of two requests in one cycle, the one of the lower table bank is sent and the
 other is dropped; the entry's next update retries.
 
 A confidence clear from the slots enters R1 of its bank in a cycle that no lane
-uses that bank, and in R2 sets conf to 0 if the entry is valid with the same
-tag.
+uses that bank, and in R3 sets conf to 0 if the entry is valid with the same
+tag. The configured threshold is registered in the trainer, so a new value
+applies one cycle after it reaches the core.
 
 Training is done only while the configuration enables it and the sweep is over.
 A retiring load that is not trained for those reasons is counted as ignored,
@@ -573,9 +576,11 @@ the ring ports. "Registered" means driven from flops of the sending unit.
 Signals                From, to             Meaning and timing
 =====================  ===================  ==================================================
 ``cfg_*``              ring, all            core copy of the configuration, registered
-``prq_bank``,          pipe, banks          P1, from the pipe's port register: one-hot bank
-``prq_row``,                                of a valid probe, row a[12:6] and tag a[47:13]
-``prq_tag``
+``prq_bank``,          pipe, banks          P1, from the pipe's port register, where the bank
+``prq_row``,                                hash is computed ahead of the register: one-hot
+``prq_tag``                                 bank of a valid probe, one copy of the row a[12:6]
+                                            for each bank (zero for the other banks) and tag
+                                            a[47:13]
 ``res_valid``,         bank, pipes          registered at the end of P2: the bank served a
 ``res_pipe``,                               probe of pipe ``res_pipe``, with the tag compare
 ``res_hit``,                                and valid bit (``res_hit``) and the data word

@@ -1,5 +1,5 @@
 module kanjira_lap #(
-  parameter int STREAM_SLOTS = 16
+  parameter int STREAM_SLOTS = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -94,6 +94,11 @@ module kanjira_lap #(
   // slots and run-ahead
   logic [SLOTS-1:0]    fetch_ready;
   logic [SLOTS*48-1:0] fetch_addr;
+  logic [SLOTS*3-1:0]  fetch_bank;
+  logic [SLOTS-1:0]    fetch_moved;
+  logic [SLOTS-1:0]    fetch_after_ready;
+  logic [SLOTS*3-1:0]  fetch_after_bank;
+  logic [SLOTS*7-1:0]  fetch_after_row;
   logic [SLOTS-1:0]    fetch_issue;
 
   // store words and invalidated line
@@ -116,7 +121,7 @@ module kanjira_lap #(
 
   // probe pipes and banks
   logic [23:0]  prq_bank;
-  logic [20:0]  prq_row;
+  logic [167:0] prq_row;
   logic [104:0] prq_tag;
   logic [7:0]   res_valid;
   logic [15:0]  res_pipe;
@@ -187,6 +192,11 @@ module kanjira_lap #(
     .stw_word         (stw_word),
     .fetch_ready      (fetch_ready),
     .fetch_addr       (fetch_addr),
+    .fetch_bank       (fetch_bank),
+    .fetch_moved      (fetch_moved),
+    .fetch_after_ready (fetch_after_ready),
+    .fetch_after_bank (fetch_after_bank),
+    .fetch_after_row  (fetch_after_row),
     .fetch_issue      (fetch_issue),
     .ev_prediction    (ev_prediction),
     .ev_claim         (ev_claim),
@@ -202,6 +212,11 @@ module kanjira_lap #(
     .rst             (rst),
     .fetch_ready     (fetch_ready),
     .fetch_addr      (fetch_addr),
+    .fetch_bank      (fetch_bank),
+    .fetch_moved     (fetch_moved),
+    .fetch_after_ready (fetch_after_ready),
+    .fetch_after_bank  (fetch_after_bank),
+    .fetch_after_row   (fetch_after_row),
     .fetch_issue     (fetch_issue),
     .entry_busy      (entry_busy),
     .entry_row       (entry_row),
@@ -251,7 +266,7 @@ module kanjira_lap #(
       .prb_hit           (prb_hit[pipe]),
       .prb_data          (prb_data[pipe*64 +: 64]),
       .prq_bank          (prq_bank[pipe*8 +: 8]),
-      .prq_row           (prq_row[pipe*7 +: 7]),
+      .prq_row           (prq_row[pipe*56 +: 56]),
       .prq_tag           (prq_tag[pipe*35 +: 35]),
       .res_valid         (res_valid),
       .res_pipe          (res_pipe),
@@ -279,7 +294,7 @@ module kanjira_lap #(
       .rst              (rst),
       .scan_en          (scan_en),
       .prq_valid        ({prq_bank[16 + bank], prq_bank[8 + bank], prq_bank[bank]}),
-      .prq_row          (prq_row),
+      .prq_row          ({prq_row[112 + bank*7 +: 7], prq_row[56 + bank*7 +: 7], prq_row[bank*7 +: 7]}),
       .prq_tag          (prq_tag),
       .res_valid        (res_valid[bank]),
       .res_pipe         (res_pipe[bank*2 +: 2]),

@@ -41,16 +41,27 @@ module lap_bank #(
     return word[2:0] ^ word[5:3] ^ word[8:6] ^ word[11:9];
   endfunction
 
+  function automatic logic [3:0] lowest(input logic [3:0] entries);
+    return {entries[3] & ~|entries[2:0], entries[2] & ~|entries[1:0], entries[1] & ~entries[0], entries[0]};
+  endfunction
+
   logic [127:0]     valid;
   logic [2:0]       request;
   logic [3:0]       busy;
   logic [3:0]       loaded;
   logic [3:0]       poisoned;
+  logic [3:0]       poisoned_next;
   logic [3:0]       poison_hit;
   logic [3:0][2:0]  waited;
   logic [3:0]       late;
   logic [3:0][34:0] entry_tag;
   logic [3:0][63:0] entry_data;
+  logic [3:0]       fill_pick;
+  logic             fill_fresh;
+  logic [3:0]       allocate;
+  logic [3:0]       returning;
+  logic [3:0]       fill_load;
+  logic [3:0]       fill_fail;
 
   // valid read of each probe
   always_comb begin
@@ -62,7 +73,6 @@ module lap_bank #(
   // grant, the only block that the functional ECO rewrites
   logic [1:0] turn;
   logic [2:0] grant;
-  logic [3:0] fill_pick;
   logic       fill_write;
   logic [3:0] write_entry;
 
@@ -82,15 +92,43 @@ module lap_bank #(
       default: grant = {request[2] & ~request[0] & ~request[1], request[1] & ~request[0], request[0]};
     endcase
 
-    // lowest returned entry, written only in an idle bank
-    fill_pick[0] = loaded[0];
-    fill_pick[1] = loaded[1] & ~loaded[0];
-    fill_pick[2] = loaded[2] & ~|loaded[1:0];
-    fill_pick[3] = loaded[3] & ~|loaded[2:0];
-    fill_write = |loaded & ~|request;
+    // the held candidate is written only in an idle bank
+    fill_write = |fill_pick & ~|request;
   end
 
   assign write_entry = fill_pick & {4{fill_write}};
+
+  // next fill candidate
+  logic [3:0] held;
+  logic [3:0] drained;
+  logic [3:0] held_pick;
+  logic [3:0] drained_pick;
+
+  // the candidate is prepared for both outcomes of this cycle's write, so the late write decision only selects
+  always_comb begin
+    held = loaded | fill_load;
+    drained = (loaded & ~fill_pick) | fill_load;
+    held_pick = lowest(held);
+    drained_pick = lowest(drained);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_pick <= '0;
+    end else if (fill_write) begin
+      fill_pick <= drained_pick;
+    end else begin
+      fill_pick <= held_pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_write) begin
+      fill_fresh <= ~|(drained_pick & poisoned_next);
+    end else begin
+      fill_fresh <= ~|(held_pick & poisoned_next);
+    end
+  end
 
   // macro port
   logic [6:0]  probe_row;
@@ -98,7 +136,6 @@ module lap_bank #(
   logic [6:0]  fill_row;
   logic [34:0] fill_tag;
   logic [63:0] fill_data;
-  logic        fill_stale;
   logic        fill_poisoned;
   logic [6:0]  macro_row;
   logic        macro_enable;
@@ -121,7 +158,6 @@ module lap_bank #(
       fill_tag |= {35{fill_pick[entry]}} & entry_tag[entry];
       fill_data |= {64{fill_pick[entry]}} & entry_data[entry];
     end
-    fill_stale = |(fill_pick & poisoned);
     fill_poisoned = |(fill_pick & (poisoned | poison_hit));
   end
 
@@ -199,43 +235,50 @@ module lap_bank #(
     end
   end
 
-  // valid bits
-  logic [127:0] clear;
-  logic [127:0] set;
+  // row decode, split into eight groups of sixteen rows
+  logic [4:0]       clear_valid;
+  logic [4:0][6:0]  clear_row;
+  logic [4:0][7:0]  clear_group;
+  logic [4:0][15:0] clear_line;
+  logic [7:0]       write_group;
+  logic [15:0]      write_line;
 
-  always_comb begin
-    clear = '0;
-    for (int word = 0; word < 4; word++) begin
-      if (store_here[word]) begin
-        clear[store_row[word]] = 1'b1;
-      end
-    end
-    if (invl_valid) begin
-      clear[invl_line[6:0]] = 1'b1;
-    end
+  assign clear_valid = {invl_valid, store_here};
+  assign clear_row = {invl_line[6:0], store_row};
 
-    // a poison match in the write cycle also clears this row, so only the held flag gates the set
-    set = '0;
-    if (fill_write && !fill_stale) begin
-      set[fill_row] = 1'b1;
-    end
+  for (genvar source = 0; source < 5; source++) begin : g_clear
+    assign clear_group[source] = {8{clear_valid[source]}} & (8'd1 << clear_row[source][6:4]);
+    assign clear_line[source] = 16'd1 << clear_row[source][3:0];
   end
 
-  // a clear beats a set on the same row
+  assign write_group = {8{fill_write}} & (8'd1 << fill_row[6:4]);
+  assign write_line = 16'd1 << fill_row[3:0];
+
+  // valid bits
+  logic [127:0][4:0] clear_hit;
+  logic [127:0]      clear;
+  logic [127:0]      write;
+
+  for (genvar row = 0; row < 128; row++) begin : g_row
+    for (genvar source = 0; source < 5; source++) begin : g_source
+      assign clear_hit[row][source] = clear_group[source][row / 16] & clear_line[source][row % 16];
+    end
+    assign clear[row] = |clear_hit[row];
+    assign write[row] = write_group[row / 16] & write_line[row % 16];
+  end
+
+  // a poisoned fill writes its row invalid, and a clear beats a set on the same row
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= '0;
     end else begin
-      valid <= (valid | set) & ~clear;
+      for (int row = 0; row < 128; row++) begin
+        valid[row] <= (write[row] ? fill_fresh : valid[row]) & ~clear[row];
+      end
     end
   end
 
   // fill entries
-  logic [3:0] allocate;
-  logic [3:0] returning;
-  logic [3:0] fill_load;
-  logic [3:0] fill_fail;
-
   always_comb begin
     for (int entry = 0; entry < 4; entry++) begin
       allocate[entry] = alloc_valid && alloc_bank == 3'(BANK) && alloc_entry == 2'(entry);
@@ -252,19 +295,16 @@ module lap_bank #(
       loaded <= '0;
     end else begin
       busy <= allocate | (busy & ~fill_fail & ~write_entry);
-      loaded <= fill_load | (loaded & ~write_entry);
+      loaded <= fill_write ? drained : held;
     end
   end
 
   // poison flags and wait counters
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 4; entry++) begin
-      if (allocate[entry]) begin
-        poisoned[entry] <= 1'b0;
-      end else if (poison_hit[entry]) begin
-        poisoned[entry] <= 1'b1;
-      end
+  assign poisoned_next = ~allocate & (poisoned | poison_hit);
 
+  always_ff @(posedge clk) begin
+    poisoned <= poisoned_next;
+    for (int entry = 0; entry < 4; entry++) begin
       if (fill_load[entry]) begin
         waited[entry] <= '0;
       end else if (loaded[entry] && waited[entry] != 3'd7) begin

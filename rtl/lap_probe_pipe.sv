@@ -14,7 +14,7 @@ module lap_probe_pipe #(
   output logic [63:0]  prb_data,
 
   output logic [7:0]   prq_bank,
-  output logic [6:0]   prq_row,
+  output logic [55:0]  prq_row,
   output logic [34:0]  prq_tag,
 
   input  logic [7:0]   res_valid,
@@ -36,17 +36,27 @@ module lap_probe_pipe #(
   output logic         ev_probe_conflict
 );
 
-  // probe port register
-  logic        p1_valid;
-  logic [47:0] p1_addr;
-  logic [1:0]  p1_size;
-  logic [5:0]  p1_tag;
+  // probe port register, loaded with the bank already chosen
+  logic [2:0]      probe_bank;
+  logic [7:0]      probe_hot;
+  logic            p1_valid;
+  logic [47:0]     p1_addr;
+  logic [1:0]      p1_size;
+  logic [5:0]      p1_tag;
+  logic [7:0]      p1_bank;
+  logic [7:0][6:0] p1_row;
+  logic            p1_fits;
+
+  assign probe_bank = prb_addr[5:3] ^ prb_addr[8:6] ^ prb_addr[11:9] ^ prb_addr[14:12];
+  assign probe_hot = {8{prb_valid}} & (8'd1 << probe_bank);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       p1_valid <= 1'b0;
+      p1_bank <= '0;
     end else begin
       p1_valid <= prb_valid;
+      p1_bank <= probe_hot;
     end
   end
 
@@ -56,13 +66,16 @@ module lap_probe_pipe #(
     p1_tag <= prb_tag;
   end
 
-  // bank request
-  logic [2:0] p1_bank;
-  logic       p1_fits;
+  // each bank has its own copy of the row, which stays zero unless the probe addresses that bank
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 8; bank++) begin
+      p1_row[bank] <= {7{probe_hot[bank]}} & prb_addr[12:6];
+    end
+  end
 
-  assign p1_bank = p1_addr[5:3] ^ p1_addr[8:6] ^ p1_addr[11:9] ^ p1_addr[14:12];
-  assign prq_bank = {8{p1_valid}} & (8'd1 << p1_bank);
-  assign prq_row = p1_addr[12:6];
+  // bank request
+  assign prq_bank = p1_bank;
+  assign prq_row = p1_row;
   assign prq_tag = p1_addr[47:13];
 
   // access lies in one word
@@ -80,7 +93,7 @@ module lap_probe_pipe #(
   logic [47:0] p2_agu_addr;
   logic        p2_valid;
   logic [47:0] p2_addr;
-  logic [2:0]  p2_bank;
+  logic [7:0]  p2_bank;
   logic        p2_fits;
   logic [5:0]  p2_tag;
 
@@ -88,16 +101,17 @@ module lap_probe_pipe #(
     if (rst) begin
       p2_agu_valid <= 1'b0;
       p2_valid <= 1'b0;
+      p2_bank <= '0;
     end else begin
       p2_agu_valid <= agu_valid;
       p2_valid <= p1_valid;
+      p2_bank <= p1_bank;
     end
   end
 
   always_ff @(posedge clk) begin
     p2_agu_addr <= agu_addr;
     p2_addr <= p1_addr;
-    p2_bank <= p1_bank;
     p2_fits <= p1_fits;
     p2_tag <= p1_tag;
   end
@@ -114,7 +128,7 @@ module lap_probe_pipe #(
   logic        p3_agu_valid;
   logic        p3_match;
   logic        p3_usable;
-  logic [2:0]  p3_bank;
+  logic [7:0]  p3_bank;
   logic [5:0]  p3_tag;
   logic [47:0] p3_delta;
 
@@ -122,31 +136,39 @@ module lap_probe_pipe #(
     if (rst) begin
       p3_valid <= 1'b0;
       p3_agu_valid <= 1'b0;
+      p3_bank <= '0;
     end else begin
       p3_valid <= p2_valid;
       p3_agu_valid <= p2_agu_valid;
+      p3_bank <= p2_bank;
     end
   end
 
   always_ff @(posedge clk) begin
     p3_match <= p2_agu_valid & p2_equal;
     p3_usable <= p2_agu_valid & p2_equal & p2_fits;
-    p3_bank <= p2_bank;
     p3_tag <= p2_tag;
     p3_delta <= p2_delta;
   end
 
   // bank result select
-  logic        served;
+  logic        bank_hit;
   logic        hit;
   logic        lost;
   logic [63:0] word;
 
-  // p3_valid keeps an idle pipe's unknown address out of the outputs in four-state simulation
-  assign served = res_valid[p3_bank] && res_pipe[p3_bank*2 +: 2] == 2'(PIPE);
-  assign hit = p3_valid & served & res_hit[p3_bank] & p3_usable;
-  assign lost = p3_valid & res_lost[p3_bank*3 + PIPE];
-  assign word = res_data[p3_bank*64 +: 64];
+  always_comb begin
+    bank_hit = 1'b0;
+    lost = 1'b0;
+    word = '0;
+    for (int bank = 0; bank < 8; bank++) begin
+      bank_hit |= p3_bank[bank] & res_valid[bank] & res_hit[bank] & (res_pipe[bank*2 +: 2] == 2'(PIPE));
+      lost |= p3_bank[bank] & res_lost[bank*3 + PIPE];
+      word |= {64{p3_bank[bank]}} & res_data[bank*64 +: 64];
+    end
+  end
+
+  assign hit = bank_hit & p3_usable;
 
   // output registers
   logic conflict;
@@ -157,7 +179,7 @@ module lap_probe_pipe #(
       prb_data <= '0;
     end else begin
       prb_hit <= hit;
-      prb_data <= hit ? word : '0;
+      prb_data <= {64{hit}} & word;
     end
   end
 

@@ -5,7 +5,14 @@ module lap_runahead #(
   input  logic                rst,
 
   input  logic [SLOTS-1:0]    fetch_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [SLOTS*48-1:0] fetch_addr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [SLOTS*3-1:0]  fetch_bank,
+  input  logic [SLOTS-1:0]    fetch_moved,
+  input  logic [SLOTS-1:0]    fetch_after_ready,
+  input  logic [SLOTS*3-1:0]  fetch_after_bank,
+  input  logic [SLOTS*7-1:0]  fetch_after_row,
   output logic [SLOTS-1:0]    fetch_issue,
 
   input  logic [31:0]         entry_busy,
@@ -68,38 +75,100 @@ module lap_runahead #(
     end
   endfunction
 
-  // each slot checks its next word against its bank's fill entries, so the cancel is known when the pick is.
+  // fill entry state, registered here a cycle after the banks
+  logic [31:0]  busy_seen;
+  logic [223:0] row_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy_seen <= '0;
+    end else begin
+      busy_seen <= entry_busy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_seen <= entry_row;
+  end
+
+  // the last two picks are not yet in busy_seen, so they are held here and counted as busy
+  logic        picked_valid;
+  logic [2:0]  picked_bank;
+  logic [1:0]  picked_entry;
+  logic [6:0]  picked_row;
+  logic        older_valid;
+  logic [2:0]  older_bank;
+  logic [1:0]  older_entry;
+  logic [6:0]  older_row;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      older_valid <= 1'b0;
+    end else begin
+      older_valid <= picked_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    older_bank <= picked_bank;
+    older_entry <= picked_entry;
+    older_row <= picked_row;
+  end
+
+  // free entries of each bank, lowest first
+  logic [3:0] taken [8];
+  logic [7:0] bank_open;
+  logic [1:0] bank_entry [8];
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      taken[b] = busy_seen[b*4 +: 4];
+      if (picked_valid && picked_bank == 3'(b)) begin
+        taken[b][picked_entry] = 1'b1;
+      end
+      if (older_valid && older_bank == 3'(b)) begin
+        taken[b][older_entry] = 1'b1;
+      end
+      bank_open[b] = !(&taken[b]);
+      casez (taken[b])
+        4'b???0: bank_entry[b] = 2'd0;
+        4'b??01: bank_entry[b] = 2'd1;
+        4'b?011: bank_entry[b] = 2'd2;
+        default: bank_entry[b] = 2'd3;
+      endcase
+    end
+  end
+
+  // each slot checks the word it would fetch against the fill entries of its bank
+  // a slot that advances in this cycle offers the element after its next one
   logic [2:0]       slot_bank [SLOTS];
-  logic [3:0]       slot_busy [SLOTS];
-  logic [27:0]      slot_rows [SLOTS];
+  logic [6:0]       slot_row [SLOTS];
   logic [SLOTS-1:0] conflict;
   logic [1:0]       slot_entry [SLOTS];
   logic [SLOTS-1:0] candidate;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      logic [7:0] bank_hot;
-      logic [6:0] row;
-      slot_bank[s] = fetch_addr[s*48+3 +: 3] ^ fetch_addr[s*48+6 +: 3] ^ fetch_addr[s*48+9 +: 3] ^ fetch_addr[s*48+12 +: 3];
-      bank_hot = 8'd1 << slot_bank[s];
-      row = fetch_addr[s*48+6 +: 7];
-      slot_busy[s] = '0;
-      slot_rows[s] = '0;
-      for (int b = 0; b < 8; b++) begin
-        slot_busy[s] = slot_busy[s] | ({4{bank_hot[b]}} & entry_busy[b*4 +: 4]);
-        slot_rows[s] = slot_rows[s] | ({28{bank_hot[b]}} & entry_row[b*28 +: 28]);
+      logic [3:0]  busy;
+      logic [27:0] rows;
+      if (fetch_issue[s]) begin
+        slot_bank[s] = fetch_after_bank[s*3 +: 3];
+        slot_row[s] = fetch_after_row[s*7 +: 7];
+        candidate[s] = fetch_after_ready[s];
+      end else begin
+        slot_bank[s] = fetch_bank[s*3 +: 3];
+        slot_row[s] = fetch_addr[s*48+6 +: 7];
+        candidate[s] = fetch_ready[s];
       end
-      conflict[s] = 1'b0;
+      busy = busy_seen[slot_bank[s]*4 +: 4];
+      rows = row_seen[slot_bank[s]*28 +: 28];
+      conflict[s] = (picked_valid && picked_bank == slot_bank[s] && picked_row == slot_row[s])
+                    || (older_valid && older_bank == slot_bank[s] && older_row == slot_row[s]);
       for (int e = 0; e < 4; e++) begin
-        conflict[s] = conflict[s] || (slot_busy[s][e] && slot_rows[s][e*7 +: 7] == row);
+        conflict[s] = conflict[s] || (busy[e] && rows[e*7 +: 7] == slot_row[s]);
       end
-      casez (slot_busy[s])
-        4'b???0: slot_entry[s] = 2'd0;
-        4'b??01: slot_entry[s] = 2'd1;
-        4'b?011: slot_entry[s] = 2'd2;
-        default: slot_entry[s] = 2'd3;
-      endcase
-      candidate[s] = fetch_ready[s] && !(&slot_busy[s]);
+      slot_entry[s] = bank_entry[slot_bank[s]];
+      candidate[s] = candidate[s] && bank_open[slot_bank[s]];
     end
   end
 
@@ -113,14 +182,12 @@ module lap_runahead #(
   always_comb begin
     logic [SLOTS-1:0] upper;
     upper = candidate & after_last;
-    if (!push_room) begin
-      pick = '0;
-    end else if (|upper) begin
+    if (|upper) begin
       pick = lowest(upper);
     end else begin
       pick = lowest(candidate);
     end
-    pick_on = |pick;
+    pick_on = push_room && |candidate;
     for (int s = 0; s < SLOTS; s++) begin
       pick_above[s] = |(pick & lower_than(s));
     end
@@ -134,31 +201,70 @@ module lap_runahead #(
     end
   end
 
-  // picked word
+  // picked word, bank, entry and row
   logic [44:0] word;
   logic [2:0]  bank;
   logic [1:0]  entry;
+  logic [6:0]  row;
 
   always_comb begin
     word = '0;
     bank = '0;
     entry = '0;
+    row = '0;
     for (int s = 0; s < SLOTS; s++) begin
       word = word | ({45{pick[s]}} & fetch_addr[s*48+3 +: 45]);
       bank = bank | ({3{pick[s]}} & slot_bank[s]);
       entry = entry | ({2{pick[s]}} & slot_entry[s]);
+      row = row | ({7{pick[s]}} & slot_row[s]);
     end
   end
 
+  // pick register: in the next cycle the slot advances and the bank allocates
   // a row already in flight in the bank cancels the pick
-  assign fetch_issue = pick & ~conflict;
-  assign alloc_valid = |fetch_issue;
-  assign alloc_bank = bank;
-  assign alloc_entry = entry;
-  assign alloc_word = word;
+  logic [SLOTS-1:0] issue;
+  logic [44:0]      picked_word;
+  logic             picked_after;
+
+  assign issue = pick & ~conflict & {SLOTS{push_room}};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_issue <= '0;
+      picked_valid <= 1'b0;
+    end else begin
+      fetch_issue <= issue;
+      picked_valid <= |issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    picked_word <= word;
+    picked_after <= |(pick & fetch_issue);
+    picked_bank <= bank;
+    picked_entry <= entry;
+    picked_row <= row;
+  end
+
+  // the element after the next one is the slot's faddr once it has advanced, unless faddr has moved,
+  // in which case the slot ignores the pick and the allocation is dropped
+  logic [44:0] after_word;
+
+  always_comb begin
+    after_word = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      after_word = after_word | ({45{fetch_issue[s]}} & fetch_addr[s*48+3 +: 45]);
+    end
+  end
+
+  assign alloc_valid = !rst && picked_valid && !(picked_after && |(fetch_issue & fetch_moved));
+  assign alloc_bank = picked_bank;
+  assign alloc_entry = picked_entry;
+  assign alloc_word = picked_after ? after_word : picked_word;
 
   // request skid buffer, head drives the port
   logic        tail_valid;
+  logic        tail_next;
   logic [49:0] tail;
   logic [49:0] head;
   logic        pop;
@@ -166,12 +272,13 @@ module lap_runahead #(
   logic        head_load;
   logic        tail_load;
 
-  // the data registers load whenever they are free, so the late push reaches only the valid bits.
-  assign push_room = !rst && idle_seen && !tail_valid;
+  // a pick pushes in the next cycle, so it needs the tail free at the end of this one
   assign push = alloc_valid;
   assign pop = fill_req_valid && fill_req_ready;
   assign head_load = !fill_req_valid || pop;
   assign tail_load = fill_req_valid && !pop && !tail_valid;
+  assign tail_next = tail_valid ? !pop : tail_load && push;
+  assign push_room = idle_seen && !tail_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -181,20 +288,16 @@ module lap_runahead #(
       if (head_load) begin
         fill_req_valid <= tail_valid || push;
       end
-      if (tail_valid) begin
-        tail_valid <= !pop;
-      end else begin
-        tail_valid <= tail_load && push;
-      end
+      tail_valid <= tail_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (head_load) begin
-      head <= tail_valid ? tail : {word, bank, entry};
+      head <= tail_valid ? tail : {alloc_word, alloc_bank, alloc_entry};
     end
     if (tail_load) begin
-      tail <= {word, bank, entry};
+      tail <= {alloc_word, alloc_bank, alloc_entry};
     end
   end
 
@@ -219,32 +322,46 @@ module lap_runahead #(
     rsp_error <= fill_rsp_error;
   end
 
-  // store port register, split into words
-  logic [1:0] store_cross;
-
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      store_cross[lane] = {1'b0, st_addr[lane*48 +: 3]} + (4'd1 << st_size[lane*2 +: 2]) > 4'd8;
-    end
-  end
+  // store and invalidation port registers
+  logic [1:0]  store_valid;
+  logic [95:0] store_addr;
+  logic [3:0]  store_size;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stw_valid <= '0;
+      store_valid <= '0;
       invl_valid <= 1'b0;
     end else begin
-      stw_valid <= {st_valid[1] && store_cross[1], st_valid[1], st_valid[0] && store_cross[0], st_valid[0]};
+      store_valid <= st_valid;
       invl_valid <= inv_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      stw_word[lane*90 +: 45] <= st_addr[lane*48+3 +: 45];
-      stw_word[lane*90+45 +: 45] <= st_addr[lane*48+3 +: 45] + 45'd1;
-    end
+    store_addr <= st_addr;
+    store_size <= st_size;
     invl_line <= inv_addr;
   end
+
+  // word split after the register
+  // the increment is written as a carry per bit, so that it maps to a tree rather than a ripple chain.
+  function automatic logic [44:0] plus_one(input logic [44:0] value);
+    for (int i = 0; i < 45; i++) begin
+      plus_one[i] = value[i] ^ (&(value | ~((45'd1 << i) - 45'd1)));
+    end
+  endfunction
+
+  logic [1:0] store_cross;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      store_cross[lane] = {1'b0, store_addr[lane*48 +: 3]} + (4'd1 << store_size[lane*2 +: 2]) > 4'd8;
+      stw_word[lane*90 +: 45] = store_addr[lane*48+3 +: 45];
+      stw_word[lane*90+45 +: 45] = plus_one(store_addr[lane*48+3 +: 45]);
+    end
+  end
+
+  assign stw_valid = {store_valid[1] && store_cross[1], store_valid[1], store_valid[0] && store_cross[0], store_valid[0]};
 
   // events
   always_ff @(posedge clk) begin

@@ -43,6 +43,11 @@ module lap_stream_slots #(
 
   output logic [SLOTS-1:0]    fetch_ready,
   output logic [SLOTS*48-1:0] fetch_addr,
+  output logic [SLOTS*3-1:0]  fetch_bank,
+  output logic [SLOTS-1:0]    fetch_moved,
+  output logic [SLOTS-1:0]    fetch_after_ready,
+  output logic [SLOTS*3-1:0]  fetch_after_bank,
+  output logic [SLOTS*7-1:0]  fetch_after_row,
   input  logic [SLOTS-1:0]    fetch_issue,
 
   output logic [2:0]          ev_prediction,
@@ -52,19 +57,6 @@ module lap_stream_slots #(
   output logic [1:0]          ev_anchor
 );
 
-  // rename lanes at the port
-  logic [2:0]  ren_on;
-  logic [95:0] ren_word;
-  logic [2:0]  ren_claim_pc;
-
-  always_comb begin
-    for (int lane = 0; lane < 3; lane++) begin
-      ren_on[lane] = ren_valid[lane] && !rst;
-      ren_word[lane*32 +: 32] = ren_pc[lane*48+2 +: 32];
-      ren_claim_pc[lane] = ren_word[lane*32 +: 32] == claim_pc;
-    end
-  end
-
   function automatic logic [SLOTS-1:0] lower_than(input int s);
     return (SLOTS'(1) << s) - SLOTS'(1);
   endfunction
@@ -73,6 +65,14 @@ module lap_stream_slots #(
     for (int s = 0; s < SLOTS; s++) begin
       lowest[s] = bits[s] && !(|(bits & lower_than(s)));
     end
+  endfunction
+
+  function automatic logic [2:0] bank_of(input logic [11:0] word);
+    return word[2:0] ^ word[5:3] ^ word[8:6] ^ word[11:9];
+  endfunction
+
+  function automatic logic [11:0] word_after(input logic [14:0] base, input logic [14:0] step);
+    return 12'((base + step) >> 3);
   endfunction
 
   // the element before faddr lies in faddr's word (strides below 8)
@@ -120,37 +120,92 @@ module lap_stream_slots #(
   logic [SLOTS-1:0]    store_released;
   logic [SLOTS-1:0]    anchored_now;
 
-  // claim constants
-  logic [17:0] claim_stride3;
-  logic        claim_zero;
-  logic        claim_narrow;
+  // claim port register
+  logic        taken_valid;
+  logic [31:0] taken_pc;
+  logic [15:0] taken_stride;
+  logic [17:0] taken_stride3;
+  logic        taken_zero;
+  logic        taken_narrow;
+  logic [47:0] taken_addr;
+  logic [8:0]  taken_index;
+  logic [15:0] taken_tag;
+  logic        taken_gclk;
 
-  assign claim_stride3 = {claim_stride[15], claim_stride, 1'b0} + {{2{claim_stride[15]}}, claim_stride};
-  assign claim_zero = claim_stride == 16'd0;
-  assign claim_narrow = !claim_zero && claim_stride[15:3] == {13{claim_stride[15]}};
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken_valid <= 1'b0;
+    end else begin
+      taken_valid <= claim_valid;
+    end
+  end
+
+  lap_clock_gate u_taken_gate (
+    .clk         (clk),
+    .enable      (claim_valid | rst),
+    .test_enable (scan_en),
+    .gclk        (taken_gclk)
+  );
+
+  always_ff @(posedge taken_gclk) begin
+    taken_pc <= claim_pc;
+    taken_stride <= claim_stride;
+    taken_stride3 <= {claim_stride[15], claim_stride, 1'b0} + {{2{claim_stride[15]}}, claim_stride};
+    taken_zero <= claim_stride == 16'd0;
+    taken_narrow <= claim_stride != 16'd0 && claim_stride[15:3] == {13{claim_stride[15]}};
+    taken_addr <= claim_addr;
+    taken_index <= claim_index;
+    taken_tag <= claim_tag;
+  end
+
+  // the next claim compares with the slots as they leave this cycle
+  logic taken_same_pc;
+  logic taken_same_stride;
+
+  assign taken_same_pc = taken_pc == claim_pc;
+  assign taken_same_stride = taken_stride == claim_stride;
+
+  // rename lanes at the port
+  logic [2:0]  ren_on;
+  logic [95:0] ren_word;
+  logic [2:0]  ren_claim_pc;
+
+  always_comb begin
+    for (int lane = 0; lane < 3; lane++) begin
+      ren_on[lane] = ren_valid[lane] && !rst;
+      ren_word[lane*32 +: 32] = ren_pc[lane*48+2 +: 32];
+      ren_claim_pc[lane] = ren_word[lane*32 +: 32] == taken_pc;
+    end
+  end
 
   // run-ahead distance
   logic [3:0] distance;
 
   assign distance = cfg_distance > 4'd8 ? 4'd8 : cfg_distance;
 
-  // store lanes as word ranges
+  // store lanes: first word, the word after it, and whether the store runs into that word
   logic [44:0] store_first [2];
-  logic [44:0] store_last [2];
+  logic [44:0] store_second [2];
   logic [1:0]  store_on;
+  logic [1:0]  store_cross;
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       store_on[lane] = stw_valid[2*lane];
+      store_cross[lane] = stw_valid[2*lane+1];
       store_first[lane] = stw_word[90*lane +: 45];
-      store_last[lane] = stw_valid[2*lane+1] ? stw_word[90*lane+45 +: 45] : stw_word[90*lane +: 45];
+      store_second[lane] = stw_word[90*lane+45 +: 45];
     end
   end
 
-  // AGU reports
-  logic [2:0] rpt_count;
+  // report port register
+  logic [2:0]   report_match_in;
+  logic [143:0] report_delta_in;
 
-  assign rpt_count = rpt_valid & rpt_agu;
+  always_ff @(posedge clk) begin
+    report_match_in <= rpt_match;
+    report_delta_in <= rpt_delta;
+  end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic        valid;
@@ -184,13 +239,13 @@ module lap_stream_slots #(
     );
 
     always_ff @(posedge gclk) begin
-      pc <= claim_pc;
-      stride <= claim_stride;
-      stride3 <= claim_stride3;
-      zero <= claim_zero;
-      narrow <= claim_narrow;
-      index <= claim_index;
-      ttag <= claim_tag;
+      pc <= taken_pc;
+      stride <= taken_stride;
+      stride3 <= taken_stride3;
+      zero <= taken_zero;
+      narrow <= taken_narrow;
+      index <= taken_index;
+      ttag <= taken_tag;
     end
 
     assign slot_valid[s] = valid;
@@ -201,8 +256,17 @@ module lap_stream_slots #(
     assign slot_entry[s*25 +: 25] = {index, ttag};
     assign fetch_addr[s*48 +: 48] = faddr;
 
-    assign claim_same_pc[s] = valid && pc == claim_pc;
-    assign claim_same_stride[s] = stride == claim_stride;
+    // claim compare, registered
+    logic same_pc;
+    logic same_stride;
+
+    always_ff @(posedge clk) begin
+      same_pc <= claim_take[s] ? taken_same_pc : pc == claim_pc;
+      same_stride <= claim_take[s] ? taken_same_stride : stride == claim_stride;
+    end
+
+    assign claim_same_pc[s] = valid && same_pc;
+    assign claim_same_stride[s] = same_stride;
 
     // rename match, registered at the port
     logic [2:0] match;
@@ -225,29 +289,50 @@ module lap_stream_slots #(
       endcase
     end
 
+    // report decode at the port register, for either generation
+    logic [2:0] on [2];
+    logic [2:0] missed [2];
+    logic [2:0] first_in [2];
+    logic [1:0] miss_in;
+
+    always_comb begin
+      for (int g = 0; g < 2; g++) begin
+        for (int pipe = 0; pipe < 3; pipe++) begin
+          on[g][pipe] = rpt_valid[pipe] && rpt_agu[pipe] && rpt_slot[pipe*5 +: 5] == 5'(s) && rpt_gen[pipe] == 1'(g);
+          missed[g][pipe] = rpt_valid[pipe] && !rpt_hit[pipe] && rpt_slot[pipe*5 +: 5] == 5'(s) && rpt_gen[pipe] == 1'(g);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int g = 0; g < 2; g++) begin
+        if (rst) begin
+          first_in[g] <= '0;
+          miss_in[g] <= 1'b0;
+        end else begin
+          first_in[g] <= {on[g][2] && !on[g][1] && !on[g][0], on[g][1] && !on[g][0], on[g][0]};
+          miss_in[g] <= |missed[g];
+        end
+      end
+    end
+
     // reports, lowest pipe first
-    logic [2:0]  report_on;
     logic [2:0]  report_first;
-    logic [2:0]  probe_miss;
+    logic        probe_miss;
     logic        report;
     logic        report_match;
     logic        anchor;
     logic [47:0] delta;
 
     always_comb begin
-      for (int pipe = 0; pipe < 3; pipe++) begin
-        report_on[pipe] = rpt_count[pipe] && valid && rpt_slot[pipe*5 +: 5] == 5'(s) && rpt_gen[pipe] == gen;
-        probe_miss[pipe] = rpt_valid[pipe] && !rpt_hit[pipe] && rpt_slot[pipe*5 +: 5] == 5'(s) && rpt_gen[pipe] == gen;
-      end
-      report_first[0] = report_on[0];
-      report_first[1] = report_on[1] && !report_on[0];
-      report_first[2] = report_on[2] && !report_on[1] && !report_on[0];
-      report = |report_on;
-      report_match = |(report_first & rpt_match);
+      report_first = {3{valid}} & (gen ? first_in[1] : first_in[0]);
+      probe_miss = gen ? miss_in[1] : miss_in[0];
+      report = |report_first;
+      report_match = |(report_first & report_match_in);
       anchor = report && (!anchored || !report_match);
       delta = '0;
       for (int pipe = 0; pipe < 3; pipe++) begin
-        delta = delta | ({48{report_first[pipe]}} & rpt_delta[pipe*48 +: 48]);
+        delta = delta | ({48{report_first[pipe]}} & report_delta_in[pipe*48 +: 48]);
       end
     end
 
@@ -282,11 +367,14 @@ module lap_stream_slots #(
 
     // store window: words from ptr's word up to faddr's word, faddr's word excluded
     // faddr lies within eight strides of ptr, so the low 16 word bits tell whether the window is empty.
+    // a store that runs into the next word is caught by its first word, or by its second word being the
+    // window's lowest word, so no word is compared by magnitude twice.
     logic        positive;
     logic        negative;
     logic        window_on;
     logic [45:0] bound_high;
     logic [45:0] bound_low;
+    logic        edge_on;
     logic [1:0]  store_in;
     logic        store_hit;
     logic        store_out;
@@ -297,8 +385,11 @@ module lap_stream_slots #(
       window_on = valid && anchored && (zero ? fetched0 : faddr[18:3] != ptr[18:3]);
       bound_high = positive ? {faddr[47:3], 1'b0} : {ptr[47:3], 1'b1};
       bound_low = negative ? {faddr[47:3], 1'b1} : {ptr[47:3], 1'b0};
+      edge_on = !negative || !(&faddr[47:3]);
       for (int lane = 0; lane < 2; lane++) begin
-        store_in[lane] = store_on[lane] && {store_first[lane], 1'b1} <= bound_high && {store_last[lane], 1'b0} >= bound_low;
+        store_in[lane] = store_on[lane] && {store_first[lane], 1'b1} <= bound_high
+                         && ({store_first[lane], 1'b0} >= bound_low
+                             || (store_cross[lane] && edge_on && (negative ? store_first[lane] == faddr[47:3] : store_second[lane] == ptr[47:3])));
       end
       store_hit = window_on && |store_in;
       store_out = store_hit && cfg_store_limit != 4'd0 && {1'b0, stores} + 5'd1 >= {1'b0, cfg_store_limit};
@@ -320,7 +411,6 @@ module lap_stream_slots #(
     assign {faddr_carry, faddr_plus} = {1'b0, faddr} + {1'b0, {32{stride[15]}}, stride};
     assign wrap = faddr_carry ^ stride[15];
 
-    // the pick arrives late from the run-ahead engine, so the window state is formed for both outcomes and selected last.
     logic       advance;
     logic       restart;
     logic [3:0] ahead_up;
@@ -341,8 +431,15 @@ module lap_stream_slots #(
     logic       valid_next;
     logic       anchored_next;
 
+    // the pick was made a cycle ago on the old faddr, so a slot whose faddr has moved since ignores it
+    // (a stride-0 slot that rename overtakes keeps its faddr)
+    logic       moved;
+    logic       after_ready;
+    logic [2:0] after_bank;
+    logic [6:0] after_row;
+
     always_comb begin
-      advance = fetch_issue[s] || self_advance;
+      advance = (fetch_issue[s] && !moved) || self_advance;
       restart = claim_take[s] || anchor;
       ahead_up = ahead + 4'd1;
       over_hold = {2'b00, step} > ahead;
@@ -353,7 +450,7 @@ module lap_stream_slots #(
       stopped_advance = !restart && (stopped || (wrap && !over_advance));
       same_hold = same_word(narrow, anchor || over_hold ? ptr_sum[2:0] : faddr[2:0], stride[3:0]);
       same_advance = same_word(narrow, anchor || over_advance ? ptr_sum[2:0] : faddr_plus[2:0], stride[3:0]);
-      fetched0_hold = !restart && fetched0 && !(zero && store_hit) && !(|probe_miss);
+      fetched0_hold = !restart && fetched0 && !(zero && store_hit) && !probe_miss;
       fetched0_advance = !restart && (zero || fetched0_hold);
       valid_next = claim_take[s] || (valid && !release_slot);
       anchored_next = !claim_take[s] && (anchored || anchor);
@@ -361,6 +458,20 @@ module lap_stream_slots #(
       may_hold = may_base && !stopped_hold && ahead_hold < distance && !(zero && fetched0_hold);
       may_advance = may_base && !stopped_advance && ahead_advance < distance && !(zero && fetched0_advance);
       follow = anchor || (advance ? over_advance : over_hold);
+    end
+
+    // element after the next one, so that a slot can be picked again in the cycle it advances
+    // faddr kept 2^18 bytes from either end cannot wrap within two strides.
+    logic        clear_of_ends;
+    logic [11:0] after_advance;
+    logic        after_hold_ok;
+    logic        after_advance_ok;
+
+    always_comb begin
+      clear_of_ends = !(&faddr[47:18]) && |faddr[47:18];
+      after_advance = word_after(faddr[14:0], {stride[13:0], 1'b0});
+      after_hold_ok = may_base && !stopped_hold && {1'b0, ahead_hold} + 5'd1 < {1'b0, distance};
+      after_advance_ok = may_base && !stopped_advance && {1'b0, ahead_advance} + 5'd1 < {1'b0, distance};
     end
 
     // the lanes at the port are compared with this slot as it will be in the next cycle
@@ -387,6 +498,8 @@ module lap_stream_slots #(
         fetched0 <= 1'b0;
         stopped <= 1'b0;
         self_advance <= 1'b0;
+        moved <= 1'b0;
+        after_ready <= 1'b0;
         stores <= 4'd0;
         fetch_ready[s] <= 1'b0;
       end else begin
@@ -400,6 +513,8 @@ module lap_stream_slots #(
         stopped <= advance ? stopped_advance : stopped_hold;
         self_advance <= advance ? may_advance && same_advance : may_hold && same_hold;
         fetch_ready[s] <= advance ? may_advance && !same_advance : may_hold && !same_hold;
+        moved <= claim_take[s] || anchor || (follow && !zero);
+        after_ready <= !claim_take[s] && !follow && !zero && !narrow && clear_of_ends && (advance ? after_advance_ok : after_hold_ok);
         // a restride keeps the store count
         if (claim_take[s] && !valid) begin
           stores <= 4'd0;
@@ -409,19 +524,41 @@ module lap_stream_slots #(
       end
     end
 
+    // bank of the next element, hashed from each source of faddr
+    logic [2:0] bank;
+
     always_ff @(posedge clk) begin
       if (claim_take[s]) begin
-        ptr <= claim_addr;
-        faddr <= claim_addr;
+        ptr <= taken_addr;
+        faddr <= taken_addr;
+        bank <= bank_of(taken_addr[14:3]);
       end else begin
         ptr <= ptr_sum;
         if (follow) begin
           faddr <= ptr_sum;
+          bank <= bank_of(ptr_sum[14:3]);
         end else if (advance) begin
           faddr <= faddr_plus;
+          bank <= bank_of(faddr_plus[14:3]);
         end
       end
     end
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        after_bank <= bank_of(after_advance);
+        after_row <= after_advance[9:3];
+      end else begin
+        after_bank <= bank_of(faddr_plus[14:3]);
+        after_row <= faddr_plus[12:6];
+      end
+    end
+
+    assign fetch_bank[s*3 +: 3] = bank;
+    assign fetch_moved[s] = moved;
+    assign fetch_after_ready[s] = after_ready;
+    assign fetch_after_bank[s*3 +: 3] = after_bank;
+    assign fetch_after_row[s*7 +: 7] = after_row;
   end
 
   // rename port register
@@ -437,14 +574,14 @@ module lap_stream_slots #(
 
   always_comb begin
     free_first = lowest(~slot_valid);
-    if (!claim_valid) begin
+    if (!taken_valid) begin
       claim_take = '0;
     end else if (|claim_same_pc) begin
       claim_take = claim_same_pc & ~claim_same_stride;
     end else begin
       claim_take = free_first;
     end
-    claim_refused = claim_valid && !(|claim_same_pc) && &slot_valid;
+    claim_refused = taken_valid && !(|claim_same_pc) && &slot_valid;
   end
 
   // refusal hand, kept as a mask of the slots at or after it

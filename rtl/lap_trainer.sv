@@ -35,13 +35,6 @@ module lap_trainer (
     fits_stride = (&high) | ~(|high);
   endfunction
 
-  // a + b == sum, from the carry each bit needs and the carry the bit below gives
-  function automatic logic sum_equal(input logic [27:0] a, input logic [27:0] b, input logic [27:0] sum);
-    logic [27:0] carry;
-    carry = {(a[26:0] & b[26:0]) | ((a[26:0] | b[26:0]) & ~sum[26:0]), 1'b0};
-    sum_equal = (a ^ b ^ sum) == carry;
-  endfunction
-
   // sweep after reset
   logic       sweeping;
   logic [6:0] sweep_row;
@@ -131,7 +124,7 @@ module lap_trainer (
   assign unconf_ready = ~rst & ~sweeping & ~(lane_live[0] & (lane_index[0][1:0] == clear_bank)) & ~(lane_live[1] & (lane_index[1][1:0] == clear_bank));
   assign clear_take = unconf_valid & unconf_ready;
 
-  // update stage, one lane register each
+  // read stage, one lane register each
   logic             stage_gclk;
   logic             stage_lane0;
   logic             stage_lane1;
@@ -183,12 +176,50 @@ module lap_trainer (
   logic [27:0] merge_delta;
   logic        merge_fits;
   logic        merge_zero;
-  logic [27:0] merge_last;
 
   assign merge_delta = stage_addr[1][27:0] - stage_addr[0][27:0];
   assign merge_fits = fits_stride(merge_delta[27:15]);
   assign merge_zero = merge_delta == '0;
-  assign merge_last = {stage_addr[0][26:0], 1'b0} - stage_addr[1][27:0];
+
+  // update stage, one lane register each
+  logic             hold_gclk;
+  logic             hold_lane0;
+  logic             hold_lane1;
+  logic             hold_merged;
+  logic [15:0]      hold_merge_delta;
+  logic             hold_merge_fits;
+  logic             hold_merge_zero;
+  logic [1:0][1:0]  hold_bank;
+  logic [1:0][31:0] hold_pc;
+  logic [1:0][47:0] hold_addr;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_lane0 <= 1'b0;
+      hold_lane1 <= 1'b0;
+    end else begin
+      hold_lane0 <= stage_lane0;
+      hold_lane1 <= stage_lane1;
+    end
+  end
+
+  lap_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (stage_lane0 | stage_lane1),
+    .test_enable (scan_en),
+    .gclk        (hold_gclk)
+  );
+
+  always_ff @(posedge hold_gclk) begin
+    hold_merged <= stage_merged;
+    hold_merge_delta <= merge_delta[15:0];
+    hold_merge_fits <= merge_fits;
+    hold_merge_zero <= merge_zero;
+    hold_bank[0] <= stage_index[0][1:0];
+    hold_bank[1] <= stage_index[1][1:0];
+    hold_pc <= stage_pc;
+    hold_addr <= stage_addr;
+  end
 
   // table bank pipelines
   logic        write_enable [4];
@@ -210,6 +241,7 @@ module lap_trainer (
     logic        op_drop;
     logic        op_refresh;
     logic [6:0]  op_row;
+    logic        forward_update;
     logic        forward_write;
     logic        forward_last;
     logic [63:0] last_data;
@@ -218,26 +250,47 @@ module lap_trainer (
     logic [6:0]  drop_row;
     logic        refresh_next;
 
-    logic [63:0] entry;
+    logic [44:0] head;
+    logic [18:0] tail;
     logic        entry_hit;
     logic [27:0] first_addr;
     logic [27:0] last_addr;
     logic [15:0] op_tag;
-    logic [27:0] stride_wide;
     logic [15:0] delta_low;
-    logic        borrow;
     logic [12:0] first_above;
     logic [12:0] first_below;
+
+    logic        update_gclk;
+    logic        update_valid;
+    logic        update_clear;
+    logic        update_merged;
+    logic        update_refresh;
+    logic        update_forward;
+    logic        update_hit;
+    logic        update_same;
+    logic        update_below;
+    logic        update_above;
+    logic        update_sign;
+    logic [6:0]  update_row;
+    logic [44:0] update_head;
+    logic [18:0] update_tail;
+    logic [15:0] update_delta;
+
+    logic [15:0] stride;
+    logic [2:0]  conf;
+    logic        borrow;
     logic        first_fits;
+    logic        first_equal;
+    logic        merge_equal;
     logic        first_matches;
-    logic        merge_repeats;
     logic        merge_entry;
+    logic        merge_repeats;
     logic        merge_matches;
     logic [15:0] step_stride;
     logic [2:0]  step_conf;
     logic [15:0] new_stride;
     logic [2:0]  new_conf;
-    logic [63:0] result;
+    logic [18:0] result_tail;
 
     // read address
     assign use_lane0 = lane_live[0] & (lane_index[0][1:0] == bank);
@@ -281,7 +334,8 @@ module lap_trainer (
       op_drop <= use_lane0 & conflict;
       op_refresh <= refresh_next;
       op_row <= read_row;
-      forward_write <= op_valid & (op_row == read_row);
+      forward_update <= op_valid & (op_row == read_row);
+      forward_write <= update_valid & (update_row == read_row);
       forward_last <= write_enable[bank] & (write_row[bank] == read_row);
     end
 
@@ -295,14 +349,27 @@ module lap_trainer (
       .wdata (write_data[bank])
     );
 
-    // entry with the two writes not yet in the read
+    // valid, tag and last of the entry with the three younger updates applied
+    always_comb begin
+      if (forward_update) begin
+        head = update_head;
+      end else if (forward_write) begin
+        head = write_data[bank][63:19];
+      end else if (forward_last) begin
+        head = last_data[63:19];
+      end else begin
+        head = table_data[63:19];
+      end
+    end
+
+    // stride and confidence of an update still in the next stage are taken there
     always_comb begin
       if (forward_write) begin
-        entry = write_data[bank];
+        tail = write_data[bank][18:0];
       end else if (forward_last) begin
-        entry = last_data;
+        tail = last_data[18:0];
       end else begin
-        entry = table_data;
+        tail = table_data[18:0];
       end
     end
 
@@ -321,56 +388,92 @@ module lap_trainer (
       end
     end
 
-    assign entry_hit = entry[63] & (entry[62:47] == op_tag);
-    assign stride_wide = {{12{entry[18]}}, entry[18:3]};
+    assign entry_hit = head[44] & (head[43:28] == op_tag);
 
-    // deltas and their compares, kept clear of a 28-bit carry chain
-    assign delta_low = first_addr[15:0] - entry[34:19];
-    assign borrow = delta_low[15] ^ first_addr[15] ^ entry[34];
-    assign first_fits = (first_addr[27:15] == entry[46:34]) | (borrow ? (first_below == entry[46:34]) : (first_above == entry[46:34]));
-    assign first_matches = sum_equal(entry[46:19], stride_wide, first_addr);
-    assign merge_repeats = entry[46:19] == merge_last;
-    assign merge_entry = merge_fits & (merge_delta[15:0] == entry[18:3]);
+    // difference to last, kept clear of a 28-bit carry chain
+    assign delta_low = first_addr[15:0] - head[15:0];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        update_valid <= 1'b0;
+      end else begin
+        update_valid <= op_valid;
+      end
+    end
+
+    lap_clock_gate u_update_gate (
+      .clk         (clk),
+      .enable      (op_valid),
+      .test_enable (scan_en),
+      .gclk        (update_gclk)
+    );
+
+    always_ff @(posedge update_gclk) begin
+      update_clear <= op_clear;
+      update_merged <= op_merged;
+      update_refresh <= op_refresh;
+      update_forward <= forward_update;
+      update_hit <= entry_hit;
+      update_same <= first_addr[27:15] == head[27:15];
+      update_below <= first_below == head[27:15];
+      update_above <= first_above == head[27:15];
+      update_sign <= first_addr[15] ^ head[15];
+      update_row <= op_row;
+      update_head <= op_clear ? head : {1'b1, op_tag, last_addr};
+      update_tail <= tail;
+      update_delta <= delta_low;
+    end
+
+    // stride and confidence, forwarded from the write stage
+    assign stride = update_forward ? write_data[bank][18:3] : update_tail[18:3];
+    assign conf = update_forward ? write_data[bank][2:0] : update_tail[2:0];
+    assign first_equal = update_forward ? (write_data[bank][18:3] == update_delta) : (update_tail[18:3] == update_delta);
+    assign merge_equal = update_forward ? (write_data[bank][18:3] == hold_merge_delta) : (update_tail[18:3] == hold_merge_delta);
+    assign borrow = update_delta[15] ^ update_sign;
+    assign first_fits = update_same | (borrow ? update_below : update_above);
+    assign first_matches = first_fits & first_equal;
+    assign merge_repeats = hold_merge_fits & (hold_merge_delta == update_delta);
+    assign merge_entry = hold_merge_fits & merge_equal;
 
     // update, with a merged pair applied lane 0 first
     always_comb begin
-      if (!entry_hit) begin
+      if (!update_hit) begin
         step_stride = '0;
         step_conf = '0;
-        merge_matches = merge_zero;
-      end else if (op_refresh) begin
-        step_stride = entry[18:3];
-        step_conf = entry[2:0];
+        merge_matches = hold_merge_zero;
+      end else if (update_refresh) begin
+        step_stride = stride;
+        step_conf = conf;
         merge_matches = merge_entry;
       end else if (first_matches) begin
-        step_stride = entry[18:3];
-        step_conf = saturate(entry[2:0]);
+        step_stride = stride;
+        step_conf = saturate(conf);
         merge_matches = merge_entry;
       end else begin
-        step_stride = first_fits ? delta_low : '0;
+        step_stride = first_fits ? update_delta : '0;
         step_conf = '0;
-        merge_matches = first_fits ? merge_repeats : merge_zero;
+        merge_matches = first_fits ? merge_repeats : hold_merge_zero;
       end
 
-      if (!op_merged) begin
+      if (!update_merged) begin
         new_stride = step_stride;
         new_conf = step_conf;
       end else if (merge_matches) begin
         new_stride = step_stride;
         new_conf = saturate(step_conf);
       end else begin
-        new_stride = merge_fits ? merge_delta[15:0] : '0;
+        new_stride = hold_merge_fits ? hold_merge_delta : '0;
         new_conf = '0;
       end
     end
 
     always_comb begin
-      if (!op_clear) begin
-        result = {1'b1, op_tag, last_addr, new_stride, new_conf};
-      end else if (entry_hit) begin
-        result = {entry[63:3], 3'd0};
+      if (!update_clear) begin
+        result_tail = {new_stride, new_conf};
+      end else if (update_hit) begin
+        result_tail = {stride, 3'd0};
       end else begin
-        result = entry;
+        result_tail = {stride, conf};
       end
     end
 
@@ -379,13 +482,13 @@ module lap_trainer (
       if (rst) begin
         write_enable[bank] <= 1'b0;
       end else begin
-        write_enable[bank] <= sweeping | op_valid;
+        write_enable[bank] <= sweeping | update_valid;
       end
     end
 
     always_ff @(posedge clk) begin
-      write_row[bank] <= sweeping ? sweep_row : op_row;
-      write_data[bank] <= sweeping ? '0 : result;
+      write_row[bank] <= sweeping ? sweep_row : update_row;
+      write_data[bank] <= sweeping ? '0 : {update_head, result_tail};
       last_data <= write_data[bank];
     end
 
@@ -413,6 +516,7 @@ module lap_trainer (
   logic             final_lane1;
   logic             final_merged;
   logic [1:0][1:0]  final_bank;
+  logic             final_lower;
   logic [1:0][31:0] final_pc;
   logic [1:0][47:0] final_addr;
 
@@ -421,68 +525,104 @@ module lap_trainer (
       final_lane0 <= 1'b0;
       final_lane1 <= 1'b0;
     end else begin
-      final_lane0 <= stage_lane0;
-      final_lane1 <= stage_lane1;
+      final_lane0 <= hold_lane0;
+      final_lane1 <= hold_lane1;
     end
   end
 
   lap_clock_gate u_final_gate (
     .clk         (clk),
-    .enable      (stage_lane0 | stage_lane1),
+    .enable      (hold_lane0 | hold_lane1),
     .test_enable (scan_en),
     .gclk        (final_gclk)
   );
 
   always_ff @(posedge final_gclk) begin
-    final_merged <= stage_merged;
-    final_bank[0] <= stage_index[0][1:0];
-    final_bank[1] <= stage_index[1][1:0];
-    final_pc <= stage_pc;
-    final_addr <= stage_addr;
+    final_merged <= hold_merged;
+    final_bank <= hold_bank;
+    final_lower <= hold_bank[1] < hold_bank[0];
+    final_pc <= hold_pc;
+    final_addr <= hold_addr;
+  end
+
+  // claim candidate of each lane, from the bank that lane updated
+  logic [2:0]       threshold;
+  logic [3:0]       confident;
+  logic [16:0]      start_low [4];
+  logic [1:0]       request;
+  logic [1:0][15:0] candidate_stride;
+  logic [1:0][15:0] candidate_tag;
+  logic [1:0][6:0]  candidate_row;
+  logic [1:0][47:0] candidate_start;
+
+  always_ff @(posedge clk) begin
+    threshold <= cfg_conf_threshold;
+  end
+
+  // the low half of the start address is summed from the last address and stride
+  // each bank writes, so that no bank select sits ahead of the adder
+  for (genvar bank = 0; bank < 4; bank++) begin : g_start
+    assign confident[bank] = write_data[bank][2:0] >= threshold;
+    assign start_low[bank] = {1'b0, write_data[bank][34:19]} + {1'b0, write_data[bank][18:3]};
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic [16:0] low;
+    logic [31:0] high;
+    logic [31:0] high_up;
+    logic [31:0] high_down;
+
+    assign candidate_stride[lane] = write_data[final_bank[lane]][18:3];
+    assign candidate_tag[lane] = write_data[final_bank[lane]][62:47];
+    assign candidate_row[lane] = write_row[final_bank[lane]];
+    assign request[lane] = (lane ? final_lane1 : final_lane0) & confident[final_bank[lane]];
+
+    // start address, the upper 32 bits chosen from the carry and the stride sign
+    assign low = start_low[final_bank[lane]];
+    assign high = final_addr[lane][47:16];
+    assign high_up = high + 32'd1;
+    assign high_down = high - 32'd1;
+
+    always_comb begin
+      if (low[16] & ~candidate_stride[lane][15]) begin
+        candidate_start[lane] = {high_up, low[15:0]};
+      end else if (~low[16] & candidate_stride[lane][15]) begin
+        candidate_start[lane] = {high_down, low[15:0]};
+      end else begin
+        candidate_start[lane] = {high, low[15:0]};
+      end
+    end
   end
 
   // claim, lower table bank first
-  logic [3:0]  confident;
-  logic        request0;
-  logic        request1;
-  logic        pick1;
-  logic        take_lane1;
-  logic [1:0]  pick_bank;
-  logic [15:0] pick_stride;
-  logic        claim_gclk;
+  logic pick1;
+  logic take_lane1;
+  logic claim_gclk;
 
-  for (genvar bank = 0; bank < 4; bank++) begin : g_confident
-    assign confident[bank] = write_data[bank][2:0] >= cfg_conf_threshold;
-  end
-
-  assign request0 = final_lane0 & confident[final_bank[0]];
-  assign request1 = final_lane1 & confident[final_bank[1]];
-  assign pick1 = request1 & (~request0 | (final_bank[1] < final_bank[0]));
+  assign pick1 = request[1] & (~request[0] | final_lower);
   assign take_lane1 = pick1 | final_merged;
-  assign pick_bank = pick1 ? final_bank[1] : final_bank[0];
-  assign pick_stride = write_data[pick_bank][18:3];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       claim_valid <= 1'b0;
     end else begin
-      claim_valid <= request0 | request1;
+      claim_valid <= |request;
     end
   end
 
   lap_clock_gate u_claim_gate (
     .clk         (clk),
-    .enable      (request0 | request1),
+    .enable      (|request),
     .test_enable (scan_en),
     .gclk        (claim_gclk)
   );
 
   always_ff @(posedge claim_gclk) begin
     claim_pc <= take_lane1 ? final_pc[1] : final_pc[0];
-    claim_stride <= pick_stride;
-    claim_addr <= (take_lane1 ? final_addr[1] : final_addr[0]) + {{32{pick_stride[15]}}, pick_stride};
-    claim_index <= {write_row[pick_bank], pick_bank};
-    claim_tag <= write_data[pick_bank][62:47];
+    claim_stride <= pick1 ? candidate_stride[1] : candidate_stride[0];
+    claim_addr <= take_lane1 ? candidate_start[1] : candidate_start[0];
+    claim_index <= pick1 ? {candidate_row[1], final_bank[1]} : {candidate_row[0], final_bank[0]};
+    claim_tag <= pick1 ? candidate_tag[1] : candidate_tag[0];
   end
 
 endmodule
