@@ -509,9 +509,11 @@ class LapModel:
         # table write port and sweep
         for index, value in self.table_writes.items():
             self.table[index] = value
+        # the count runs one past the sweep, so the first trained retire is on the port in cycle 128
         if self.sweep_count < SWEEP_CYCLES:
             for bank in range(TABLE_BANKS):
                 self.table[(self.sweep_count << 2) | bank] = TableEntry()
+        if self.sweep_count <= SWEEP_CYCLES:
             self.sweep_count += 1
 
         # port registers
@@ -800,7 +802,7 @@ class LapModel:
         lanes = [retire for retire in self.retire_port if retire is not None]
         if not lanes:
             return ops, history, set()
-        if not (cfg.train and self.sweep_count >= SWEEP_CYCLES):
+        if not (cfg.train and self.sweep_count > SWEEP_CYCLES):
             events[TRAIN_IGNORED] += len(lanes)
             return ops, history, set()
         hashed = []

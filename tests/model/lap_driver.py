@@ -176,5 +176,5 @@ class Driver:
     def start(self, ctrl=7, **fields):
         self.reset()
         self.configure(ctrl=ctrl, **fields)
-        self.wait_for(lambda: self.model.sweep_count >= 128)
+        self.wait_for(lambda: self.model.sweep_count > 128)
 

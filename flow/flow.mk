@@ -1,0 +1,100 @@
+SHELL := /bin/bash
+
+FLOW_BUILD ?= build/kanjira_lap
+FLOW_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FLOW_RTL := $(FLOW_RTL)
+FLOW_THREADS := 8
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+FLOW_ORFS := $(abspath $(FLOW_BUILD))/orfs
+FLOW_ORFS_RESULTS := $(FLOW_ORFS)/results/asap7/kanjira_lap/base
+FLOW_ORFS_ARGS := -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_ORFS) \
+	PROJECT_ROOT=$(CURDIR) RTL_FILES="$(abspath $(FLOW_RTL))" NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+FLOW_OPENROAD := BUILD_DIR=$(FLOW_BUILD) PROJECT_ROOT=$(CURDIR) openroad -no_init -threads $(FLOW_THREADS) -exit
+
+.PHONY: synth floorplan pdn place flow-ci flow-report check-slvt check-utilization check-floorplan flow-checks flow-cases flow-force
+
+synth: $(FLOW_BUILD)/1_synth.v
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+pdn: $(FLOW_BUILD)/3_pdn.odb
+place: $(FLOW_BUILD)/4_place.odb
+
+# a stamp is rewritten only when the hash of its inputs changes, so a stage reruns on new content and never on a new date
+define flow_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+$(FLOW_BUILD)/stamps/synth: flow-force
+	$(call flow_stamp,$(FLOW_RTL) flow/config.mk,$(FLOW_DONT_USE))
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/stamps/synth
+	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	$(MAKE) --no-print-directory $(FLOW_ORFS_ARGS) clean_synth
+	set -o pipefail; $(MAKE) --no-print-directory $(FLOW_ORFS_ARGS) $(FLOW_ORFS_RESULTS)/1_2_yosys.v 2>&1 | tail -5
+	cp $(FLOW_ORFS)/logs/asap7/kanjira_lap/base/1_2_yosys.log $(FLOW_BUILD)/logs/1_synth.log
+	cp $(FLOW_ORFS)/reports/asap7/kanjira_lap/base/synth_stat.txt $(FLOW_BUILD)/reports/synth_stat.txt
+	cp $(FLOW_ORFS_RESULTS)/1_2_yosys.v $@
+
+$(FLOW_BUILD)/stamps/floorplan: $(FLOW_BUILD)/1_synth.v flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/1_synth.v flow/setup.tcl flow/floorplan.tcl)
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/stamps/floorplan
+	mkdir -p $(FLOW_BUILD)/logs
+	set -o pipefail; $(FLOW_OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/logs/2_floorplan.log | grep '^floorplan:'
+
+$(FLOW_BUILD)/stamps/pdn: $(FLOW_BUILD)/2_floorplan.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/2_floorplan.odb flow/setup.tcl flow/pdn.tcl)
+$(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/stamps/pdn
+	set -o pipefail; $(FLOW_OPENROAD) flow/pdn.tcl 2>&1 | tee $(FLOW_BUILD)/logs/3_pdn.log | grep -c PDN-0001 | sed 's/^/pdn: grids inserted /'
+
+$(FLOW_BUILD)/stamps/global_place: $(FLOW_BUILD)/3_pdn.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/3_pdn.odb flow/setup.tcl flow/global_place.tcl constraints/kanjira_lap.func.sdc)
+$(FLOW_BUILD)/4_1_global.odb: $(FLOW_BUILD)/stamps/global_place
+	set -o pipefail; $(FLOW_OPENROAD) flow/global_place.tcl 2>&1 | tee $(FLOW_BUILD)/logs/4_1_global.log | grep '^scan:'
+
+$(FLOW_BUILD)/stamps/place: $(FLOW_BUILD)/4_1_global.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/4_1_global.odb flow/setup.tcl flow/place.tcl constraints/kanjira_lap.func.sdc)
+$(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/stamps/place
+	set -o pipefail; $(FLOW_OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_BUILD)/logs/4_place.log | grep '^place:'
+
+# ci gate on the globally placed design
+flow-ci: $(FLOW_BUILD)/4_1_global.odb
+	set -o pipefail; FLOW_DB=4_1_global.odb $(FLOW_OPENROAD) flow/ci_checks.tcl 2>&1 | tee $(FLOW_BUILD)/logs/ci_checks.log | grep '^ci:'
+
+flow-report: $(FLOW_BUILD)/4_place.odb
+	mkdir -p $(FLOW_BUILD)/reports
+	set -o pipefail; $(FLOW_OPENROAD) flow/report.tcl 2>&1 | tee $(FLOW_BUILD)/logs/report.log | grep '^report:'
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(FLOW_BUILD) openroad -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1
+
+# own checks
+FLOW_CHECK_DB ?= $(FLOW_BUILD)/4_place.odb
+check-slvt: $(FLOW_CHECK_DB)
+	CHECK_DB=$(FLOW_CHECK_DB) openroad -no_init -exit scripts/check_slvt.tcl
+check-utilization: $(FLOW_CHECK_DB)
+	CHECK_DB=$(FLOW_CHECK_DB) openroad -no_init -exit scripts/check_utilization.tcl
+check-floorplan: $(FLOW_CHECK_DB)
+	CHECK_DB=$(FLOW_CHECK_DB) openroad -no_init -exit scripts/check_floorplan.tcl
+flow-checks: check-slvt check-utilization check-floorplan
+
+flow-force:
+
+# every planted case must make its check fail with the reason given
+FLOW_CASES := tests/cases/flow
+define flow_expect_failure
+	@if $(1) > $(FLOW_BUILD)/logs/case.log 2>&1; then echo "case $(2): PASSED, expected a failure"; exit 1; fi
+	@grep -q -- '$(3)' $(FLOW_BUILD)/logs/case.log || { echo "case $(2): failed without '$(3)'"; tail -5 $(FLOW_BUILD)/logs/case.log; exit 1; }
+	@echo "case $(2): fails as expected ($(3))"
+endef
+flow-cases: $(FLOW_BUILD)/4_1_global.odb $(FLOW_BUILD)/4_place.odb
+	$(call flow_expect_failure,FLOW_DB=4_1_global.odb CI_SDC=$(FLOW_CASES)/sdc_nomatch.sdc $(FLOW_OPENROAD) flow/ci_checks.tcl,sdc_nomatch,ci: FAIL func sdc)
+	$(call flow_expect_failure,FLOW_DB=4_1_global.odb CI_SDC=$(FLOW_CASES)/sdc_unconstrained.sdc $(FLOW_OPENROAD) flow/ci_checks.tcl,sdc_unconstrained,ci: FAIL check_setup)
+	$(call flow_expect_failure,FLOW_DB=4_1_global.odb CI_CASE=$(FLOW_CASES)/macro_overlap.tcl $(FLOW_OPENROAD) flow/ci_checks.tcl,macro_overlap,overlaps)
+	$(call flow_expect_failure,FLOW_DB=4_1_global.odb CI_CASE=$(FLOW_CASES)/macro_offgrid.tcl $(FLOW_OPENROAD) flow/ci_checks.tcl,macro_offgrid,off the placement grid)
+	$(call flow_expect_failure,FLOW_DB=4_1_global.odb CI_CASE=$(FLOW_CASES)/supply_open.tcl $(FLOW_OPENROAD) flow/ci_checks.tcl,supply_open,is unconnected)
+	$(call flow_expect_failure,CHECK_DB=$(FLOW_BUILD)/4_place.odb CHECK_CASE=$(FLOW_CASES)/slvt_heavy.tcl openroad -no_init -exit scripts/check_slvt.tcl,slvt_heavy,check_slvt: FAIL)
+	$(call flow_expect_failure,CHECK_DB=$(FLOW_BUILD)/4_place.odb CHECK_CASE=$(FLOW_CASES)/utilization_grown.tcl openroad -no_init -exit scripts/check_utilization.tcl,utilization_grown,check_utilization: FAIL)
+	$(call flow_expect_failure,CHECK_DB=$(FLOW_BUILD)/4_place.odb CHECK_CASE=$(FLOW_CASES)/floorplan_flipped.tcl openroad -no_init -exit scripts/check_floorplan.tcl,floorplan_flipped,not facing the bank channel)
+	$(call flow_expect_failure,CHECK_DB=$(FLOW_BUILD)/4_place.odb CHECK_CASE=$(FLOW_CASES)/floorplan_pin_side.tcl openroad -no_init -exit scripts/check_floorplan.tcl,floorplan_pin_side,is on the north edge)
+	$(call flow_expect_failure,CHECK_DB=$(FLOW_BUILD)/4_place.odb CHECK_CASE=$(FLOW_CASES)/floorplan_broken_chain.tcl openroad -no_init -exit scripts/check_floorplan.tcl,floorplan_broken_chain,forks or breaks)
+	$(call flow_expect_failure,CHECK_DB=$(FLOW_BUILD)/4_place.odb CHECK_CASE=$(FLOW_CASES)/floorplan_pocket.tcl openroad -no_init -exit scripts/check_floorplan.tcl,floorplan_pocket,lies in a keep-out)
+	$(call flow_expect_failure,CHECK_DB=$(FLOW_BUILD)/4_place.odb CHECK_CASE=$(FLOW_CASES)/floorplan_top_layer.tcl openroad -no_init -exit scripts/check_floorplan.tcl,floorplan_top_layer,outside M1 to M7)

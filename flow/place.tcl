@@ -1,0 +1,21 @@
+set start 4_1_global.odb
+source [file join [file dirname [info script]] setup.tcl]
+read_sdc $::env(PROJECT_ROOT)/constraints/kanjira_lap.func.sdc
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# electrical repair
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+
+global_connect
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+set block [ord::get_db_block]
+puts "place: [llength [$block getInsts]] instances"
+write_db $build/4_place.odb

@@ -1,0 +1,6 @@
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        [$inst findITerm SI] disconnect
+        break
+    }
+}
