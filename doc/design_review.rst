@@ -36,8 +36,8 @@ O5    A load's stride changes between       serious   2-bit usefulness per slot,
       calls. Re-anchoring fixes an offset,            zero; a confident update with another
       not a stride, and the slot is never             stride rewrites the slot.
       released.
-O6    24 strided loads on 16 slots: each    serious   Claims take only a free slot; a         bench ``workload``
-      claim evicts the stream that rename             refused claim ages the least recently   (24 streams)
+O6    24 strided loads on 16 slots: each    serious   Claims take only a free slot; a         bench ``slots`` and
+      claim evicts the stream that rename             refused claim ages the least recently   ``eachslot`` (27 loads)
       reaches next.                                   matched slot, and ages none while
                                                       every slot has been matched since the
                                                       hand last passed.
@@ -126,4 +126,18 @@ S2    A misaligned store touches two        moderate  Each store lane gives up t
 S3    Two confident retires in one cycle    minor     One claim a cycle, the lower table      bench ``workload``
       both ask for a slot.                            bank first; the other entry retries on
                                                       its next update.
+S4    A loop whose loads retire in fixed    serious   Open. Every confident update asks for   bench ``workload``
+      pairs: the lower table bank wins                a claim and the lower bank always       (probes per kcycle)
+      every claim, and one load of each               wins; a rotating or already-held
+      pair never gets a slot, so the                  filter is needed.
+      workload probes 1,488 per kcycle.
+S5    Many loads, two retires a cycle: a    serious   Open. The drop record holds one row a   bench ``workload``
+      newer drop in the same table bank               bank; a deeper record or a replay of    (27-load variant)
+      overwrites the record before it is              the dropped lane is needed.
+      used, so loads learn twice their
+      stride again (O1 returns) and slots
+      churn.
+S6    One fill a cycle cannot supply three  moderate  None in this revision: the goal of      bench ``workload``
+      probes a cycle of distinct words,               1,000 fills per kcycle is measured at
+      and the engine's pick has bubbles.              913 by the bench.
 ====  ====================================  ========  ======================================  ==========================
