@@ -15,7 +15,7 @@ come next. Figures below are from run r04, made on commit 7167578, unless the ro
 |---|---|---|---|
 | Core clock 850 MHz (1,176 ps), SS, 5% OCV, 35 ps setup uncertainty | WNS -389.9 ps, TNS -48.8 ns after placement, ideal clocks | r04 | open |
 | Ring clock 100 MHz asynchronous, scan shift 100 MHz | constrained in `func` and `shift` SDCs | `constraints/` | constrained, not timed after routing |
-| Port budgets (probe 590/530, AGU 640, fill 470, store and invalidation 530, rename 590, retire 420 ps) | in the SDCs from the mean clock arrival | `signoff --early` | judged before routing only |
+| Port budgets (probe 590/530, AGU 640, fill 470, store and invalidation 530, rename 590, retire 420 ps) | in the SDCs from the mean clock arrival; `signoff --early` passes on the r04 database | `signoff --early` | judged before routing only |
 | Starting utilization 52% | 52.4% after placement | r04 | see `runs/` |
 | About 50,000 placed cells, `STREAM_SLOTS` 12 to 24 | 116,364 placed cells at 12 slots (115,503 from synthesis) | r01, r04 | planned size corrected |
 | 20 SRAM macros | 20 (16 `fakeram7_128x64`, 4 `fakeregfile_128x64`) | r04 | met |
