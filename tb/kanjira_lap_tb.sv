@@ -161,6 +161,8 @@ module kanjira_lap_tb;
   int          stream_exact_count [STREAMS];
   bit          stream_last_exact [STREAMS];
   int          stream_fill_count [STREAMS];
+  int          stream_fill_first [STREAMS];
+  int          stream_fill_eighth [STREAMS];
   int          stream_repeats [STREAMS];
   bit [7:0]    stream_fill_banks [STREAMS];
   logic [44:0] stream_first_fill [STREAMS];
@@ -186,6 +188,8 @@ module kanjira_lap_tb;
     stream_exact_count[sid] = 0;
     stream_last_exact[sid] = 1'b0;
     stream_fill_count[sid] = 0;
+    stream_fill_first[sid] = 0;
+    stream_fill_eighth[sid] = 0;
     stream_repeats[sid] = 0;
     stream_fill_banks[sid] = '0;
     stream_first_fill[sid] = '0;
@@ -1020,8 +1024,12 @@ module kanjira_lap_tb;
         fail($sformatf("fill request for word %h that no stream reads", fill_req_addr));
       end
       if (sid >= 0) begin
-        if (stream_fill_count[sid] == 0) stream_first_fill[sid] = fill_req_addr;
+        if (stream_fill_count[sid] == 0) begin
+          stream_first_fill[sid] = fill_req_addr;
+          stream_fill_first[sid] = at;
+        end
         stream_fill_count[sid]++;
+        if (stream_fill_count[sid] == 8) stream_fill_eighth[sid] = at;
         if (requests_of.exists(fill_req_addr)) stream_repeats[sid]++;
         stream_fill_banks[sid][word_bank(fill_req_addr)] = 1'b1;
       end
@@ -3060,12 +3068,15 @@ module kanjira_lap_tb;
     stage_retire(0, first);
     tick();
     run_cycles(8);
+    // the two slots are anchored apart, so that each fills its window alone
     stream_ren[first] = stream_ret[first] + 4;
     stream_ren[second] = stream_ret[second] + 4;
     stage_rename(0, first, 1'b1, 0);
-    stage_rename(1, second, 1'b1, 0);
     tick();
-    run_cycles(4);
+    run_cycles(14);
+    stage_rename(0, second, 1'b1, 0);
+    tick();
+    run_cycles(14);
     claimed = stream_pred_count[first] > predicted_first && stream_pred_count[second] > predicted_second;
   endtask
 
@@ -3143,9 +3154,14 @@ module kanjira_lap_tb;
     run_cycles(6);
     wait_fills(10);
 
-    // every slot fetches its window and predicts exactly
+    // every slot fetches its window and predicts exactly; alone after anchoring, a slot with
+    // no two elements on one row and at most two on a bank is picked in eight cycles in a row
     foreach (owned[k]) begin
       sid = owned[k];
+      if ((stream_stride[sid] == 8184 || stream_stride[sid] == -8184 || stream_stride[sid] == 7680 || stream_stride[sid] == -7680) &&
+          stream_fill_eighth[sid] - stream_fill_first[sid] > 8) begin
+        fail($sformatf("slot of PC %h took %0d cycles for the first eight fills after anchoring", stream_pc[sid], stream_fill_eighth[sid] - stream_fill_first[sid] + 1));
+      end
       words_ahead = stream_stride[sid] >= 8 || stream_stride[sid] <= -8 ? 8 : 2;
       if (stream_fill_count[sid] < words_ahead) fail($sformatf("slot of PC %h fetched %0d words after anchoring", stream_pc[sid], stream_fill_count[sid]));
     end
