@@ -33,8 +33,8 @@ O4    A store the cycle before a fill's     serious   Stores and invalidations a
       the clear and the set meet on one               cycle included; a clear beats a set.
       valid flop.
 O5    A load's stride changes between       serious   2-bit usefulness per slot, released at  bench ``anchoring``
-      calls. Re-anchoring fixes an offset,            zero; a confident update with another
-      not a stride, and the slot is never             stride rewrites the slot.
+      calls. Re-anchoring fixes an offset,            zero; the slot restrides itself from
+      not a stride, and the slot is never             its PC's retiring instances (C4).
       released.
 O6    24 strided loads on 16 slots: each    serious   Claims take only a free slot; a         bench ``slots`` and
       claim evicts the stream that rename             refused claim ages the least recently   ``eachslot`` (27 loads)
@@ -123,13 +123,13 @@ S1    Exact 45-bit compares of four store   moderate  Fill entries compare bank,
 S2    A misaligned store touches two        moderate  Each store lane gives up to two words;  bench ``races``
       words, and clearing only the first              both are cleared and compared.
       keeps a stale word.
-S3    Two confident retires in one cycle    minor     One claim a cycle, the lower table      bench ``workload``
-      both ask for a slot.                            bank first; the other entry retries on
+S3    Two confident retires in one cycle    minor     One claim a cycle, chosen by a turn     bench ``workload``
+      both ask for a slot.                            bit (S4); the other entry retries on
                                                       its next update.
-S4    A loop whose loads retire in fixed    serious   Open. Every confident update asks for   bench ``workload``
-      pairs: the lower table bank wins                a claim and the lower bank always       (probes per kcycle)
-      every claim, and one load of each               wins; a rotating or already-held
-      pair never gets a slot, so the                  filter is needed.
+S4    A loop whose loads retire in fixed    serious   A turn bit gives the older and the      bench ``workload``
+      pairs: the lower table bank wins                younger lane's request the claim in     (probes per kcycle)
+      every claim, and one load of each               turn, flipping whenever two requests
+      pair never gets a slot, so the                  meet.
       workload probes 1,488 per kcycle.
 S5    Many loads, two retires a cycle: a    serious   Open. The drop record holds one row a   bench ``workload``
       newer drop in the same table bank               bank; a deeper record or a replay of    (27-load variant)
@@ -140,4 +140,39 @@ S5    Many loads, two retires a cycle: a    serious   Open. The drop record hold
 S6    One fill a cycle cannot supply three  moderate  None in this revision: the goal of      bench ``workload``
       probes a cycle of distinct words,               1,000 fills per kcycle is measured at
       and the engine's pick has bubbles.              913 by the bench.
+====  ====================================  ========  ======================================  ==========================
+
+Findings of the second review
+-----------------------------
+
+A second reading of the plan against the requirements gave five more cases.
+Nothing was run for them before the fixes below.
+
+====  ====================================  ========  ======================================  ==========================
+ID    Failing case                          Severity  Fix                                     Covered by
+====  ====================================  ========  ======================================  ==========================
+C1    Words are kept by virtual address     serious   New input ``inv_flush``: clears every   bench (pending)
+      with no address-space ID. After a               valid bit and poisons every fill entry
+      context switch or a remap, another              in every state. The L1 keeps a line
+      process hits on the old word, and a             under one virtual address and reports
+      store through a second mapping                  it on ``inv_*`` before using another.
+      leaves it valid.
+C2    A store reported on ``st_*`` before   serious   The interface requires ``st_*`` no      bench (pending);
+      the L1 write lets a fill requested              earlier than the cycle from which L1    message Murphi model
+      in between write the old word as                reads give the new data, and the core
+      valid, and no second report clears              forwards the store until then.
+      it.
+C3    A clean line evicted from the L1      serious   The L1 reports on ``inv_*`` every line  bench (pending)
+      without a report: later remote                  that leaves it, evictions included,
+      writes are filtered, and the word               no later than it stops seeing snoops
+      stays stale indefinitely.                       for the line.
+C4    A load reached by several paths       serious   A claim for a PC that a slot holds      bench (pending)
+      trains several table entries, each              does nothing. Each slot checks its
+      with the stride of one path, while              stride against the differences of its
+      rename advances the slot at every               PC's retiring instances, restrides on
+      instance of the PC: every                       an unconfirmed mismatch and anchors
+      prediction misses.                              only once the stride is confirmed.
+C5    A node that forwards a spent hop      serious   Already specified: a node acts only on  bench ``ring`` (two
+      count of 0 lets every later node                a received 0 and forwards 127, any      chained instances)
+      repeat the access.                              other count lowered by one.
 ====  ====================================  ========  ======================================  ==========================

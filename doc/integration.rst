@@ -34,6 +34,25 @@ L1 obligations
 - Every committed store and every L1 line invalidation (including those caused
   by other cores' writes) must be sent on ``st_*`` and ``inv_*`` no later than the
   cycle in which a younger load could first be probed against the changed word.
+- A store is sent on ``st_*`` no earlier than the first cycle in which the L1
+  gives its new data, and the core forwards it to younger loads until then. A
+  store reported at commit while it still waits in the store buffer lets a fill
+  write the old word as valid.
+- Every line that leaves the L1 is sent on ``inv_*``: coherence invalidations,
+  evictions and replacements, clean lines included, no later than the cycle from
+  which the L1 stops seeing snoops for it. The L1 holds a physical line under
+  one virtual address at a time and reports the old one before filling it under
+  another.
+
+Translation changes
+-------------------
+
+The buffer is tagged by virtual address and holds no address-space ID. The core
+raises ``inv_flush`` for one cycle at every change of address space and at every
+remap, unmap or TLB shootdown that can give a buffered virtual address new
+contents. The flush drops every buffered word and every fill in flight. Slots
+and the stride table are kept: they give only predictions, and the AGU check
+rejects a wrong one.
 
 Load pipe obligations
 ---------------------

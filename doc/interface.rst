@@ -52,6 +52,7 @@ Port                Dir  Width  Meaning
 ``st_size``         in   4      store size, 2 bits a lane, log2 of bytes
 ``inv_valid``       in   1      L1 line invalidation
 ``inv_addr``        in   42     line address, byte address bits 47:6
+``inv_flush``       in   1      translation change: every buffered word is dropped
 ==================  ===  =====  =========================================================
 
 West edge (rename and retire)
@@ -102,11 +103,15 @@ Port group                    Rule
                               ``prb_data`` of that probe are on the port in cycle T+4.
 ``ret_*``                     Every valid lane is taken, lane 0 older than lane 1.
 ``st_*``, ``inv_*``           Every valid lane is taken. A probe in cycle P sees the clears of
-                              every store and invalidation in cycle P or earlier.
+                              every store, invalidation and flush in cycle P or earlier.
+                              ``inv_flush`` may be high with or without ``inv_valid``.
 ``fill_req_*``                Valid/ready. A request is transferred in a cycle with both
                               high. ``fill_req_valid``, ``fill_req_addr`` and ``fill_req_id``
-                              come from flops and hold until the transfer. The L1 must answer
-                              every transferred request exactly once.
+                              come from flops and hold until the transfer, or until the
+                              end of the first cycle of a core reset, in which a request can
+                              still be transferred. The L1 must answer every transferred
+                              request exactly once; a return after a reset is dropped as
+                              the collision table says.
 ``fill_rsp_*``                Valid/ready. ``fill_rsp_ready`` is high in every cycle out of
                               core reset, so a return is never stalled.
 ``ring_*``                    ``ring_out_*`` is the packet of ``ring_in_*`` one ``ring_clk``
@@ -161,6 +166,11 @@ Store or invalidation and a fill entry          In cycle T+1 the entry is poison
                                                 every store and invalidation of cycle R-2 or
                                                 earlier; later ones are covered by poisoning.
 Store and fill write in the same cycle          The clear beats the set: the word stays invalid.
+Flush and any word or fill entry                At the end of cycle T+1 every valid bit of the
+                                                eight banks is cleared and every fill entry, in
+                                                every state, is poisoned. Fill entries
+                                                allocated from cycle T+1 on are written
+                                                normally.
 Two stores on one word in one cycle             Both clear it; the order is free.
 Store crossing a word boundary                  Both words are cleared.
 Two retiring lanes on one table entry           Merged: one read-modify-write applies lane 0,
@@ -180,6 +190,9 @@ cycle                                           Predictions of that cycle carry 
 AGU reports for one slot from several pipes     The lowest-numbered pipe's counting report acts;
 in one cycle                                    the others are ignored.
 Claim and rename or report on one slot          The claim or restride wins.
+Claim for a PC that a slot holds                Nothing happens, whatever the claim's stride.
+Two retiring lanes of one PC that a slot holds  The slot sees only their difference, lane 1's
+                                                address less lane 0's.
 Re-anchor with fills in flight                  Fills already requested complete and are written
                                                 normally; they may never be probed.
 Fill return during or after a core reset        Dropped until ``fill_idle`` is seen high after
@@ -188,9 +201,36 @@ Rename, probe, retire, store or invalidation    Ignored (no prediction, no hit, 
 during a core reset                             no clear). The first cycle out of reset takes
                                                 inputs normally, with the configuration at its
                                                 defaults until the reload arrives.
-Ring packet during a ring reset                 Dropped. ``ring_out_valid`` is low. The first
-                                                ring cycle out of reset takes packets.
+Ring packet during a ring reset                 Dropped. ``ring_out_valid`` is low from the
+                                                second ring cycle in reset. The first ring
+                                                cycle out of reset takes packets.
 ==============================================  ==================================================
+
+Obligations of the core and the L1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer holds words by virtual address, and it learns of a change to memory
+only through ``st_*``, ``inv_*`` and the fill returns. A hit is correct only when
+the core and the L1 keep these rules:
+
+- A store is reported on ``st_*`` no earlier than the first cycle in which an L1
+  read, a fill return included, gives the new data. Until that cycle the core
+  forwards the store to its own younger loads, as it does while the store waits
+  in its store buffer. A fill that the L1 answered before the write is then
+  either poisoned or cleared by the report.
+- The L1 reports on ``inv_*`` every line that leaves it, whether by a coherence
+  invalidation, an eviction or a replacement, clean or dirty. It reports the line
+  no later than the cycle from which it neither receives snoops for the line nor
+  forwards them, so no remote write can pass unseen.
+- The L1 holds a physical line under one virtual address at a time. Before it
+  fills the line under a second virtual address, it reports the first on
+  ``inv_*``.
+- The core raises ``inv_flush`` for one cycle at every translation change that
+  can give a buffered virtual address new contents: a change of address space,
+  a page remapped or unmapped, and a TLB shootdown, no later than the cycle of
+  the first probe under the new translation. The L1 serves every fill request
+  transferred after that cycle under the new translation. The core may raise
+  ``inv_flush`` at any other time, at the cost of the buffered words.
 
 First cycle after each reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -198,7 +238,7 @@ First cycle after each reset
 In the first cycle out of a core reset a rename gives no prediction
 (prediction is off until the configuration reload), a probe misses (every
 valid bit is clear), a retiring load is ignored (the sweep runs for 128
-cycles), a store or invalidation is taken and clears nothing that is valid,
+cycles), a store, invalidation or flush is taken and clears nothing that is valid,
 ``fill_rsp_ready`` is high and a return is dropped unless ``fill_idle`` was high
 in an earlier cycle out of reset. In the first ring cycle out of a ring reset a
 packet is taken and forwarded, and a read returns the register's default or a

@@ -109,8 +109,9 @@ A core reset alone:
   event counters and the core's copy of the configuration (defaults, prediction
   off);
 - holds every ready low and ignores every valid input while the domain is in
-  reset, and drives every valid output low from the first cycle in reset (the
-  registered data outputs follow one cycle later);
+  reset, and drives every valid output and the probe and prediction data low
+  from the second cycle in reset, because their flops clear at the end of the
+  first (``fill_rsp_ready`` is low from the first);
 - starts a sweep that writes all 128 rows of the four table macros invalid, one
   row of each macro a cycle. Retiring loads on the port in the first 128 cycles
   out of reset are not trained; the first trained one is on the port in cycle
@@ -178,6 +179,9 @@ anchored        1      an AGU result has fixed the pointer
 pc              32     load PC bits 33:2
 ptr             48     predicted address of the next load renamed
 stride          16     signed byte stride, with 2x and 3x kept as 48-bit constants
+confirmed       1      the last retired difference of the PC equalled ``stride``
+rlast           28     address bits 27:0 of the PC's last retiring instance
+rseen           1      ``rlast`` holds an address
 gen             1      generation, carried in the prediction tag
 useful          2      usefulness, set to 2 at claim
 ahead           4      elements fetched ahead of ``ptr``, 0 to 8
@@ -220,15 +224,21 @@ the slot and generation of the probe's tag, whether the AGU address equalled
 the predicted address, and their difference (AGU minus predicted). A report
 counts only when the AGU result was valid and its generation equals the
 slot's, and of the reports for one slot in one cycle only the lowest-numbered
-pipe's counts.
+pipe's counts. The slot selects the counting report in cycle T+3 and registers
+it, and acts on it at the end of cycle T+4. The registered report is dropped if
+the slot is claimed, anchored or restrided in cycle T+3, or is then released, or
+is unanchored in cycle T+4 with its stride not confirmed.
 
-- An unanchored slot is anchored by its first counting report: ``ptr`` moves by
-  the difference, the generation flips and run-ahead starts from the new
-  pointer (``ahead`` = 0, ``faddr`` = new ``ptr``).
+- An unanchored slot whose stride is confirmed is anchored by its first
+  counting report: ``ptr`` moves by the difference, the generation flips and
+  run-ahead starts from the new pointer (``ahead`` = 0, ``faddr`` = new ``ptr``).
+  Reports to an unanchored slot whose stride is not confirmed are ignored.
 - An anchored slot that gets a mismatch is re-anchored the same way, once for
   each generation, because the flip makes the older predictions stop counting.
-- A match raises ``useful`` by one, saturating at 3. A mismatch lowers it by one,
-  the anchoring report included. A slot whose ``useful`` reaches 0 is released.
+- A match raises ``useful`` by one, saturating at 3. A mismatch of an anchored
+  slot lowers it by one. The anchoring report of an unanchored slot leaves it
+  unchanged, because that slot's pointer is stale by design until the report
+  arrives. A slot whose ``useful`` reaches 0 is released.
 
 Rename and a report can move the same pointer in one cycle: the pointer then
 becomes ``ptr + n*stride + difference``.
@@ -242,18 +252,18 @@ Claims
 
 The trainer sends at most one claim a cycle: PC, stride, start address
 (retired address plus stride), table index and tag. A retire in cycle T claims
-in cycle T+5, and the slots act on the claim as follows:
+in cycle T+5. The slots register the claim and take it at the end of cycle
+T+6 as follows:
 
-1. A valid slot with the same PC and the same stride: nothing happens.
-2. A valid slot with the same PC and another stride: the slot takes the new
-   stride, its pointer is set to the start address, it becomes unanchored, its
-   generation flips, ``useful`` is set to 2 and its run-ahead state is cleared.
-   It takes the claim's table index and tag and keeps its store count. This
-   counts as a claim.
-3. Otherwise the lowest-numbered free slot is claimed: valid, unanchored,
-   pointer at the start address, ``useful`` = 2, generation flipped from its
-   last value, run-ahead state and store count cleared.
-4. With no free slot the claim is refused, and the least recently matched slot
+1. A valid slot with the same PC: nothing happens, whatever the stride. The
+   table is indexed by PC and path, so several entries can hold one load with
+   strides of their own (a load in an inner loop reached from an outer one),
+   and the slot keeps the stride that its own retiring instances confirm.
+2. Otherwise the lowest-numbered free slot is claimed: valid, unanchored,
+   pointer at the start address, stride from the claim and not confirmed,
+   ``rseen`` clear, ``useful`` = 2, generation flipped from its last value,
+   run-ahead state and store count cleared.
+3. With no free slot the claim is refused, and the least recently matched slot
    is aged: starting at the refusal hand, the first slot whose ``referenced``
    bit is clear loses one ``useful`` (and is released at 0), the ``referenced``
    bits of the slots passed over are cleared, and the hand moves past the aged
@@ -262,7 +272,42 @@ in cycle T+5, and the slots act on the claim as follows:
    which wins over a clear in the same cycle. The hand starts at slot 0.
 
 A claim or restride of a slot wins over a rename advance or AGU report of that
-slot in the same cycle.
+slot in the same cycle, and a claim wins over a restride.
+
+Stride confirmation
+~~~~~~~~~~~~~~~~~~~
+
+Rename advances a slot at every instance of its PC, so the stride must be the
+difference between successive instances of that PC, whatever path led to them.
+Each slot therefore checks its stride against the PC's own retiring loads.
+
+A retiring load in cycle T is compared with the slots in cycle T+1, by PC bits
+33:2, and acts on the matching slot at the end of cycle T+2. A slot sees the
+loads that retire from the cycle in which it takes its claim on. All
+differences are on address bits 27:0, as in the table. The slots compare every
+retiring load taken at the port, whether training is enabled or not.
+
+- One lane of the group on the slot: if ``rseen`` is set, the difference is the
+  load's address less ``rlast``. ``rlast`` takes the address and ``rseen`` is set.
+- Both lanes on the slot: the difference is lane 1's address less lane 0's, and
+  ``rlast`` takes lane 1's address.
+
+A difference then acts as follows:
+
+- Equal to the sign-extended stride: ``confirmed`` is set.
+- Different, with ``confirmed`` set: ``confirmed`` is cleared and nothing else
+  changes, so one irregular instance costs nothing.
+- Different, with ``confirmed`` clear, and within 16 signed bits: the slot is
+  restrided. It takes the difference as its stride, becomes unanchored, flips
+  its generation, sets ``useful`` to 2 and clears its run-ahead state. Its
+  pointer, table index and tag and store count are kept. This counts as a
+  claim.
+- Different, with ``confirmed`` clear, and wider than 16 signed bits: nothing
+  changes.
+
+A slot claimed with a wrong stride is thus restrided by the second retiring
+instance that it sees and confirmed by the third. Its pointer is set right by the anchoring
+report that follows.
 
 Store window
 ~~~~~~~~~~~~
@@ -271,9 +316,13 @@ The run-ahead window of an anchored slot is the set of elements from ``ptr``
 (inclusive) to ``faddr`` (exclusive) in the direction of the stride, compared
 at word granularity (address bits 47:3), words between elements included. A stride-0 slot's window is its one
 word while ``fetched0`` is set. Each cycle the slot compares the store words of
-the store port register (``interface.rst``) with its window. If any store word
-lies inside it, ``stores`` rises by one, saturating at 15. When ``stores``
-reaches the configured store limit (not 0), the slot is released and a
+the store port register (``interface.rst``) with its window, and registers
+whether any store word lies inside it. A store in cycle T is thus compared in
+cycle T+1 and acts in cycle T+2: ``stores`` rises by one, saturating at 15, and
+a stride-0 slot clears ``fetched0``. The registered result is dropped if the
+slot was claimed in the compare cycle or is claimed or not valid in the next.
+When ``stores`` reaches the configured store limit (not 0), the slot is
+released and a
 confidence clear for its table entry (index and tag) is offered to the trainer
 through a one-entry buffer, the lowest-numbered slot first when several are
 released together. A release that finds the buffer full sends no clear.
@@ -288,9 +337,25 @@ entry. Each cycle the engine picks one eligible slot in rotation, starting
 after the slot it picked last, provided its fill request skid buffer can take
 an entry. The picked word's bank then allocates its lowest free fill entry.
 
-If a fill entry of that bank already holds a word on the same row, the pick is
-cancelled in that cycle and the rotation moves on. This caps the window so that
-no two words of a stream in flight share a bank and row.
+A slot whose next word's bank already holds a word on the same row, in a fill
+entry or in one of the engine's two latest picks, is not eligible in that
+cycle. The engine sees the fill entries through a register, one cycle late, so
+an entry freed in cycle W can be picked from cycle W+2; the entries of its two
+latest picks count as taken until then, a dropped pick's included. This caps the window so that no two words of a stream in flight share a
+bank and row.
+
+The pick is made from registered slot and fill entry state and is itself
+registered. In the cycle after the pick the slot advances and the bank
+allocates its entry, and in the cycle after that the request enters the skid
+buffer. A slot that is picked in the cycle in which it advances offers the
+element after its next one, so one slot can be picked in consecutive cycles.
+If the slot's ``faddr`` moved in the pick cycle (rename overtook the window, or
+an anchor or claim), the slot does not advance on the pick; the word picked
+from its old state is still fetched, unless it was the element after the next
+one, whose allocation is dropped. The element after the next one is offered
+only by a slot with a stride of 8 bytes or more in magnitude whose ``faddr``
+lies at least 2^18 bytes from either end of the address space, and only while
+``ahead`` + 1 stays below the distance.
 
 A picked slot advances: ``ahead`` rises by one and ``faddr`` by the stride.
 Rename then lowers ``ahead`` by n, and if rename overtakes the window (``ahead``
@@ -300,8 +365,9 @@ it (strides below 8) advances by one element a cycle without a request, under
 the same conditions as a fetch. Right after an anchor this also skips the first
 element's word when the element before it shares that word, so that word
 misses once. A stride-0 slot sets
-``fetched0`` when it fetches, and clears it when a store falls on its word or
-when a probe tagged with the slot and its generation misses. An invalidation of
+``fetched0`` when it fetches, and clears it when a store falls on its word (as
+the store window says) or when a probe tagged with the slot and its generation
+misses, at the end of the probe's cycle T+4. An invalidation of
 its line is seen through the next probe miss. A slot whose ``faddr`` would wrap
 past either end of the 48-bit space is stopped until it is anchored again.
 
@@ -398,8 +464,13 @@ cycles, and poisons every match. The compare uses the word's bank, its row and
 tag bits 20:13 (a[20:13]); a partial match poisons too, which can only lose a
 word. A match in the write cycle forces the written valid bit to zero.
 
+A flush (``inv_flush``) in cycle T clears, at the end of cycle T+1, every valid
+bit of the eight banks, and poisons every fill entry in every state, the write
+cycle included. Slots and the stride table are kept, because they hold only
+predictions, which the AGU check confirms.
+
 Because a probe reads its valid bit again in P2, a probe in cycle P sees every
-store and invalidation in cycle P or earlier.
+store, invalidation and flush in cycle P or earlier.
 
 Training
 --------
@@ -429,7 +500,7 @@ R0      T       retire on the port, taken by the port register
 R1      T+1     history, hash, pairing of the lanes; the row goes to the
                 bank's read port
 R2      T+2     entry read; valid, tag and last address forwarded from the
-                bank's three younger updates (in R3, in R4, and written last
+                bank's three older updates (in R3, in R4, and written last
                 cycle); tag compare and the difference A - last
 R3      T+3     stride and confidence forwarded from the write stage; update;
                 result registered
@@ -461,13 +532,18 @@ Update of an entry for a retired address A (all arithmetic on 28 bits):
 After the update, an entry with conf at or above the configured threshold
 requests a claim with start address A + stride (48 bits) and its PC bits 33:2.
 A merged pair claims with lane 1's PC and address.
-Of two requests in one cycle, the one of the lower table bank is sent and the
-other is dropped; the entry's next update retries.
+Of two requests in one cycle, one is sent and the other is dropped; the entry's
+next update retries. A turn bit chooses which: while it is 0 the update of the
+older lane wins, while it is 1 the younger, and it flips whenever two requests
+meet. A merged pair counts as the older lane. A fixed choice would give a pair
+of loads that always retire together only one slot.
 
 A confidence clear from the slots enters R1 of its bank in a cycle that no lane
 uses that bank, and in R3 sets conf to 0 if the entry is valid with the same
 tag. The configured threshold is registered in the trainer, so a new value
-applies one cycle after it reaches the core.
+applies one cycle after it reaches the core. The run-ahead enable and the
+distance act through the slots' registered fetch state, so they too apply one
+cycle after they reach the core.
 
 Training is done only while the configuration enables it and the sweep is over.
 A retiring load that is not trained for those reasons is counted as ignored,
@@ -602,20 +678,28 @@ Signals                From, to             Meaning and timing
 ``stw_word``           and banks            port register: up to four word addresses (byte
                                             address bits 47:3), lane 0 first word, lane 0
                                             second word, lane 1 first word, lane 1 second word
-``invl_valid``,        run-ahead, banks     cycle T+1 of an invalidation in cycle T, the line
-``invl_line``                               address from the port register
+``invl_valid``,        run-ahead, banks     cycle T+1 of an invalidation or flush in cycle T,
+``invl_line``,                              the line address and the flush bit from the port
+``invl_flush``                              register
 ``fetch_ready``,       slots, run-ahead     registered slot state: slot may fetch (all
-``fetch_addr``                              conditions but the bank and the skid buffer), and
-                                            the byte address of its next element
-``fetch_issue``        run-ahead, slots     one-hot pick in the cycle; the slot advances at
-                                            the end of it
+``fetch_addr``,                             conditions but the bank and the skid buffer), the
+``fetch_bank``,                             byte address and bank of its next element, and
+``fetch_moved``                             whether its ``faddr`` moved in this cycle
+``fetch_after_*``      slots, run-ahead     registered: the element after the next one may be
+                                            offered, with its bank and row
+``fetch_issue``        run-ahead, slots     the registered one-hot pick; the slot advances at
+                                            the end of the cycle after the pick
 ``entry_busy``,        banks, run-ahead     registered: fill entry not free, and the row of
 ``entry_row``                               its word
-``alloc_*``            run-ahead, banks     in the pick cycle: bank, entry and word address;
-                                            the entry is requested from the next cycle
+``alloc_*``            run-ahead, banks     in the cycle after the pick: bank, entry and word
+                                            address; the entry is requested from the next
+                                            cycle
 ``rsp_*``              run-ahead, banks     the fill return port register (cycle T+1), with
                                             ``rsp_valid`` low for returns that are dropped
 ``claim_*``            trainer, slots       registered claim request
+``retired_*``          trainer, slots       the retire port register (cycle T+1 of a retire in
+                                            cycle T): lane valid bits, PC bits 33:2 and
+                                            address bits 27:0
 ``unconf_*``           slots, trainer       valid/ready, transferred in a cycle with both high
 ``ev_*``               all, ring            event pulses or counts of one cycle
 =====================  ===================  ==================================================

@@ -4,7 +4,7 @@ MASK28 = (1 << 28) - 1
 MASK32 = (1 << 32) - 1
 MASK48 = (1 << 48) - 1
 
-STREAM_SLOTS = 16
+STREAM_SLOTS = 12
 BANKS = 8
 ROWS = 128
 FILL_ENTRIES = 4
@@ -38,7 +38,7 @@ CORE_INPUTS = {
     "fill_req_ready": 1, "fill_rsp_valid": 1, "fill_rsp_id": 5, "fill_rsp_data": 64,
     "fill_rsp_error": 1, "fill_idle": 1,
     "st_valid": 2, "st_addr": 96, "st_size": 4,
-    "inv_valid": 1, "inv_addr": 42,
+    "inv_valid": 1, "inv_addr": 42, "inv_flush": 1,
     "ren_valid": 3, "ren_pc": 144,
     "ret_valid": 2, "ret_pc": 96, "ret_addr": 96,
     "scan_en": 1, "scan_in": 17,
@@ -68,6 +68,10 @@ def pack(values, width):
 def signed(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def fits_stride(value):
+    return -(1 << 15) <= value < (1 << 15)
 
 
 def buffer_location(addr):
@@ -142,6 +146,9 @@ class Slot:
     pc: int = 0
     ptr: int = 0
     stride: int = 0
+    confirmed: int = 0
+    rlast: int = 0
+    rseen: int = 0
     gen: int = 0
     useful: int = 0
     ahead: int = 0
@@ -208,6 +215,7 @@ class Retire:
 @dataclass
 class TableOp:
     updates: list = field(default_factory=list)
+    younger: int = 0
     drop_row: int = None
     clear_index: int = None
     clear_tag: int = 0
@@ -223,9 +231,38 @@ class Claim:
 
 
 @dataclass
+class TableWrite:
+    index: int
+    entry: TableEntry
+    claim: Claim = None
+    younger: int = 0
+
+
+@dataclass
 class Report:
+    number: int
+    gen: int
+    agu_valid: int
     equal: int
     difference: int
+    hit: int
+
+
+@dataclass
+class FetchFlags:
+    ready: int = 0
+    self_advance: int = 0
+    after_ready: int = 0
+
+
+@dataclass
+class Pick:
+    number: int
+    after: int
+    bank: int
+    entry: int
+    row: int
+    word: int
 
 
 class LapModel:
@@ -263,10 +300,8 @@ class LapModel:
         return bool(self.ring_reset_sync[1])
 
     def core_outputs(self):
-        if self.core_in_reset:
-            return {name: 0 for name in OUTPUTS if not name.startswith("ring_")}
         head = self.skid[0] if self.skid else None
-        return {
+        values = {
             "prb_hit": pack([hit for hit, _ in self.probe_out], 1),
             "prb_data": pack([data for _, data in self.probe_out], 64),
             "fill_req_valid": int(head is not None),
@@ -278,6 +313,10 @@ class LapModel:
             "ren_pred_tag": pack([p[2] for p in self.prediction_out], 6),
             "scan_out": 0,
         }
+        # ready follows the synchronized reset, every other output clears at the end of the first reset cycle
+        if self.core_in_reset:
+            values["fill_rsp_ready"] = 0
+        return values
 
     def ring_outputs(self):
         if self.ring_in_reset:
@@ -336,10 +375,12 @@ class LapModel:
         slots = self.stream_slots
         self.priority = 0
         self.config = Config()
+        self.config_seen = 0
         self.config_ack = 0
         self.reload_request = 1
+        self.counter_seen = 0
         self.counter_ack = 0
-        self.snapshot = 0
+        self.snapshot = (0, 0)
         self.counters = [0] * 16
         self.fill_idle_seen = 0
 
@@ -347,8 +388,18 @@ class LapModel:
         self.prediction_out = [(0, 0, 0)] * RENAME_LANES
         self.slots = [Slot() for _ in range(slots)]
         self.refusal_hand = 0
-        self.last_pick = slots - 1
+        self.claim_taken = None
+        self.report_port = []
+        self.store_seen = [0] * slots
+        self.retire_seen = {}
         self.unconf = None
+
+        self.fetch = [FetchFlags() for _ in range(slots)]
+        self.moved = [0] * slots
+        self.last_pick = slots - 1
+        self.picked = None
+        self.older = None
+        self.entries_seen = [[(0, 0)] * FILL_ENTRIES for _ in range(BANKS)]
         self.skid = []
 
         self.probe_p1 = [Probe() for _ in range(PIPES)]
@@ -358,6 +409,7 @@ class LapModel:
 
         self.store_port = []
         self.inv_port = None
+        self.flush_port = 0
         self.fill_port = None
         for bank in self.banks:
             bank.valid = [0] * ROWS
@@ -367,9 +419,11 @@ class LapModel:
         self.history = 0
         self.sweep_count = 0
         self.drop_record = [None] * TABLE_BANKS
-        self.table_ops = {}
-        self.table_writes = {}
-        self.claim_candidates = {}
+        self.threshold = Config().threshold
+        self.claim_turn = 0
+        self.table_r2 = {}
+        self.table_r3 = {}
+        self.table_r4 = {}
         self.claim = None
 
     def _reset_ring(self):
@@ -381,6 +435,7 @@ class LapModel:
         self.config_word = Config.from_registers(self.ring_registers).word()
         self.counter_request = 0
         self.counter_number = 0
+        self.counter_ack_seen = 0
         self.counter_copies = [0] * 16
 
     # ring domain
@@ -426,14 +481,15 @@ class LapModel:
             word = Config.from_registers(self.ring_registers).word()
             pending = 0
 
-        # counter snapshot handshake
+        # counter snapshot handshake, the snapshot is taken a cycle after the acknowledge that qualifies it
         counter_request = self.counter_request
         counter_number = self.counter_number
         if self.counter_request:
-            if self.counter_ack_sync[1]:
-                self.counter_copies[self.counter_number] = self.snapshot
+            if self.counter_ack_seen:
+                number, value = self.snapshot
+                self.counter_copies[number] = value
                 counter_request = 0
-                counter_number = (self.counter_number + 1) % 16
+                counter_number = (number + 1) % 16
         elif not self.counter_ack_sync[1]:
             counter_request = 1
 
@@ -445,6 +501,7 @@ class LapModel:
         self.config_word = word
         self.counter_request = counter_request
         self.counter_number = counter_number
+        self.counter_ack_seen = self.counter_ack_sync[1]
 
     # core domain
 
@@ -452,52 +509,25 @@ class LapModel:
         cfg = self.config
         events = [0] * 16
 
-        # configuration crossing
-        loaded, config_ack, reload_request = cfg, self.config_ack, self.reload_request
-        if self.config_request_sync[1] and not self.config_ack:
+        # configuration crossing, the word is taken a cycle after the request that qualifies it
+        loaded, config_ack, reload_request = cfg, self.config_seen, self.reload_request
+        if self.config_seen and not self.config_ack:
             loaded = Config.from_word(self.config_word)
-            config_ack = 1
             reload_request = 0
-        elif not self.config_request_sync[1] and self.config_ack:
-            config_ack = 0
 
         # counter crossing
-        snapshot, counter_ack = self.snapshot, self.counter_ack
-        if self.counter_request_sync[1] and not self.counter_ack:
-            snapshot = self.counters[self.counter_number]
-            counter_ack = 1
-        elif not self.counter_request_sync[1] and self.counter_ack:
-            counter_ack = 0
+        snapshot = self.snapshot
+        if self.counter_seen and not self.counter_ack:
+            snapshot = (self.counter_number, self.counters[self.counter_number])
 
         # probe pipes and rename
-        probe_out, reports, miss_clear = self._probe_p3(events)
+        probe_out, report_port = self._probe_p3(events)
         probe_p3 = self._probe_p2()
         probe_p2, taken = self._probe_p1(ins, events)
         prediction_out, matches = self._rename(cfg, events)
 
-        # run-ahead and training
-        words = [word for addr, size in self.store_port for word in store_words(addr, size)]
-        pick, alloc = self._runahead(cfg)
-        table_ops, history, busy_banks = self._train_r1(cfg, events)
-
-        # confidence clear to the trainer
-        unconf_free = self.unconf is None
-        if self.unconf is not None and (self.unconf[0] & 3) not in busy_banks:
-            index, tag = self.unconf
-            table_ops[index & 3] = TableOp(clear_index=index, clear_tag=tag)
-            unconf_free = True
-
-        slots, unconf_offer = self._update_slots(cfg, matches, reports, miss_clear, words, pick, alloc, events)
-        unconf = unconf_offer if unconf_free else self.unconf
-
-        candidates, table_writes = self._train_r2(cfg)
-        claim = None
-        if self.claim_candidates:
-            claim = self.claim_candidates[min(self.claim_candidates)]
-
-        self._update_banks(taken, words, alloc, events)
-
-        # fill request skid buffer
+        # last cycle's pick allocates, then the skid buffer moves
+        alloc, advanced = self._allocate()
         skid = list(self.skid)
         if skid and ins["fill_req_ready"]:
             skid.pop(0)
@@ -505,10 +535,34 @@ class LapModel:
         if alloc is not None:
             bank, entry, word = alloc
             skid.append((word, (bank << 2) | entry))
+        picked, last_pick = self._pick(len(skid) < 2)
+
+        # training
+        words = [word for addr, size in self.store_port for word in store_words(addr, size)]
+        table_r2, history, busy_banks = self._train_r1(cfg, events)
+
+        # confidence clear to the trainer
+        unconf_free = self.unconf is None
+        if self.unconf is not None and (self.unconf[0] & 3) not in busy_banks:
+            index, tag = self.unconf
+            table_r2[index & 3] = TableOp(clear_index=index, clear_tag=tag)
+            unconf_free = True
+
+        slots, unconf_offer, store_seen, retire_seen, fetch, moved = self._update_slots(
+            cfg, matches, words, advanced, events)
+        unconf = unconf_offer if unconf_free else self.unconf
+
+        table_r4 = self._train_r3()
+        claim, claim_turn = self._train_r4()
+
+        # the engine sees the fill entries a cycle late
+        entries_seen = [[(int(entry.state != FREE), (entry.word >> 3) & 0x7F) for entry in bank.entries]
+                        for bank in self.banks]
+        self._update_banks(taken, words, alloc, events)
 
         # table write port and sweep
-        for index, value in self.table_writes.items():
-            self.table[index] = value
+        for write in self.table_r4.values():
+            self.table[write.index] = write.entry
         # the count runs one past the sweep, so the first trained retire is on the port in cycle 128
         if self.sweep_count < SWEEP_CYCLES:
             for bank in range(TABLE_BANKS):
@@ -531,6 +585,7 @@ class LapModel:
             for index in range(STORE_LANES) if lane(ins["st_valid"], index, 1)
         ]
         self.inv_port = ins["inv_addr"] if ins["inv_valid"] else None
+        self.flush_port = ins["inv_flush"]
         self.fill_port = None
         if ins["fill_rsp_valid"] and self.fill_idle_seen:
             self.fill_port = (ins["fill_rsp_id"], ins["fill_rsp_data"], ins["fill_rsp_error"])
@@ -545,20 +600,33 @@ class LapModel:
         self.probe_p3 = probe_p3
         self.probe_p2 = probe_p2
         self.prediction_out = prediction_out
+        self.report_port = report_port
         self.slots = slots
+        self.store_seen = store_seen
+        self.retire_seen = retire_seen
         self.unconf = unconf
+        self.fetch = fetch
+        self.moved = moved
+        self.older = self.picked
+        self.picked = picked
+        self.last_pick = last_pick
+        self.entries_seen = entries_seen
         self.skid = skid
-        self.table_ops = table_ops
         self.history = history
-        self.table_writes = table_writes
-        self.claim_candidates = candidates
+        self.table_r4 = table_r4
+        self.table_r3 = self.table_r2
+        self.table_r2 = table_r2
+        self.claim_taken = self.claim
         self.claim = claim
-        if pick is not None:
-            self.last_pick = pick
+        self.claim_turn = claim_turn
+        self.threshold = cfg.threshold
         self.fill_idle_seen = int(self.fill_idle_seen or ins["fill_idle"])
         self.priority = (self.priority + 1) % PIPES
         self.config, self.config_ack, self.reload_request = loaded, config_ack, reload_request
-        self.snapshot, self.counter_ack = snapshot, counter_ack
+        self.config_seen = self.config_request_sync[1]
+        self.snapshot = snapshot
+        self.counter_ack = self.counter_seen
+        self.counter_seen = self.counter_request_sync[1]
         self.counters = [(count + event) & MASK32 for count, event in zip(self.counters, events)]
 
     # probe pipes
@@ -600,26 +668,29 @@ class LapModel:
 
     def _probe_p3(self, events):
         out = []
-        reports = {}
-        miss_clear = set()
+        reports = []
         for probe in self.probe_p3:
             one_word = (probe.addr & 7) + (1 << probe.size) <= 8
             hit = int(probe.valid and probe.bank_hit and probe.agu_equal and one_word)
             out.append((hit, probe.data if hit else 0))
             events[PROBE_HITS] += hit
-            if not probe.valid:
+            if probe.valid and (probe.tag & 0x1F) < self.stream_slots:
+                reports.append(Report(probe.tag & 0x1F, probe.tag >> 5, probe.agu_valid, probe.agu_equal,
+                                      (probe.agu_addr - probe.addr) & MASK48, hit))
+        return out, reports
+
+    def _slot_reports(self):
+        reports = {}
+        miss_clear = set()
+        for report in self.report_port:
+            slot = self.slots[report.number]
+            if report.gen != slot.gen:
                 continue
-            number, gen = probe.tag & 0x1F, probe.tag >> 5
-            if number >= self.stream_slots:
-                continue
-            slot = self.slots[number]
-            if not slot.valid or slot.gen != gen:
-                continue
-            if not hit:
-                miss_clear.add(number)
-            if probe.agu_valid and number not in reports:
-                reports[number] = Report(probe.agu_equal, (probe.agu_addr - probe.addr) & MASK48)
-        return out, reports, miss_clear
+            if not report.hit:
+                miss_clear.add(report.number)
+            if report.agu_valid and slot.valid and report.number not in reports:
+                reports[report.number] = report
+        return reports, miss_clear
 
     # rename
 
@@ -643,32 +714,72 @@ class LapModel:
 
     # run-ahead
 
-    def _fetch_state(self, slot, cfg):
-        if not (slot.valid and slot.anchored and cfg.runahead and not slot.stopped and slot.ahead < cfg.window):
-            return False, False
+    @staticmethod
+    def _fetch_flags(slot, cfg, moved=0, last_faddr=None):
+        """Registered run-ahead state of a slot as it leaves a cycle."""
+        open_window = slot.valid and slot.anchored and cfg.runahead and not slot.stopped
+        if not open_window:
+            return FetchFlags()
+        within = slot.ahead < cfg.window
         if slot.stride == 0:
-            return not slot.fetched0, False
+            return FetchFlags(int(within and not slot.fetched0), 0, 0)
         same_word = (slot.faddr >> 3) == (((slot.faddr - slot.stride) & MASK48) >> 3)
-        return not same_word, same_word
 
-    def _runahead(self, cfg):
-        if not self.fill_idle_seen or len(self.skid) > 1:
+        # the look-ahead offer needs a stride outside -8 to 7 and last cycle's faddr 2^18 bytes from either end
+        last_faddr = slot.faddr if last_faddr is None else last_faddr
+        clear_of_ends = 0 < (last_faddr >> 18) < (1 << 30) - 1
+        after = not moved and not -8 <= slot.stride <= 7 and clear_of_ends and slot.ahead + 1 < cfg.window
+        return FetchFlags(int(within and not same_word), int(within and same_word), int(after))
+
+    def refresh_fetch(self, number):
+        """Recompute a slot's registered run-ahead state from its fields, as if they had been held a cycle."""
+        self.fetch[number] = self._fetch_flags(self.slots[number], self.config)
+        self.moved[number] = 0
+
+    def _allocate(self):
+        picked = self.picked
+        if picked is None:
             return None, None
+        moved = self.moved[picked.number]
+        advanced = None if moved else picked.number
+        if picked.after:
+            if moved:
+                return None, advanced
+            return (picked.bank, picked.entry, self.slots[picked.number].faddr >> 3), advanced
+        return (picked.bank, picked.entry, picked.word), advanced
+
+    def _pick(self, room):
+        if not (room and self.fill_idle_seen):
+            return None, self.last_pick
+        recent = [pick for pick in (self.picked, self.older) if pick is not None]
         for offset in range(1, self.stream_slots + 1):
             number = (self.last_pick + offset) % self.stream_slots
             slot = self.slots[number]
-            ready, _ = self._fetch_state(slot, cfg)
+
+            # a slot picked last cycle advances in this one, so it offers the element after its next one
+            after = int(self.picked is not None and self.picked.number == number)
+            if after:
+                ready = self.fetch[number].after_ready
+                addr = (slot.faddr + slot.stride) & MASK48
+            else:
+                ready = self.fetch[number].ready
+                addr = slot.faddr
             if not ready:
                 continue
-            bank, row, _ = buffer_location(slot.faddr)
-            entries = self.banks[bank].entries
-            free = [e for e, entry in enumerate(entries) if entry.state == FREE]
-            if not free:
+
+            bank, row, _ = buffer_location(addr)
+            taken = [busy for busy, _ in self.entries_seen[bank]]
+            for pick in recent:
+                if pick.bank == bank:
+                    taken[pick.entry] = 1
+            if all(taken):
                 continue
-            if any(entry.state != FREE and ((entry.word >> 3) & 0x7F) == row for entry in entries):
-                return number, None
-            return number, (bank, free[0], slot.faddr >> 3)
-        return None, None
+            if any(busy and seen == row for busy, seen in self.entries_seen[bank]):
+                continue
+            if any(pick.bank == bank and pick.row == row for pick in recent):
+                continue
+            return Pick(number, after, bank, taken.index(0), row, slot.faddr >> 3), number
+        return None, self.last_pick
 
     # stream slots
 
@@ -682,34 +793,61 @@ class LapModel:
             return any(first <= word < last for word in words)
         return any(last < word <= first for word in words)
 
-    def _update_slots(self, cfg, matches, reports, miss_clear, words, pick, alloc, events):
+    def _retire_compare(self):
+        seen = {}
+        for retire in self.retire_port:
+            if retire is None:
+                continue
+            key = (retire.pc >> 2) & MASK32
+            number = next((s for s, slot in enumerate(self.slots) if slot.valid and slot.pc == key), None)
+            if number is not None:
+                seen.setdefault(number, []).append(retire.addr & MASK28)
+        return seen
+
+    def _confirm(self, slot, addresses):
+        if len(addresses) == 2:
+            difference = signed(addresses[1] - addresses[0], 28)
+        elif slot.rseen:
+            difference = signed(addresses[0] - slot.rlast, 28)
+        else:
+            difference = None
+        slot.rlast = addresses[-1]
+        slot.rseen = 1
+        if difference is None:
+            return None
+        if difference == slot.stride:
+            slot.confirmed = 1
+            return None
+        if slot.confirmed:
+            slot.confirmed = 0
+            return None
+        return difference if fits_stride(difference) else None
+
+    def _update_slots(self, cfg, matches, words, advanced, events):
         old = self.slots
         new = [replace(slot) for slot in old]
         count = self.stream_slots
+        reports, miss_clear = self._slot_reports()
+        moved = [0] * count
 
         # claim
-        claim = self.claim
+        claim = self.claim_taken
         claimed = None
         passed = set()
         aged = None
-        if claim is not None:
-            same = next((s for s in range(count) if old[s].valid and old[s].pc == claim.pc), None)
-            if same is not None:
-                if old[same].stride != claim.stride:
-                    claimed = same
-            else:
-                claimed = next((s for s in range(count) if not old[s].valid), None)
-                if claimed is None:
-                    events[CLAIMS_REFUSED] += 1
-                    for offset in range(count):
-                        number = (self.refusal_hand + offset) % count
-                        if not old[number].referenced:
-                            aged = number
-                            self.refusal_hand = (number + 1) % count
-                            break
-                        passed.add(number)
+        if claim is not None and not any(slot.valid and slot.pc == claim.pc for slot in old):
+            claimed = next((s for s in range(count) if not old[s].valid), None)
             if claimed is not None:
                 events[CLAIMS] += 1
+            else:
+                events[CLAIMS_REFUSED] += 1
+                for offset in range(count):
+                    number = (self.refusal_hand + offset) % count
+                    if not old[number].referenced:
+                        aged = number
+                        self.refusal_hand = (number + 1) % count
+                        break
+                    passed.add(number)
 
         unconf_offer = None
         for s in range(count):
@@ -717,74 +855,78 @@ class LapModel:
             slot = new[s]
             n = matches[s]
             if s == claimed:
-                restride = bool(before.valid)
-                slot.valid = 1
-                slot.anchored = 0
-                slot.pc = claim.pc
-                slot.ptr = claim.start
-                slot.stride = claim.stride
-                slot.gen = before.gen ^ 1
-                slot.useful = 2
-                slot.ahead = 0
-                slot.faddr = claim.start
-                slot.fetched0 = 0
-                slot.stopped = 0
-                slot.index = claim.index
-                slot.ttag = claim.tag
-                if restride:
-                    slot.referenced = int(before.referenced or n > 0)
-                else:
-                    slot.stores = 0
-                    slot.referenced = 0
+                new[s] = Slot(valid=1, pc=claim.pc, ptr=claim.start, stride=claim.stride, gen=before.gen ^ 1, useful=2,
+                              faddr=claim.start, index=claim.index, ttag=claim.tag)
+                moved[s] = 1
                 continue
             if not before.valid:
                 continue
 
             slot.referenced = int((before.referenced and s not in passed) or n > 0)
-            ptr = (before.ptr + n * before.stride) & MASK48
-            useful = before.useful
-            anchor = False
-            report = reports.get(s)
-            if report is not None:
-                useful = min(3, useful + 1) if report.equal else useful - 1
-                if not before.anchored or not report.equal:
-                    anchor = True
-                    ptr = (ptr + report.difference) & MASK48
-            if s == aged:
-                useful -= 1
-            slot.ptr = ptr
-            slot.useful = max(0, useful)
+            restride = None
+            if s in self.retire_seen:
+                restride = self._confirm(slot, self.retire_seen[s])
 
-            _, same_word = self._fetch_state(before, cfg)
-            advance = int((s == pick and alloc is not None) or same_word)
-            if anchor:
-                events[ANCHORS] += 1
-                slot.anchored = 1
+            useful = before.useful
+            advance = int(s == advanced or self.fetch[s].self_advance)
+            if restride is not None:
+                # a restride keeps the pointer and drops this cycle's rename advance and report
+                events[CLAIMS] += 1
+                useful = 2
+                slot.stride = restride
+                slot.anchored = 0
                 slot.gen = before.gen ^ 1
                 slot.ahead = 0
-                slot.faddr = ptr
-                slot.stopped = 0
+                slot.faddr = before.ptr
                 slot.fetched0 = 0
+                slot.stopped = 0
+                moved[s] = 1
             else:
-                ahead = before.ahead + advance - n
-                if ahead < 0:
+                ptr = (before.ptr + n * before.stride) & MASK48
+                anchor = False
+                report = reports.get(s)
+                if report is not None and (before.anchored or before.confirmed):
+                    if report.equal:
+                        useful = min(3, useful + 1)
+                    elif before.anchored:
+                        useful -= 1
+                    if not before.anchored or not report.equal:
+                        anchor = True
+                        ptr = (ptr + report.difference) & MASK48
+                slot.ptr = ptr
+                if anchor:
+                    events[ANCHORS] += 1
+                    slot.anchored = 1
+                    slot.gen = before.gen ^ 1
                     slot.ahead = 0
                     slot.faddr = ptr
+                    slot.stopped = 0
+                    slot.fetched0 = 0
+                    moved[s] = 1
                 else:
-                    slot.ahead = ahead
-                    if advance:
-                        faddr = before.faddr + before.stride
-                        if faddr < 0 or faddr > MASK48:
-                            slot.stopped = 1
-                        slot.faddr = faddr & MASK48
-                if before.stride == 0:
-                    if advance:
-                        slot.fetched0 = 1
-                    elif s in miss_clear or (before.ptr >> 3) in words:
-                        slot.fetched0 = 0
+                    ahead = before.ahead + advance - n
+                    if ahead < 0:
+                        slot.ahead = 0
+                        slot.faddr = ptr
+                        moved[s] = int(before.stride != 0)
+                    else:
+                        slot.ahead = ahead
+                        if advance:
+                            faddr = before.faddr + before.stride
+                            if faddr < 0 or faddr > MASK48:
+                                slot.stopped = 1
+                            slot.faddr = faddr & MASK48
+                    if before.stride == 0:
+                        if advance:
+                            slot.fetched0 = 1
+                        elif s in miss_clear or self.store_seen[s]:
+                            slot.fetched0 = 0
+            if s == aged:
+                useful -= 1
+            slot.useful = max(0, useful)
 
             store_release = False
-            if self._window_hit(before, words):
+            if self.store_seen[s]:
                 slot.stores = min(15, before.stores + 1)
                 store_release = cfg.store_limit != 0 and slot.stores >= cfg.store_limit
             if store_release or slot.useful == 0:
@@ -792,7 +934,12 @@ class LapModel:
                 events[RELEASES] += 1
                 if store_release and unconf_offer is None:
                     unconf_offer = (before.index, before.ttag)
-        return new, unconf_offer
+
+        # compares and run-ahead state registered for the next cycle
+        store_seen = [int(self._window_hit(old[s], words)) for s in range(count)]
+        retire_seen = self._retire_compare()
+        fetch = [self._fetch_flags(new[s], cfg, moved[s], old[s].faddr) for s in range(count)]
+        return new, unconf_offer, store_seen, retire_seen, fetch, moved
 
     # trainer
 
@@ -825,54 +972,65 @@ class LapModel:
                 events[TRAIN_CONFLICTS] += 1
             else:
                 ops[first.index & 3] = TableOp([first])
-                ops[second.index & 3] = TableOp([second])
+                ops[second.index & 3] = TableOp([second], younger=1)
                 events[TRAINS] += 2
         return ops, history, set(ops)
 
-    def _table_read(self, index):
-        return replace(self.table_writes.get(index, self.table[index]))
-
-    def _train_r2(self, cfg):
-        candidates = {}
+    def _train_r3(self):
         writes = {}
-        for bank, op in sorted(self.table_ops.items()):
+        for bank, op in sorted(self.table_r3.items()):
+            index = op.clear_index if op.clear_index is not None else op.updates[0].index
+
+            # the write stage and earlier writes give the entry as the older updates left it
+            held = self.table_r4.get(bank)
+            entry = replace(held.entry if held is not None and held.index == index else self.table[index])
+
             if op.clear_index is not None:
-                entry = self._table_read(op.clear_index)
                 if entry.valid and entry.tag == op.clear_tag:
                     entry.conf = 0
-                    writes[op.clear_index] = entry
+                writes[bank] = TableWrite(index, entry)
                 continue
-            entry = self._table_read(op.updates[0].index)
             for update in op.updates:
                 row = update.index >> 2
                 address = update.addr & MASK28
+                refresh = self.drop_record[bank] == row
+                if refresh:
+                    self.drop_record[bank] = None
                 if not entry.valid or entry.tag != update.tag:
                     entry = TableEntry(1, update.tag, address, 0, 0)
-                elif self.drop_record[bank] == row:
+                elif refresh:
                     entry.last = address
-                    self.drop_record[bank] = None
                 else:
                     delta = signed(address - entry.last, 28)
                     if delta == entry.stride:
                         entry.conf = min(7, entry.conf + 1)
                     else:
                         entry.conf = 0
-                        entry.stride = delta if -(1 << 15) <= delta < (1 << 15) else 0
+                        entry.stride = delta if fits_stride(delta) else 0
                     entry.last = address
             if op.drop_row is not None:
                 self.drop_record[bank] = op.drop_row
             last = op.updates[-1]
-            writes[last.index] = entry
-            if entry.conf >= cfg.threshold:
-                candidates[bank] = Claim(
-                    (last.pc >> 2) & MASK32, entry.stride, (last.addr + entry.stride) & MASK48, last.index, last.tag
-                )
-        return candidates, writes
+            start = (last.addr + entry.stride) & MASK48
+            claim = Claim((last.pc >> 2) & MASK32, entry.stride, start, last.index, last.tag)
+            writes[bank] = TableWrite(index, entry, claim, op.younger)
+        return writes
+
+    def _train_r4(self):
+        requests = [write for _, write in sorted(self.table_r4.items())
+                    if write.claim is not None and write.entry.conf >= self.threshold]
+        if not requests:
+            return None, self.claim_turn
+        if len(requests) == 1:
+            return requests[0].claim, self.claim_turn
+        chosen = next(write for write in requests if write.younger == self.claim_turn)
+        return chosen.claim, self.claim_turn ^ 1
 
     # buffer banks
 
     def _update_banks(self, taken, words, alloc, events):
         inv_line = self.inv_port
+        flush = self.flush_port
         clears = [set() for _ in range(BANKS)]
         for word in words:
             bank, row, _ = buffer_location(word << 3)
@@ -880,11 +1038,15 @@ class LapModel:
         if inv_line is not None:
             for bank in range(BANKS):
                 clears[bank].add(inv_line & 0x7F)
+        if flush:
+            clears = [set(range(ROWS)) for _ in range(BANKS)]
 
         for b, bank in enumerate(self.banks):
             entries = [replace(entry) for entry in bank.entries]
 
             def matched(entry):
+                if flush:
+                    return True
                 row = (entry.word >> 3) & 0x7F
                 for word in words:
                     if buffer_location(word << 3)[0] == b and ((word >> 3) & 0x7F) == row \

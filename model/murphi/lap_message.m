@@ -10,6 +10,7 @@ type
   Age: 0..OLDEST;
   SkidIndex: 0..1;
   SkidCount: 0..2;
+  Pending: 0..OLDEST-1;
 
   -- a copy of a word, with the stores it has missed (OLDEST means that many or more)
   Copy: record
@@ -73,6 +74,9 @@ var
 
   held: array [Entry] of Held;
   port: FillReturn;
+
+  -- stores that the l1 holds and the core has not yet reported, covered by its forwarding
+  unreported: array [Word] of Pending;
 
 -- address map
 function bank_of(w: Word): Bank;
@@ -207,6 +211,9 @@ ruleset l: Layout; p: boolean do
     end;
     clear_probe();
     clear_port();
+    for w: Word do
+      unreported[w] := 0;
+    end;
   end;
 end;
 
@@ -330,23 +337,49 @@ ruleset e: Entry do
   end;
 end;
 
+-- a copy that misses only unreported stores is still right for the core, which forwards them
+function fresh(c: Copy; w: Word): boolean;
+begin
+  return c.word = w & c.age <= unreported[w];
+end;
+
+procedure clear_and_poison(w: Word);
+begin
+  clear_row(bank_of(w));
+  for e: Entry do
+    if entry[e].state != free then
+      if store_matches(entry[e].word, w) then
+        entry[e].poisoned := true;
+      end;
+    end;
+  end;
+end;
+
 -- committed store, one word or a pair across a word boundary
+-- the l1 writes it first, and the core reports it on st_ at any later time
 ruleset s: Word; pair: boolean do
-  rule "store"
-    !pair | (layout = same_line & s = 0)
+  rule "l1 writes store"
+    (!pair | (layout = same_line & s = 0))
+    & forall w: Word do (w = s | pair) -> unreported[w] < OLDEST - 1 end
   ==>
   begin
     for w: Word do
       if w = s | pair then
         write_memory(w);
-        clear_row(bank_of(w));
-        for e: Entry do
-          if entry[e].state != free then
-            if store_matches(entry[e].word, w) then
-              entry[e].poisoned := true;
-            end;
-          end;
-        end;
+        unreported[w] := unreported[w] + 1;
+      end;
+    end;
+  end;
+
+  rule "store reported"
+    (!pair | (layout = same_line & s = 0))
+    & forall w: Word do (w = s | pair) -> unreported[w] > 0 end
+  ==>
+  begin
+    for w: Word do
+      if w = s | pair then
+        clear_and_poison(w);
+        unreported[w] := unreported[w] - 1;
       end;
     end;
   end;
@@ -377,6 +410,29 @@ ruleset s: Word; change0: boolean; change1: boolean do
   end;
 end;
 
+-- flush at a translation change, after which any word may read new contents
+ruleset change0: boolean; change1: boolean do
+  rule "flush"
+    true
+  ==>
+  begin
+    for b: Bank do
+      clear_row(b);
+    end;
+    for e: Entry do
+      if entry[e].state != free then
+        entry[e].poisoned := true;
+      end;
+    end;
+    if change0 then
+      write_memory(0);
+    end;
+    if change1 then
+      write_memory(1);
+    end;
+  end;
+end;
+
 -- probe, then its AGU address
 ruleset w: Word; crosses: boolean do
   rule "probe"
@@ -390,7 +446,7 @@ ruleset w: Word; crosses: boolean do
     probe.crosses := crosses;
     probe.bank_hit := row[b].valid & row[b].tag = w;
     if probe.bank_hit then
-      probe.current := row[b].data.word = w & row[b].data.age = 0;
+      probe.current := fresh(row[b].data, w);
     else
       probe.current := false;
     end;
@@ -434,7 +490,7 @@ end;
 
 invariant "valid word is current"
   forall b: Bank do
-    row[b].valid -> (row[b].data.word = row[b].tag & row[b].data.age = 0)
+    row[b].valid -> fresh(row[b].data, row[b].tag)
   end;
 
 invariant "no request leaves before fill_idle"
@@ -461,3 +517,11 @@ cover "error return taken"
 
 cover "return of a request made before the reset on the port"
   phase = waiting & port.valid & port.before_reset;
+
+cover "valid word misses an unreported store"
+  exists b: Bank do row[b].valid & row[b].data.age > 0 end;
+
+cover "fill that read before an unreported store waits to write"
+  exists e: Entry do
+    entry[e].state = returned & !entry[e].poisoned & entry[e].data.age > 0
+  end;

@@ -5,7 +5,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 
 from lap_model import (  # noqa: E402
-    CTRL, CONF_THRESHOLD, DISTANCE, STORE_LIMIT, LapModel, pack,
+    CTRL, CONF_THRESHOLD, DISTANCE, STORE_LIMIT, STREAM_SLOTS, LapModel, pack,
 )
 
 CORE_PERIOD_PS = 1176
@@ -87,7 +87,7 @@ class L1:
 
 
 class Driver:
-    def __init__(self, stream_slots=16, l1=None):
+    def __init__(self, stream_slots=STREAM_SLOTS, l1=None):
         self.model = LapModel(stream_slots)
         self.l1 = l1
         self.time = 0
@@ -172,6 +172,7 @@ class Driver:
         for name, value in fields.items():
             assert hasattr(slot, name), name
             setattr(slot, name, value)
+        self.model.refresh_fetch(number)
 
     def start(self, ctrl=7, **fields):
         self.reset()

@@ -1,8 +1,9 @@
 import pytest
 
-from lap_driver import Driver, agus, probes, stores
+from lap_driver import L1, Driver, agus, probes, stores
 from lap_model import (
-    FILL_ERRORS, FILLS_DELAYED, FILLS_POISONED, FILLS_WRITTEN, PROBE_CONFLICTS, PROBES, REQUESTED, FillEntry, buffer_address, buffer_location,
+    FILL_ERRORS, FILLS_DELAYED, FILLS_POISONED, FILLS_WRITTEN, PROBE_CONFLICTS, PROBES, REQUESTED, FillEntry,
+    buffer_address, buffer_location,
 )
 
 BANK = 5
@@ -202,3 +203,71 @@ def test_clear_of_another_word_in_the_write_cycle_beats_the_set():
     assert driver.model.banks[BANK].valid[3] == 0
     assert driver.model.banks[BANK].entries[2].state == "free"
     assert driver.model.counters[FILLS_POISONED] == 0
+
+
+@pytest.mark.parametrize("with_line", [0, 1])
+def test_flush_clears_every_valid_bit_at_the_end_of_the_next_cycle(with_line):
+    driver = Driver()
+    driver.start()
+    spread = [buffer_address(bank, row, 0x77 + bank) for bank in range(8) for row in (0, 9, 127)]
+    for addr in spread:
+        preload(driver, addr, addr)
+    driver.cycle(inv_flush=1, inv_valid=with_line, inv_addr=0x123)
+    assert all(driver.model.banks[bank].valid[row] for bank in range(8) for row in (0, 9, 127))
+    driver.cycle()
+    assert not any(any(bank.valid) for bank in driver.model.banks)
+
+
+@pytest.mark.parametrize("flush_cycle", [-3, 0, 1])
+def test_flush_poisons_a_fill_in_every_state(flush_cycle):
+    driver = Driver()
+    driver.start()
+    driver.model.banks[BANK].entries[2] = FillEntry(REQUESTED, WORDS[0] >> 3)
+    _, row, _ = buffer_location(WORDS[0])
+    valid = []
+    for cycle in range(-3, 6):
+        inputs = {}
+        if cycle == 0:
+            inputs.update(fill_rsp_valid=1, fill_rsp_id=(BANK << 2) | 2, fill_rsp_data=0xABCD)
+        if cycle == flush_cycle:
+            inputs.update(inv_flush=1)
+        driver.cycle(**inputs)
+        valid.append(driver.model.banks[BANK].valid[row])
+    assert valid == [0] * 9
+    assert (driver.model.counters[FILLS_POISONED], driver.model.counters[FILLS_WRITTEN]) == (1, 0)
+
+
+@pytest.mark.parametrize("allocation, poisoned", [(-1, 1), (0, 1), (1, 0), (2, 0)])
+def test_fill_allocated_from_the_flush_compare_cycle_on_is_written(allocation, poisoned):
+    driver = Driver(l1=L1(latency=3))
+    driver.start(ctrl=3)
+    slot = dict(valid=1, anchored=1, pc=0x100, ptr=WORDS[1], faddr=WORDS[1], stride=0, useful=2)
+
+    # a slot set before cycle C is picked in C and allocates in C+1
+    flush = driver.model.cycle + 2
+    cycles = {}
+    for cycle in range(flush - 2, flush + 14):
+        if cycle == flush + allocation - 1:
+            driver.set_slot(0, **slot)
+        requested = driver.model.banks[BANK].entries[0].state == REQUESTED
+        driver.cycle(inv_flush=int(cycle == flush))
+        if driver.model.banks[BANK].entries[0].state == REQUESTED and not requested:
+            cycles["allocation"] = cycle
+    assert cycles["allocation"] == flush + allocation
+    assert len(driver.l1.requests) == 1
+    assert poisoned or driver.l1.requests[0][0] > flush
+    _, row, _ = buffer_location(WORDS[1])
+    assert driver.model.banks[BANK].valid[row] == 1 - poisoned
+    assert (driver.model.counters[FILLS_POISONED], driver.model.counters[FILLS_WRITTEN]) == (poisoned, 1 - poisoned)
+
+
+def test_probe_sees_a_flush_of_its_own_cycle():
+    driver = Driver()
+    driver.start()
+    preload(driver, WORDS[0], 0x77)
+    driver.cycle(**probes((0, WORDS[0], 0, 3)))
+    driver.cycle(**agus((0, WORDS[0])), **probes((1, WORDS[0], 0, 3)), inv_flush=1)
+    driver.cycle(**agus((1, WORDS[0])))
+    driver.cycle()
+    results = driver.run(2)
+    assert [outputs["prb_hit"] for outputs in results] == [0b001, 0]

@@ -85,3 +85,41 @@ def test_ring_out_is_low_from_the_first_cycle_in_reset():
     assert driver.model.ring_outputs()["ring_out_valid"] == 0
     driver.ring_inputs = {}
     driver.ring_cycles(3)
+
+
+def test_configuration_is_taken_a_cycle_after_the_synchronized_request():
+    driver = ring()
+    model = driver.model
+    driver.wait_for(lambda: not (model.config_request or model.update_pending or model.config_ack or model.config_seen
+                                 or any(model.config_request_sync)), limit=400)
+    driver.ring_access(1, 0x00, data=5)
+    driver.wait_for(lambda: model.config_request_sync[1] == 1, limit=200)
+    driver.cycle()
+    assert model.config.ctrl == 0 and model.config_ack == 0
+    driver.cycle()
+    assert model.config.ctrl == 5 and model.config_ack == 1
+
+
+def test_ring_copies_the_counter_that_the_snapshot_names():
+    driver = ring()
+    model = driver.model
+    model.counters[7] = 0x1234
+    driver.wait_for(lambda: model.counter_request and model.counter_ack_seen, limit=400)
+    number = model.counter_number
+    model.snapshot = (7, 0x1234)
+    driver.ring_cycles()
+    assert model.counter_copies[7] == 0x1234
+    assert model.counter_number == 8 and number != 7
+
+
+def test_core_reset_during_a_snapshot_keeps_every_copy_right():
+    driver = ring()
+    driver.configure(ctrl=0)
+    model = driver.model
+    driver.wait_for(lambda: model.counter_seen and not model.counter_ack, limit=400)
+    driver.run(4, rst_n=0)
+    driver.run(2)
+    for number in range(16):
+        model.counters[number] = 0x100 + number
+    driver.ring_cycles(150)
+    assert model.counter_copies == [0x100 + number for number in range(16)]

@@ -1,7 +1,7 @@
 import random
 
-from lap_driver import L1, Driver, rename, stores
-from lap_model import FILL_REQUESTS, REQUESTED
+from lap_driver import L1, Driver, agus, probes, rename, stores
+from lap_model import FILL_REQUESTS, REQUESTED, FillEntry, buffer_location
 
 
 def started(l1=None, **fields):
@@ -105,3 +105,96 @@ def test_skid_buffer_loses_and_repeats_no_request():
     assert driver.model.counters[FILL_REQUESTS] == len(l1.requests) > 60
     assert not driver.model.skid
     assert all(entry.state != REQUESTED for bank in driver.model.banks for entry in bank.entries)
+
+
+def test_first_request_leaves_three_cycles_after_the_anchoring_report():
+    driver = started(l1=L1(latency=3))
+    anchored(driver, 0, 0x50000, 8184, anchored=0, confirmed=1, gen=1)
+    driver.cycle(**probes((0, 0x50000, 0x20, 3)))
+    driver.cycle(**agus((0, 0x50000)))
+    driver.run(2)
+    anchor = driver.cycle()
+    assert driver.model.slots[0].anchored == 1
+    pick = driver.cycle()
+    assert driver.model.picked.number == 0 and driver.model.slots[0].ahead == 0
+    allocation = driver.cycle()
+    assert driver.model.slots[0].ahead == 1
+    assert driver.model.banks[buffer_location(0x50000)[0]].entries[0].state == REQUESTED
+    request = driver.cycle()
+    assert [outputs["fill_req_valid"] for outputs in (anchor, pick, allocation, request)] == [0, 0, 0, 1]
+    assert request["fill_req_addr"] == 0x50000 >> 3
+
+
+def test_lone_slot_is_picked_in_eight_cycles_in_a_row():
+    driver = started(l1=L1(latency=20))
+    anchored(driver, 0, 0x60000, -8184)
+    driver.run(12)
+    cycles = [when for when, _, _ in driver.l1.requests]
+    assert len(cycles) == 8
+    assert cycles == list(range(cycles[0], cycles[0] + 8))
+    assert driver.model.slots[0].ahead == 8
+
+
+# a stride of 73 words puts eight elements in a row on eight banks and rows
+SPREAD = 584
+
+
+def picks(driver, cycles, **inputs):
+    made = []
+    for cycle in range(cycles):
+        driver.cycle(**(inputs if cycle == 0 else {}))
+        made.append(driver.model.picked.number if driver.model.picked else None)
+    return made
+
+
+def test_slot_blocked_by_a_fill_entry_on_its_row_leaves_the_turn_to_the_next():
+    driver = started(l1=L1(latency=1000))
+    first, second = 0x100000, 0x300040
+    bank, row, _ = buffer_location(first)
+    assert buffer_location(second)[0] != bank
+    driver.model.banks[bank].entries[2] = FillEntry(REQUESTED, (first + (1 << 21)) >> 3)
+    driver.cycle()
+    anchored(driver, 0, first, SPREAD)
+    anchored(driver, 1, second, SPREAD)
+    assert picks(driver, 3) == [1, 1, 1]
+    driver.run(20)
+    assert first >> 3 not in requested(driver)
+    assert requested(driver)[0] == second >> 3
+
+
+def test_two_latest_picks_block_their_bank_and_row():
+    driver = started(l1=L1(latency=3))
+    first = 0x100000
+    other = first + (1 << 21)
+    assert buffer_location(first)[:2] == buffer_location(other)[:2]
+    anchored(driver, 0, first, SPREAD)
+    anchored(driver, 1, other, SPREAD)
+    made = picks(driver, 10)
+    assert made == [0] * 8 + [None, 1]
+
+    # the first word's entry is written in cycle 7 and free from cycle 8, which the engine sees a cycle later
+    driver.run(2)
+    assert requested(driver)[:9] == [(first + SPREAD * k) >> 3 for k in range(8)] + [other >> 3]
+
+
+def test_word_picked_before_rename_overtakes_is_fetched_without_advancing():
+    driver = started(l1=L1(latency=1000))
+    base = 0x100000
+    driver.cycle(**rename(0x100 << 2))
+    anchored(driver, 0, base, SPREAD)
+    assert picks(driver, 3) == [0, None, 0]
+    driver.run(30)
+    assert requested(driver) == [(base + SPREAD * k) >> 3 for k in range(9)]
+    slot = driver.model.slots[0]
+    assert (slot.ptr, slot.ahead, slot.faddr) == (base + SPREAD, 8, base + SPREAD * 9)
+
+
+def test_look_ahead_pick_is_dropped_when_rename_overtakes():
+    driver = started(l1=L1(latency=1000))
+    base = 0x100000
+    anchored(driver, 0, base, SPREAD)
+    assert picks(driver, 4, **rename(0x100 << 2, 0x100 << 2)) == [0, 0, None, 0]
+    driver.run(30)
+    assert requested(driver) == [base >> 3] + [(base + SPREAD * k) >> 3 for k in range(2, 10)]
+    slot = driver.model.slots[0]
+    assert (slot.ptr, slot.ahead, slot.faddr) == (base + SPREAD * 2, 8, base + SPREAD * 10)

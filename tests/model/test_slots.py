@@ -1,5 +1,7 @@
+import pytest
+
 from lap_driver import Driver, agus, probes, rename, stores
-from lap_model import ANCHORS, CLAIMS, CLAIMS_REFUSED, RELEASES, Claim, TableEntry
+from lap_model import ANCHORS, CLAIMS, CLAIMS_REFUSED, RELEASES, STREAM_SLOTS, Claim, TableEntry
 
 STRIDE = 64
 
@@ -34,7 +36,7 @@ def test_lanes_on_one_slot_get_successive_elements():
 def report(driver, items):
     driver.cycle(**probes(*[(pipe, predicted, tag, 3) for pipe, predicted, _, tag in items]))
     driver.cycle(**agus(*[(pipe, actual) for pipe, _, actual, _ in items]))
-    driver.cycle()
+    driver.run(2)
 
 
 def test_lowest_pipe_report_acts_for_its_slot():
@@ -61,6 +63,7 @@ def test_rename_and_reanchor_in_one_cycle_both_move_the_pointer():
     anchored(driver, 1, 0x1000, 0x8000)
     driver.cycle(**probes((0, 0x7000, 1, 3)))
     driver.cycle(**agus((0, 0x7200)))
+    driver.cycle()
     driver.cycle(**rename(0x1000, 0x1000))
     driver.cycle()
     assert driver.model.slots[1].ptr == 0x8000 + 2 * STRIDE + 0x200
@@ -86,42 +89,96 @@ def test_mismatch_at_usefulness_one_releases_the_slot():
 
 def claim(driver, pc, stride=STRIDE, start=0x5000, index=9, tag=0x77):
     driver.model.claim = Claim(pc >> 2, stride, start, index, tag)
-    driver.cycle()
+    driver.run(2)
 
 
 def test_claim_takes_the_lowest_free_slot():
     driver = started()
     anchored(driver, 0, 0x1000, 0x8000)
-    claim(driver, 0x2000)
+    driver.model.claim = Claim(0x2000 >> 2, STRIDE, 0x5000, 9, 0x77)
+    driver.cycle()
+    assert driver.model.slots[1].valid == 0
+    driver.cycle()
     slot = driver.model.slots[1]
     assert (slot.valid, slot.anchored, slot.ptr, slot.gen, slot.useful, slot.index, slot.ttag) == \
         (1, 0, 0x5000, 1, 2, 9, 0x77)
     assert driver.model.counters[CLAIMS] == 1
 
 
-def test_same_pc_and_stride_changes_nothing():
+def test_slot_count_is_the_specified_setting():
     driver = started()
-    anchored(driver, 0, 0x1000, 0x8000, ahead=3)
-    claim(driver, 0x1000)
-    slot = driver.model.slots[0]
-    assert (slot.anchored, slot.ptr, slot.gen, slot.ahead) == (1, 0x8000, 0, 3)
-    assert driver.model.slots[1].valid == 0
-    assert driver.model.counters[CLAIMS] == 0
+    assert STREAM_SLOTS == 12
+    assert len(driver.model.slots) == 12
 
 
-def test_new_stride_restrides_the_slot_over_a_rename():
+def test_claim_clears_the_confirmation():
+    driver = started()
+    anchored(driver, 1, 0x3000, 0x8000, valid=0, confirmed=1, rseen=1, rlast=0x40, stores=5)
+    anchored(driver, 0, 0x1000, 0x8000)
+    claim(driver, 0x2000, stride=-24)
+    slot = driver.model.slots[1]
+    assert (slot.valid, slot.anchored, slot.stride, slot.confirmed, slot.rseen, slot.stores) == (1, 0, -24, 0, 0, 0)
+
+
+@pytest.mark.parametrize("stride", [STRIDE, 128, -8])
+def test_claim_for_a_held_pc_changes_nothing_whatever_the_stride(stride):
     driver = started()
     anchored(driver, 0, 0x1000, 0x8000, ahead=3, useful=3)
     driver.cycle(**rename(0x1000))
-    claim(driver, 0x1000, stride=128)
+    claim(driver, 0x1000, stride=stride)
     slot = driver.model.slots[0]
-    assert (slot.anchored, slot.stride, slot.ptr, slot.gen, slot.useful, slot.ahead) == (0, 128, 0x5000, 1, 2, 0)
-    assert driver.model.counters[CLAIMS] == 1
+    assert (slot.anchored, slot.stride, slot.ptr, slot.gen, slot.useful, slot.ahead) == (1, STRIDE, 0x8040, 0, 3, 2)
+    assert driver.model.slots[1].valid == 0
+    assert (driver.model.counters[CLAIMS], driver.model.counters[CLAIMS_REFUSED]) == (0, 0)
+
+
+def test_report_acts_in_the_fourth_cycle_after_the_probe():
+    driver = started()
+    anchored(driver, 2, 0x1000, 0x8000)
+    driver.cycle(**probes((0, 0x8000, 2, 3)))
+    driver.cycle(**agus((0, 0x8100)))
+    driver.run(2)
+    assert driver.model.slots[2].ptr == 0x8000
+    driver.cycle()
+    assert (driver.model.slots[2].ptr, driver.model.slots[2].gen) == (0x8100, 1)
+
+
+def test_report_counts_against_the_generation_of_the_cycle_it_acts_in():
+    driver = started()
+    anchored(driver, 2, 0x1000, 0x8000)
+    driver.cycle(**probes((0, 0x8000, 2, 3)))
+    driver.cycle(**agus((0, 0x8100)), **probes((1, 0x8000, 2, 3)))
+    driver.cycle(**agus((1, 0x8300)))
+    driver.run(3)
+    slot = driver.model.slots[2]
+    assert (slot.ptr, slot.gen, slot.useful) == (0x8100, 1, 1)
+    assert driver.model.counters[ANCHORS] == 1
+
+
+def test_unconfirmed_unanchored_slot_ignores_reports():
+    driver = started()
+    anchored(driver, 1, 0x1000, 0x8000, anchored=0, confirmed=0, gen=1)
+    report(driver, [(0, 0x8000, 0x9000, 0x21)])
+    driver.cycle()
+    slot = driver.model.slots[1]
+    assert (slot.anchored, slot.ptr, slot.gen, slot.useful) == (0, 0x8000, 1, 2)
+    assert driver.model.counters[ANCHORS] == 0
+
+
+@pytest.mark.parametrize("actual, useful", [(0x8000, 3), (0x8200, 2)])
+def test_confirmed_unanchored_slot_anchors_on_its_first_report(actual, useful):
+    driver = started()
+    anchored(driver, 1, 0x1000, 0x8000, anchored=0, confirmed=1, gen=1)
+    report(driver, [(0, 0x8000, actual, 0x21)])
+    driver.cycle()
+    slot = driver.model.slots[1]
+    assert (slot.anchored, slot.ptr, slot.faddr, slot.gen, slot.useful) == (1, actual, actual, 0, useful)
+    assert driver.model.counters[ANCHORS] == 1
 
 
 def test_refused_claim_ages_the_first_unreferenced_slot():
     driver = started()
-    for number in range(16):
+    for number in range(STREAM_SLOTS):
         anchored(driver, number, 0x1000 + 4 * number, 0x8000, referenced=int(number in (0, 1, 3)),
                  useful=1 if number == 4 else 2)
     claim(driver, 0x9000)
@@ -141,12 +198,22 @@ def test_refused_claim_ages_the_first_unreferenced_slot():
 
 def test_every_slot_referenced_ages_none():
     driver = started()
-    for number in range(16):
+    for number in range(STREAM_SLOTS):
         anchored(driver, number, 0x1000 + 4 * number, 0x8000)
     claim(driver, 0x9000)
     slots = driver.model.slots
     assert all(slot.referenced == 0 and slot.useful == 2 for slot in slots)
     assert driver.model.refusal_hand == 0
+
+
+def test_store_counts_two_cycles_after_the_port():
+    driver = started()
+    anchored(driver, 0, 0x1000, 0x8000, ahead=3, faddr=0x8000 + 3 * STRIDE)
+    driver.cycle(**stores((0x8000 + 2 * STRIDE + 4, 2)))
+    driver.cycle()
+    assert driver.model.slots[0].stores == 0
+    driver.cycle()
+    assert driver.model.slots[0].stores == 1
 
 
 def test_stores_in_the_window_release_the_slot_and_clear_its_entry():
@@ -157,13 +224,54 @@ def test_stores_in_the_window_release_the_slot_and_clear_its_entry():
     driver.cycle(**stores((0x7FF8, 3)))
     driver.cycle(**stores((0x8000 + 3 * STRIDE - 8, 3)))
     driver.cycle(**stores((0x8000, 0)))
-    assert driver.model.slots[0].stores == 1
+    driver.cycle()
+    assert (driver.model.slots[0].valid, driver.model.slots[0].stores) == (1, 1)
     driver.cycle()
     assert driver.model.slots[0].valid == 0
     assert driver.model.unconf == (0x25, 0xBEE)
+    assert driver.model.counters[RELEASES] == 1
+
+    # the clear enters r1 at once and writes in r4
     driver.run(3)
     assert driver.model.unconf is None
+    assert driver.model.table[0x25].conf == 6
+    driver.cycle()
     assert driver.model.table[0x25].conf == 0
+
+
+def test_store_result_is_dropped_for_a_slot_released_before_it_acts():
+    driver = started()
+    anchored(driver, 0, 0x1000, 0x8000, ahead=3, faddr=0x8000 + 3 * STRIDE, stores=2)
+    driver.cycle(**stores((0x8000, 3)))
+    driver.cycle()
+    assert driver.model.store_seen[0] == 1
+    driver.set_slot(0, valid=0)
+    driver.cycle()
+    assert (driver.model.slots[0].stores, driver.model.counters[RELEASES]) == (2, 0)
+
+
+def test_store_result_is_dropped_for_a_slot_claimed_when_it_acts():
+    driver = started(store_limit=1)
+    anchored(driver, 0, 0x1000, 0x8000, ahead=3, faddr=0x8000 + 3 * STRIDE)
+    driver.cycle(**stores((0x8000, 3)))
+    driver.cycle()
+    driver.set_slot(0, valid=0)
+    driver.model.claim_taken = Claim(0x2000 >> 2, STRIDE, 0x5000, 9, 0x77)
+    driver.cycle()
+    slot = driver.model.slots[0]
+    assert (slot.valid, slot.pc, slot.stores) == (1, 0x2000 >> 2, 0)
+    driver.cycle()
+    assert driver.model.slots[0].valid == 1
+
+
+def test_stride_zero_slot_clears_fetched0_when_the_store_acts():
+    driver = started()
+    anchored(driver, 0, 0x1000, 0x30008, stride=0, fetched0=1)
+    driver.cycle(**stores((0x3000C, 2)))
+    driver.cycle()
+    assert driver.model.slots[0].fetched0 == 1
+    driver.cycle()
+    assert (driver.model.slots[0].fetched0, driver.model.slots[0].stores) == (0, 1)
 
 
 def test_unanchored_slot_counts_no_stores():

@@ -21,15 +21,20 @@ class Stream:
     def learn(self):
         for j in range(3):
             self.driver.cycle(**retire((PC, element(j))))
-        self.driver.run(3)
+        self.driver.run(4)
 
     def claim(self):
         self.driver.cycle(**retire((PC, element(3))))
-        before = [self.model.slots[0].valid]
-        for _ in range(4):
+        states = [(self.model.claim is not None, self.model.slots[0].valid)]
+        for _ in range(6):
             self.driver.cycle()
-            before.append(self.model.slots[0].valid)
-        return before
+            states.append((self.model.claim is not None, self.model.slots[0].valid))
+        return states
+
+    def confirm(self):
+        self.driver.cycle(**retire((PC, element(4))))
+        self.driver.cycle(**retire((PC, element(5))))
+        self.driver.run(2)
 
     def rename_groups(self):
         first = self.driver.cycle(**rename(PC, PC))
@@ -53,10 +58,23 @@ def test_table_learns_the_stride():
     assert entry.last == element(2) & ((1 << 28) - 1)
 
 
-def test_confident_entry_claims_a_slot_after_four_cycles():
+def test_table_is_written_in_the_fourth_cycle_after_the_retire():
+    stream = Stream()
+    for j in range(3):
+        stream.driver.cycle(**retire((PC, element(j))))
+    stream.driver.run(3)
+    assert stream.model.table[stream.index].conf == 0
+    stream.driver.cycle()
+    assert stream.model.table[stream.index].conf == 1
+
+
+def test_confident_entry_claims_a_slot_at_the_end_of_the_sixth_cycle():
     stream = Stream()
     stream.learn()
-    assert stream.claim() == [0, 0, 0, 0, 1]
+    # the claim request is on the trainer's register in T+5 and the slots take it at the end of T+6
+    states = stream.claim()
+    assert [claim for claim, _ in states] == [False, False, False, False, True, False, False]
+    assert [valid for _, valid in states] == [0, 0, 0, 0, 0, 0, 1]
     slot = stream.model.slots[0]
     assert (slot.valid, slot.anchored, slot.pc, slot.stride, slot.ptr, slot.gen, slot.useful) == \
         (1, 0, PC >> 2, STRIDE, element(4), 1, 2)
@@ -78,17 +96,28 @@ def test_unanchored_slot_predicts_two_cycles_after_rename():
     assert stream.model.slots[0].ptr == element(7)
 
 
+def test_retired_instances_confirm_the_claimed_stride():
+    stream = Stream()
+    stream.learn()
+    stream.claim()
+    stream.confirm()
+    slot = stream.model.slots[0]
+    assert (slot.confirmed, slot.stride, slot.rlast, slot.anchored) == (1, STRIDE, element(5), 0)
+    assert stream.model.counters[CLAIMS] == 1
+
+
 def test_first_agu_result_anchors_the_slot():
     stream = Stream()
     stream.learn()
     stream.claim()
+    stream.confirm()
     stream.rename_groups()
     result = stream.anchor(element(4))
     slot = stream.model.slots[0]
     assert result["prb_hit"] == 0
     assert (slot.anchored, slot.gen, slot.ptr, slot.ahead <= 1) == (1, 0, element(23), True)
     assert stream.model.counters[ANCHORS] == 1
-    assert slot.useful == 1
+    assert slot.useful == 2
 
 
 def test_anchored_stream_runs_ahead_and_hits():
@@ -96,6 +125,7 @@ def test_anchored_stream_runs_ahead_and_hits():
     driver = stream.driver
     stream.learn()
     stream.claim()
+    stream.confirm()
     stream.rename_groups()
     stream.anchor(element(4))
     driver.run(30)
@@ -120,7 +150,7 @@ def test_anchored_stream_runs_ahead_and_hits():
     expected = [memory_word(addr >> 3) for addr in addresses]
     assert result["prb_data"] == expected[0] | (expected[1] << 64) | (expected[2] << 128)
     assert stream.model.counters[PROBE_HITS] == 3
-    assert stream.model.slots[0].useful == 2
+    assert stream.model.slots[0].useful == 3
 
     driver.run(10)
     assert [word for _, word, _ in driver.l1.requests[8:]] == [element(31 + k) >> 3 for k in range(3)]

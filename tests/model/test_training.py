@@ -1,3 +1,7 @@
+from dataclasses import replace
+
+import pytest
+
 from lap_driver import Driver, retire
 from lap_model import TRAIN_CONFLICTS, TRAIN_IGNORED, TRAINS, table_hash
 
@@ -44,13 +48,12 @@ def test_merged_pair_learns_the_stride_not_twice_it():
     driver = started()
     for pair in range(3):
         driver.cycle(**retire((PC, BASE + 2 * pair * STRIDE), (PC, BASE + (2 * pair + 1) * STRIDE)))
-    driver.run(3)
+    driver.run(5)
     index, tag = reference_hash(PC, 0)
     entry = driver.model.table[index]
     assert (entry.valid, entry.tag, entry.stride, entry.conf, entry.last) == (1, tag, STRIDE, 4, BASE + 5 * STRIDE)
     counters = driver.model.counters
     assert (counters[TRAINS], counters[TRAIN_CONFLICTS]) == (6, 0)
-    driver.run(2)
     slot = driver.model.slots[0]
     assert (slot.valid, slot.stride, slot.ptr) == (1, STRIDE, BASE + 4 * STRIDE)
 
@@ -65,17 +68,17 @@ def test_dropped_lane_only_refreshes_its_entry():
     for j in range(3):
         driver.cycle(**retire((other, BASE + j * 40)))
     driver.cycle(**retire((PC, 0x9000), (other, BASE + 3 * 40)))
-    driver.run(3)
+    driver.run(4)
     assert driver.model.counters[TRAIN_CONFLICTS] == 1
     assert driver.model.table[other_index].last == BASE + 2 * 40
 
     driver.cycle(**retire((other, BASE + 4 * 40)))
-    driver.run(3)
+    driver.run(4)
     entry = driver.model.table[other_index]
     assert (entry.stride, entry.conf, entry.last) == (40, 1, BASE + 4 * 40)
 
     driver.cycle(**retire((other, BASE + 5 * 40)))
-    driver.run(3)
+    driver.run(4)
     assert driver.model.table[other_index].conf == 2
 
 
@@ -89,3 +92,59 @@ def test_no_training_during_the_sweep():
     assert driver.model.counters[TRAIN_IGNORED] == 1
     assert driver.model.counters[TRAINS] == 0
     assert driver.model.history == 0
+
+
+def test_updates_one_two_and_three_cycles_apart_see_each_other():
+    driver = started()
+    cycles = [0, 1, 3, 6, 7]
+    addresses = iter(BASE + k * STRIDE for k in range(len(cycles)))
+    for cycle in range(cycles[-1] + 1):
+        driver.cycle(**(retire((PC, next(addresses))) if cycle in cycles else {}))
+    driver.run(4)
+    index, _ = reference_hash(PC, 0)
+    entry = driver.model.table[index]
+    assert (entry.stride, entry.conf, entry.last) == (STRIDE, 3, BASE + 4 * STRIDE)
+
+
+def test_allocation_of_the_dropped_row_clears_the_drop_record():
+    driver = started()
+    dropped = PC + 0x10
+    reused = dropped ^ (1 << 20)
+    index, _ = reference_hash(dropped, 0)
+    assert reference_hash(reused, 0)[0] == index and reference_hash(reused, 0)[1] != reference_hash(dropped, 0)[1]
+    driver.cycle(**retire((PC, 0x9000), (dropped, 0x5000)))
+    driver.cycle(**retire((reused, 0x7000)))
+    driver.cycle(**retire((reused, 0x7000 + 40)))
+    driver.run(4)
+    entry = driver.model.table[index]
+    assert (entry.tag, entry.stride, entry.conf, entry.last) == (reference_hash(reused, 0)[1], 40, 0, 0x7000 + 40)
+    assert driver.model.drop_record[index & 3] is None
+
+
+def test_turn_bit_gives_the_claim_to_each_lane_in_turn():
+    driver = Driver()
+    driver.start(ctrl=4)
+    other = PC + 8
+    assert reference_hash(other, 0)[0] & 3 != reference_hash(PC, 0)[0] & 3
+    groups = [((PC, 0x10000 + 64 * k), (other, 0x20000 - 16 * k)) for k in range(4)]
+    groups += [((PC, 0x10000 + 64 * 4),), ((PC, 0x10000 + 64 * 5), (other, 0x20000 - 16 * 4))]
+    groups += [((PC, 0x10000 + 64 * 6), (other, 0x20000 - 16 * 5))]
+    claims = []
+    for group in groups + [()] * 5:
+        driver.cycle(**(retire(*group) if group else {}))
+        claims.append(driver.model.claim.pc << 2 if driver.model.claim else None)
+    assert claims[7:12] == [PC, PC, other, PC, None]
+
+
+@pytest.mark.parametrize("lead, claimed", [(2, True), (1, False)])
+def test_threshold_applies_a_cycle_after_it_reaches_the_core(lead, claimed):
+    driver = Driver()
+    driver.start(ctrl=4, threshold=7)
+    for j in range(3):
+        driver.cycle(**retire((PC, BASE + j * STRIDE)))
+    driver.run(4)
+    driver.cycle(**retire((PC, BASE + 3 * STRIDE)))
+    driver.run(4 - lead)
+    driver.model.config = replace(driver.model.config, threshold=2)
+    driver.run(lead)
+    assert (driver.model.claim is not None) == claimed
