@@ -46,8 +46,8 @@ set_output_delay {*}$core -max 470 [get_ports {fill_req_valid fill_req_addr fill
 set_output_delay {*}$core -min 0 [get_ports {fill_req_valid fill_req_addr fill_req_id fill_rsp_ready}]
 
 # store and invalidation ports
-set_input_delay {*}$core -max 530 [get_ports {st_valid st_addr st_size inv_valid inv_addr}]
-set_input_delay {*}$core -min 0 [get_ports {st_valid st_addr st_size inv_valid inv_addr}]
+set_input_delay {*}$core -max 530 [get_ports {st_valid st_addr st_size inv_valid inv_addr inv_flush}]
+set_input_delay {*}$core -min 0 [get_ports {st_valid st_addr st_size inv_valid inv_addr inv_flush}]
 
 # rename and retire ports
 set_input_delay {*}$core -max 590 [get_ports {ren_valid ren_pc}]

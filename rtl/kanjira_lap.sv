@@ -28,6 +28,7 @@ module kanjira_lap #(
   input  logic [3:0]   st_size,
   input  logic         inv_valid,
   input  logic [41:0]  inv_addr,
+  input  logic         inv_flush,
 
   input  logic [2:0]   ren_valid,
   input  logic [143:0] ren_pc,
@@ -86,6 +87,9 @@ module kanjira_lap #(
   logic [47:0] claim_addr;
   logic [8:0]  claim_index;
   logic [15:0] claim_tag;
+  logic [1:0]  retired_valid;
+  logic [63:0] retired_pc;
+  logic [55:0] retired_addr;
   logic        unconf_valid;
   logic [8:0]  unconf_index;
   logic [15:0] unconf_tag;
@@ -106,6 +110,7 @@ module kanjira_lap #(
   logic [179:0] stw_word;
   logic         invl_valid;
   logic [41:0]  invl_line;
+  logic         invl_flush;
 
   // fill entries
   logic [31:0]  entry_busy;
@@ -151,7 +156,7 @@ module kanjira_lap #(
   logic [1:0] ev_train;
   logic       ev_train_conflict;
   logic [1:0] ev_train_ignored;
-  logic       ev_claim;
+  logic [1:0] ev_claim;
   logic       ev_claim_refused;
   logic [4:0] ev_release;
   logic [1:0] ev_anchor;
@@ -177,6 +182,9 @@ module kanjira_lap #(
     .claim_addr       (claim_addr),
     .claim_index      (claim_index),
     .claim_tag        (claim_tag),
+    .retired_valid    (retired_valid),
+    .retired_pc       (retired_pc),
+    .retired_addr     (retired_addr),
     .unconf_valid     (unconf_valid),
     .unconf_index     (unconf_index),
     .unconf_tag       (unconf_tag),
@@ -243,10 +251,12 @@ module kanjira_lap #(
     .st_size         (st_size),
     .inv_valid       (inv_valid),
     .inv_addr        (inv_addr),
+    .inv_flush       (inv_flush),
     .stw_valid       (stw_valid),
     .stw_word        (stw_word),
     .invl_valid      (invl_valid),
     .invl_line       (invl_line),
+    .invl_flush      (invl_flush),
     .ev_fill_request (ev_fill_request),
     .ev_fill_error   (ev_fill_error)
   );
@@ -315,6 +325,7 @@ module kanjira_lap #(
       .stw_word         (stw_word),
       .invl_valid       (invl_valid),
       .invl_line        (invl_line),
+      .invl_flush       (invl_flush),
       .ev_fill_written  (ev_fill_written[bank]),
       .ev_fill_poisoned (ev_fill_poisoned[bank]),
       .ev_fill_delayed  (ev_fill_delayed[bank])
@@ -330,6 +341,9 @@ module kanjira_lap #(
     .ret_valid          (ret_valid),
     .ret_pc             (ret_pc),
     .ret_addr           (ret_addr),
+    .retired_valid      (retired_valid),
+    .retired_pc         (retired_pc),
+    .retired_addr       (retired_addr),
     .claim_valid        (claim_valid),
     .claim_pc           (claim_pc),
     .claim_stride       (claim_stride),

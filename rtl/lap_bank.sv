@@ -31,6 +31,7 @@ module lap_bank #(
   input  logic [179:0] stw_word,
   input  logic         invl_valid,
   input  logic [41:0]  invl_line,
+  input  logic         invl_flush,
 
   output logic         ev_fill_written,
   output logic         ev_fill_poisoned,
@@ -273,7 +274,7 @@ module lap_bank #(
       valid <= '0;
     end else begin
       for (int row = 0; row < 128; row++) begin
-        valid[row] <= (write[row] ? fill_fresh : valid[row]) & ~clear[row];
+        valid[row] <= (write[row] ? fill_fresh : valid[row]) & ~clear[row] & ~invl_flush;
       end
     end
   end
@@ -352,7 +353,7 @@ module lap_bank #(
     logic poison;
 
     always_comb begin
-      poison = invl_valid && invl_line[6:0] == row && invl_line[14:7] == tag[7:0];
+      poison = invl_flush || (invl_valid && invl_line[6:0] == row && invl_line[14:7] == tag[7:0]);
       for (int word = 0; word < 4; word++) begin
         if (store_here[word] && store_row[word] == row && store_key[word] == tag[7:0]) begin
           poison = 1'b1;

@@ -29,7 +29,7 @@ module lap_ring (
   input  logic [1:0]   ev_train,
   input  logic         ev_train_conflict,
   input  logic [1:0]   ev_train_ignored,
-  input  logic         ev_claim,
+  input  logic [1:0]   ev_claim,
   input  logic         ev_claim_refused,
   input  logic [4:0]   ev_release,
   input  logic [1:0]   ev_anchor
@@ -301,7 +301,7 @@ module lap_ring (
   end
 
   // event counters
-  logic [51:0] events;
+  logic [52:0] events;
   logic [15:0][5:0] increment;
   logic [31:0] counter [16];
 
@@ -325,10 +325,10 @@ module lap_ring (
   assign increment[9] = {2'd0, ones({6'd0, events[39:38]})};
   assign increment[10] = {5'd0, events[40]};
   assign increment[11] = {2'd0, ones({6'd0, events[42:41]})};
-  assign increment[12] = {5'd0, events[43]};
-  assign increment[13] = {5'd0, events[44]};
-  assign increment[14] = {1'd0, events[49:45]};
-  assign increment[15] = {4'd0, events[51:50]};
+  assign increment[12] = {4'd0, events[44:43]};
+  assign increment[13] = {5'd0, events[45]};
+  assign increment[14] = {1'd0, events[50:46]};
+  assign increment[15] = {4'd0, events[52:51]};
 
   for (genvar index = 0; index < 16; index++) begin : g_counter
     always_ff @(posedge clk) begin

@@ -44,11 +44,13 @@ module lap_runahead #(
   input  logic [3:0]          st_size,
   input  logic                inv_valid,
   input  logic [41:0]         inv_addr,
+  input  logic                inv_flush,
 
   output logic [3:0]          stw_valid,
   output logic [179:0]        stw_word,
   output logic                invl_valid,
   output logic [41:0]         invl_line,
+  output logic                invl_flush,
 
   output logic                ev_fill_request,
   output logic                ev_fill_error
@@ -141,6 +143,7 @@ module lap_runahead #(
 
   // each slot checks the word it would fetch against the fill entries of its bank
   // a slot that advances in this cycle offers the element after its next one
+  // a slot whose row is already in flight in its bank waits, so the rotation never spends a cycle on it
   logic [2:0]       slot_bank [SLOTS];
   logic [6:0]       slot_row [SLOTS];
   logic [SLOTS-1:0] conflict;
@@ -168,7 +171,7 @@ module lap_runahead #(
         conflict[s] = conflict[s] || (busy[e] && rows[e*7 +: 7] == slot_row[s]);
       end
       slot_entry[s] = bank_entry[slot_bank[s]];
-      candidate[s] = candidate[s] && bank_open[slot_bank[s]];
+      candidate[s] = candidate[s] && bank_open[slot_bank[s]] && !conflict[s];
     end
   end
 
@@ -221,12 +224,11 @@ module lap_runahead #(
   end
 
   // pick register: in the next cycle the slot advances and the bank allocates
-  // a row already in flight in the bank cancels the pick
   logic [SLOTS-1:0] issue;
   logic [44:0]      picked_word;
   logic             picked_after;
 
-  assign issue = pick & ~conflict & {SLOTS{push_room}};
+  assign issue = pick & {SLOTS{push_room}};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -322,28 +324,7 @@ module lap_runahead #(
     rsp_error <= fill_rsp_error;
   end
 
-  // store and invalidation port registers
-  logic [1:0]  store_valid;
-  logic [95:0] store_addr;
-  logic [3:0]  store_size;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      store_valid <= '0;
-      invl_valid <= 1'b0;
-    end else begin
-      store_valid <= st_valid;
-      invl_valid <= inv_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    store_addr <= st_addr;
-    store_size <= st_size;
-    invl_line <= inv_addr;
-  end
-
-  // word split after the register
+  // store words before the port register
   // the increment is written as a carry per bit, so that it maps to a tree rather than a ripple chain.
   function automatic logic [44:0] plus_one(input logic [44:0] value);
     for (int i = 0; i < 45; i++) begin
@@ -351,14 +332,37 @@ module lap_runahead #(
     end
   endfunction
 
-  logic [1:0] store_cross;
+  logic [1:0]   port_cross;
+  logic [179:0] port_words;
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      store_cross[lane] = {1'b0, store_addr[lane*48 +: 3]} + (4'd1 << store_size[lane*2 +: 2]) > 4'd8;
-      stw_word[lane*90 +: 45] = store_addr[lane*48+3 +: 45];
-      stw_word[lane*90+45 +: 45] = plus_one(store_addr[lane*48+3 +: 45]);
+      port_cross[lane] = {1'b0, st_addr[lane*48 +: 3]} + (4'd1 << st_size[lane*2 +: 2]) > 4'd8;
+      port_words[lane*90 +: 45] = st_addr[lane*48+3 +: 45];
+      port_words[lane*90+45 +: 45] = plus_one(st_addr[lane*48+3 +: 45]);
     end
+  end
+
+  // store and invalidation port registers
+  logic [1:0] store_valid;
+  logic [1:0] store_cross;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_valid <= '0;
+      invl_valid <= 1'b0;
+      invl_flush <= 1'b0;
+    end else begin
+      store_valid <= st_valid;
+      invl_valid <= inv_valid;
+      invl_flush <= inv_flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    store_cross <= port_cross;
+    stw_word <= port_words;
+    invl_line <= inv_addr;
   end
 
   assign stw_valid = {store_valid[1] && store_cross[1], store_valid[1], store_valid[0] && store_cross[0], store_valid[0]};

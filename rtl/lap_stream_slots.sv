@@ -25,6 +25,10 @@ module lap_stream_slots #(
   input  logic [8:0]          claim_index,
   input  logic [15:0]         claim_tag,
 
+  input  logic [1:0]          retired_valid,
+  input  logic [63:0]         retired_pc,
+  input  logic [55:0]         retired_addr,
+
   output logic                unconf_valid,
   output logic [8:0]          unconf_index,
   output logic [15:0]         unconf_tag,
@@ -51,7 +55,7 @@ module lap_stream_slots #(
   input  logic [SLOTS-1:0]    fetch_issue,
 
   output logic [2:0]          ev_prediction,
-  output logic                ev_claim,
+  output logic [1:0]          ev_claim,
   output logic                ev_claim_refused,
   output logic [4:0]          ev_release,
   output logic [1:0]          ev_anchor
@@ -98,6 +102,33 @@ module lap_stream_slots #(
     return ({1'b0, octets[0]} + {1'b0, octets[1]}) + ({1'b0, octets[2]} + {1'b0, octets[3]});
   endfunction
 
+  // a < b as a tree of bit pairs rather than a carry chain
+  function automatic logic below(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] less;
+    logic [15:0] same;
+    logic [7:0]  less2;
+    logic [7:0]  same2;
+    logic [3:0]  less4;
+    logic [3:0]  same4;
+    logic [1:0]  less8;
+    logic [1:0]  same8;
+    less = ~a & b;
+    same = ~(a ^ b);
+    for (int i = 0; i < 8; i++) begin
+      less2[i] = less[2*i+1] | (same[2*i+1] & less[2*i]);
+      same2[i] = same[2*i+1] & same[2*i];
+    end
+    for (int i = 0; i < 4; i++) begin
+      less4[i] = less2[2*i+1] | (same2[2*i+1] & less2[2*i]);
+      same4[i] = same2[2*i+1] & same2[2*i];
+    end
+    for (int i = 0; i < 2; i++) begin
+      less8[i] = less4[2*i+1] | (same4[2*i+1] & less4[2*i]);
+      same8[i] = same4[2*i+1] & same4[2*i];
+    end
+    return less8[1] | (same8[1] & less8[0]);
+  endfunction
+
   // shared slot signals
   logic [SLOTS-1:0]    slot_valid;
   logic [SLOTS-1:0]    slot_gen;
@@ -112,8 +143,11 @@ module lap_stream_slots #(
   logic [SLOTS*16-1:0] slot_stride;
   logic [SLOTS*25-1:0] slot_entry;
   logic [SLOTS-1:0]    claim_same_pc;
-  logic [SLOTS-1:0]    claim_same_stride;
   logic [SLOTS-1:0]    claim_take;
+  logic [SLOTS-1:0]    restrided;
+  logic [SLOTS-1:0]    retire0_match;
+  logic [SLOTS-1:0]    retire1_match;
+  logic [SLOTS*18-1:0] slot_rlast;
   logic [SLOTS-1:0]    age;
   logic [SLOTS-1:0]    referenced_clear;
   logic [SLOTS-1:0]    released;
@@ -160,10 +194,8 @@ module lap_stream_slots #(
 
   // the next claim compares with the slots as they leave this cycle
   logic taken_same_pc;
-  logic taken_same_stride;
 
   assign taken_same_pc = taken_pc == claim_pc;
-  assign taken_same_stride = taken_stride == claim_stride;
 
   // rename lanes at the port
   logic [2:0]  ren_on;
@@ -198,13 +230,89 @@ module lap_stream_slots #(
     end
   end
 
-  // report port register
-  logic [2:0]   report_match_in;
-  logic [143:0] report_delta_in;
+  // retire lanes from the trainer's port register, compared with the slot PCs in this cycle
+  logic [31:0] retired_word [2];
+  logic [27:0] retired_low [2];
+  logic [27:0] pair_difference;
 
-  always_ff @(posedge clk) begin
-    report_match_in <= rpt_match;
-    report_delta_in <= rpt_delta;
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      retired_word[lane] = retired_pc[lane*32 +: 32];
+      retired_low[lane] = retired_addr[lane*28 +: 28];
+    end
+    pair_difference = retired_low[1] - retired_low[0];
+  end
+
+  // lane values for the difference stage
+  // three times the address plus two lets a lane form three times its difference with one adder.
+  logic        observe_gclk;
+  logic [27:0] observed_addr [2];
+  logic [12:0] observed_up [2];
+  logic [12:0] observed_down [2];
+  logic [12:0] observed_low_up [2];
+  logic [12:0] observed_low_down [2];
+  logic [17:0] observed_three [2];
+  logic        pair_same;
+  logic [15:0] pair_stride;
+  logic        pair_fits;
+
+  lap_clock_gate u_observe_gate (
+    .clk         (clk),
+    .enable      (|retired_valid),
+    .test_enable (scan_en),
+    .gclk        (observe_gclk)
+  );
+
+  always_ff @(posedge observe_gclk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      observed_addr[lane] <= retired_low[lane];
+      observed_up[lane] <= retired_low[lane][27:15] + 13'd1;
+      observed_down[lane] <= retired_low[lane][27:15] - 13'd1;
+      observed_low_up[lane] <= retired_low[lane][15:3] + 13'd1;
+      observed_low_down[lane] <= retired_low[lane][15:3] - 13'd1;
+      observed_three[lane] <= {retired_low[lane][16:0], 1'b0} + retired_low[lane][17:0] + 18'd2;
+    end
+    pair_same <= retired_valid[0] && retired_word[0] == retired_word[1];
+    pair_stride <= pair_difference[15:0];
+    pair_fits <= pair_difference[27:15] == {13{pair_difference[15]}};
+  end
+
+  // restride values of each lane, taken against the matching slot's rlast or, for two lanes of one PC, lane 0
+  // narrow uses the borrow of the low three bits, in the way the slots test the 16-bit fit.
+  logic [SLOTS-1:0] rlast_bit [18];
+  logic [17:0]      lane_last [2];
+  logic [15:0]      lane_difference [2];
+  logic [17:0]      lane_three_half [2];
+  logic [17:0]      lane_three_sum [2];
+  logic [17:0]      lane_three_carry [2];
+  logic [17:0]      lane_three [2];
+  logic [1:0]       lane_zero;
+  logic [1:0]       lane_borrow;
+  logic [1:0]       lane_up;
+  logic [1:0]       lane_down;
+  logic [1:0]       lane_narrow;
+
+  always_comb begin
+    for (int b = 0; b < 18; b++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        rlast_bit[b][s] = slot_rlast[s*18+b];
+      end
+      lane_last[0][b] = |(retire0_match & rlast_bit[b]);
+      lane_last[1][b] = pair_same ? observed_addr[0][b] : |(retire1_match & rlast_bit[b]);
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_difference[lane] = observed_addr[lane][15:0] - lane_last[lane][15:0];
+      lane_three_half[lane] = ~lane_last[lane] ^ {~lane_last[lane][16:0], 1'b1};
+      lane_three_sum[lane] = observed_three[lane] ^ lane_three_half[lane];
+      lane_three_carry[lane] = (~lane_last[lane] & {~lane_last[lane][16:0], 1'b1}) | (observed_three[lane] & lane_three_half[lane]);
+      lane_three[lane] = lane_three_sum[lane] + {lane_three_carry[lane][16:0], 1'b0};
+      lane_zero[lane] = observed_addr[lane][15:0] == lane_last[lane][15:0];
+      lane_borrow[lane] = observed_addr[lane][2:0] < lane_last[lane][2:0];
+      lane_up[lane] = observed_low_up[lane] == lane_last[lane][15:3];
+      lane_down[lane] = observed_low_down[lane] == lane_last[lane][15:3];
+      lane_narrow[lane] = !lane_zero[lane] && (observed_addr[lane][15:3] == lane_last[lane][15:3]
+                                               || (lane_borrow[lane] && lane_down[lane]) || (!lane_borrow[lane] && lane_up[lane]));
+    end
   end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
@@ -227,6 +335,10 @@ module lap_stream_slots #(
     logic        narrow;
     logic [8:0]  index;
     logic [15:0] ttag;
+    logic        confirmed;
+    logic [27:0] rlast;
+    logic        rseen;
+    logic        restride;
 
     // claim fields
     logic gclk;
@@ -240,10 +352,6 @@ module lap_stream_slots #(
 
     always_ff @(posedge gclk) begin
       pc <= taken_pc;
-      stride <= taken_stride;
-      stride3 <= taken_stride3;
-      zero <= taken_zero;
-      narrow <= taken_narrow;
       index <= taken_index;
       ttag <= taken_tag;
     end
@@ -258,15 +366,123 @@ module lap_stream_slots #(
 
     // claim compare, registered
     logic same_pc;
-    logic same_stride;
 
     always_ff @(posedge clk) begin
       same_pc <= claim_take[s] ? taken_same_pc : pc == claim_pc;
-      same_stride <= claim_take[s] ? taken_same_stride : stride == claim_stride;
     end
 
     assign claim_same_pc[s] = valid && same_pc;
-    assign claim_same_stride[s] = same_stride;
+
+    // retire compare, registered
+    logic [1:0] retire_match;
+
+    always_ff @(posedge clk) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (rst) begin
+          retire_match[lane] <= 1'b0;
+        end else begin
+          retire_match[lane] <= retired_valid[lane] && valid && retired_word[lane] == pc;
+        end
+      end
+    end
+
+    assign retire0_match[s] = retire_match[0];
+    assign retire1_match[s] = retire_match[1];
+    assign slot_rlast[s*18 +: 18] = rlast[17:0];
+
+    // one lane against rlast, without a carry chain
+    // the difference fits 16 bits when address bits 27:15 equal those of rlast or lie one from them on the side
+    // of the low borrow, and it equals the stride when rlast + stride - address is zero in bits 15:0.
+    logic        retire_seen;
+    logic        retire_pair;
+    logic [27:0] retire_addr;
+    logic [12:0] retire_up;
+    logic [12:0] retire_down;
+    logic        single_borrow;
+    logic        single_up;
+    logic        single_down;
+    logic        single_fits;
+    logic [15:0] expect_half;
+    logic [15:0] expect_sum;
+    logic [15:0] expect_carry;
+    logic        single_equal;
+
+    always_comb begin
+      retire_seen = |retire_match;
+      retire_pair = &retire_match;
+      retire_addr = retire_match[1] ? observed_addr[1] : observed_addr[0];
+      retire_up = retire_match[1] ? observed_up[1] : observed_up[0];
+      retire_down = retire_match[1] ? observed_down[1] : observed_down[0];
+      single_borrow = below({1'b0, retire_addr[14:0]}, {1'b0, rlast[14:0]});
+      single_up = retire_up == rlast[27:15];
+      single_down = retire_down == rlast[27:15];
+      single_fits = retire_addr[27:15] == rlast[27:15] || (single_borrow && single_down) || (!single_borrow && single_up);
+      expect_half = rlast[15:0] ^ stride;
+      expect_sum = ~(expect_half ^ retire_addr[15:0]);
+      expect_carry = (rlast[15:0] & stride) | (expect_half & ~retire_addr[15:0]);
+      single_equal = &(expect_sum ^ {expect_carry[14:0], 1'b0});
+    end
+
+    // confirmation and restride
+    logic differ;
+    logic pair_equal;
+    logic equal;
+
+    always_comb begin
+      differ = valid && (retire_pair || (retire_seen && rseen));
+      pair_equal = pair_stride == stride;
+      equal = retire_pair ? pair_fits && pair_equal : single_fits && single_equal;
+      restride = differ && !confirmed && (retire_pair ? pair_fits && !pair_equal : single_fits && !single_equal);
+    end
+
+    assign restrided[s] = restride;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        confirmed <= 1'b0;
+        rseen <= 1'b0;
+      end else begin
+        confirmed <= !claim_take[s] && (differ ? equal : confirmed);
+        rseen <= !claim_take[s] && (rseen || retire_seen);
+      end
+    end
+
+    logic rlast_gclk;
+
+    lap_clock_gate u_rlast_gate (
+      .clk         (clk),
+      .enable      (retire_seen | rst),
+      .test_enable (scan_en),
+      .gclk        (rlast_gclk)
+    );
+
+    always_ff @(posedge rlast_gclk) begin
+      rlast <= retire_addr;
+    end
+
+    // stride, taken at a claim or a restride
+    logic stride_gclk;
+
+    lap_clock_gate u_stride_gate (
+      .clk         (clk),
+      .enable      (restride | (claim_take[s] | rst)),
+      .test_enable (scan_en),
+      .gclk        (stride_gclk)
+    );
+
+    always_ff @(posedge stride_gclk) begin
+      if (claim_take[s]) begin
+        stride <= taken_stride;
+        stride3 <= taken_stride3;
+        zero <= taken_zero;
+        narrow <= taken_narrow;
+      end else begin
+        stride <= retire_match[1] ? lane_difference[1] : lane_difference[0];
+        stride3 <= retire_match[1] ? lane_three[1] : lane_three[0];
+        zero <= retire_match[1] ? lane_zero[1] : lane_zero[0];
+        narrow <= retire_match[1] ? lane_narrow[1] : lane_narrow[0];
+      end
+    end
 
     // rename match, registered at the port
     logic [2:0] match;
@@ -289,11 +505,15 @@ module lap_stream_slots #(
       endcase
     end
 
-    // report decode at the port register, for either generation
-    logic [2:0] on [2];
-    logic [2:0] missed [2];
-    logic [2:0] first_in [2];
-    logic [1:0] miss_in;
+    // report decode, one cycle ahead of its use
+    // the slot picks its report and difference against its present generation and registers them, so the
+    // pointer add waits only for one gate; a report is dropped when the slot flips its generation in that cycle.
+    logic [2:0]  on [2];
+    logic [2:0]  missed [2];
+    logic [1:0]  miss_in;
+    logic [2:0]  first_now;
+    logic        match_now;
+    logic [47:0] delta_now;
 
     always_comb begin
       for (int g = 0; g < 2; g++) begin
@@ -302,38 +522,42 @@ module lap_stream_slots #(
           missed[g][pipe] = rpt_valid[pipe] && !rpt_hit[pipe] && rpt_slot[pipe*5 +: 5] == 5'(s) && rpt_gen[pipe] == 1'(g);
         end
       end
+      first_now = gen ? {on[1][2] && !on[1][1] && !on[1][0], on[1][1] && !on[1][0], on[1][0]}
+                      : {on[0][2] && !on[0][1] && !on[0][0], on[0][1] && !on[0][0], on[0][0]};
+      match_now = |(first_now & rpt_match);
+      delta_now = '0;
+      for (int pipe = 0; pipe < 3; pipe++) begin
+        delta_now = delta_now | ({48{first_now[pipe]}} & rpt_delta[pipe*48 +: 48]);
+      end
     end
 
     always_ff @(posedge clk) begin
       for (int g = 0; g < 2; g++) begin
         if (rst) begin
-          first_in[g] <= '0;
           miss_in[g] <= 1'b0;
         end else begin
-          first_in[g] <= {on[g][2] && !on[g][1] && !on[g][0], on[g][1] && !on[g][0], on[g][0]};
           miss_in[g] <= |missed[g];
         end
       end
     end
 
-    // reports, lowest pipe first
-    logic [2:0]  report_first;
+    // reports
+    logic        report_on;
+    logic        report_keep;
+    logic        report_equal;
+    logic [47:0] report_delta;
+    logic [47:0] delta;
     logic        probe_miss;
     logic        report;
     logic        report_match;
     logic        anchor;
-    logic [47:0] delta;
 
     always_comb begin
-      report_first = {3{valid}} & (gen ? first_in[1] : first_in[0]);
-      probe_miss = gen ? miss_in[1] : miss_in[0];
-      report = |report_first;
-      report_match = |(report_first & report_match_in);
+      report = report_on;
+      report_match = report_on && report_equal;
+      delta = {48{report_on}} & report_delta;
       anchor = report && (!anchored || !report_match);
-      delta = '0;
-      for (int pipe = 0; pipe < 3; pipe++) begin
-        delta = delta | ({48{report_first[pipe]}} & report_delta_in[pipe*48 +: 48]);
-      end
+      probe_miss = gen ? miss_in[1] : miss_in[0];
     end
 
     // pointer loop, carry-save before the one add
@@ -356,7 +580,7 @@ module lap_stream_slots #(
     always_comb begin
       if (report && report_match) begin
         useful_report = useful == 2'd3 ? 2'd3 : useful + 2'd1;
-      end else if (report) begin
+      end else if (report && anchored) begin
         useful_report = useful - 2'd1;
       end else begin
         useful_report = useful;
@@ -377,6 +601,8 @@ module lap_stream_slots #(
     logic        edge_on;
     logic [1:0]  store_in;
     logic        store_hit;
+    logic        store_seen;
+    logic        store_count;
     logic        store_out;
 
     always_comb begin
@@ -392,16 +618,17 @@ module lap_stream_slots #(
                              || (store_cross[lane] && edge_on && (negative ? store_first[lane] == faddr[47:3] : store_second[lane] == ptr[47:3])));
       end
       store_hit = window_on && |store_in;
-      store_out = store_hit && cfg_store_limit != 4'd0 && {1'b0, stores} + 5'd1 >= {1'b0, cfg_store_limit};
+      store_count = store_seen && valid && !claim_take[s];
+      store_out = store_count && cfg_store_limit != 4'd0 && {1'b0, stores} + 5'd1 >= {1'b0, cfg_store_limit};
     end
 
     // release
     logic release_slot;
 
-    assign release_slot = !claim_take[s] && ((valid && useful_out) || store_out);
+    assign release_slot = !claim_take[s] && ((valid && useful_out && !restride) || store_out);
     assign released[s] = release_slot;
     assign store_released[s] = !claim_take[s] && store_out;
-    assign anchored_now[s] = !claim_take[s] && anchor;
+    assign anchored_now[s] = !restride && (!claim_take[s] && anchor);
 
     // next element
     logic [47:0] faddr_plus;
@@ -429,6 +656,7 @@ module lap_stream_slots #(
     logic       may_advance;
     logic       follow;
     logic       valid_next;
+    logic       valid_kept;
     logic       anchored_next;
 
     // the pick was made a cycle ago on the old faddr, so a slot whose faddr has moved since ignores it
@@ -450,11 +678,12 @@ module lap_stream_slots #(
       stopped_advance = !restart && (stopped || (wrap && !over_advance));
       same_hold = same_word(narrow, anchor || over_hold ? ptr_sum[2:0] : faddr[2:0], stride[3:0]);
       same_advance = same_word(narrow, anchor || over_advance ? ptr_sum[2:0] : faddr_plus[2:0], stride[3:0]);
-      fetched0_hold = !restart && fetched0 && !(zero && store_hit) && !probe_miss;
+      fetched0_hold = !restart && fetched0 && !(zero && store_count) && !probe_miss;
       fetched0_advance = !restart && (zero || fetched0_hold);
-      valid_next = claim_take[s] || (valid && !release_slot);
+      valid_kept = claim_take[s] || (valid && !useful_out && !store_out);
+      valid_next = (restride && !store_out) || valid_kept;
       anchored_next = !claim_take[s] && (anchored || anchor);
-      may_base = valid_next && anchored_next && cfg_runahead_en;
+      may_base = valid_kept && anchored_next && cfg_runahead_en;
       may_hold = may_base && !stopped_hold && ahead_hold < distance && !(zero && fetched0_hold);
       may_advance = may_base && !stopped_advance && ahead_advance < distance && !(zero && fetched0_advance);
       follow = anchor || (advance ? over_advance : over_hold);
@@ -483,6 +712,25 @@ module lap_stream_slots #(
       end
     end
 
+    // report register: the slot as it will be in the next cycle must still count this generation
+    always_comb begin
+      report_keep = |first_now && !(restride || restart) && valid_kept
+                    && (anchored || (!claim_take[s] && (differ ? equal : confirmed)));
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        report_on <= 1'b0;
+      end else begin
+        report_on <= report_keep;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      report_equal <= match_now;
+      report_delta <= delta_now;
+    end
+
     assign lane0_match_next[s] = match_next[0];
     assign lane1_match_next[s] = match_next[1];
     assign lane2_match_next[s] = match_next[2];
@@ -501,30 +749,37 @@ module lap_stream_slots #(
         moved <= 1'b0;
         after_ready <= 1'b0;
         stores <= 4'd0;
+        store_seen <= 1'b0;
         fetch_ready[s] <= 1'b0;
       end else begin
         valid <= valid_next;
-        anchored <= anchored_next;
-        gen <= gen ^ restart;
-        referenced <= (valid || !claim_take[s]) && ((referenced && !referenced_clear[s]) || |match);
-        useful <= claim_take[s] ? 2'd2 : useful_next;
-        ahead <= advance ? ahead_advance : ahead_hold;
-        fetched0 <= advance ? fetched0_advance : fetched0_hold;
-        stopped <= advance ? stopped_advance : stopped_hold;
-        self_advance <= advance ? may_advance && same_advance : may_hold && same_hold;
-        fetch_ready[s] <= advance ? may_advance && !same_advance : may_hold && !same_hold;
-        moved <= claim_take[s] || anchor || (follow && !zero);
-        after_ready <= !claim_take[s] && !follow && !zero && !narrow && clear_of_ends && (advance ? after_advance_ok : after_hold_ok);
-        // a restride keeps the store count
-        if (claim_take[s] && !valid) begin
+        gen <= gen ^ (restride || restart);
+        referenced <= !claim_take[s] && ((referenced && !referenced_clear[s]) || |match);
+        // a refusal in the restride cycle still ages the slot
+        useful <= claim_take[s] ? 2'd2 : restride ? 2'd2 - {1'b0, age[s]} : useful_next;
+        moved <= restride || (claim_take[s] || anchor || (follow && !zero));
+        if (claim_take[s]) begin
           stores <= 4'd0;
-        end else if (!claim_take[s] && store_hit && stores != 4'hf) begin
+        end else if (store_count && stores != 4'hf) begin
           stores <= stores + 4'd1;
         end
+        store_seen <= !claim_take[s] && store_hit;
+
+        // a restride clears the run-ahead state at the last gate, to keep it off the pointer and fetch paths
+        anchored <= anchored_next && !restride;
+        ahead <= restride ? 4'd0 : advance ? ahead_advance : ahead_hold;
+        fetched0 <= !restride && (advance ? fetched0_advance : fetched0_hold);
+        stopped <= !restride && (advance ? stopped_advance : stopped_hold);
+        self_advance <= !restride && (advance ? may_advance && same_advance : may_hold && same_hold);
+        fetch_ready[s] <= !restride && (advance ? may_advance && !same_advance : may_hold && !same_hold);
+        // a stride of -8 counts as narrow but never shares a word, so it takes the look-ahead too
+        after_ready <= !restride && (!claim_take[s] && !follow && !zero && (!narrow || stride[3:0] == 4'b1000) && clear_of_ends && (advance ? after_advance_ok : after_hold_ok));
       end
     end
 
     // bank of the next element, hashed from each source of faddr
+    // a restride keeps the pointer and leaves faddr alone, because an unanchored slot never reads faddr
+    // and the anchor that follows sets it.
     logic [2:0] bank;
 
     always_ff @(posedge clk) begin
@@ -533,7 +788,9 @@ module lap_stream_slots #(
         faddr <= taken_addr;
         bank <= bank_of(taken_addr[14:3]);
       end else begin
-        ptr <= ptr_sum;
+        if (!restride) begin
+          ptr <= ptr_sum;
+        end
         if (follow) begin
           faddr <= ptr_sum;
           bank <= bank_of(ptr_sum[14:3]);
@@ -574,13 +831,7 @@ module lap_stream_slots #(
 
   always_comb begin
     free_first = lowest(~slot_valid);
-    if (!taken_valid) begin
-      claim_take = '0;
-    end else if (|claim_same_pc) begin
-      claim_take = claim_same_pc & ~claim_same_stride;
-    end else begin
-      claim_take = free_first;
-    end
+    claim_take = taken_valid && !(|claim_same_pc) ? free_first : '0;
     claim_refused = taken_valid && !(|claim_same_pc) && &slot_valid;
   end
 
@@ -620,18 +871,28 @@ module lap_stream_slots #(
     end
   end
 
-  // confidence clear buffer
+  // confidence clear buffer, loaded in the cycle after the release
+  // a released slot keeps its index and tag through that cycle, since a new claim writes them only at its end.
+  logic [SLOTS-1:0] store_released_late;
   logic [SLOTS-1:0] clear_first;
   logic [24:0]      clear_entry;
   logic             clear_load;
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_released_late <= '0;
+    end else begin
+      store_released_late <= store_released;
+    end
+  end
+
   always_comb begin
-    clear_first = lowest(store_released);
+    clear_first = lowest(store_released_late);
     clear_entry = '0;
     for (int s = 0; s < SLOTS; s++) begin
       clear_entry = clear_entry | ({25{clear_first[s]}} & slot_entry[s*25 +: 25]);
     end
-    clear_load = |store_released && (!unconf_valid || unconf_ready);
+    clear_load = |store_released_late && (!unconf_valid || unconf_ready);
   end
 
   always_ff @(posedge clk) begin
@@ -718,31 +979,37 @@ module lap_stream_slots #(
   assign ev_prediction = ren_pred_valid;
 
   // events
-  // releases are counted a cycle late to keep the count off the store compare path.
+  // claims, releases and anchors are counted a cycle late to keep the counts off the store compare and restride paths.
   logic [SLOTS-1:0] released_late;
+  logic [SLOTS-1:0] anchored_late;
+  logic [SLOTS-1:0] claimed_late;
   logic [4:0]       release_count;
   logic [1:0]       anchor_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       released_late <= '0;
+      anchored_late <= '0;
+      claimed_late <= '0;
     end else begin
       released_late <= released;
+      anchored_late <= anchored_now;
+      claimed_late <= claim_take | restrided;
     end
   end
 
-  // each pipe anchors at most one slot, so two bits hold the count.
+  // each pipe anchors at most one slot, and a cycle holds at most one claim and two restrides, so two bits hold each count.
   assign release_count = count(released_late);
-  assign anchor_count = 2'(count(anchored_now));
+  assign anchor_count = 2'(count(anchored_late));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ev_claim <= 1'b0;
+      ev_claim <= '0;
       ev_claim_refused <= 1'b0;
       ev_release <= '0;
       ev_anchor <= '0;
     end else begin
-      ev_claim <= |claim_take;
+      ev_claim <= 2'(count(claimed_late));
       ev_claim_refused <= claim_refused;
       ev_release <= release_count;
       ev_anchor <= anchor_count;

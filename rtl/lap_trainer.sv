@@ -10,6 +10,10 @@ module lap_trainer (
   input  logic [95:0]  ret_pc,
   input  logic [95:0]  ret_addr,
 
+  output logic [1:0]   retired_valid,
+  output logic [63:0]  retired_pc,
+  output logic [55:0]  retired_addr,
+
   output logic         claim_valid,
   output logic [31:0]  claim_pc,
   output logic [15:0]  claim_stride,
@@ -79,6 +83,10 @@ module lap_trainer (
     retire_addr[0] <= ret_addr[47:0];
     retire_addr[1] <= ret_addr[95:48];
   end
+
+  assign retired_valid = retire_valid;
+  assign retired_pc = {retire_pc[1], retire_pc[0]};
+  assign retired_addr = {retire_addr[1][27:0], retire_addr[0][27:0]};
 
   // path history and hash
   logic [1:0]       lane_live;
@@ -516,7 +524,6 @@ module lap_trainer (
   logic             final_lane1;
   logic             final_merged;
   logic [1:0][1:0]  final_bank;
-  logic             final_lower;
   logic [1:0][31:0] final_pc;
   logic [1:0][47:0] final_addr;
 
@@ -540,7 +547,6 @@ module lap_trainer (
   always_ff @(posedge final_gclk) begin
     final_merged <= hold_merged;
     final_bank <= hold_bank;
-    final_lower <= hold_bank[1] < hold_bank[0];
     final_pc <= hold_pc;
     final_addr <= hold_addr;
   end
@@ -594,19 +600,23 @@ module lap_trainer (
     end
   end
 
-  // claim, lower table bank first
+  // claim, a pseudo-random bit choosing between two requests
+  // any fixed or alternating order can starve a load that always meets the same other load on the same turn.
+  logic [15:0] turn;
   logic pick1;
   logic take_lane1;
   logic claim_gclk;
 
-  assign pick1 = request[1] & (~request[0] | final_lower);
+  assign pick1 = request[1] & (~request[0] | turn[0]);
   assign take_lane1 = pick1 | final_merged;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       claim_valid <= 1'b0;
+      turn <= 16'hace1;
     end else begin
       claim_valid <= |request;
+      turn <= {turn[14:0], turn[15] ^ turn[13] ^ turn[12] ^ turn[10]};
     end
   end
 
