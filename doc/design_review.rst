@@ -123,14 +123,15 @@ S1    Exact 45-bit compares of four store   moderate  Fill entries compare bank,
 S2    A misaligned store touches two        moderate  Each store lane gives up to two words;  bench ``races``
       words, and clearing only the first              both are cleared and compared.
       keeps a stale word.
-S3    Two confident retires in one cycle    minor     One claim a cycle, chosen by a turn     bench ``workload``
-      both ask for a slot.                            bit (S4); the other entry retries on
-                                                      its next update.
-S4    A loop whose loads retire in fixed    serious   A turn bit gives the older and the      bench ``workload``
-      pairs: the lower table bank wins                younger lane's request the claim in     (probes per kcycle)
-      every claim, and one load of each               turn, flipping whenever two requests
-      pair never gets a slot, so the                  meet.
-      workload probes 1,488 per kcycle.
+S3    Two confident retires in one cycle    minor     One claim a cycle, chosen by a turn     bench ``training``
+      both ask for a slot.                            register (S4); the other entry
+                                                      retries on its next update.
+S4    A loop whose loads retire in fixed    serious   A 16-bit shift register with feedback   bench ``training``
+      pairs: the lower table bank wins                picks the older or the younger lane's   and ``workload``
+      every claim, and one load of each               request. A bit that flips at each       (probes per kcycle)
+      pair never gets a slot, so the                  meeting failed the bench: two pairs
+      workload probes 1,488 per kcycle.               meeting in alternate cycles each saw
+                                                      the same turn every time.
 S5    Many loads, two retires a cycle: a    serious   Open. The drop record holds one row a   bench ``workload``
       newer drop in the same table bank               bank; a deeper record or a replay of    (27-load variant)
       overwrites the record before it is              the dropped lane is needed.
@@ -151,28 +152,31 @@ Nothing was run for them before the fixes below.
 ====  ====================================  ========  ======================================  ==========================
 ID    Failing case                          Severity  Fix                                     Covered by
 ====  ====================================  ========  ======================================  ==========================
-C1    Words are kept by virtual address     serious   New input ``inv_flush``: clears every   bench (pending)
-      with no address-space ID. After a               valid bit and poisons every fill entry
+C1    Words are kept by virtual address     serious   New input ``inv_flush``: clears every   bench ``coherence``;
+      with no address-space ID. After a               valid bit and poisons every fill entry  message Murphi model
       context switch or a remap, another              in every state. The L1 keeps a line
       process hits on the old word, and a             under one virtual address and reports
       store through a second mapping                  it on ``inv_*`` before using another.
       leaves it valid.
-C2    A store reported on ``st_*`` before   serious   The interface requires ``st_*`` no      bench (pending);
+C2    A store reported on ``st_*`` before   serious   The interface requires ``st_*`` no      bench ``coherence``;
       the L1 write lets a fill requested              earlier than the cycle from which L1    message Murphi model
       in between write the old word as                reads give the new data, and the core
       valid, and no second report clears              forwards the store until then.
       it.
-C3    A clean line evicted from the L1      serious   The L1 reports on ``inv_*`` every line  bench (pending)
+C3    A clean line evicted from the L1      serious   The L1 reports on ``inv_*`` every line  bench ``coherence``
       without a report: later remote                  that leaves it, evictions included,
       writes are filtered, and the word               no later than it stops seeing snoops
       stays stale indefinitely.                       for the line.
-C4    A load reached by several paths       serious   A claim for a PC that a slot holds      bench (pending)
+C4    A load reached by several paths       serious   A claim for a PC that a slot holds      bench ``anchoring``
+                                                                                              (nested loop) and
+                                                                                              ``eachslot``
       trains several table entries, each              does nothing. Each slot checks its
       with the stride of one path, while              stride against the differences of its
       rename advances the slot at every               PC's retiring instances, restrides on
       instance of the PC: every                       an unconfirmed mismatch and anchors
       prediction misses.                              only once the stride is confirmed.
-C5    A node that forwards a spent hop      serious   Already specified: a node acts only on  bench ``ring`` (two
-      count of 0 lets every later node                a received 0 and forwards 127, any      chained instances)
+C5    A node that forwards a spent hop      serious   Already specified: a node acts only on  bench ``ring`` (the
+      count of 0 lets every later node                a received 0 and forwards 127, any      block between two
+                                                                                              model nodes)
       repeat the access.                              other count lowered by one.
 ====  ====================================  ========  ======================================  ==========================

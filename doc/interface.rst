@@ -288,7 +288,7 @@ Number  Name                   Bits    Default   Meaning
 0x14    ``FILL_REQUESTS``      31:0    0         fill requests transferred
 0x15    ``FILLS_WRITTEN``      31:0    0         fills written with the valid bit set
 0x16    ``FILLS_POISONED``     31:0    0         fills written with the valid bit clear because
-                                                 a store or invalidation matched
+                                                 a store, invalidation or flush matched
 0x17    ``FILL_ERRORS``        31:0    0         returns with ``fill_rsp_error``
 0x18    ``FILLS_DELAYED``      31:0    0         fills written after waiting four or more cycles
                                                  for their bank

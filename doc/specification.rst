@@ -322,10 +322,10 @@ cycle T+1 and acts in cycle T+2: ``stores`` rises by one, saturating at 15, and
 a stride-0 slot clears ``fetched0``. The registered result is dropped if the
 slot was claimed in the compare cycle or is claimed or not valid in the next.
 When ``stores`` reaches the configured store limit (not 0), the slot is
-released and a
-confidence clear for its table entry (index and tag) is offered to the trainer
-through a one-entry buffer, the lowest-numbered slot first when several are
-released together. A release that finds the buffer full sends no clear.
+released. In the next cycle a confidence clear for its table entry (index and
+tag) is offered to the trainer through a one-entry buffer, the lowest-numbered
+slot first when several were released together. A clear that finds the buffer
+full in that cycle is not sent.
 
 Run-ahead
 ---------
@@ -533,10 +533,13 @@ After the update, an entry with conf at or above the configured threshold
 requests a claim with start address A + stride (48 bits) and its PC bits 33:2.
 A merged pair claims with lane 1's PC and address.
 Of two requests in one cycle, one is sent and the other is dropped; the entry's
-next update retries. A turn bit chooses which: while it is 0 the update of the
-older lane wins, while it is 1 the younger, and it flips whenever two requests
-meet. A merged pair counts as the older lane. A fixed choice would give a pair
-of loads that always retire together only one slot.
+next update retries. A 16-bit turn register chooses which: while its bit 0 is 0
+the update of the older lane wins, while it is 1 the younger. A merged pair
+counts as the older lane. The register is set to 0xACE1 by a core reset, so it
+holds that value in the first cycle out of reset, and at the end of every
+cycle it shifts left by one, taking bit 15 ^ bit 13 ^ bit 12 ^ bit 10 into bit 0.
+A fixed choice, or one that alternates at each meeting, can give a load that
+always meets the same other load on the same turn no slot.
 
 A confidence clear from the slots enters R1 of its bank in a cycle that no lane
 uses that bank, and in R3 sets conf to 0 if the entry is valid with the same

@@ -420,7 +420,7 @@ class LapModel:
         self.sweep_count = 0
         self.drop_record = [None] * TABLE_BANKS
         self.threshold = Config().threshold
-        self.claim_turn = 0
+        self.claim_turn = 0xACE1
         self.table_r2 = {}
         self.table_r3 = {}
         self.table_r4 = {}
@@ -725,10 +725,10 @@ class LapModel:
             return FetchFlags(int(within and not slot.fetched0), 0, 0)
         same_word = (slot.faddr >> 3) == (((slot.faddr - slot.stride) & MASK48) >> 3)
 
-        # the look-ahead offer needs a stride outside -8 to 7 and last cycle's faddr 2^18 bytes from either end
+        # the look-ahead offer needs a stride outside -7 to 7 and last cycle's faddr 2^18 bytes from either end
         last_faddr = slot.faddr if last_faddr is None else last_faddr
         clear_of_ends = 0 < (last_faddr >> 18) < (1 << 30) - 1
-        after = not moved and not -8 <= slot.stride <= 7 and clear_of_ends and slot.ahead + 1 < cfg.window
+        after = not moved and not -7 <= slot.stride <= 7 and clear_of_ends and slot.ahead + 1 < cfg.window
         return FetchFlags(int(within and not same_word), int(within and same_word), int(after))
 
     def refresh_fetch(self, number):
@@ -1019,12 +1019,15 @@ class LapModel:
     def _train_r4(self):
         requests = [write for _, write in sorted(self.table_r4.items())
                     if write.claim is not None and write.entry.conf >= self.threshold]
+        turn = self.claim_turn
+        feedback = ((turn >> 15) ^ (turn >> 13) ^ (turn >> 12) ^ (turn >> 10)) & 1
+        shifted = ((turn << 1) | feedback) & 0xFFFF
         if not requests:
-            return None, self.claim_turn
+            return None, shifted
         if len(requests) == 1:
-            return requests[0].claim, self.claim_turn
-        chosen = next(write for write in requests if write.younger == self.claim_turn)
-        return chosen.claim, self.claim_turn ^ 1
+            return requests[0].claim, shifted
+        chosen = next(write for write in requests if write.younger == (turn & 1))
+        return chosen.claim, shifted
 
     # buffer banks
 

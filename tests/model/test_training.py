@@ -121,19 +121,40 @@ def test_allocation_of_the_dropped_row_clears_the_drop_record():
     assert driver.model.drop_record[index & 3] is None
 
 
-def test_turn_bit_gives_the_claim_to_each_lane_in_turn():
+def reference_turn(value):
+    feedback = ((value >> 15) ^ (value >> 13) ^ (value >> 12) ^ (value >> 10)) & 1
+    return ((value << 1) | feedback) & 0xFFFF
+
+
+def test_turn_register_shifts_from_its_reset_value_every_cycle():
+    driver = Driver()
+    driver.start(ctrl=4)
+    expected = 0xACE1
+    for _ in range(driver.n):
+        expected = reference_turn(expected)
+    for _ in range(40):
+        assert driver.model.claim_turn == expected
+        driver.cycle()
+        expected = reference_turn(expected)
+
+
+def test_two_requests_go_to_the_lane_that_bit_zero_names():
     driver = Driver()
     driver.start(ctrl=4)
     other = PC + 8
     assert reference_hash(other, 0)[0] & 3 != reference_hash(PC, 0)[0] & 3
-    groups = [((PC, 0x10000 + 64 * k), (other, 0x20000 - 16 * k)) for k in range(4)]
-    groups += [((PC, 0x10000 + 64 * 4),), ((PC, 0x10000 + 64 * 5), (other, 0x20000 - 16 * 4))]
-    groups += [((PC, 0x10000 + 64 * 6), (other, 0x20000 - 16 * 5))]
-    claims = []
-    for group in groups + [()] * 5:
-        driver.cycle(**(retire(*group) if group else {}))
-        claims.append(driver.model.claim.pc << 2 if driver.model.claim else None)
-    assert claims[7:12] == [PC, PC, other, PC, None]
+    winners = []
+    for k in range(40):
+        model = driver.model
+        requests = [write for _, write in sorted(model.table_r4.items())
+                    if write.claim is not None and write.entry.conf >= model.threshold]
+        turn = model.claim_turn
+        driver.cycle(**retire((PC, 0x10000 + 64 * k), (other, 0x20000 - 16 * k)))
+        if len(requests) == 2:
+            winner = other if turn & 1 else PC
+            assert driver.model.claim.pc << 2 == winner
+            winners.append(winner)
+    assert set(winners) == {PC, other}
 
 
 @pytest.mark.parametrize("lead, claimed", [(2, True), (1, False)])
