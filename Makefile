@@ -36,13 +36,15 @@ check:
 	test $$flow -eq 0 -a $$status -eq 0
 
 check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) --no-print-directory model-test
+	$(MAKE) --no-print-directory xprop
 
-check-flow: flow-ci place flow-checks flow-cases
+check-flow: flow-ci place flow-checks flow-cases scan-flush dft-cases
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(TOP)/4_place.odb --out $(BUILD)/signoff/early
 
 include flow/flow.mk
+include flow/dft.mk
 include model/model.mk
 
 ci:

@@ -172,10 +172,23 @@ set_io_pin_constraint -region $north -pin_names [concat [ports prb_*] [ports agu
 set_io_pin_constraint -region $south_engine -pin_names [ports fill_req_*]
 set_io_pin_constraint -region $south_banks -pin_names [concat [ports fill_rsp_*] [ports fill_idle] [ports st_*] [ports inv_*]]
 set_io_pin_constraint -region left:* -pin_names [concat [ports ren_*] [ports ret_*]]
-set_io_pin_constraint -region right:* -pin_names [concat [ports ring_*] [ports scan_*]]
+set_io_pin_constraint -region right:* -pin_names [concat [ports ring_*] [ports scan_en]]
 set centre [expr {$die_width / 2.0}]
 place_pin -pin_name clk -layer M5 -location [list $centre $die_height] -pin_size {0.024 0.240} -force_to_die_boundary
 place_pin -pin_name rst_n -layer M5 -location [list [expr {$centre + 0.48}] $die_height] -pin_size {0.024 0.240} -force_to_die_boundary
+
+# scan pins
+# each chain runs out west along a stripe of the strip and back, so its input and output sit together at the stripe's height
+# the core chains take the stripes from north to south in chain order, and the ring chain takes the middle of the edge
+set stripe [expr {$core_height / 16.0}]
+for {set chain 0} {$chain < 17} {incr chain} {
+    set y [expr {$margin + $core_height - ($chain + 0.5) * $stripe}]
+    if {$chain == 16} {
+        set y [expr {$margin + $core_height / 2.0}]
+    }
+    set region [format "right:%.3f-%.3f" [expr {$y - 1.0}] [expr {$y + 1.0}]]
+    set_io_pin_constraint -region $region -pin_names [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
 
 # rows, halos and taps

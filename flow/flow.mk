@@ -10,14 +10,19 @@ FLOW_ORFS := $(abspath $(FLOW_BUILD))/orfs
 FLOW_ORFS_RESULTS := $(FLOW_ORFS)/results/asap7/kanjira_lap/base
 FLOW_ORFS_ARGS := -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_ORFS) \
 	PROJECT_ROOT=$(CURDIR) RTL_FILES="$(abspath $(FLOW_RTL))" NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
-FLOW_OPENROAD := BUILD_DIR=$(FLOW_BUILD) PROJECT_ROOT=$(CURDIR) openroad -no_init -threads $(FLOW_THREADS) -exit
+FLOW_OPENROAD := BUILD_DIR=$(FLOW_BUILD) PROJECT_ROOT=$(CURDIR) FLOW_DONT_USE="$(FLOW_DONT_USE)" openroad -no_init -threads $(FLOW_THREADS) -exit
 
-.PHONY: synth floorplan pdn place flow-ci flow-report check-slvt check-utilization check-floorplan flow-checks flow-cases flow-force
+.PHONY: synth floorplan pdn place cts grt route final gds flow-ci flow-report check-slvt check-utilization check-floorplan flow-checks flow-cases flow-force
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 pdn: $(FLOW_BUILD)/3_pdn.odb
 place: $(FLOW_BUILD)/4_place.odb
+cts: $(FLOW_BUILD)/5_cts.odb
+grt: $(FLOW_BUILD)/6_grt.odb
+route: $(FLOW_BUILD)/7_route.odb
+final: $(FLOW_BUILD)/6_final.odb
+gds: $(FLOW_BUILD)/6_final.gds
 
 # a stamp is rewritten only when the hash of its inputs changes, so a stage reruns on new content and never on a new date
 define flow_stamp
@@ -57,14 +62,43 @@ $(FLOW_BUILD)/stamps/place: $(FLOW_BUILD)/4_1_global.odb flow-force
 $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/stamps/place
 	set -o pipefail; $(FLOW_OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_BUILD)/logs/4_place.log | grep '^place:'
 
+$(FLOW_BUILD)/stamps/cts: $(FLOW_BUILD)/4_place.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/4_place.odb flow/setup.tcl flow/cts.tcl constraints/kanjira_lap.func.sdc)
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/stamps/cts
+	set -o pipefail; $(FLOW_OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_cts.log | grep '^cts:'
+
+$(FLOW_BUILD)/stamps/grt: $(FLOW_BUILD)/5_cts.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/5_cts.odb flow/setup.tcl flow/global_route.tcl constraints/kanjira_lap.func.sdc)
+$(FLOW_BUILD)/6_grt.odb: $(FLOW_BUILD)/stamps/grt
+	set -o pipefail; $(FLOW_OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_grt.log | grep '^grt:'
+
+$(FLOW_BUILD)/stamps/route: $(FLOW_BUILD)/6_grt.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/6_grt.odb flow/setup.tcl flow/route.tcl)
+$(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/stamps/route
+	set -o pipefail; $(FLOW_OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/7_route.log | grep '^route:'
+
+$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/7_route.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/7_route.odb flow/setup.tcl flow/final.tcl)
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/stamps/final
+	set -o pipefail; $(FLOW_OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_final.log | grep '^final:'
+
+# the stream takes the platform's layer map and cell layouts from the installed flow
+$(FLOW_BUILD)/stamps/gds: $(FLOW_BUILD)/6_final.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/6_final.odb flow/gds.py)
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/stamps/gds
+	set -o pipefail; klayout -zz -rd platform=$(FLOW_HOME)/platforms/asap7 -rd in_def=$(FLOW_BUILD)/6_final.def -rd out_gds=$@ \
+	  -r flow/gds.py 2>&1 | tee $(FLOW_BUILD)/logs/6_gds.log | grep '^gds:'
+
 # ci gate on the globally placed design
 flow-ci: $(FLOW_BUILD)/4_1_global.odb
 	set -o pipefail; FLOW_DB=4_1_global.odb $(FLOW_OPENROAD) flow/ci_checks.tcl 2>&1 | tee $(FLOW_BUILD)/logs/ci_checks.log | grep '^ci:'
 
-flow-report: $(FLOW_BUILD)/4_place.odb
+# report on any stage's database, the placed one unless FLOW_STAGE names another (6_final for the routed block)
+FLOW_STAGE ?= 4_place
+flow-report: $(FLOW_BUILD)/$(FLOW_STAGE).odb
 	mkdir -p $(FLOW_BUILD)/reports
-	set -o pipefail; $(FLOW_OPENROAD) flow/report.tcl 2>&1 | tee $(FLOW_BUILD)/logs/report.log | grep '^report:'
-	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(FLOW_BUILD) openroad -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1
+	set -o pipefail; FLOW_STAGE=$(FLOW_STAGE) $(FLOW_OPENROAD) flow/report.tcl 2>&1 | tee $(FLOW_BUILD)/logs/report_$(FLOW_STAGE).log | grep '^report:'
+	QT_QPA_PLATFORM=offscreen FLOW_STAGE=$(FLOW_STAGE) BUILD_DIR=$(FLOW_BUILD) openroad -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/logs/picture_$(FLOW_STAGE).log 2>&1
 
 # own checks
 FLOW_CHECK_DB ?= $(FLOW_BUILD)/4_place.odb

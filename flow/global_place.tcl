@@ -132,42 +132,54 @@ foreach inst [dict keys $domain] {
         }
     }
 }
-puts "scan: [llength [dict get $flops clk]] flops on clk, [llength [dict get $flops ring_clk]] on ring_clk, [dict size $first_stages] synchronizer first stages"
+puts "scan: [llength [dict get $flops clk]] flops on clk, [llength [dict get $flops ring_clk]] on ring_clk, [dict size $first_stages] sample a reset or the other clock"
 
-# order by location: slices across the strip from west to east, each walked in a serpentine from north to south
-proc by_location {insts slices} {
+# order by stripes
+# each chain takes a stripe of the strip, in the order of its pins down the east edge, and runs west along one half
+# of the stripe and back east along the other, so that both of its ends lie near its pins
+proc pin_y {name} {
+    set box [[$::block findBTerm $name] getBBox]
+    return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc fold {members chain} {
+    set members [lsort -integer -decreasing -index 2 $members]
+    set half [expr {[llength $members] / 2}]
+    set north [lrange $members 0 [expr {$half - 1}]]
+    set south [lrange $members $half end]
+    if {[pin_y "scan_in\[$chain\]"] >= [pin_y "scan_out\[$chain\]"]} {
+        set out $north
+        set back $south
+    } else {
+        set out $south
+        set back $north
+    }
+    set ordered [concat [lsort -integer -decreasing -index 1 $out] [lsort -integer -index 1 $back]]
+    return [lmap entry $ordered {lindex $entry 0}]
+}
+
+proc by_stripes {insts indices} {
     set placed {}
     foreach inst $insts {
         lassign [$inst getLocation] x y
         lappend placed [list $inst $x $y]
     }
-    set placed [lsort -integer -index 1 $placed]
-    set size [expr {int(ceil(double([llength $placed]) / $slices))}]
+    set placed [lsort -integer -decreasing -index 2 $placed]
+    set pins [lmap index $indices {list $index [pin_y "scan_in\[$index\]"]}]
+    set indices [lmap pin [lsort -integer -decreasing -index 1 $pins] {lindex $pin 0}]
+    set size [expr {int(ceil(double([llength $placed]) / [llength $indices]))}]
     set chains {}
-    for {set slice 0} {$slice < $slices} {incr slice} {
-        set members [lrange $placed [expr {$slice * $size}] [expr {($slice + 1) * $size - 1}]]
-        # serpentine bands of 16 rows
-        set band [expr {16 * 270}]
-        set ordered {}
-        foreach member $members {
-            lassign $member inst x y
-            set row [expr {$y / $band}]
-            set key [expr {$row % 2 ? -$x : $x}]
-            lappend ordered [list $inst $row $key]
-        }
-        set ordered [lsort -integer -index 2 $ordered]
-        set ordered [lsort -integer -decreasing -index 1 $ordered]
-        set chain [lmap entry $ordered {lindex $entry 0}]
-        # the chain ends at whichever of its two ends lies further east, nearer the scan_out pins
-        if {[lindex [[lindex $chain 0] getLocation] 0] > [lindex [[lindex $chain end] getLocation] 0]} {
-            set chain [lreverse $chain]
-        }
-        lappend chains $chain
+    set stripe 0
+    foreach index $indices {
+        set members [lrange $placed [expr {$stripe * $size}] [expr {($stripe + 1) * $size - 1}]]
+        dict set chains $index [fold $members $index]
+        incr stripe
     }
     return $chains
 }
 
-set chains [concat [by_location [dict get $flops clk] 16] [by_location [dict get $flops ring_clk] 1]]
+set chains [dict merge [by_stripes [dict get $flops clk] {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}] [by_stripes [dict get $flops ring_clk] 16]]
+set chains [lmap index [lsort -integer [dict keys $chains]] {dict get $chains $index}]
 
 # a first stage is followed in its chain by its own successor, so that it feeds only that flop and never ends a chain
 dict for {stage successor} $first_stages {

@@ -9,16 +9,24 @@ foreach vt {L R SL} {
 read_lef $platform/lef/fakeram7_128x64.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 
-# slow corner timing
-source $platform/liberty_suppressions.tcl
-foreach vt {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
-    }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# timing corners
+# placement is timed at the slow corner alone, and the stages after it add the fast corner for hold
+if {![info exists corners]} {
+    set corners SS
 }
-read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+define_corners {*}$corners
+source $platform/liberty_suppressions.tcl
+foreach corner $corners {
+    foreach vt {LVT RVT SLVT} {
+        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
+        }
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    # the SRAMs have a typical view only, which serves both corners under its own derate
+    read_liberty -corner $corner $platform/lib/NLDM/fakeram7_128x64.lib
+    read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
+}
 
 # design
 if {$start eq "1_synth.v"} {

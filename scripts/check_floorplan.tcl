@@ -285,6 +285,13 @@ foreach inst [$block getInsts] {
         fail "[$inst getName] is a $master, not a scan flop"
     }
 }
+proc distance {a b} {
+    set dx [expr {abs(([$a xMin] + [$a xMax]) - ([$b xMin] + [$b xMax])) / 2}]
+    set dy [expr {abs(([$a yMin] + [$a yMax]) - ([$b yMin] + [$b yMax])) / 2}]
+    return [expr {$dx + $dy}]
+}
+# a chain folded along its stripe ends within 100 um of its pins, and one drawn across the strip ends up to 400 um away
+set chain_reach 150.0
 for {set chain 0} {$chain < 17} {incr chain} {
     set clock [expr {$chain < 16 ? "clk" : "ring_clk"}]
     set bterm [$block findBTerm "scan_in\[$chain\]"]
@@ -294,6 +301,7 @@ for {set chain 0} {$chain < 17} {incr chain} {
     }
     set loads [scan_loads [$bterm getNet]]
     set length 0
+    set first ""
     set last ""
     while {1} {
         if {[llength $loads] != 1} {
@@ -315,9 +323,22 @@ for {set chain 0} {$chain < 17} {incr chain} {
         if {[clock_of $item] ne $clock} {
             fail "chain $chain on $clock holds [$item getName], clocked by [clock_of $item]"
         }
+        if {$first eq ""} {
+            set first $item
+        }
         set last $item
         incr length
         set loads [scan_loads [[$item findITerm QN] getNet]]
+    }
+    # both ends lie near the chain's own pins, so that neither port drags a wire along the strip
+    foreach {port inst} [list "scan_in\[$chain\]" $first "scan_out\[$chain\]" $last] {
+        if {$inst eq "" || [$block findBTerm $port] eq "NULL"} {
+            continue
+        }
+        set distance [expr {[distance [[$block findBTerm $port] getBBox] [$inst getBBox]] / double($dbu)}]
+        if {$distance > $chain_reach} {
+            fail [format "chain $chain has [$inst getName] %.1f um from $port, more than %.0f um" $distance $chain_reach]
+        }
     }
     if {$last ne ""} {
         set source [[[$last findITerm D] getNet] getBTerms]

@@ -1,0 +1,347 @@
+set start 4_place.odb
+set corners {SS FF}
+source [file join [file dirname [info script]] setup.tcl]
+set sdc $::env(PROJECT_ROOT)/constraints/kanjira_lap.func.sdc
+read_sdc $sdc
+set_dont_use $::env(FLOW_DONT_USE)
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# clock wire estimate
+# the tree is routed on M4 to M7, where M5 has 19 ohm/um against the platform's default clock estimate of 51
+set_wire_rc -clock -layer M5
+
+# macro clock pins
+# the tree builder would put the SRAMs on a macro tree of their own, clocked well apart from their flops,
+# so their clock pins leave the net now and join leaf buffers of their own once the register tree stands
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+            set iterm [sta::sta_to_db_pin $pin]
+            lappend macro_pins [list $iterm [$iterm getNet]]
+            $iterm disconnect
+        }
+    }
+}
+puts "cts: [llength $macro_pins] macro clock pins set aside"
+
+# register tree
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable -repair_clock_nets
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc sta_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# clock name and rising latency in ps at the slow corner, midway between early and late
+proc latency {pin} {
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    foreach clock [dict keys $times] {
+        return [list $clock [expr {[dict get $times $clock SS] * 1e12}]]
+    }
+    error "cts: no clock reaches [get_full_name $pin]"
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# the clock defined on the port that drives a net
+proc port_clock {net} {
+    foreach bterm [$net getBTerms] {
+        foreach clock [all_clocks] {
+            foreach source [get_property $clock sources] {
+                if {[get_full_name $source] eq [$bterm getName]} {
+                    return [get_name $clock]
+                }
+            }
+        }
+    }
+    error "cts: [$net getName] is driven by no clock port"
+}
+
+# rising latency at a net's driver, zero at a port
+proc feed_latency {net} {
+    set feed [driver $net]
+    if {$feed eq ""} {
+        return 0.0
+    }
+    return [lindex [latency [sta_pin $feed]] 1]
+}
+
+# the nets of the tree above the clock gates, each with its clock, its driver's latency and place
+proc tree_nets {} {
+    set found {}
+    foreach clock [all_clocks] {
+        set nets {}
+        foreach source [get_property $clock sources] {
+            lappend nets [[$::block findBTerm [get_full_name $source]] getNet]
+        }
+        while {[llength $nets] > 0} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            set feed [driver $net]
+            if {$feed ne ""} {
+                lappend found [list $net [get_name $clock] [feed_latency $net] {*}[pin_centre $feed]]
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                    set output [[$inst findITerm Y] getNet]
+                    if {$output ne "NULL"} {
+                        lappend nets $output
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# feeds by trial
+# each item is a pin to feed from the tree, the pin whose latency counts and its target latency
+# every item is tried on the four tree nets within 80 um whose latency, with the delay measured on its present feed,
+# comes nearest the target, one net a round for all items at once, and keeps the net that measured nearest
+proc place_feeds {items tree} {
+    set tried {}
+    set ranked {}
+    foreach item $items {
+        lassign $item iterm measured target
+        lassign [latency $measured] clock now
+        set delay [expr {$now - [feed_latency [$iterm getNet]]}]
+        lassign [pin_centre $iterm] x y
+        set scored {}
+        foreach entry $tree {
+            lassign $entry net net_clock time net_x net_y
+            if {$net_clock eq $clock && $net ne [$iterm getNet] && abs($net_x - $x) + abs($net_y - $y) <= 80 * $::dbu} {
+                lappend scored [list [expr {abs($time + $delay - $target)}] $net]
+            }
+        }
+        lappend tried [list [list [expr {abs($now - $target)}] [$iterm getNet]]]
+        lappend ranked [lrange [lsort -real -index 0 $scored] 0 3]
+    }
+    for {set round 0} {$round < 4} {incr round} {
+        foreach item $items candidates $ranked {
+            set candidate [lindex $candidates $round]
+            if {$candidate ne ""} {
+                [lindex $item 0] disconnect
+                [lindex $item 0] connect [lindex $candidate 1]
+            }
+        }
+        estimate_parasitics -placement
+        set index 0
+        foreach item $items candidates $ranked {
+            lassign $item iterm measured target
+            if {[lindex $candidates $round] ne ""} {
+                lset tried $index end+1 [list [expr {abs([lindex [latency $measured] 1] - $target)}] [$iterm getNet]]
+            }
+            incr index
+        }
+    }
+    foreach item $items trials $tried {
+        [lindex $item 0] disconnect
+        [lindex $item 0] connect [lindex [lsort -real -index 0 $trials] 0 1]
+    }
+    estimate_parasitics -placement
+}
+
+# flops by clock and by the clock gate above them
+proc sinks {} {
+    set found {}
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set gate ""
+        set net [$iterm getNet]
+        while {[set source [driver $net]] ne ""} {
+            set master [[[$source getInst] getMaster] getName]
+            if {[string match ICG* $master]} {
+                set gate [$source getInst]
+                break
+            }
+            if {![string match BUF* $master]} {
+                break
+            }
+            set net [[[$source getInst] findITerm A] getNet]
+        }
+        lappend found [list {*}[latency $pin] $gate {*}[pin_centre $iterm]]
+    }
+    return $found
+}
+
+# clock gate balance
+# the tree builder balances gated branches coarsely, up to 70 ps either side of the free flops, so every gate whose flops
+# stray more than 10 ps from the free flops' mean is fed again from the tree net that brings them back to it
+proc gate_offsets {} {
+    set free {}
+    set gated {}
+    foreach sink [sinks] {
+        lassign $sink clock time gate
+        if {$gate eq ""} {
+            dict lappend free $clock $time
+        } else {
+            dict lappend gated $gate $time
+        }
+    }
+    set offsets {}
+    dict for {gate times} $gated {
+        set clock [lindex [latency [sta_pin [$gate findITerm CLK]]] 0]
+        dict set offsets $gate [expr {[mean [dict get $free $clock]] - [mean $times]}]
+    }
+    set worst [tcl::mathfunc::max {*}[lmap offset [dict values $offsets] {expr {abs($offset)}}]]
+    set strays [llength [lsearch -all [lmap offset [dict values $offsets] {expr {abs($offset) > 10.0}}] 1]]
+    puts [format "cts: %d of %d gates more than 10 ps off their clock's free flops, worst %.1f ps" $strays [dict size $offsets] $worst]
+    return $offsets
+}
+
+# a second pass starts from the delays that the first one measured
+set offsets [gate_offsets]
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set items {}
+    dict for {gate offset} $offsets {
+        if {abs($offset) > 10.0} {
+            set clock_pin [sta_pin [$gate findITerm CLK]]
+            lappend items [list [$gate findITerm CLK] $clock_pin [expr {[lindex [latency $clock_pin] 1] + $offset}]]
+        }
+    }
+    place_feeds $items [tree_nets]
+    set offsets [gate_offsets]
+}
+
+# macro groups
+# clock pins that lie within 20 um of each other face one channel: a bank's data and tag macro, or a pair of table macros
+set groups {}
+foreach entry $macro_pins {
+    lassign $entry iterm net
+    lassign [pin_centre $iterm] x y
+    set found -1
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index] group_net members
+        lassign [pin_centre [lindex $members 0]] group_x group_y
+        if {$group_net eq $net && abs($group_x - $x) < 20 * $dbu && abs($group_y - $y) < 20 * $dbu} {
+            set found $index
+            break
+        }
+    }
+    if {$found < 0} {
+        lappend groups [list $net [list $iterm]]
+    } else {
+        lset groups $found 1 [concat $members [list $iterm]]
+    }
+}
+
+# macro leaf buffers
+# each group is clocked 40 to 50 ps ahead of its clock's flops within 25 um of its pins, because a macro input needs
+# 50 ps of hold and a launching flop gives about 32 ps at FF
+set lead 45.0
+set radius [expr {25 * $dbu}]
+set all_sinks [sinks]
+set tree [tree_nets]
+set leaves {}
+set items {}
+set number 0
+foreach group $groups {
+    lassign $group source members
+    set group_x [expr {round([mean [lmap iterm $members {lindex [pin_centre $iterm] 0}]])}]
+    set group_y [expr {round([mean [lmap iterm $members {lindex [pin_centre $iterm] 1}]])}]
+    set clock [port_clock $source]
+    set nearby {}
+    foreach sink $all_sinks {
+        lassign $sink sink_clock time gate x y
+        if {$sink_clock eq $clock && abs($x - $group_x) < $radius && abs($y - $group_y) < $radius} {
+            lappend nearby $time
+        }
+    }
+    if {[llength $nearby] == 0} {
+        error "cts: no $clock flop within 25 um of the macro clock pins at [expr {$group_x / double($dbu)}] [expr {$group_y / double($dbu)}]"
+    }
+
+    # the buffer starts on the nearest tree net of the clock
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "macro_clock_buffer_$number"]
+    set output [odb::dbNet_create $block "macro_clock_$number"]
+    $buffer setLocation $group_x $group_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $output
+    foreach iterm $members {
+        $iterm connect $output
+    }
+    set nearest [lindex [lsort -real -index 0 [lmap entry $tree {
+        lassign $entry net net_clock time x y
+        if {$net_clock ne $clock} {
+            continue
+        }
+        list [expr {abs($x - $group_x) + abs($y - $group_y)}] $net
+    }]] 0 1]
+    [$buffer findITerm A] connect $nearest
+    set macro_pin [sta_pin [lindex $members 0]]
+    lappend leaves [list $buffer $macro_pin [llength $members] $group_x $group_y [llength $nearby] [mean $nearby]]
+    lappend items [list [$buffer findITerm A] $macro_pin [expr {[mean $nearby] - $lead}]]
+    incr number
+}
+estimate_parasitics -placement
+place_feeds $items $tree
+place_feeds $items $tree
+
+foreach leaf $leaves {
+    lassign $leaf buffer macro_pin count x y flop_count flops
+    puts [format "cts: %d macro clock pins at %.1f %.1f um on %s, %.1f ps ahead of %d flops at %.1f ps" $count \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [[[$buffer findITerm A] getNet] getName] \
+        [expr {$flops - [lindex [latency $macro_pin] 1]}] $flop_count $flops]
+}
+
+# port budgets follow the tree
+read_sdc $sdc
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+
+# repair after the tree
+# setup at SS and hold at FF, with a hold margin of 10 ps for what extraction and the fast corner's own parasitics move
+# setup repair stops after 1,000 moves, because the worst paths are bound by their logic: 1,100 moves gained 6 ps
+# of worst slack in 13 minutes
+repair_timing -setup -max_iterations 1000 -verbose
+
+# the kit's hold buffers give 35 ps at FF for 1.4 times the area of a BUFx2, which gives 13, so they are freed for
+# hold repair alone: with BUFx2 only, the scan hops took 14,700 buffers
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 10 -verbose
+set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+puts "cts: [llength [$block getInsts]] instances"
+write_db $build/5_cts.odb

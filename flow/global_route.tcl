@@ -1,0 +1,49 @@
+set start 5_cts.odb
+set corners {SS FF}
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/kanjira_lap.func.sdc
+set_dont_use $::env(FLOW_DONT_USE)
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set reports $build/reports
+
+# signal layers
+# M1 carries only cell pins, and M8 and M9 only the supply
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# global route
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $reports/6_grt_congestion.rpt -verbose
+
+# repair on global route parasitics
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_grt_congestion_design.rpt
+
+# setup repair is capped, and the hold buffers freed, as after the tree
+estimate_parasitics -global_routing
+repair_timing -setup -max_iterations 1000 -verbose
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 10 -verbose
+set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_grt_congestion_timing.rpt
+
+# antennas
+# the kit's technology LEF states no antenna rule and its library has no diode, so this check finds nothing to repair
+check_antennas -report_file $reports/6_grt_antennas.txt
+
+estimate_parasitics -global_routing
+check_placement -verbose
+global_connect
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+puts "grt: [llength [$block getInsts]] instances"
+write_db $build/6_grt.odb

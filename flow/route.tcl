@@ -1,0 +1,30 @@
+set start 6_grt.odb
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set reports $build/reports
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# fill
+# filler and decap cells go in ahead of the router, which then sees the decap cells' M1 shapes
+# every flavor's fill is offered, because a gap takes the implant of the cells beside it
+set fill {}
+foreach vt {L R SL} {
+    foreach size {10 6 4 2 1} {
+        lappend fill DECAPx${size}_ASAP7_75t_$vt
+    }
+    lappend fill FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fill
+global_connect
+check_placement -verbose
+
+# detailed route
+detailed_route -output_drc $reports/7_route_drc.rpt -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+
+# antennas
+# the kit's technology LEF states no antenna rule, so this check finds nothing to repair
+check_antennas -report_file $reports/7_route_antennas.txt
+
+puts "route: [llength [$block getInsts]] instances"
+write_db $build/7_route.odb
