@@ -29,7 +29,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=resets", "+test=races", "+test=conflicts", "+test=strides",
                  "+test=anchoring", "+test=training", "+test=slots", "+test=l1errors", "+test=ring",
-                 "+test=eachslot"]
+                 "+test=eachslot", "+test=coherence"]
   },
   "spec": "doc/specification.rst",
   "model": "model/lap_model.py",

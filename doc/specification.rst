@@ -36,10 +36,11 @@ for every legal ``STREAM_SLOTS``.
 
 The planned size was about 50,000 placed standard cells. Every unit came out at
 about twice its estimate, and at 12 slots, the lowest accepted setting, the
-block synthesizes to 115,503 cells (run r04), so the planned size is corrected
-to what that run places. ``STREAM_SLOTS`` is 12, the setting nearest the plan.
+block synthesized to 115,503 cells (run r04), so the planned size is corrected
+to what the runs place. ``STREAM_SLOTS`` is 12, the setting nearest the plan.
 A slot costs about 4,300 cells from synthesis, most of it the pointer and fetch
-adders and the store window compare.
+adders and the store window compare. Stride confirmation and the registered
+report add about 830 cells a slot (125,498 cells in run r05c).
 
 Buffer address map
 ~~~~~~~~~~~~~~~~~~

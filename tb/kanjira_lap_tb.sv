@@ -58,6 +58,7 @@ module kanjira_lap_tb;
   logic [3:0]   st_size;
   logic         inv_valid;
   logic [41:0]  inv_addr;
+  logic         inv_flush;
   logic [2:0]   ren_valid;
   logic [143:0] ren_pc;
   logic [2:0]   ren_pred_valid;
@@ -166,6 +167,7 @@ module kanjira_lap_tb;
   int          stream_repeats [STREAMS];
   bit [7:0]    stream_fill_banks [STREAMS];
   logic [44:0] stream_first_fill [STREAMS];
+  int          stream_span [STREAMS];
 
   function automatic int new_stream(logic [47:0] pc, longint base, longint stride, int size);
     int sid;
@@ -193,6 +195,7 @@ module kanjira_lap_tb;
     stream_repeats[sid] = 0;
     stream_fill_banks[sid] = '0;
     stream_first_fill[sid] = '0;
+    stream_span[sid] = 3;
     return sid;
   endfunction
 
@@ -267,6 +270,9 @@ module kanjira_lap_tb;
   logic [1:0]  s_st_size [2];
   bit          s_inv_valid;
   logic [41:0] s_inv_line;
+  bit          s_inv_flush;
+  bit          s_inv_gone;
+  bit          s_st_drained [2];
   bit          s_fill_req_ready;
   bit          s_fill_rsp_valid;
   logic [4:0]  s_fill_rsp_id;
@@ -327,6 +333,63 @@ module kanjira_lap_tb;
     s_inv_line = line;
   endfunction
 
+  function automatic void stage_flush();
+    s_inv_flush = 1'b1;
+  endfunction
+
+  function automatic void stage_retire_at(int lane, logic [47:0] pc, logic [47:0] address);
+    s_ret_valid[lane] = 1'b1;
+    s_ret_pc[lane] = pc;
+    s_ret_addr[lane] = address;
+  endfunction
+
+  // stores drained into the L1 ahead of their report
+  typedef struct {
+    int          at;
+    logic [47:0] addr;
+    int          size;
+  } drain_t;
+
+  drain_t      drain_queue [$];
+  logic [63:0] drain_old [logic [44:0]];
+
+  function automatic void drain_store(logic [47:0] address, int size, int lag);
+    logic [47:0] end_address;
+    logic [44:0] word;
+    drain_t      report;
+    end_address = address + ((48'd1 << size) - 48'd1);
+    for (int k = 0; k < 2; k++) begin
+      if (k == 1 && end_address[47:3] == address[47:3]) break;
+      word = k == 0 ? address[47:3] : end_address[47:3];
+      if (!drain_old.exists(word)) drain_old[word] = l1.read(word);
+      l1.write_ahead(word);
+    end
+    report.at = cycle + lag;
+    report.addr = address;
+    report.size = size;
+    drain_queue.push_back(report);
+  endfunction
+
+  function automatic bit drain_pending(logic [47:0] address, int size);
+    logic [47:0] end_address;
+    end_address = address + ((48'd1 << size) - 48'd1);
+    return drain_old.exists(address[47:3]) || drain_old.exists(end_address[47:3]);
+  endfunction
+
+  // due store reports and evicted lines
+  function automatic void l1_reports();
+    for (int lane = 0; lane < 2; lane++) begin
+      if (s_st_valid[lane] || drain_queue.size() == 0 || drain_queue[0].at > cycle) continue;
+      stage_store(lane, drain_queue[0].addr, drain_queue[0].size);
+      s_st_drained[lane] = 1'b1;
+      void'(drain_queue.pop_front());
+    end
+    if (!s_inv_valid && l1.leaving.size() > 0) begin
+      stage_invalidate(l1.leaving.pop_front());
+      s_inv_gone = 1'b1;
+    end
+  endfunction
+
   // per-cycle logs, indexed by cycle modulo 16
   typedef struct {
     bit          valid;
@@ -350,6 +413,8 @@ module kanjira_lap_tb;
     bit          agu_valid;
     logic [47:0] agu_addr;
     logic [63:0] word;
+    bit          alt_valid;
+    logic [63:0] alt_word;
     int          want;
   } probe_t;
 
@@ -373,6 +438,7 @@ module kanjira_lap_tb;
   int      row_clear [8][128];
   int      word_clear [logic [44:0]];
   int      ready_low_cycle;
+  int      flush_cycle;
 
   function automatic bit certain(logic [44:0] word);
     shadow_t entry;
@@ -409,9 +475,19 @@ module kanjira_lap_tb;
     shadow[bank][row].returned = at;
     shadow[bank][row].accepted = accepted;
     shadow[bank][row].quiet = bank_quiet[bank];
-    shadow[bank][row].dead = word_clear.exists(word) && word_clear[word] >= accepted - 1;
+    shadow[bank][row].dead = (word_clear.exists(word) && word_clear[word] >= accepted - 1) || flush_cycle >= accepted - 1;
     shadow[bank][row].maybe = row_clear[bank][row] >= accepted - 4;
     shadow[bank][row].ready_low = ready_low_cycle >= accepted - 8;
+  endfunction
+
+  // a fill accepted up to the cycle after the flush is poisoned
+  function automatic void shadow_flush(int at);
+    flush_cycle = at;
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int row = 0; row < 128; row++) begin
+        if (shadow[bank][row].filled) shadow[bank][row].dead = 1'b1;
+      end
+    end
   endfunction
 
   function automatic void shadow_reset();
@@ -451,6 +527,7 @@ module kanjira_lap_tb;
   } report_t;
 
   view_t   view [32];
+  bit      view_off;
   report_t reports [32][$];
   int      flips_seen;
 
@@ -484,6 +561,8 @@ module kanjira_lap_tb;
   bit auto_expect;
   int store_percent;
   int invalidate_percent;
+  int drain_lag_max;
+  int remote_percent;
   int wrong_interval;
   int wrong_groups;
   int wrong_left;
@@ -504,6 +583,9 @@ module kanjira_lap_tb;
   logic [44:0] prev_req_addr;
   logic [4:0]  prev_req_id;
   int          last_transfer_id;
+  int          last_transfer_cycle;
+  int          transfer_cycles [$];
+  logic [44:0] transfer_words [$];
   int          recent_ids [$];
   logic [44:0] last_transfer_word;
   longint      n_transfers_total;
@@ -540,6 +622,29 @@ module kanjira_lap_tb;
   int          cfg_fill_cycle;
   logic [31:0] counters [16];
   logic [31:0] counters_before [16];
+
+  // model ring nodes on both sides of the block, which the bench holds only once
+  bit          chain_on;
+  logic [31:0] node_regs [2][64];
+  int          node_acts [2][int];
+  bit          front_valid;
+  packet_t     front_out;
+  int          ring_answer_hop [int];
+
+  function automatic packet_t model_node(int node, packet_t packet);
+    packet_t out;
+    out = packet;
+    if (packet.hop == 0) begin
+      if (node_acts[node].exists(packet.ticket)) node_acts[node][packet.ticket]++;
+      else node_acts[node][packet.ticket] = 1;
+      if (packet.write) node_regs[node][packet.number] = packet.data;
+      else out.data = node_regs[node][packet.number];
+      out.hop = 127;
+    end else begin
+      out.hop = packet.hop - 1;
+    end
+    return out;
+  endfunction
 
   function automatic bit ring_reset_in(int at);
     if (at < 2) return 1'b1;
@@ -583,7 +688,7 @@ module kanjira_lap_tb;
       end
       first = stream_ret[sid] - 24;
       for (int index = first; index < stream_ret[sid]; index++) begin
-        for (int multiple = 1; multiple <= 3; multiple++) begin
+        for (int multiple = 1; multiple <= stream_span[sid]; multiple++) begin
           if (element(sid, index + multiple) == address) return 1'b1;
         end
       end
@@ -596,7 +701,7 @@ module kanjira_lap_tb;
   function automatic bit stride_of(logic [31:0] pc, logic [47:0] step);
     for (int sid = 0; sid < stream_count; sid++) begin
       if (stream_pc[sid][33:2] != pc || stream_random[sid]) continue;
-      for (int multiple = 1; multiple <= 3; multiple++) begin
+      for (int multiple = 1; multiple <= stream_span[sid]; multiple++) begin
         if (step == 48'(stream_stride[sid] * multiple)) return 1'b1;
       end
     end
@@ -700,6 +805,9 @@ module kanjira_lap_tb;
       end else begin
         anchored = 1'b0;
         claimed = claim_candidate(pc[lane], pred[lanes[0]]);
+        // a restride flips the generation and keeps the pointer
+        if (view[slot].gen != gen && view[slot].pc == pc[lane] && view[slot].stride_known &&
+            pred[lanes[0]] == view[slot].last + view[slot].stride) claimed = 1'b1;
         if (view[slot].gen != gen && view[slot].pc == pc[lane]) begin
           foreach (reports[slot][k]) begin
             if (reports[slot][k].gen != view[slot].gen || reports[slot][k].at < view[slot].flipped - 8) continue;
@@ -797,7 +905,8 @@ module kanjira_lap_tb;
           address[2:0] = 3'd6;
           size = 2;
         end
-        stage_store(lane, address, size);
+        if (drain_lag_max == 0) stage_store(lane, address, size);
+        else if (!drain_pending(address, size)) drain_store(address, size, 1 + random_below(drain_lag_max));
       end
       if (!s_inv_valid && random_percent(invalidate_percent)) begin
         sid = body.size() > 0 ? body[random_below(body.size())] : 0;
@@ -807,6 +916,15 @@ module kanjira_lap_tb;
           address = 48'(STORE_REGION + longint'(random_below(1 << 14)) * 64);
         end
         stage_invalidate(address[47:6]);
+      end
+      // remote writes, invalidated instead while the L1 holds the line
+      if (body.size() > 0 && random_percent(remote_percent)) begin
+        sid = body[random_below(body.size())];
+        if (stream_stride[sid] != 0 && !stream_random[sid]) begin
+          address = element(sid, stream_ren[sid] - 8 + random_below(24));
+          if (!l1.holds(address[47:6])) void'(l1.remote_write(address[47:6]));
+          else if (!s_inv_valid) stage_invalidate(address[47:6]);
+        end
       end
     end
   endfunction
@@ -862,6 +980,7 @@ module kanjira_lap_tb;
     end
     inv_valid = s_inv_valid;
     inv_addr = s_inv_line;
+    inv_flush = s_inv_flush;
     fill_req_ready = s_fill_req_ready;
     fill_rsp_valid = s_fill_rsp_valid;
     fill_rsp_id = s_fill_rsp_id;
@@ -900,19 +1019,27 @@ module kanjira_lap_tb;
       end_address = s_st_addr[lane] + ((48'd1 << s_st_size[lane]) - 48'd1);
       first = s_st_addr[lane][47:3];
       last = end_address[47:3];
-      l1.overwrite(first);
-      clear_word(first, at);
-      if (last != first) begin
-        l1.overwrite(last);
-        clear_word(last, at);
+      for (int k = 0; k < 2; k++) begin
+        if (k == 1 && last == first) break;
+        word = k == 0 ? first : last;
+        if (s_st_drained[lane]) begin
+          problem = l1.report_store(word);
+          if (problem != "") fail(problem);
+          if (!l1.unreported.exists(word)) drain_old.delete(word);
+        end else begin
+          l1.overwrite(word);
+        end
+        clear_word(word, at);
       end
     end
     if (s_inv_valid) begin
+      if (!s_inv_gone) l1.line_invalidated(s_inv_line);
       for (int k = 0; k < 8; k++) begin
-        l1.overwrite({s_inv_line, k[2:0]});
+        if (!s_inv_gone) l1.overwrite({s_inv_line, k[2:0]});
         clear_word({s_inv_line, k[2:0]}, at);
       end
     end
+    if (s_inv_flush && live) shadow_flush(at);
 
     // probes of this cycle
     used = '0;
@@ -924,6 +1051,8 @@ module kanjira_lap_tb;
       entry.agu_valid = 1'b0;
       entry.agu_addr = '0;
       entry.word = l1.read(s_prb_addr[pipe][47:3]);
+      entry.alt_valid = drain_old.exists(s_prb_addr[pipe][47:3]);
+      entry.alt_word = entry.alt_valid ? drain_old[s_prb_addr[pipe][47:3]] : 64'd0;
       entry.want = s_prb_want[pipe];
       prb_log[at % 16][pipe] = entry;
       if (entry.valid) begin
@@ -1037,6 +1166,13 @@ module kanjira_lap_tb;
       problem = l1.accept(id, fill_req_addr, at);
       if (problem != "") fail(problem);
       last_transfer_id = id;
+      last_transfer_cycle = at;
+      transfer_cycles.push_back(at);
+      transfer_words.push_back(fill_req_addr);
+      if (transfer_cycles.size() > 64) begin
+        void'(transfer_cycles.pop_front());
+        void'(transfer_words.pop_front());
+      end
       last_transfer_word = fill_req_addr;
       recent_ids.push_back(id);
       if (recent_ids.size() > 16) void'(recent_ids.pop_front());
@@ -1140,7 +1276,10 @@ module kanjira_lap_tb;
           if (!entry.agu_valid) fail($sformatf("pipe %0d hit with agu_valid low", pipe));
           else if (entry.agu_addr != entry.addr) fail($sformatf("pipe %0d hit although the AGU address %h differs from %h", pipe, entry.agu_addr, entry.addr));
           if (!one_word(entry.addr, entry.size)) fail($sformatf("pipe %0d hit on an access at %h of size %0d that crosses a word", pipe, entry.addr, entry.size));
-          if (data != entry.word) fail($sformatf("pipe %0d hit at %h returned %h, the memory holds %h", pipe, entry.addr, data, entry.word));
+          // the core forwards a drained store until its report, and the old word may still hit
+          if (data != entry.word && !(entry.alt_valid && data == entry.alt_word)) begin
+            fail($sformatf("pipe %0d hit at %h returned %h, the memory holds %h", pipe, entry.addr, data, entry.word));
+          end
           if (entry.want == 2) fail($sformatf("pipe %0d hit at %h where a miss is specified", pipe, entry.addr));
         end
       end else begin
@@ -1201,7 +1340,7 @@ module kanjira_lap_tb;
         endcase
       end
     end
-    check_group(at, valid, pred, tag, pc, alive_lanes);
+    if (!view_off) check_group(at, valid, pred, tag, pc, alive_lanes);
 
     // fill request port
     if (fill_req_valid === 1'bx) fail("fill_req_valid is unknown");
@@ -1246,6 +1385,10 @@ module kanjira_lap_tb;
     end
     s_inv_valid = 1'b0;
     s_inv_line = '0;
+    s_inv_flush = 1'b0;
+    s_inv_gone = 1'b0;
+    s_st_drained[0] = 1'b0;
+    s_st_drained[1] = 1'b0;
     if (!rsp_presenting) begin
       s_fill_rsp_valid = 1'b0;
       s_fill_rsp_id = '0;
@@ -1265,6 +1408,7 @@ module kanjira_lap_tb;
       wait (test_staged);
       test_staged = 1'b0;
       stage_open = 1'b0;
+      l1_reports();
       traffic();
       auto_probes();
       l1_drive();
@@ -1305,6 +1449,7 @@ module kanjira_lap_tb;
     bit  in_reset;
     bit  was_reset;
     int  hop;
+    packet_t packet;
     at = ring_cycle;
     in_reset = ring_reset_in(at);
     was_reset = ring_reset_in(at - 1);
@@ -1328,6 +1473,15 @@ module kanjira_lap_tb;
     end
     if (ring_pending_valid) begin
       ring_answer[ring_pending.ticket] = ring_out_data[31:0];
+      ring_answer_hop[ring_pending.ticket] = ring_out_data[44:38];
+      if (chain_on) begin
+        packet = ring_pending;
+        packet.hop = ring_out_data[44:38];
+        packet.data = ring_out_data[31:0];
+        packet = model_node(1, packet);
+        ring_answer[ring_pending.ticket] = packet.data;
+        ring_answer_hop[ring_pending.ticket] = packet.hop;
+      end
       ring_lost[ring_pending.ticket] = was_reset;
       ring_done[ring_pending.ticket] = 1'b1;
     end
@@ -1338,11 +1492,25 @@ module kanjira_lap_tb;
     int      at;
     packet_t packet;
     logic [31:0] mask;
+    bit      have;
     at = ring_cycle;
     ring_rst_drive[at % 64] = !ring_reset_request;
     ring_rst_n = !ring_reset_request;
-    if (ring_queue.size() > 0 && ring_queue[0].not_before <= at) begin
+    have = 1'b0;
+    if (chain_on) begin
+      // the front node's packet of the last ring cycle enters the block
+      have = front_valid;
+      packet = front_out;
+      front_valid = 1'b0;
+      if (ring_queue.size() > 0 && ring_queue[0].not_before <= at) begin
+        front_out = model_node(0, ring_queue.pop_front());
+        front_valid = 1'b1;
+      end
+    end else if (ring_queue.size() > 0 && ring_queue[0].not_before <= at) begin
       packet = ring_queue.pop_front();
+      have = 1'b1;
+    end
+    if (have) begin
       ring_in_valid = 1'b1;
       ring_in_data = {packet.write, packet.hop[6:0], packet.number[5:0], packet.data};
       if (ring_reset_in(at)) begin
@@ -1381,6 +1549,8 @@ module kanjira_lap_tb;
     ring_pending_valid = 1'b0;
     ring_pending_known = 1'b0;
     ring_tickets = 0;
+    chain_on = 1'b0;
+    front_valid = 1'b0;
     ring_rst_n = 1'b0;
     ring_in_valid = 1'b0;
     ring_in_data = '0;
@@ -1470,6 +1640,11 @@ module kanjira_lap_tb;
 
   function automatic void keep_counters();
     for (int k = 0; k < 16; k++) counters_before[k] = counters[k];
+  endfunction
+
+  // a core reset clears the counters, and the ring's copies follow within one round
+  function automatic void counters_from_reset();
+    for (int k = 0; k < 16; k++) counters_before[k] = '0;
   endfunction
 
   function automatic void check_counters(string where);
@@ -1822,6 +1997,43 @@ module kanjira_lap_tb;
     wait_ring(25);
     wait_fills(20);
     if (stream_fill_count[sid] - previous != 4) fail($sformatf("run-ahead on again opened %0d fills, expected 4", stream_fill_count[sid] - previous));
+
+    // chain of three nodes
+    for (int node = 0; node < 2; node++) begin
+      for (int number = 0; number < 64; number++) node_regs[node][number] = 32'h5EED_0000 + 32'(node * 64 + number);
+    end
+    chain_on = 1'b1;
+    wait_ring(2);
+    for (int round = 0; round < 2; round++) begin
+      for (int hop = 0; hop < 4; hop++) begin
+        int ticket;
+        bit write;
+        int acts_front;
+        int acts_behind;
+        write = round == 0;
+        ticket = ring_tickets;
+        ring_access(write, REG_THRESHOLD, write ? 32'h10 + 32'(hop) : 32'd0, hop, 0, answer, lost);
+        acts_front = node_acts[0].exists(ticket) ? node_acts[0][ticket] : 0;
+        acts_behind = node_acts[1].exists(ticket) ? node_acts[1][ticket] : 0;
+        if (lost) fail($sformatf("chained packet with hop %0d was lost", hop));
+        if (acts_front != (hop == 0) || acts_behind != (hop == 2)) begin
+          fail($sformatf("%s with hop %0d acted %0d times at the first node and %0d times at the third", write ? "write" : "read", hop, acts_front, acts_behind));
+        end
+        if (ring_answer_hop[ticket] != (hop == 3 ? 0 : 125 + hop)) fail($sformatf("packet with hop %0d left the chain with hop %0d", hop, ring_answer_hop[ticket]));
+        if (!write) begin
+          case (hop)
+            0: if (answer != 32'h10) fail($sformatf("read of the first node returned %h", answer));
+            1: if (answer != 32'h1) fail($sformatf("read of the block's node returned %h, it was written with 1", answer));
+            2: if (answer != 32'h12) fail($sformatf("read of the third node returned %h", answer));
+            default: if (answer != 32'h0) fail($sformatf("read beyond the chain came back with data %h", answer));
+          endcase
+        end
+      end
+    end
+    ring_access(1'b1, REG_THRESHOLD, 32'd2, 1, 0, answer, lost);
+    wait_ring(4);
+    chain_on = 1'b0;
+    covered("C5", "in a chain of three nodes, reads and writes act exactly once at the node their hop count names");
 
     // counters against the bench's own counts
     program_clear();
@@ -2213,6 +2425,38 @@ module kanjira_lap_tb;
     check_counters("races");
     if (counters[C_FILLS_POISONED] < 32'(poisoned)) fail($sformatf("FILLS_POISONED reads %0d, at least %0d fills were poisoned", counters[C_FILLS_POISONED], poisoned));
     covered("S1", "a partial match on bank, row and address bits 20:13 poisons a fill");
+
+    // crossing stores on both lanes from words whose address bits 43:0 are all ones but one; the second word
+    // alone lies in the slot's window and releases it at a store limit of one
+    ring_write(REG_STORE_LIMIT, 32'd1);
+    wait_ring(25);
+    for (int k = 0; k < 12; k++) begin
+      logic [47:0] boundary;
+      logic [44:0] below;
+      if (k == 0 || k == 6) empty_slots();
+      below = {1'b0, {44{1'b1}}} & ~(45'd1 << (2 + 7 * (k / 2)));
+      boundary = {below + 45'd1, 3'b000};
+      sid = new_stream(48'h0000_0035_0000 + 48'(k * 'h800), longint'(boundary) - 64'd8 * 24, 8, 3);
+      establish(sid, 16);
+      while (stream_ren[sid] < 24) begin
+        stage_rename(0, sid, 1'b0, 1);
+        tick();
+      end
+      wait_fills(10);
+      word = boundary[47:3];
+      if (!certain(word - 45'd1) || !certain(word)) begin
+        fail($sformatf("words %h and %h are not both valid before the crossing store", word - 45'd1, word));
+        continue;
+      end
+      stage_store(k % 2, boundary - 48'd4, 3);
+      tick();
+      stage_probe(0, {word - 45'd1, 3'b000}, 3, 6'd0, 1'b1, {word - 45'd1, 3'b000}, 2);
+      stage_probe(1, {word, 3'b000}, 3, 6'd0, 1'b1, {word, 3'b000}, 2);
+      tick();
+      stage_rename(0, sid, 1'b0, 2);
+      tick();
+      drain_probes();
+    end
   endtask
 
   function automatic int priority_pipe(int p1_cycle);
@@ -2493,6 +2737,98 @@ module kanjira_lap_tb;
     if (delta(C_FILLS_DELAYED) != delayed) fail($sformatf("FILLS_DELAYED rose by %0d, expected %0d for the fills held out four cycles or more", delta(C_FILLS_DELAYED), delayed));
   endtask
 
+  function automatic int index_of_word(int sid, logic [44:0] word);
+    for (int index = stream_ren[sid] - 128; index <= stream_ren[sid] + 16; index++) begin
+      if (element_word(sid, index) == word) return index;
+    end
+    return -1000;
+  endfunction
+
+  // no two words on one bank and row, and at most four on a bank
+  function automatic bit spread_out(int sid, int first, int count);
+    int per_bank [8];
+    per_bank = '{default: 0};
+    for (int k = 0; k < count; k++) begin
+      per_bank[word_bank(element_word(sid, first + k))]++;
+      for (int j = 0; j < k; j++) begin
+        if (word_bank(element_word(sid, first + j)) == word_bank(element_word(sid, first + k)) &&
+            word_row(element_word(sid, first + j)) == word_row(element_word(sid, first + k))) return 1'b0;
+      end
+    end
+    foreach (per_bank[bank]) if (per_bank[bank] > 4) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // back-to-back picks of a lone slot
+  task automatic check_run_ahead(int sid);
+    int     first;
+    int     limit;
+    int     count;
+    longint previous;
+    if (stream_stride[sid] == 0 || stream_stride[sid] % 8 != 0) return;
+    first = index_of_word(sid, stream_first_fill[sid]);
+    if (spread_out(sid, first, 8) && stream_fill_eighth[sid] - stream_fill_first[sid] != 7) begin
+      fail($sformatf("stride %0d: the first eight fills after the anchor took %0d cycles", stream_stride[sid], stream_fill_eighth[sid] - stream_fill_first[sid] + 1));
+    end
+    wait_fills(10);
+    first = stream_ren[sid] + 8;
+    previous = n_transfers_total;
+    for (int lane = 0; lane < 3; lane++) stage_rename(lane, sid, 1'b0, 1);
+    tick();
+    limit = cycle + 30;
+    while (n_transfers_total < previous + 3 && cycle < limit) tick();
+    run_cycles(4);
+    count = n_transfers_total - previous;
+    if (count != 3) begin
+      fail($sformatf("stride %0d: a rename group of three opened %0d fills", stream_stride[sid], count));
+    end else begin
+      for (int k = 0; k < 3; k++) begin
+        if (transfer_words[transfer_words.size() - 3 + k] != element_word(sid, first + k)) begin
+          fail($sformatf("stride %0d: fill %0d after the rename group was word %h, expected %h", stream_stride[sid], k,
+                         transfer_words[transfer_words.size() - 3 + k], element_word(sid, first + k)));
+        end
+      end
+      if (spread_out(sid, first, 3) && transfer_cycles[transfer_cycles.size() - 1] - transfer_cycles[transfer_cycles.size() - 3] != 2) begin
+        fail($sformatf("stride %0d: the three fills after the rename group took %0d cycles", stream_stride[sid],
+                       transfer_cycles[transfer_cycles.size() - 1] - transfer_cycles[transfer_cycles.size() - 3] + 1));
+      end
+    end
+  endtask
+
+  // renames overtake the window, which then refills from the new pointer without a gap or a repeat
+  task automatic check_overtake(int sid);
+    int first;
+    int repeats;
+    if (stream_stride[sid] > -8 && stream_stride[sid] < 8) return;
+    wait_fills(10);
+    repeats = stream_repeats[sid];
+    for (int k = 0; k < 6; k++) begin
+      for (int lane = 0; lane < 3; lane++) stage_rename(lane, sid, 1'b0, 1);
+      tick();
+    end
+    wait_fills(10);
+    first = stream_ren[sid];
+    for (int index = first; index < first + 8; index++) begin
+      if (!requests_of.exists(element_word(sid, index))) begin
+        fail($sformatf("stride %0d: element %0d of the window after renames overtook it was never fetched", stream_stride[sid], index - first));
+      end
+    end
+    if (stream_repeats[sid] != repeats) fail($sformatf("stride %0d: words were fetched twice after renames overtook the window", stream_stride[sid]));
+  endtask
+
+  // every element up to the end of the address space is fetched
+  function automatic void check_to_end(int sid, int last);
+    int first;
+    first = index_of_word(sid, stream_first_fill[sid]);
+    if (first < 0 || first > last) begin
+      fail($sformatf("the stream toward the end of the address space began fetching at element %0d", first));
+      return;
+    end
+    for (int index = first; index <= last; index++) begin
+      if (!requests_of.exists(element_word(sid, index))) fail($sformatf("element %0d at %h, inside the address space, was never fetched", index, element(sid, index)));
+    end
+  endfunction
+
   // strides from 0 to 16,384 bytes, both signs, and the ends of the address space
   task automatic test_strides();
     longint      strides [9];
@@ -2520,6 +2856,8 @@ module kanjira_lap_tb;
         run_cycles(2);
       end
       wait_fills(10);
+      check_run_ahead(sid);
+      check_overtake(sid);
       banks = 0;
       for (int bank = 0; bank < 8; bank++) banks += stream_fill_banks[sid][bank];
       $display("stride %0d: %0d fills over %0d banks, %0d repeated, %0d of %0d predictions exact",
@@ -2574,6 +2912,7 @@ module kanjira_lap_tb;
       tick();
     end
     wait_fills(20);
+    check_to_end(sid, 23);
 
     // nor the bottom
     sid = new_stream(48'h0000_0063_0000, 64'd64 * 24, -64, 3);
@@ -2585,6 +2924,7 @@ module kanjira_lap_tb;
       tick();
     end
     wait_fills(20);
+    check_to_end(sid, 24);
     fill_floor = '0;
     fill_ceiling = top[47:3];
     covered("L3", "run-ahead never issues across either end of the address space");
@@ -2658,6 +2998,195 @@ module kanjira_lap_tb;
     if (hits + misses < 1024) fail($sformatf("only %0d of 1024 words had a known state in the buffer sweep", hits + misses));
   endtask
 
+  // one rename on lane 0, with its prediction
+  task automatic rename_one(logic [47:0] pc, logic [47:0] truth, int want, output logic [47:0] pred, output logic [5:0] tag);
+    int at;
+    stage_rename_pc(0, pc, want);
+    s_ren_truth[0] = truth;
+    at = cycle;
+    tick();
+    run_cycles(2);
+    pred = ren_log[at % 16][0].pred;
+    tag = ren_log[at % 16][0].tag;
+  endtask
+
+  // one probe with a chosen AGU address
+  task automatic report_one(logic [47:0] pred, logic [5:0] tag, logic [47:0] agu);
+    stage_probe(0, pred, 3, tag, 1'b1, agu, 0);
+    tick();
+    run_cycles(5);
+  endtask
+
+  task automatic retire_one(logic [47:0] pc, logic [47:0] address);
+    stage_retire_at(0, pc, address);
+    tick();
+    run_cycles(4);
+  endtask
+
+  // stride confirmation
+  task automatic test_confirmation();
+    logic [47:0] pc;
+    logic [47:0] base;
+    logic [47:0] expected;
+    logic [47:0] pred;
+    logic [47:0] last;
+    logic [5:0]  tag;
+    logic [5:0]  first_tag;
+    bit          gen;
+    longint      transfers;
+
+    pc = 48'h0000_0073_1000;
+    base = 48'h0000_3500_0000;
+    view_off = 1'b1;
+    word_check = 0;
+    counters_from_reset();
+
+    // claim after four retires
+    for (int k = 0; k < 4; k++) begin
+      stage_retire_at(0, pc, base + 48'(16 * k));
+      tick();
+      run_cycles(2);
+    end
+    run_cycles(8);
+    expected = base + 48'd64;
+
+    // reports ignored while unconfirmed
+    rename_one(pc, expected, 1, pred, first_tag);
+    gen = first_tag[5];
+    report_one(pred, first_tag, pred + 48'd800);
+    expected += 48'd16;
+    rename_one(pc, expected, 1, pred, tag);
+    if (tag != first_tag) fail($sformatf("a report to an unconfirmed slot changed its tag from %h to %h", first_tag, tag));
+    expected += 48'd16;
+
+    // confirmation
+    retire_one(pc, base + 48'd64);
+    retire_one(pc, base + 48'd80);
+    last = base + 48'd80;
+
+    // anchor
+    rename_one(pc, expected, 1, pred, tag);
+    if (tag != first_tag) fail("the slot changed its tag before it was anchored");
+    report_one(pred, tag, pred + 48'd32);
+    expected += 48'd16 + 48'd32;
+    rename_one(pc, expected, 1, pred, tag);
+    if (tag[5] == gen || tag[4:0] != first_tag[4:0]) fail($sformatf("the anchoring report left the tag at %h", tag));
+    gen = tag[5];
+    first_tag = tag;
+    report_one(pred, tag, pred);
+    expected += 48'd16;
+    rename_one(pc, expected, 1, pred, tag);
+    report_one(pred, tag, pred);
+    expected += 48'd16;
+
+    // one irregular difference
+    retire_one(pc, last + 48'd32);
+    last += 48'd32;
+    rename_one(pc, expected, 1, pred, tag);
+    if (tag != first_tag) fail("one irregular retire of a confirmed slot restrided it");
+    expected += 48'd16;
+    retire_one(pc, last + 48'd16);
+    last += 48'd16;
+
+    // differences wider than 16 bits
+    retire_one(pc, last + 48'h10_0000);
+    retire_one(pc, last + 48'h20_0000);
+    last += 48'h20_0000;
+    rename_one(pc, expected, 1, pred, tag);
+    if (tag != first_tag) fail("a retire difference wider than 16 bits restrided the slot");
+    expected += 48'd16;
+    retire_one(pc, last + 48'd16);
+    last += 48'd16;
+
+    // both lanes on the slot
+    retire_one(pc, last + 48'd32);
+    last += 48'd32;
+    stage_retire_at(0, pc, last + 48'd80);
+    stage_retire_at(1, pc, last + 48'd96);
+    tick();
+    run_cycles(4);
+    last += 48'd96;
+    rename_one(pc, expected, 1, pred, tag);
+    if (tag != first_tag) fail("a retire pair whose lanes differ by the stride restrided the slot");
+    expected += 48'd16;
+    retire_one(pc, last + 48'd16);
+    last += 48'd16;
+    retire_one(pc, last + 48'd48);
+    last += 48'd48;
+    rename_one(pc, expected, 1, pred, tag);
+    if (tag != first_tag) fail("a retire after a pair was compared with lane 0 of the pair");
+    expected += 48'd16;
+
+    // restride
+    run_cycles(12);
+    transfers = n_transfers_total;
+    retire_one(pc, last + 48'd24);
+    last += 48'd24;
+    stage_rename_pc(0, pc, 1);
+    s_ren_truth[0] = expected;
+    stage_rename_pc(1, pc, 1);
+    s_ren_truth[1] = expected + 48'd24;
+    tick();
+    run_cycles(2);
+    tag = ren_log[(cycle - 3) % 16][0].tag;
+    if (tag[4:0] != first_tag[4:0] || tag[5] == gen) fail($sformatf("the restride left the tag at %h", tag));
+    if (ren_log[(cycle - 3) % 16][1].tag != tag) fail("the two lanes of the restrided slot carry different tags");
+    first_tag = tag;
+    expected += 48'd48;
+    report_one(expected - 48'd48, tag, expected - 48'd40);
+    rename_one(pc, expected, 1, pred, tag);
+    if (tag != first_tag) fail("a report anchored the restrided slot before its new stride was confirmed");
+    expected += 48'd24;
+    run_cycles(20);
+    if (n_transfers_total != transfers) fail("the restrided slot requested fills before it was anchored again");
+    retire_one(pc, last + 48'd24);
+    report_one(pred, tag, pred + 48'd8);
+    expected += 48'd8;
+    rename_one(pc, expected, 1, pred, tag);
+    if (tag[5] == first_tag[5]) fail("the confirmed restrided slot was not anchored by its report");
+
+    snapshot();
+    if (delta(C_CLAIMS) != 2) fail($sformatf("CLAIMS rose by %0d for one claim and one restride", delta(C_CLAIMS)));
+    if (delta(C_ANCHORS) != 2) fail($sformatf("ANCHORS rose by %0d, expected 2", delta(C_ANCHORS)));
+    view_off = 1'b0;
+    word_check = 1;
+    forget_slots();
+    covered("C4", "reports to an unconfirmed slot are ignored; confirmation, restride and the pair difference follow the retiring loads");
+  endtask
+
+  // an inner load of eight contiguous elements per outer iteration, whose table entries all learn the outer stride
+  task automatic test_nested_loop();
+    int outer;
+    int inner;
+    empty_slots();
+    program_clear();
+    outer = new_stream(48'h0000_0074_0004, 64'h0000_3700_0000, 4096, 3);
+    inner = new_stream(48'h0000_0074_1000, 64'h0000_3800_0000, 8, 3);
+    stream_span[inner] = 16;
+    body.push_back(outer);
+    for (int k = 0; k < 8; k++) body.push_back(inner);
+    wrong_interval = 0;
+    traffic_on(0, 0);
+    run_cycles(900);
+    quiesce();
+    snapshot();
+    keep_counters();
+    stream_pred_count[inner] = 0;
+    stream_exact_count[inner] = 0;
+    traffic_on(0, 0);
+    run_cycles(1000);
+    quiesce();
+    snapshot();
+    check_counters("nested loop");
+    $display("nested loop: inner load %0d predictions, %0d exact; claims %0d, anchors %0d in the window",
+             stream_pred_count[inner], stream_exact_count[inner], delta(C_CLAIMS), delta(C_ANCHORS));
+    if (stream_pred_count[inner] < 800 || stream_exact_count[inner] != stream_pred_count[inner]) begin
+      fail($sformatf("the inner load got %0d predictions, %0d exact", stream_pred_count[inner], stream_exact_count[inner]));
+    end
+    if (delta(C_CLAIMS) != 0 || delta(C_ANCHORS) != 0) fail("claims of the outer stride still moved the inner load's slot");
+    covered("C4", "an inner load claimed with the outer stride is restrided to its own and then predicted exactly");
+  endtask
+
   // unanchored claims, anchoring, re-anchoring, stride change, release
   task automatic test_anchoring();
     int          sid;
@@ -2668,7 +3197,7 @@ module kanjira_lap_tb;
     start_block(3'b111);
     program_clear();
     run_cycles(10);
-    snapshot();
+    test_confirmation();
     keep_counters();
 
     // claimed unanchored: predictions, but no fills and no store counting
@@ -2720,7 +3249,7 @@ module kanjira_lap_tb;
     run_cycles(6);
     covered("O10", "the first mismatch after wrong-path renames re-anchors the slot");
 
-    // the load changes its stride: a confident update with the new stride rewrites the slot
+    // the load changes its stride, and its own retiring loads restride the slot
     sid2 = new_stream(stream_pc[sid], longint'(element(sid, stream_ren[sid])), 48, 3);
     for (int k = 0; k < 10; k++) begin
       stage_retire(0, sid2);
@@ -2737,7 +3266,7 @@ module kanjira_lap_tb;
       tick();
     end
     run_cycles(6);
-    covered("O5", "a confident update with another stride rewrites the slot's stride");
+    covered("O5", "the retiring loads of a load with a new stride restride its slot");
 
     // the load turns irregular, and mismatches wear its slot out
     word_check = 0;
@@ -2790,6 +3319,38 @@ module kanjira_lap_tb;
     snapshot();
     check_counters("store limit");
     if (delta(C_RELEASES) != 1) fail($sformatf("RELEASES rose by %0d for the store limit, expected 1", delta(C_RELEASES)));
+    keep_counters();
+
+    // store window timing, with a store limit of two
+    ring_write(REG_STORE_LIMIT, 32'd2);
+    wait_ring(25);
+    sid = new_stream(48'h0000_0071_4000, 64'h0000_3600_0000, 16, 3);
+    establish(sid, 20);
+    wait_fills(10);
+    stage_store(0, element(sid, stream_ren[sid] + 3), 3);
+    tick();
+    run_cycles(4);
+    // the rename of the cycle before moves the pointer first
+    stage_rename(0, sid, 1'b0, 1);
+    tick();
+    stage_store(1, element(sid, stream_ren[sid] - 1), 3);
+    tick();
+    run_cycles(6);
+    stage_rename(0, sid, 1'b0, 1);
+    tick();
+    wait_fills(10);
+    // a rename in the store's own cycle moves it after the compare
+    stage_rename(0, sid, 1'b0, 1);
+    stage_store(0, element(sid, stream_ren[sid] - 1), 3);
+    tick();
+    stage_rename(0, sid, 1'b0, 1);
+    tick();
+    stage_rename(0, sid, 1'b0, 2);
+    tick();
+    run_cycles(4);
+    ring_write(REG_STORE_LIMIT, 32'd4);
+
+    test_nested_loop();
   endtask
 
   // PC bits 11 and 3 give table bank bits 0 and 1 while PC bit 2 and the history are zero
@@ -2800,6 +3361,67 @@ module kanjira_lap_tb;
   function automatic int table_bank_of(logic [47:0] pc);
     return int'(pc[3:2] ^ pc[12:11]);
   endfunction
+
+  // claim turn register, from the first cycle out of the core reset
+  function automatic logic [15:0] turn_at(int at);
+    logic [15:0] turn;
+    turn = 16'hace1;
+    for (int k = core_first_out; k < at; k++) turn = {turn[14:0], turn[15] ^ turn[13] ^ turn[12] ^ turn[10]};
+    return turn;
+  endfunction
+
+  int turn_updates [int];
+  int turn_claimed [$];
+
+  function automatic void turn_start();
+    turn_updates.delete();
+    turn_claimed.delete();
+  endfunction
+
+  // retires two fresh loads together and notes which of them the claim goes to in R4
+  function automatic void meet(int older, int younger);
+    bit older_asks;
+    bit younger_asks;
+    int winner;
+    logic [15:0] turn;
+    stage_retire(0, older);
+    stage_retire(1, younger);
+    if (!turn_updates.exists(older)) turn_updates[older] = 0;
+    if (!turn_updates.exists(younger)) turn_updates[younger] = 0;
+    turn_updates[older]++;
+    turn_updates[younger]++;
+
+    // at threshold 2 a new entry with a steady stride requests from its fourth update
+    older_asks = turn_updates[older] >= 4;
+    younger_asks = turn_updates[younger] >= 4;
+    if (!older_asks && !younger_asks) return;
+    turn = turn_at(cycle + 4);
+    if (older_asks && younger_asks) winner = turn[0] ? younger : older;
+    else winner = older_asks ? older : younger;
+    foreach (turn_claimed[k]) if (turn_claimed[k] == winner) return;
+    turn_claimed.push_back(winner);
+  endfunction
+
+  // renames every load once, expecting the slots in claim order and no prediction for a load that never won
+  task automatic check_turn_claims(int loads [$]);
+    int slot;
+    for (int k = 0; k < loads.size(); k++) begin
+      slot = -1;
+      foreach (turn_claimed[j]) if (turn_claimed[j] == loads[k]) slot = j;
+      stream_ren[loads[k]] = stream_ret[loads[k]] + 2;
+      stage_rename(k % 3, loads[k], 1'b0, slot >= 0 ? 3 : 2);
+      if (k % 3 == 2 || k == loads.size() - 1) tick();
+    end
+    run_cycles(3);
+    for (int k = 0; k < loads.size(); k++) begin
+      slot = -1;
+      foreach (turn_claimed[j]) if (turn_claimed[j] == loads[k]) slot = j;
+      if (slot >= 0 && stream_tag[loads[k]][4:0] != 5'(slot)) begin
+        fail($sformatf("load %0d of %0d retiring together got slot %0d, the turn register gives slot %0d",
+                       k, loads.size(), stream_tag[loads[k]][4:0], slot));
+      end
+    end
+  endtask
 
   // merged retire pairs, table bank conflicts, thresholds, training off, PC aliasing
   task automatic test_training();
@@ -2966,6 +3588,135 @@ module kanjira_lap_tb;
     stage_rename_pc(1, stream_pc[alias_sid] ^ 48'h0002_0000_0000, 2);
     tick();
     run_cycles(4);
+
+    // pairs retiring together claim in the order the turn register gives
+    empty_slots();
+    counters_from_reset();
+    turn_start();
+    sid = new_stream(48'h0000_0088_0000 + table_bank_bits(2), 64'h0000_4B00_0000, 24, 3);
+    other = new_stream(48'h0000_0089_0000 + table_bank_bits(1), 64'h0000_4C00_0000, 40, 3);
+
+    // start where the two requesting meetings fall on the same turn, so that one load is left without a slot
+    begin
+      logic [15:0] fourth;
+      logic [15:0] fifth;
+      for (int k = 0; k < 16; k++) begin
+        fourth = turn_at(cycle + 7);
+        fifth = turn_at(cycle + 8);
+        if (fourth[0] == fifth[0]) break;
+        tick();
+      end
+    end
+    for (int k = 0; k < 5; k++) begin
+      meet(sid, other);
+      tick();
+    end
+    run_cycles(10);
+    if (turn_claimed.size() != 1) fail($sformatf("five meetings with both requests on one turn gave %0d claims", turn_claimed.size()));
+    check_turn_claims('{sid, other});
+
+    // the same pair until both hold slots, then a fresh pair
+    for (int k = 0; k < 16 && turn_claimed.size() < 2; k++) begin
+      meet(sid, other);
+      tick();
+    end
+    run_cycles(10);
+    if (turn_claimed.size() != 2) fail("a pair retiring together did not both win a claim in 21 meetings");
+    check_turn_claims('{sid, other});
+    threshold_sid = new_stream(48'h0000_008A_0000 + table_bank_bits(1), 64'h0000_4D00_0000, 56, 3);
+    alias_sid = new_stream(48'h0000_008B_0000 + table_bank_bits(3), 64'h0000_4E00_0000, 72, 3);
+    for (int k = 0; k < 6; k++) begin
+      meet(threshold_sid, alias_sid);
+      tick();
+    end
+    run_cycles(10);
+    check_turn_claims('{threshold_sid, alias_sid});
+    snapshot();
+    if (delta(C_CLAIMS) != turn_claimed.size() || delta(C_CLAIMS_REFUSED) != 0) begin
+      fail($sformatf("CLAIMS rose by %0d and CLAIMS_REFUSED by %0d, expected %0d and 0", delta(C_CLAIMS), delta(C_CLAIMS_REFUSED), turn_claimed.size()));
+    end
+    if (turn_claimed.size() == 2) fail("the turn register gave the second pair neither slot, so its order is unchecked");
+    covered("S4", "a pair of loads that always retire together both claim slots, in the order the turn register gives");
+
+    // two pairs in alternate cycles
+    empty_slots();
+    turn_start();
+    begin
+      int rotation [4];
+      for (int k = 0; k < 4; k++) begin
+        rotation[k] = new_stream(48'h0000_008D_0000 + 48'(k * 'h1_0000) + table_bank_bits(k), 64'h0000_5200_0000 + longint'(k) * 64'h0010_0000, 32 + 16 * k, 3);
+      end
+      for (int k = 0; k < 12 || (turn_claimed.size() < 4 && k < 48); k++) begin
+        meet(rotation[(k % 2) * 2], rotation[(k % 2) * 2 + 1]);
+        tick();
+      end
+      run_cycles(10);
+      if (turn_claimed.size() != 4) fail($sformatf("two pairs retiring in alternate cycles won only %0d claims in 24 meetings each", turn_claimed.size()));
+      check_turn_claims('{rotation[0], rotation[1], rotation[2], rotation[3]});
+    end
+    covered("S4", "two pairs of loads retiring in alternate cycles all claim slots");
+
+    // a confidence clear reaches its own table bank only, beside entries of the same row and tag on the other three
+    for (int round = 0; round < 2; round++) begin
+      int          loads [4];
+      logic [47:0] pc;
+      empty_slots();
+      for (int bank = 0; bank < 4; bank++) begin
+        pc = 48'h0000_008C_0000 + table_bank_bits(round) + 48'(round * 'h40_0000);
+        pc ^= (48'((bank ^ round) & 1) * 48'h0800_0800) ^ (48'(((bank ^ round) >> 1) & 1) * 48'h1000_1000);
+        loads[bank] = new_stream(pc, 64'h0000_4F00_0000 + longint'(round * 4 + bank) * 64'h0010_0000, 16 + 8 * bank, 3);
+        index_p = 9'(pc >> 2) ^ 9'(pc >> 11);
+        if (index_p[1:0] != 2'(bank) || (16'(pc >> 2) ^ 16'(pc >> 18)) != (16'(stream_pc[loads[0]] >> 2) ^ 16'(stream_pc[loads[0]] >> 18)) ||
+            index_p[8:2] != 7'(stream_pc[loads[0]] >> 4 ^ stream_pc[loads[0]] >> 13)) begin
+          fail($sformatf("load %0d does not share the row and tag of the others on table bank %0d", bank, bank));
+        end
+        establish(loads[bank], 20);
+      end
+      run_cycles(10);
+
+      // usefulness 3, so three mismatches release the slots of the other banks' loads without a clear
+      word_check = 0;
+      for (int bank = 0; bank < 4; bank++) begin
+        if (bank == round) continue;
+        for (int miss = 0; miss < 3; miss++) begin
+          logic [47:0] pred;
+          logic [5:0]  tag;
+          rename_one(stream_pc[loads[bank]], '0, 3, pred, tag);
+          report_one(pred, tag, pred + 48'd8);
+        end
+        stream_ren[loads[bank]] = stream_ret[loads[bank]] + 2;
+        stage_rename(0, loads[bank], 1'b0, 2);
+        tick();
+      end
+      run_cycles(4);
+
+      // the store limit releases the last slot and clears its entry
+      for (int k = 0; k < 4; k++) begin
+        stage_store(0, element(loads[round], stream_ren[loads[round]] + 2), 3);
+        tick();
+      end
+      run_cycles(30);
+      for (int bank = 0; bank < 4; bank++) begin
+        stage_retire(0, loads[bank]);
+        tick();
+      end
+      run_cycles(12);
+      for (int bank = 0; bank < 4; bank++) begin
+        stream_ren[loads[bank]] = stream_ret[loads[bank]] + 2;
+        stage_rename(0, loads[bank], 1'b0, bank == round ? 2 : 3);
+        tick();
+      end
+      stage_retire(0, loads[round]);
+      tick();
+      run_cycles(12);
+      stage_rename(0, loads[round], 1'b0, 3);
+      tick();
+      run_cycles(4);
+      quiesce();
+      word_check = 1;
+    end
+    quiesce();
+    word_check = 1;
     quiesce();
     snapshot();
     check_counters("training");
@@ -3062,11 +3813,14 @@ module kanjira_lap_tb;
       stage_retire(1, second);
       tick();
     end
-    // the lower table bank wins the claim port while both are confident
-    stage_retire(0, second);
-    tick();
-    stage_retire(0, first);
-    tick();
+    // two more pairs confirm both strides
+    run_cycles(6);
+    for (int k = 0; k < 2; k++) begin
+      stage_retire(0, first);
+      stage_retire(1, second);
+      tick();
+      run_cycles(2);
+    end
     run_cycles(8);
     // the two slots are anchored apart, so that each fills its window alone
     stream_ren[first] = stream_ret[first] + 4;
@@ -3111,6 +3865,15 @@ module kanjira_lap_tb;
       if (!claimed) break;
       owned.push_back(first);
       owned.push_back(second);
+      // each held slot is matched twice, so that refusals of the next pair cannot age it to zero, one probe a cycle
+      // because a stride-0 slot refetches after a probe lost to a bank conflict
+      for (int round = 0; round < 2; round++) begin
+        foreach (owned[k]) begin
+          stage_rename(0, owned[k], 1'b1, 0);
+          tick();
+        end
+        run_cycles(4);
+      end
     end
     run_cycles(6);
     wait_fills(10);
@@ -3190,6 +3953,12 @@ module kanjira_lap_tb;
       if (stream_repeats[owned[k]] != 0) fail($sformatf("slot of PC %h stride %0d requested %0d words twice", stream_pc[owned[k]], stream_stride[owned[k]], stream_repeats[owned[k]]));
     end
 
+    // refill after a rename group and after renames overtake the window, on every slot
+    foreach (owned[k]) begin
+      check_run_ahead(owned[k]);
+      check_overtake(owned[k]);
+    end
+
     // confident updates with the same stride leave every slot as it is
     for (int round = 0; round < 3; round++) begin
       for (int k = 0; k + 1 < owned.size(); k += 2) begin
@@ -3240,6 +4009,13 @@ module kanjira_lap_tb;
     run_cycles(12);
     rename_all(owned, 3);
     run_cycles(6);
+    for (int round = 0; round < 2; round++) begin
+      foreach (owned[k]) begin
+        stage_retire(0, owned[k]);
+        tick();
+      end
+      run_cycles(4);
+    end
     covered("O7", "every slot counts stores only inside its window and is released at the store limit");
 
     // usefulness: a match after anchoring saturates at 3, and three mismatches release the slot
@@ -3357,8 +4133,453 @@ module kanjira_lap_tb;
     end
     covered("O6", "refused claims age every idle slot in turn until new loads hold all of them");
     quiesce();
+
+    // every slot: differences that do not fit 16 bits, then a restride to a stride below one word
+    view_off = 1'b1;
+    word_check = 0;
+    foreach (fresh[k]) restride_slot(fresh[k]);
+    view_off = 1'b0;
+    word_check = 1;
+    forget_slots();
+    quiesce();
     snapshot();
     check_counters("eachslot");
+  endtask
+
+  // a confirmed, anchored slot of stride 16 is restrided to 4, then to -64 near the bottom of the address space
+  task automatic restride_slot(int sid);
+    logic [47:0] last;
+    logic [47:0] pred;
+    logic [47:0] anchor;
+    logic [5:0]  tag;
+    logic [5:0]  old_tag;
+    logic [44:0] words [$];
+    longint      transfers;
+    int          first;
+
+    // differences wider than 16 bits
+    rename_one(stream_pc[sid], '0, 3, pred, old_tag);
+    last = element(sid, stream_ret[sid] - 1) + 48'd16;
+    retire_one(stream_pc[sid], last);
+    for (int k = 0; k < 3; k++) begin
+      last += k == 2 ? -48'h8008 : 48'h8000;
+      retire_one(stream_pc[sid], last);
+      rename_one(stream_pc[sid], '0, 3, pred, tag);
+      if (tag != old_tag) fail($sformatf("slot %0d changed its tag to %h on a retire difference wider than 16 bits", old_tag[4:0], tag));
+    end
+    last += 48'd16;
+    retire_one(stream_pc[sid], last);
+
+    // restride to 4, ignoring reports and fetching nothing until confirmed and anchored again
+    wait_fills(10);
+    transfers = n_transfers_total;
+    retire_one(stream_pc[sid], last + 48'd4);
+    retire_one(stream_pc[sid], last + 48'd8);
+    last += 48'd8;
+    run_cycles(12);
+    rename_one(stream_pc[sid], '0, 3, pred, tag);
+    if (tag[4:0] != old_tag[4:0] || tag[5] == old_tag[5]) fail($sformatf("slot %0d did not restride to 4, its tag is %h", old_tag[4:0], tag));
+    old_tag = tag;
+    report_one(pred, tag, pred + 48'd8);
+    rename_one(stream_pc[sid], '0, 3, pred, tag);
+    if (tag != old_tag) fail($sformatf("slot %0d took a report before its new stride was confirmed", old_tag[4:0]));
+    for (int n = 0; n < 4; n++) rename_one(stream_pc[sid], '0, 3, pred, tag);
+    run_cycles(12);
+    if (n_transfers_total != transfers) fail($sformatf("slot %0d requested fills while unanchored after its restride", old_tag[4:0]));
+    last += 48'd4;
+    retire_one(stream_pc[sid], last);
+    rename_one(stream_pc[sid], '0, 3, pred, tag);
+    anchor = {pred[47:20] + 28'h1, 20'h00000};
+    transfers = n_transfers_total;
+    report_one(pred, tag, anchor);
+    for (int n = 0; n < 6; n++) rename_one(stream_pc[sid], '0, 3, pred, tag);
+    wait_fills(10);
+    words.delete();
+    first = transfer_words.size() - int'(n_transfers_total - transfers);
+    for (int k = first < 0 ? 0 : first; k < transfer_words.size(); k++) words.push_back(transfer_words[k]);
+    if (words.size() < 4) fail($sformatf("slot %0d fetched %0d words after its restride to 4 and its anchor", old_tag[4:0], words.size()));
+    foreach (words[k]) begin
+      if (words[k] < anchor[47:3] || words[k] > anchor[47:3] + 45'd8) fail($sformatf("slot %0d fetched word %h outside its stride-4 window after %h", old_tag[4:0], words[k], anchor));
+      for (int j = 0; j < k; j++) begin
+        if (words[j] == words[k]) fail($sformatf("slot %0d fetched word %h twice with a stride of 4", old_tag[4:0], words[k]));
+      end
+    end
+
+    // restride to -64 and anchor 384 bytes above address 0: every line down to 0 is fetched, and nothing below
+    for (int k = 0; k < 3; k++) begin
+      last -= 48'd64;
+      retire_one(stream_pc[sid], last);
+    end
+    wait_fills(10);
+    rename_one(stream_pc[sid], '0, 3, pred, tag);
+    fill_floor = '0;
+    fill_ceiling = 45'd48;
+    transfers = n_transfers_total;
+    report_one(pred, tag, 48'd384);
+    wait_fills(10);
+    words.delete();
+    first = transfer_words.size() - int'(n_transfers_total - transfers);
+    for (int k = first < 0 ? 0 : first; k < transfer_words.size(); k++) words.push_back(transfer_words[k]);
+    for (int line = 0; line < 6; line++) begin
+      if (!(45'(line * 8) inside {words})) fail($sformatf("slot %0d did not fetch the line at %h on its way down to address 0", old_tag[4:0], line * 64));
+    end
+    fill_floor = '0;
+    fill_ceiling = {45{1'b1}};
+  endtask
+
+  // words known to be valid
+  function automatic void certain_words(output logic [44:0] words [$]);
+    words.delete();
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int row = 0; row < 128; row++) begin
+        if (shadow[bank][row].filled && certain(shadow[bank][row].word)) words.push_back(shadow[bank][row].word);
+      end
+    end
+  endfunction
+
+  // three words a cycle on three banks
+  task automatic probe_all(logic [44:0] words [$], logic [5:0] tag, int want);
+    logic [44:0] left [$];
+    bit [7:0]    used;
+    int          pipe;
+    left = words;
+    while (left.size() > 0) begin
+      used = '0;
+      pipe = 0;
+      for (int k = 0; k < left.size() && pipe < 3; k++) begin
+        if (used[word_bank(left[k])]) continue;
+        used[word_bank(left[k])] = 1'b1;
+        stage_probe(pipe, {left[k], 3'b000}, 3, tag, 1'b1, {left[k], 3'b000}, want);
+        left.delete(k);
+        k--;
+        pipe++;
+      end
+      tick();
+    end
+    drain_probes();
+  endtask
+
+  // flushes, drained stores and evictions
+  task automatic test_coherence();
+    int          sid;
+    int          id;
+    int          id_x;
+    int          id_y;
+    int          id_z;
+    logic [44:0] word;
+    logic [44:0] word_x;
+    logic [44:0] word_y;
+    logic [44:0] word_z;
+    logic [44:0] kept [$];
+    logic [5:0]  tag;
+    bit [7:0]    banks;
+    int          blocker_row;
+    logic [44:0] blocker;
+    int          renamed_at;
+    int          offset;
+    int          written_at;
+    int          drain_at;
+    int          first_out;
+    int          limit;
+    longint      poisoned;
+    longint      previous;
+    longint      hits;
+    logic [41:0] line;
+    logic [47:0] page;
+    string       problem;
+
+    start_block(3'b111);
+    ring_write(REG_STORE_LIMIT, 32'd0);
+    wait_ring(25);
+    program_clear();
+    sid = new_stream(48'h0000_0091_0800, 64'h0000_B100_0000, 8, 3);
+    establish(sid, 20);
+    for (int k = 0; k < 64; k++) begin
+      stage_rename(0, sid, 1'b0, 1);
+      tick();
+      tick();
+    end
+    wait_fills(12);
+    tag = quiet_tag(sid);
+    snapshot();
+    keep_counters();
+    poisoned = 0;
+
+    // flush of every bank
+    certain_words(kept);
+    banks = '0;
+    foreach (kept[k]) banks[word_bank(kept[k])] = 1'b1;
+    if (kept.size() < 48 || banks != 8'hFF) fail($sformatf("only %0d valid words in banks %b before the flush", kept.size(), banks));
+    stage_probe(0, {kept[0], 3'b000}, 3, tag, 1'b1, {kept[0], 3'b000}, 1);
+    tick();
+    stage_probe(1, {kept[1], 3'b000}, 3, tag, 1'b1, {kept[1], 3'b000}, 2);
+    stage_flush();
+    tick();
+    probe_all(kept, tag, 2);
+
+    // flush against fills in every state
+    l1.hold_new = 1'b1;
+    next_fill(sid, id, word);
+    run_cycles(3);
+    stage_flush();
+    tick();
+    run_cycles(5);
+    l1.release_one(id, cycle);
+    run_cycles(12);
+    probe_word(0, word, tag, 2);
+    poisoned++;
+
+    next_fill(sid, id, word);
+    run_cycles(3);
+    l1.release_one(id, cycle);
+    stage_flush();
+    tick();
+    run_cycles(12);
+    probe_word(1, word, tag, 2);
+    poisoned++;
+
+    l1.hold_new = 1'b0;
+    l1.release_all(cycle);
+    for (int k = 0; k < 16; k++) begin
+      stage_rename(0, sid, 1'b0, 1);
+      tick();
+    end
+    wait_fills(12);
+    l1.hold_new = 1'b1;
+    next_fill(sid, id, word);
+    blocker_row = find_certain(word_bank(word), word_row(word));
+    if (blocker_row < 0) begin
+      fail("no valid word to hold the bank with before the flush");
+    end else begin
+      blocker = shadow[word_bank(word)][blocker_row].word;
+      stage_probe(2, {blocker, 3'b000}, 3, tag, 1'b1, {blocker, 3'b000}, 1);
+      tick();
+      l1.release_one(id, cycle);
+      for (int k = 0; k < 10; k++) begin
+        stage_probe(2, {blocker, 3'b000}, 3, tag, 1'b1, {blocker, 3'b000}, k < 4 ? 1 : 2);
+        if (k == 4) stage_flush();
+        tick();
+      end
+      run_cycles(12);
+      probe_word(0, word, tag, 2);
+      poisoned++;
+    end
+
+    next_fill(sid, id, word);
+    run_cycles(3);
+    l1.release_one(id, cycle);
+    tick();
+    stage_flush();
+    tick();
+    run_cycles(12);
+    probe_word(0, word, tag, 2);
+    poisoned++;
+
+    next_fill(sid, id, word);
+    run_cycles(3);
+    l1.release_one(id, cycle);
+    tick();
+    tick();
+    stage_flush();
+    tick();
+    run_cycles(12);
+    probe_word(1, word, tag, 2);
+    l1.hold_new = 1'b0;
+    l1.release_all(cycle);
+    wait_fills(12);
+
+    // entries allocated in the flush cycle and the cycle after
+    for (int k = 0; k < 3; k++) begin
+      wait_fills(12);
+      previous = n_transfers_total;
+      renamed_at = cycle;
+      stage_rename(0, sid, 1'b0, 1);
+      tick();
+      while (k > 0 && cycle < renamed_at + offset + k - 2) tick();
+      if (k > 0) stage_flush();
+      limit = cycle + 40;
+      while (n_transfers_total == previous && cycle < limit) tick();
+      if (n_transfers_total != previous + 1) begin
+        fail("one rename of a full window did not open exactly one fill");
+        break;
+      end
+      if (k == 0) begin
+        offset = last_transfer_cycle - 1 - renamed_at;
+        if (offset < 1) fail($sformatf("a rename in cycle %0d was picked in cycle %0d", renamed_at, last_transfer_cycle - 1));
+        continue;
+      end
+      if (last_transfer_cycle - 1 - renamed_at != offset) fail($sformatf("a rename opened its fill %0d cycles later than the first one did", last_transfer_cycle - 1 - renamed_at - offset));
+      word = last_transfer_word;
+      wait_fills(12);
+      probe_word(0, word, tag, k == 1 ? 1 : 2);
+      if (k == 2) poisoned++;
+    end
+    covered("C1", "a flush clears every bank and poisons fills in every state; fill entries allocated after it are written");
+
+    // context switch
+    for (int k = 0; k < 24; k++) begin
+      stage_rename(0, sid, 1'b0, 1);
+      tick();
+    end
+    wait_fills(12);
+    word = element_word(sid, stream_ren[sid] - 3);
+    if (!certain(word)) fail($sformatf("word %h of process A is not buffered before the switch", word));
+    l1.hold_new = 1'b1;
+    next_fill(sid, id, word_x);
+    page = {word, 3'b000} & ~48'hFFF;
+    for (int k = 0; k < 1024; k++) l1.overwrite(page[47:3] + 45'(k));
+    stage_flush();
+    stage_probe(0, {word, 3'b000}, 3, tag, 1'b1, {word, 3'b000}, 2);
+    tick();
+    run_cycles(3);
+    l1.release_one(id, cycle);
+    run_cycles(12);
+    probe_word(0, word, tag, 2);
+    probe_word(1, word_x, tag, 2);
+    poisoned++;
+    l1.hold_new = 1'b0;
+    l1.release_all(cycle);
+    hits = n_hits;
+    for (int k = 0; k < 24; k++) begin
+      stage_rename(0, sid, 1'b1, 3);
+      tick();
+      tick();
+    end
+    wait_fills(12);
+    probe_word(2, element_word(sid, stream_ren[sid] + 2), tag, 1);
+    drain_probes();
+    if (n_hits - hits < 12) fail($sformatf("only %0d hits on the new contents after the context switch", n_hits - hits));
+
+    // store buffer drain with racing fills
+    l1.hold_new = 1'b1;
+    next_fill(sid, id_x, word_x);
+    next_fill(sid, id_z, word_z);
+    word_y = element_word(sid, stream_ren[sid] + 8);
+    drain_at = cycle;
+    drain_store({word_x, 3'b000}, 3, 30);
+    drain_store({word_y, 3'b000}, 3, 30);
+    drain_store({word_z, 3'b000}, 3, 30);
+    tick();
+    next_fill(sid, id_y, word);
+    if (word != word_y) fail($sformatf("the fill after the drained stores is %h, expected %h", word, word_y));
+    l1.release_one(id_x, cycle);
+    l1.release_one(id_y, cycle + 2);
+    while (cycle < drain_at + 29) tick();
+    stage_probe(0, {word_x, 3'b000}, 3, tag, 1'b1, {word_x, 3'b000}, 1);
+    stage_probe(1, {word_y, 3'b000}, 3, tag, 1'b1, {word_y, 3'b000}, 1);
+    tick();
+    stage_probe(0, {word_x, 3'b000}, 3, tag, 1'b1, {word_x, 3'b000}, 2);
+    stage_probe(1, {word_y, 3'b000}, 3, tag, 1'b1, {word_y, 3'b000}, 2);
+    tick();
+    run_cycles(4);
+    l1.release_one(id_z, cycle);
+    run_cycles(12);
+    probe_word(2, word_z, tag, 2);
+    poisoned++;
+    l1.hold_new = 1'b0;
+    l1.release_all(cycle);
+    wait_fills(12);
+    covered("C2", "stores written to the L1 before their report: old words hit only before the report cycle");
+    quiesce();
+    snapshot();
+    check_counters("flush and drained stores");
+    if (delta(C_FILLS_POISONED) < poisoned) fail($sformatf("FILLS_POISONED rose by %0d, at least %0d fills were poisoned", delta(C_FILLS_POISONED), poisoned));
+    poisoned = 0;
+
+    // flush in the first cycle out of reset
+    quiesce();
+    core_reset(6);
+    first_out = cycle + 2;
+    while (cycle < first_out) tick();
+    stage_flush();
+    tick();
+    while (cycle < core_first_out + 140) tick();
+    wait_ring(25);
+    ring_write(REG_STORE_LIMIT, 32'd0);
+    wait_ring(25);
+    counters_from_reset();
+    sid = new_stream(48'h0000_0092_0800, 64'h0000_B200_0000, 8, 3);
+    establish(sid, 20);
+    for (int k = 0; k < 16; k++) begin
+      stage_rename(0, sid, 1'b0, 1);
+      tick();
+    end
+    wait_fills(12);
+    tag = quiet_tag(sid);
+    certain_words(kept);
+    if (kept.size() < 16) fail($sformatf("only %0d valid words after a flush in the first cycle out of reset", kept.size()));
+    probe_all(kept, tag, 1);
+
+    // eviction and a remote write
+    l1.capacity = 48;
+    stage_flush();
+    tick();
+    run_cycles(4);
+    for (int k = 0; k < 40; k++) begin
+      stage_rename(0, sid, 1'b0, 1);
+      tick();
+    end
+    wait_fills(12);
+    word = element_word(sid, stream_ren[sid] - 12);
+    line = word[44:3];
+    if (!certain(word)) fail($sformatf("word %h is not valid before its line leaves the L1", word));
+    problem = l1.remote_write(line);
+    if (problem == "") fail("the L1 model let another core write a line that it holds");
+    l1.evict(line);
+    tick();
+    problem = l1.remote_write(line);
+    if (problem != "") fail(problem);
+    for (int k = 0; k < 8; k++) begin
+      stage_probe(k % 3, {line, k[2:0], 3'b000}, 3, tag, 1'b1, {line, k[2:0], 3'b000}, 2);
+      tick();
+    end
+    drain_probes();
+
+    // eviction with the fill in flight
+    l1.hold_new = 1'b1;
+    next_fill(sid, id, word);
+    l1.evict(word[44:3]);
+    tick();
+    problem = l1.remote_write(word[44:3]);
+    if (problem != "") fail(problem);
+    run_cycles(2);
+    l1.release_one(id, cycle);
+    run_cycles(12);
+    probe_word(0, word, tag, 2);
+    poisoned++;
+    l1.hold_new = 1'b0;
+    l1.release_all(cycle);
+    wait_fills(12);
+    covered("C3", "every line that leaves the L1 is reported, and a later remote write is never returned stale");
+    quiesce();
+    snapshot();
+    check_counters("coherence directed");
+    if (delta(C_FILLS_POISONED) < poisoned) fail($sformatf("FILLS_POISONED rose by %0d, at least %0d fills were poisoned", delta(C_FILLS_POISONED), poisoned));
+    keep_counters();
+
+    // traffic
+    program_clear();
+    program_mix(6, 64'h0000_C000_0000);
+    l1.latency_min = 2;
+    l1.latency_max = 16;
+    l1.capacity = 40;
+    drain_lag_max = 12;
+    remote_percent = 4;
+    traffic_on(15, 1);
+    hits = n_hits;
+    for (int k = 0; k < 6; k++) begin
+      run_cycles(250);
+      stage_flush();
+      tick();
+    end
+    quiesce();
+    drain_lag_max = 0;
+    remote_percent = 0;
+    snapshot();
+    check_counters("coherence traffic");
+    $display("coherence traffic: %0d hits, %0d evictions, %0d fills poisoned", n_hits - hits, l1.evictions, delta(C_FILLS_POISONED));
+    if (n_hits - hits < 100) fail($sformatf("only %0d hits under drained stores and evictions", n_hits - hits));
+    if (l1.evictions < 50) fail($sformatf("the L1 evicted only %0d lines", l1.evictions));
   endtask
 
   // random fill_req_ready, error returns
@@ -3400,6 +4621,7 @@ module kanjira_lap_tb;
     core_first_out = 0;
     stream_count = 0;
     flips_seen = 0;
+    view_off = 1'b0;
     traffic_rename = 1'b0;
     traffic_retire = 1'b0;
     traffic_stores = 1'b0;
@@ -3407,6 +4629,8 @@ module kanjira_lap_tb;
     auto_expect = 1'b0;
     store_percent = 0;
     invalidate_percent = 0;
+    drain_lag_max = 0;
+    remote_percent = 0;
     wrong_interval = 0;
     wrong_groups = 0;
     wrong_left = 0;
@@ -3422,6 +4646,7 @@ module kanjira_lap_tb;
     prev_req_addr = '0;
     prev_req_id = '0;
     last_transfer_id = 0;
+    last_transfer_cycle = 0;
     last_transfer_word = '0;
     n_transfers_total = 0;
     n_probe_sent_total = 0;
@@ -3431,6 +4656,7 @@ module kanjira_lap_tb;
     fill_floor = '0;
     fill_ceiling = {45{1'b1}};
     ready_low_cycle = -1000;
+    flush_cycle = -1000;
     cfg_predict = 1'b0;
     cfg_predict_cycle = 0;
     cfg_fill = 1'b0;
@@ -3485,6 +4711,7 @@ module kanjira_lap_tb;
       "slots": test_slots();
       "l1errors": test_l1errors();
       "eachslot": test_eachslot();
+      "coherence": test_coherence();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -54,6 +54,15 @@ package lap_l1_model_pkg;
     bit hold_new;
     int stale_release;
 
+    // lines held and their last use, every line with no capacity set
+    int          capacity;
+    int          line_use [logic [41:0]];
+    logic [41:0] leaving [$];
+    int          evictions;
+
+    // stores written and not yet reported
+    int          unreported [logic [44:0]];
+
     function new();
       outstanding = 0;
       ready_percent = 100;
@@ -62,6 +71,8 @@ package lap_l1_model_pkg;
       error_percent = 0;
       hold_new = 0;
       stale_release = 0;
+      capacity = 0;
+      evictions = 0;
       for (int id = 0; id < 32; id++) begin
         busy[id] = 0;
         word[id] = '0;
@@ -92,6 +103,7 @@ package lap_l1_model_pkg;
                             id, word[id], accepted[id], stale[id] ? ", before the core reset" : "");
         return problem;
       end
+      hold_line(address[44:3], cycle);
       busy[id] = 1;
       word[id] = address;
       error[id] = random_percent(error_percent);
@@ -153,6 +165,65 @@ package lap_l1_model_pkg;
 
     function bit idle();
       return outstanding == 0;
+    endfunction
+
+    // least recently used line leaves
+    function void hold_line(logic [41:0] line, int cycle);
+      logic [41:0] victim;
+      int          oldest;
+      if (capacity == 0) return;
+      if (!line_use.exists(line) && line_use.num() >= capacity) begin
+        oldest = cycle + 1;
+        foreach (line_use[held]) begin
+          if (line_use[held] < oldest) begin
+            oldest = line_use[held];
+            victim = held;
+          end
+        end
+        evict(victim);
+      end
+      line_use[line] = cycle;
+    endfunction
+
+    function void evict(logic [41:0] line);
+      line_use.delete(line);
+      leaving.push_back(line);
+      evictions++;
+    endfunction
+
+    function bit holds(logic [41:0] line);
+      if (capacity == 0) return 1;
+      if (line_use.exists(line)) return 1;
+      foreach (leaving[k]) begin
+        if (leaving[k] == line) return 1;
+      end
+      return 0;
+    endfunction
+
+    // coherence invalidation
+    function void line_invalidated(logic [41:0] line);
+      line_use.delete(line);
+    endfunction
+
+    // write by another core, with the broken rule if any
+    function string remote_write(logic [41:0] line);
+      if (holds(line)) return $sformatf("remote write to line %h, which the L1 holds or has not yet reported as gone", line);
+      for (int k = 0; k < 8; k++) overwrite({line, k[2:0]});
+      return "";
+    endfunction
+
+    // store buffer drain
+    function void write_ahead(logic [44:0] address);
+      overwrite(address);
+      if (unreported.exists(address)) unreported[address]++;
+      else unreported[address] = 1;
+    endfunction
+
+    function string report_store(logic [44:0] address);
+      if (!unreported.exists(address)) return $sformatf("store to word %h reported on st_ before the L1 gives its new data", address);
+      unreported[address]--;
+      if (unreported[address] == 0) unreported.delete(address);
+      return "";
     endfunction
   endclass
 
