@@ -138,9 +138,11 @@ S5    Many loads, two retires a cycle: a    serious   Open. The drop record hold
       used, so loads learn twice their
       stride again (O1 returns) and slots
       churn.
-S6    One fill a cycle cannot supply three  moderate  None in this revision: the goal of      bench ``workload``
-      probes a cycle of distinct words,               1,000 fills per kcycle is measured at
-      and the engine's pick has bubbles.              913 by the bench.
+S6    One fill a cycle cannot supply three  moderate  The engine now picks only slots whose   bench ``workload``
+      probes a cycle of distinct words,               row is free in their bank, so no pick
+      and the engine's pick has bubbles.              is cancelled. The bench measures 995
+                                                      fills per kcycle against the goal of
+                                                      1,000.
 ====  ====================================  ========  ======================================  ==========================
 
 Findings of the second review

@@ -13,11 +13,18 @@ r01    0a66f85   synthesis     109,084 (16 slots)   n/a       n/a          n/a  
 r02    0a66f85   placement     138,046 (16 slots)   -762.6    -1,222.9     n/a    n/a       n/a  17,805 of 44,786 um2 (55.2%)
 r03    none      placement     134,113 (16 slots)   -319.9    -371.2       n/a    n/a       n/a  17,397 of 44,478 um2 (54.6%)
 r04    7167578   placement     116,364 (12 slots)   -389.9    -48.8        n/a    n/a       n/a  15,994 of 43,684 um2 (52.4%)
+r05a   none      placement     115,619 (12 slots)   -91.1     -0.92        n/a    n/a       n/a  15,885 of 43,599 um2 (52.3%)
+r05b   none      placement     126,800 (12 slots)   -206.0    -6.41        n/a    n/a       n/a  17,406 of 46,121 um2 (52.7%)
+r05c   none      placement     123,881 (12 slots)   -28.7     -0.05        n/a    n/a       n/a  17,130 of 46,272 um2 (51.9%)
+r06    743d16b   placement     127,555 (12 slots)   -0.3      -0.0003      n/a    n/a       n/a  17,721 of 46,365 um2 (53.1%)
 =====  ========  ============  ===================  ========  ===========  =====  ========  ===  =====================================
 
 r03 ran on a working copy with part of the timing repair of r02 and decided
 nothing; it is kept for the trend. r04 is the run of CI's flow on a clean
-clone of 7167578, with ``make flow-report`` added.
+clone of 7167578, with ``make flow-report`` added. r05a to r05c ran on working
+copies between commits and decided the RTL fixes of commit 1fd39bf. r06 is
+``make check-flow`` on a clean clone of 743d16b, with the report and picture
+made on its database.
 
 Records:
 
@@ -26,3 +33,7 @@ Records:
   timing repair that followed.
 - ``r04_place.rst``: placement after the repair, 390 ps short on one path
   family.
+- ``r05_store_window.rst``: the store-window fix, then stride confirmation and
+  the paths it brought, to 28.7 ps short.
+- ``r06_place.rst``: placement of the trial netlist with folded scan chains,
+  0.3 ps short on one endpoint.
