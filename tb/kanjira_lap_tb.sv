@@ -567,6 +567,7 @@ module kanjira_lap_tb;
   int wrong_groups;
   int wrong_left;
   int wrong_timer;
+  bit probe_wrong_path;
   int body [$];
   int ren_pos;
   int ret_pos;
@@ -871,7 +872,7 @@ module kanjira_lap_tb;
         if (s_ren_valid[lane]) continue;
         sid = body[ren_pos];
         ren_pos = (ren_pos + 1) % body.size();
-        stage_rename(lane, sid, wrong_left == 0, 0);
+        stage_rename(lane, sid, wrong_left == 0 || probe_wrong_path, 0);
         s_ren_wrong[lane] = wrong_left > 0;
       end
       if (wrong_left > 0) begin
@@ -935,7 +936,7 @@ module kanjira_lap_tb;
     if (!auto_probe || cycle < 3) return;
     for (int lane = 0; lane < 3; lane++) begin
       entry = ren_log[(cycle - 3) % 16][lane];
-      if (!entry.valid || !entry.got || !entry.probe || entry.wrong || s_prb_valid[lane]) continue;
+      if (!entry.valid || !entry.got || !entry.probe || (entry.wrong && !probe_wrong_path) || s_prb_valid[lane]) continue;
       size = entry.sid >= 0 ? stream_size[entry.sid] : 3;
       stage_probe(lane, entry.pred, size, entry.tag, 1'b1, entry.truth, auto_expect ? 3 : 0);
     end
@@ -1398,16 +1399,14 @@ module kanjira_lap_tb;
   endfunction
 
   // the engine runs each cycle once the test has staged its inputs
-  bit test_staged = 1'b0;
-  bit stage_open = 1'b0;
+  bit   test_staged = 1'b0;
+  event cycle_done;
 
   initial begin
     @(negedge clk);
     forever begin
-      stage_open = 1'b1;
       wait (test_staged);
       test_staged = 1'b0;
-      stage_open = 1'b0;
       l1_reports();
       traffic();
       auto_probes();
@@ -1418,14 +1417,14 @@ module kanjira_lap_tb;
       cycle++;
       observe();
       unstage();
+      -> cycle_done;
     end
   end
 
+  // the test waits on an event, because Verilator spends most of a run re-testing a wait on an expression
   task automatic tick();
-    int target;
-    target = cycle + 1;
     test_staged = 1'b1;
-    wait (cycle == target && stage_open);
+    @(cycle_done);
   endtask
 
   task automatic run_cycles(int count);
@@ -1823,25 +1822,34 @@ module kanjira_lap_tb;
   // runs
 
   task automatic test_workload();
+    int     lead_in;
     int     window;
     longint probes0;
     longint returns0;
+    longint requests0;
     longint wrong0;
     longint exact0;
     longint predictions0;
-    longint retires0;
+    longint span_probes;
+    longint span_retires;
     longint trains;
     longint drops;
     longint counted;
     int     loads;
     start_block(3'b111);
+
+    // an L1 with a return queue answers in order of age
     l1.latency_min = 2;
     l1.latency_max = 12;
+    l1.in_order = 1'b1;
     program_clear();
     if (!$value$plusargs("loads=%d", loads)) loads = 12;
     program_mix(loads, 64'h0000_1000_0000);
+
+    // the load pipes issue wrong-path loads until the flush reaches them, so those probe too
     wrong_interval = 250;
     wrong_groups = 2;
+    probe_wrong_path = 1'b1;
     traffic_on(15, 1);
     run_cycles(2500);
     quiesce();
@@ -1849,43 +1857,54 @@ module kanjira_lap_tb;
     check_counters("workload warm-up");
     keep_counters();
 
+    // the counters span all of the traffic, and the rates a window that opens once fills return at full rate
+    // the lead-in covers the fill round trip from an idle block: pick, request, up to 12 cycles of L1 latency, return.
+    span_probes = n_probes;
+    span_retires = n_retires;
+    lead_in = 100;
+    window = 3000;
+    traffic_on(15, 1);
+    run_cycles(lead_in);
+
     probes0 = n_probes;
     returns0 = n_returns;
+    requests0 = n_transfers_total;
     wrong0 = n_wrong;
     exact0 = n_exact;
     predictions0 = n_predictions;
-    retires0 = n_retires;
-    window = 3000;
-    traffic_on(15, 1);
     run_cycles(window);
-    returns0 = n_returns - returns0;
-    quiesce();
-    snapshot();
-    check_counters("workload window");
     probes0 = n_probes - probes0;
+    returns0 = n_returns - returns0;
+    requests0 = n_transfers_total - requests0;
     wrong0 = n_wrong - wrong0;
     exact0 = n_exact - exact0;
     predictions0 = n_predictions - predictions0;
-    retires0 = n_retires - retires0;
+
+    quiesce();
+    snapshot();
+    check_counters("workload window");
+    span_probes = n_probes - span_probes;
+    span_retires = n_retires - span_retires;
 
     trains = delta(C_TRAINS) + delta(C_TRAIN_CONFLICTS);
     counted = delta(C_TRAINS) + delta(C_TRAIN_CONFLICTS) + delta(C_TRAIN_IGNORED);
     drops = delta(C_TRAIN_IGNORED);
-    if (counted != retires0) drops += (counted > retires0) ? counted - retires0 : retires0 - counted;
-    if (delta(C_PROBES) != probes0) drops += (delta(C_PROBES) > probes0) ? delta(C_PROBES) - probes0 : probes0 - delta(C_PROBES);
-    $display("window of %0d cycles: %0d probes, %0d hits in the window and %0d conflicts, %0d predictions (%0d exact), %0d wrong-path renames, %0d retires, %0d fill returns",
-             window, probes0, delta(C_PROBE_HITS), delta(C_PROBE_CONFLICTS), predictions0, exact0, wrong0, retires0, returns0);
-    $display("window counters: claims %0d, refused %0d, releases %0d, anchors %0d, delayed fills %0d, poisoned %0d",
-             delta(C_CLAIMS), delta(C_CLAIMS_REFUSED), delta(C_RELEASES), delta(C_ANCHORS), delta(C_FILLS_DELAYED), delta(C_FILLS_POISONED));
+    if (counted != span_retires) drops += (counted > span_retires) ? counted - span_retires : span_retires - counted;
+    if (delta(C_PROBES) != span_probes) drops += (delta(C_PROBES) > span_probes) ? delta(C_PROBES) - span_probes : span_probes - delta(C_PROBES);
+    $display("window of %0d cycles after a lead-in of %0d: %0d probes, %0d predictions (%0d exact), %0d wrong-path renames, %0d fill requests, %0d fill returns",
+             window, lead_in, probes0, predictions0, exact0, wrong0, requests0, returns0);
+    $display("counters over %0d cycles of traffic: %0d probes, %0d hits, %0d conflicts, %0d retires, claims %0d, refused %0d, releases %0d, anchors %0d, delayed fills %0d, poisoned %0d",
+             lead_in + window, span_probes, delta(C_PROBE_HITS), delta(C_PROBE_CONFLICTS), span_retires, delta(C_CLAIMS), delta(C_CLAIMS_REFUSED),
+             delta(C_RELEASES), delta(C_ANCHORS), delta(C_FILLS_DELAYED), delta(C_FILLS_POISONED));
     for (int k = 0; k < body.size(); k++) begin
       $display("load %0d PC %h stride %0d: %0d predictions, %0d exact, %0d fills", k, stream_pc[body[k]], stream_stride[body[k]],
                stream_pred_count[body[k]], stream_exact_count[body[k]], stream_fill_count[body[k]]);
     end
     $display("FIGURE probes_per_kcycle %0d", probes0 * 1000 / window);
     $display("FIGURE fills_per_kcycle %0d", returns0 * 1000 / window);
-    $display("FIGURE trains_per_kcycle %0d", trains * 1000 / window);
+    $display("FIGURE trains_per_kcycle %0d", trains * 1000 / (lead_in + window));
     $display("FIGURE drops_other %0d", drops);
-    $display("FIGURE probe_hit_pct %0d", probes0 > 0 ? delta(C_PROBE_HITS) * 100 / probes0 : 0);
+    $display("FIGURE probe_hit_pct %0d", span_probes > 0 ? delta(C_PROBE_HITS) * 100 / span_probes : 0);
     $display("FIGURE prediction_exact_pct %0d", predictions0 > 0 ? exact0 * 100 / predictions0 : 0);
     $display("FIGURE cycles %0d", window);
     if (wrong0 > 0 && delta(C_ANCHORS) > 0) covered("O10", "wrong-path renames re-anchor their slots under sustained traffic");
@@ -2840,6 +2859,7 @@ module kanjira_lap_tb;
     int          first_index;
     logic [47:0] top;
     logic [5:0]  tag;
+    int          empty_row;
 
     start_block(3'b111);
     program_clear();
@@ -2931,6 +2951,34 @@ module kanjira_lap_tb;
     quiesce();
     snapshot();
     check_counters("strides");
+
+    // down to address 0 with a stride of -8, so that row 0 of every bank holds a word of tag 0; after a hit on
+    // that word, pipe 0 probes a row of the bank that was never filled, with tag 0 too, and must miss
+    empty_slots();
+    sid = new_stream(48'h0000_0065_0000, 64'h1F8, -8, 3);
+    establish(sid, 16);
+    while (stream_ren[sid] < 64) begin
+      stage_rename(0, sid, 1'b0, 0);
+      tick();
+      run_cycles(2);
+    end
+    wait_fills(10);
+    run_cycles(8);
+    for (int bank = 0; bank < 8; bank++) begin
+      word = address_word(bank, 0, '0);
+      empty_row = -1;
+      for (int row = 127; row > 0; row--) begin
+        if (!shadow[bank][row].filled) empty_row = row;
+      end
+      if (!certain(word) || empty_row < 0) begin
+        fail($sformatf("bank %0d holds no word of tag 0 on row 0 or has no row left unfilled", bank));
+        continue;
+      end
+      probe_word(1, word, quiet_tag(sid), 1);
+      probe_word(0, address_word(bank, empty_row, '0), quiet_tag(sid), 2);
+    end
+    drain_probes();
+    covered("O3", "a probe of a row never filled misses in every bank, next to a hit on a word of tag 0");
 
     // the whole buffer: 8 KB of consecutive words fill every bank and row once
     empty_slots();
@@ -4146,8 +4194,10 @@ module kanjira_lap_tb;
     check_counters("eachslot");
   endtask
 
-  // a confirmed, anchored slot of stride 16 is restrided to 4, then to -64 near the bottom of the address space
+  // a confirmed, anchored slot of stride 16 is restrided to 4, then to -64 near the bottom of the address space,
+  // then to 16,384
   task automatic restride_slot(int sid);
+    logic [47:0] element_address;
     logic [47:0] last;
     logic [47:0] pred;
     logic [47:0] anchor;
@@ -4223,8 +4273,40 @@ module kanjira_lap_tb;
     for (int line = 0; line < 6; line++) begin
       if (!(45'(line * 8) inside {words})) fail($sformatf("slot %0d did not fetch the line at %h on its way down to address 0", old_tag[4:0], line * 64));
     end
+
+    // this close to an end the slot offers no element after its next one, so alone it is picked every second cycle
+    for (int k = (first < 0 ? 0 : first) + 1; k < transfer_cycles.size(); k++) begin
+      if (transfer_cycles[k] - transfer_cycles[k - 1] != 2) begin
+        fail($sformatf("slot %0d fetched word %h %0d cycles after the word before it on its way down to address 0, not 2",
+                       old_tag[4:0], transfer_words[k], transfer_cycles[k] - transfer_cycles[k - 1]));
+      end
+    end
     fill_floor = '0;
     fill_ceiling = {45{1'b1}};
+
+    // restride to 16,384 far from the ends: elements two apart share a bank and row, so the pick of the
+    // element after the next one waits for the older fill, and the window still fills without a repeat
+    for (int k = 0; k < 3; k++) begin
+      last += 48'd16384;
+      retire_one(stream_pc[sid], last);
+    end
+    wait_fills(10);
+    rename_one(stream_pc[sid], '0, 3, pred, tag);
+    anchor = 48'h0000_7000_0000 + 48'(old_tag[4:0]) * 48'h48;
+    transfers = n_transfers_total;
+    report_one(pred, tag, anchor);
+    wait_fills(10);
+    words.delete();
+    first = transfer_words.size() - int'(n_transfers_total - transfers);
+    for (int k = first < 0 ? 0 : first; k < transfer_words.size(); k++) words.push_back(transfer_words[k]);
+    if (words.size() != 8) fail($sformatf("slot %0d fetched %0d words after its restride to 16,384 and its anchor", old_tag[4:0], words.size()));
+    for (int k = 1; k <= 8; k++) begin
+      element_address = anchor + 48'(k * 16384);
+      if (!(element_address[47:3] inside {words})) begin
+        fail($sformatf("slot %0d did not fetch element %0d at %h after its anchor with a stride of 16,384", old_tag[4:0], k, element_address));
+      end
+    end
+    covered("L7", $sformatf("slot %0d keeps the words of a 16,384-byte stride in flight on distinct bank rows", old_tag[4:0]));
   endtask
 
   // words known to be valid
@@ -4635,6 +4717,7 @@ module kanjira_lap_tb;
     wrong_groups = 0;
     wrong_left = 0;
     wrong_timer = 0;
+    probe_wrong_path = 1'b0;
     ren_pos = 0;
     ret_pos = 0;
     rsp_presenting = 1'b0;

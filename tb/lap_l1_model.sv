@@ -46,6 +46,7 @@ package lap_l1_model_pkg;
     bit          held     [32];
     bit          stale    [32];
     int          outstanding;
+    int          last_due;
 
     int ready_percent;
     int latency_min;
@@ -53,6 +54,7 @@ package lap_l1_model_pkg;
     int error_percent;
     bit hold_new;
     int stale_release;
+    bit in_order;
 
     // lines held and their last use, every line with no capacity set
     int          capacity;
@@ -65,12 +67,14 @@ package lap_l1_model_pkg;
 
     function new();
       outstanding = 0;
+      last_due = 0;
       ready_percent = 100;
       latency_min = 2;
       latency_max = 10;
       error_percent = 0;
       hold_new = 0;
       stale_release = 0;
+      in_order = 0;
       capacity = 0;
       evictions = 0;
       for (int id = 0; id < 32; id++) begin
@@ -109,6 +113,11 @@ package lap_l1_model_pkg;
       error[id] = random_percent(error_percent);
       data[id] = error[id] ? random_word() : read(address);
       due[id] = cycle + latency_min + random_below(latency_max - latency_min + 1);
+
+      // in order of age, no return is due before an older one
+      if (in_order && due[id] <= last_due) due[id] = last_due + 1;
+      last_due = due[id];
+
       accepted[id] = cycle;
       held[id] = hold_new;
       stale[id] = 0;
@@ -116,15 +125,24 @@ package lap_l1_model_pkg;
       return problem;
     endfunction
 
-    // picks a return for this cycle among the requests whose latency is over
+    // picks a return for this cycle among the requests whose latency is over, the oldest one when the
+    // L1 answers in order of age
     function int pick(int cycle);
       int candidates [$];
+      int oldest;
       for (int id = 0; id < 32; id++) begin
         if (busy[id] && !held[id] && due[id] <= cycle && !(stale[id] && cycle < stale_release)) begin
           candidates.push_back(id);
         end
       end
       if (candidates.size() == 0) return -1;
+      if (in_order) begin
+        oldest = candidates[0];
+        foreach (candidates[k]) begin
+          if (accepted[candidates[k]] < accepted[oldest]) oldest = candidates[k];
+        end
+        return oldest;
+      end
       return candidates[random_below(candidates.size())];
     endfunction
 
