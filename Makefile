@@ -43,6 +43,10 @@ check-function:
 check-flow: flow-ci place flow-checks flow-cases scan-flush dft-cases
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(TOP)/4_place.odb --out $(BUILD)/signoff/early
 
+# the whole sign-off run on the routed block, in both modes at every corner
+signoff: $(BUILD)/$(TOP)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+
 include flow/flow.mk
 include flow/dft.mk
 include model/model.mk

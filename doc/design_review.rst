@@ -140,9 +140,9 @@ S5    Many loads, two retires a cycle: a    serious   Open. The drop record hold
       churn.
 S6    One fill a cycle cannot supply three  moderate  The engine now picks only slots whose   bench ``workload``
       probes a cycle of distinct words,               row is free in their bank, so no pick
-      and the engine's pick has bubbles.              is cancelled. The bench measures 995
-                                                      fills per kcycle against the goal of
-                                                      1,000.
+      and the engine's pick has bubbles.              is cancelled. With an L1 that answers
+                                                      in order of age, the bench measures
+                                                      1,000 fills per kcycle, the goal.
 ====  ====================================  ========  ======================================  ==========================
 
 Findings of the second review

@@ -101,6 +101,8 @@ Port group                    Rule
 ``prb_*``, ``agu_*``          Every valid probe is taken. ``agu_*`` of pipe p in cycle T+1
                               belongs to the probe of pipe p in cycle T. ``prb_hit`` and
                               ``prb_data`` of that probe are on the port in cycle T+4.
+                              A load on a wrong path may probe until the flush reaches
+                              its pipe, and is answered like any other.
 ``ret_*``                     Every valid lane is taken, lane 0 older than lane 1.
 ``st_*``, ``inv_*``           Every valid lane is taken. A probe in cycle P sees the clears of
                               every store, invalidation and flush in cycle P or earlier.
@@ -110,8 +112,8 @@ Port group                    Rule
                               come from flops and hold until the transfer, or until the
                               end of the first cycle of a core reset, in which a request can
                               still be transferred. The L1 must answer every transferred
-                              request exactly once; a return after a reset is dropped as
-                              the collision table says.
+                              request exactly once, after any latency and in any order; a
+                              return after a reset is dropped as the collision table says.
 ``fill_rsp_*``                Valid/ready. ``fill_rsp_ready`` is high in every cycle out of
                               core reset, so a return is never stalled.
 ``ring_*``                    ``ring_out_*`` is the packet of ``ring_in_*`` one ``ring_clk``
