@@ -236,7 +236,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 
 # macro groups
-# clock pins that lie within 20 um of each other face one channel: a bank's data and tag macro, or a pair of table macros
+# clock pins within 5 um of each other share a leaf buffer: those of a bank's data and tag macro, which meet at the
+# middle of the column, or the two of a table macro
 set groups {}
 foreach entry $macro_pins {
     lassign $entry iterm net
@@ -245,7 +246,7 @@ foreach entry $macro_pins {
     for {set index 0} {$index < [llength $groups]} {incr index} {
         lassign [lindex $groups $index] group_net members
         lassign [pin_centre [lindex $members 0]] group_x group_y
-        if {$group_net eq $net && abs($group_x - $x) < 20 * $dbu && abs($group_y - $y) < 20 * $dbu} {
+        if {$group_net eq $net && abs($group_x - $x) < 5 * $dbu && abs($group_y - $y) < 5 * $dbu} {
             set found $index
             break
         }
@@ -284,7 +285,8 @@ foreach group $groups {
     }
 
     # the buffer starts on the nearest tree net of the clock
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "macro_clock_buffer_$number"]
+    # a BUFx12 keeps the slew at two macro clock pins (50 fF) near 40 ps at TT
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] "macro_clock_buffer_$number"]
     set output [odb::dbNet_create $block "macro_clock_$number"]
     $buffer setLocation $group_x $group_y
     $buffer setPlacementStatus PLACED

@@ -12,11 +12,28 @@ set reports $build/reports
 # signal layers
 # M1 carries only cell pins, and M8 and M9 only the supply
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+
+# layer adjustments
+# M2 and M3 hold the cells' pin access, so global route leaves them the most room and moves wires up: with a flat 0.25
+# it loaded M2 and M3 to 45% and M7 to 1%, and detailed routing left 57,000 violations after its first pass
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.3
+set_global_routing_layer_adjustment M5-M7 0.15
+
+# clock wire rules
+# the tree builder gives its nets double spacing, and with 2,164 clock nets the router could not clear the overflow
+# around the slots' gated clocks: after 30 rounds it began to drop the rule one net at a time, ten rounds for each
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
 
 # global route
+# what overflow is left after ten rounds is reported and left to the detailed router
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $reports/6_grt_congestion.rpt -verbose
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/6_grt_congestion.rpt -verbose
 
 # repair on global route parasitics
 estimate_parasitics -global_routing

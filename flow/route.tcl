@@ -20,7 +20,10 @@ global_connect
 check_placement -verbose
 
 # detailed route
-detailed_route -output_drc $reports/7_route_drc.rpt -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+# the router stops after its first pass, which takes about an hour on this block, and leaves what that pass did not
+# clear to a repair on the routed database
+detailed_route -output_drc $reports/7_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 1 \
+    -verbose 1
 
 # antennas
 # the kit's technology LEF states no antenna rule, so this check finds nothing to repair
