@@ -2,8 +2,9 @@ Runs
 ====
 
 Every run is of the full design, ``kanjira_lap``, with the flow in ``flow/``.
-Slack is setup at SS with 5% derates and 35 ps uncertainty on ideal clocks;
-hold, overflow and DRC are not measured before the clock tree and routing.
+Slack is setup at SS with 5% derates and 35 ps uncertainty, on ideal clocks
+before the tree and propagated clocks after it; hold (ps) is at FF; overflow
+is in global-route tracks. Overflow and DRC are not measured before routing.
 Cell counts leave out taps; area is standard-cell area over core area.
 
 =====  ========  ============  ===================  ========  ===========  =====  ========  ===  =====================================
@@ -17,6 +18,8 @@ r05a   none      placement     115,619 (12 slots)   -91.1     -0.92        n/a  
 r05b   none      placement     126,800 (12 slots)   -206.0    -6.41        n/a    n/a       n/a  17,406 of 46,121 um2 (52.7%)
 r05c   none      placement     123,881 (12 slots)   -28.7     -0.05        n/a    n/a       n/a  17,130 of 46,272 um2 (51.9%)
 r06    743d16b   placement     127,555 (12 slots)   -0.3      -0.0003      n/a    n/a       n/a  17,721 of 46,365 um2 (53.1%)
+r07    94fdde5   clock tree    138,408 (12 slots)   +0.9      0.0          -11.0  n/a       n/a  19,060 of 46,365 um2 (56.0%)
+r07    94fdde5   global route  138,408 (12 slots)   n/a       n/a          n/a    1,719     n/a  n/a
 =====  ========  ============  ===================  ========  ===========  =====  ========  ===  =====================================
 
 r03 ran on a working copy with part of the timing repair of r02 and decided
@@ -24,7 +27,8 @@ nothing; it is kept for the trend. r04 is the run of CI's flow on a clean
 clone of 7167578, with ``make flow-report`` added. r05a to r05c ran on working
 copies between commits and decided the RTL fixes of commit 1fd39bf. r06 is
 ``make check-flow`` on a clean clone of 743d16b, with the report and picture
-made on its database.
+made on its database. r07 ran the stages after placement of 94fdde5 on r06's
+placed database.
 
 Records:
 
@@ -37,3 +41,5 @@ Records:
   the paths it brought, to 28.7 ps short.
 - ``r06_place.rst``: placement of the trial netlist with folded scan chains,
   0.3 ps short on one endpoint.
+- ``r07_clock_tree.rst``: clock tree and global route on r06's database;
+  setup met after the tree, and global-route overflow beside the table macros.
