@@ -62,7 +62,10 @@ it.
 
 After this route, the stage's incremental reroute following ``repair_design``
 ran for more than 45 minutes without ending, and was left running when this
-record was written. No figure after global-route repair exists.
+record was written. A backtrace of the running process showed it in the
+router's maze routing of the nets that the repair had touched
+(``endIncremental``, ``updateDirtyRoutes``, ``mazeRouteMSMD``), so the same
+congestion holds it. No figure after global-route repair exists.
 
 Checks on the clock-tree netlist
 --------------------------------
@@ -72,7 +75,14 @@ on the tree's database (taken as the final one) passed all ten checks in 25
 minutes: equivalence with the synthesized netlist, the RTL proof, and the
 bench on both netlists from random starts and from all ones included.
 ``make scan-flush`` on the same database shifted through all 17 chains, with
-78 to 598 buffers between the flops of a chain.
+78 to 598 buffers between the flops of a chain. The own checks on it:
+
+::
+
+    check_slvt: 23006 of 138408 cells are SLVT (16.6%, limit 28.0%)
+    check_utilization: starting 52.00% (target 52.0% within 0.25), now 56.43%
+    check_floorplan: 15027 scan flops, 20 macros, 1425 ports
+    check_floorplan: PASS
 
 Not run in r07: detailed route, fill, GDS, the timing, power, IR, DRC and LVS
 checks, and the whole sign-off run.
