@@ -20,7 +20,7 @@ commit 94fdde5 on the placed database of r06 (commit 743d16b, the same RTL), unl
 | Starting utilization 52% | 52.0% at the floorplan, 53.1% placed (r06), 56.0% after the tree and hold repair | r06, r07 | see `runs/` |
 | About 50,000 placed cells, `STREAM_SLOTS` 12 to 24 | 127,555 placed cells at 12 slots (125,958 from synthesis), 138,408 after the tree | r01, r06, r07 | planned size corrected |
 | 20 SRAM macros | 20 (16 `fakeram7_128x64`, 4 `fakeregfile_128x64`) | r06 | met |
-| SLVT at most 28% of cells | 17.7% | r06 | met at placement |
+| SLVT at most 28% of cells | 16.6% after the tree (17.7% placed) | r06, r07 | met after the tree |
 | Signal routing M1 to M7, power on M8 and M9 | global route on M2 to M7 leaves 1,719 tracks of overflow, 1,604 of them beside the table macros | r07 | open |
 | Static IR drop within 3% per rail, 2 mW a macro | not run | | open |
 | Three probes a cycle | 3,000 per kcycle | bench `workload` | met |
@@ -53,7 +53,8 @@ reset simulation of the RTL; equivalence, the RTL proof and the gate-level bench
 
 Open:
 - Global route leaves 1,719 tracks of overflow, almost all in the channel between the third and fourth table
-  macros (`runs/r07_clock_tree.rst`). The floorplan must widen that channel or turn the table macros.
+  macros (`runs/r07_clock_tree.rst`). The floorplan must give that channel more room. Until then the reroute
+  after global-route repair does not end, so there is no figure after that repair.
 - Detailed routing, fill, GDS and the whole sign-off run in both modes have not been run on this netlist. A first
   pass of the detailed router on the netlist of an earlier RTL took an hour and left about 57,000 violations, so
   the router is capped at that first pass until the congestion is cleared.
