@@ -56,9 +56,11 @@ pins of both macros, the table banks' data buses and the slots' gated clocks.
 The row of table macros stands eight cell rows below the north edge, so the
 east-west wires of the trainer cross it on M6 only above the macros, or in
 the channels. The first pair's channel, at the west end where no traffic
-passes through, shows almost none. The next floorplan must widen the second
-pair's channel or move the pairs apart; a setting of the router will not clear
-it.
+passes through, shows almost none. The same global route on r06's placed database, before the tree and its hold
+buffers (ten rounds, no repair), left 1,143 tracks, 1,112 of them in the same
+place, so the tree did not cause it. The next floorplan must widen the second
+pair's channel or give the trainer's wires a way round the table row; a
+setting of the router will not clear it.
 
 After this route, the stage's incremental reroute following ``repair_design``
 ran for more than 45 minutes without ending, and was left running when this
