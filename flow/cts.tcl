@@ -36,6 +36,9 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
     -sink_clustering_enable -repair_clock_nets
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+
+# the tree's buffers are legalized before any latency is measured, so that the balancing below sees them where they stay
+detailed_placement
 estimate_parasitics -placement
 
 proc pin_centre {iterm} {
@@ -307,6 +310,10 @@ foreach group $groups {
     lappend items [list [$buffer findITerm A] $macro_pin [expr {[mean $nearby] - $lead}]]
     incr number
 }
+
+# each leaf buffer stands at its pins' centre, in the macro's halo where no row runs, so it is legalized before its
+# feed is chosen: in r07 legalization after the repair moved them and left bank 3's SRAM inputs 11 ps short of hold
+detailed_placement
 estimate_parasitics -placement
 place_feeds $items $tree
 place_feeds $items $tree
@@ -337,8 +344,16 @@ repair_timing -hold -hold_margin 10 -verbose
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 
 # legal placement
+# the moves of legalization change the wires of the repaired paths, so hold is repaired once more on the legal
+# placement's estimate, where the new buffers find room beside their loads
 detailed_placement
 optimize_mirroring
+estimate_parasitics -placement
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 10 -verbose
+set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+detailed_placement
+estimate_parasitics -placement
 check_placement -verbose
 global_connect
 

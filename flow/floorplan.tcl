@@ -61,11 +61,14 @@ set east_end [expr {$halo + $channel}]
 set east_width [expr {8 * $column_pitch + $east_end}]
 set west_width [expr {$core_width - $east_width}]
 # the west band keeps the rename and retire port registers beside their pins
-# the two table channels give about 720 um2 beside the table pins, and the rest of the trainer spreads below the row
+# the four tables stand in a row from the west band, each mirrored with its pins facing east into a channel of its
+# own that holds its bank's read-modify-write pipeline: with two pairs facing each other across shared 10.8 um
+# channels, global route left 1,143 tracks of overflow in the second pair's channel on the placed database (r07),
+# and with the tables spread over the whole west region, 10,777 around the slots (r08)
 set west_band 10.8
 set table_channel 10.8
-set table_pair [expr {2 * $table_width + 2 * $halo + $table_channel}]
-set table_row [expr {2 * $table_pair + 2 * $halo}]
+set table_pitch [expr {$table_width + 2 * $halo + $table_channel}]
+set table_row [expr {4 * $table_pitch}]
 if {$west_width < $west_band + $table_row} {
     error [format "floorplan: west region of %.1f um can't hold the table row of %.1f um" $west_width $table_row]
 }
@@ -143,14 +146,13 @@ for {set bank 0} {$bank < 8} {incr bank} {
 }
 
 # table row
-# each pair faces its pins into a shared channel that holds the trainer logic of its two tables
-set table_y [pin_row [lindex $tables 0] MY [expr {$core_height - $table_height - 8 * $row_height}]]
-for {set pair 0} {$pair < 2} {incr pair} {
-    set x [expr {$west_band + $pair * ($table_pair + 2 * $halo)}]
-    place_macro -macro_name [[lindex $tables [expr {2 * $pair}]] getName] -location [list [grid_x $x] $table_y] -orientation MY -exact
-    set x [expr {$x + $table_width + 2 * $halo + $table_channel}]
-    place_macro -macro_name [[lindex $tables [expr {2 * $pair + 1}]] getName] -location [list [grid_x $x] $table_y] -orientation R0 -exact
+# a corridor of 48 rows north of the row lets east-west wires pass the tables on M2 and M4
+set table_y [pin_row [lindex $tables 0] MY [expr {$core_height - $table_height - 48 * $row_height}]]
+for {set table 0} {$table < 4} {incr table} {
+    set x [expr {$west_band + $halo + $table * $table_pitch}]
+    place_macro -macro_name [[lindex $tables $table] getName] -location [list [grid_x $x] $table_y] -orientation MY -exact
 }
+puts [format "floorplan: table pitch %.3f um, channels %.2f um" $table_pitch $table_channel]
 
 # edge pins
 proc ports {pattern} {

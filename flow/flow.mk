@@ -12,7 +12,7 @@ FLOW_ORFS_ARGS := -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.m
 	PROJECT_ROOT=$(CURDIR) RTL_FILES="$(abspath $(FLOW_RTL))" NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 FLOW_OPENROAD := BUILD_DIR=$(FLOW_BUILD) PROJECT_ROOT=$(CURDIR) FLOW_DONT_USE="$(FLOW_DONT_USE)" openroad -no_init -threads $(FLOW_THREADS) -exit
 
-.PHONY: synth floorplan pdn place cts grt route final gds flow-ci flow-report check-slvt check-utilization check-floorplan flow-checks flow-cases flow-force
+.PHONY: synth floorplan pdn place cts grt route eco final gds grt-probe flow-ci flow-report check-slvt check-utilization check-floorplan flow-checks flow-cases flow-force
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -21,6 +21,7 @@ place: $(FLOW_BUILD)/4_place.odb
 cts: $(FLOW_BUILD)/5_cts.odb
 grt: $(FLOW_BUILD)/6_grt.odb
 route: $(FLOW_BUILD)/7_route.odb
+eco: $(FLOW_BUILD)/7_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
@@ -77,6 +78,13 @@ $(FLOW_BUILD)/stamps/route: $(FLOW_BUILD)/6_grt.odb flow-force
 $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/stamps/route
 	set -o pipefail; $(FLOW_OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/7_route.log | grep '^route:'
 
+# timing repair on the routed database, with the nets on new and resized cells routed again
+# not yet in the chain: the final stage still reads 7_route.odb until this stage has run on a routed database
+$(FLOW_BUILD)/stamps/eco: $(FLOW_BUILD)/7_route.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/7_route.odb flow/setup.tcl flow/eco.tcl constraints/kanjira_lap.func.sdc)
+$(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/stamps/eco
+	set -o pipefail; $(FLOW_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/7_eco.log | grep '^eco:'
+
 $(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/7_route.odb flow-force
 	$(call flow_stamp,$(FLOW_BUILD)/7_route.odb flow/setup.tcl flow/final.tcl)
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/stamps/final
@@ -88,6 +96,10 @@ $(FLOW_BUILD)/stamps/gds: $(FLOW_BUILD)/6_final.odb flow-force
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/stamps/gds
 	set -o pipefail; klayout -zz -rd platform=$(FLOW_HOME)/platforms/asap7 -rd in_def=$(FLOW_BUILD)/6_final.def -rd out_gds=$@ \
 	  -r flow/gds.py 2>&1 | tee $(FLOW_BUILD)/logs/6_gds.log | grep '^gds:'
+
+# a floorplan's trial global route on the placed database, with overflow by tile
+grt-probe: $(FLOW_BUILD)/4_place.odb
+	set -o pipefail; $(FLOW_OPENROAD) flow/grt_probe.tcl 2>&1 | tee $(FLOW_BUILD)/logs/4_probe.log | grep '^probe:'
 
 # ci gate on the globally placed design
 flow-ci: $(FLOW_BUILD)/4_1_global.odb

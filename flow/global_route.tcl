@@ -35,22 +35,24 @@ foreach net [$block getNets] {
 pin_access
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/6_grt_congestion.rpt -verbose
 
+# the first route is kept, so that the repairs below can be tried again without pin access and routing (40 minutes)
+write_db $build/6_grt_first.odb
+
 # repair on global route parasitics
+# all repairs are made on the first route's parasitics, and the block is then routed afresh: in r07 the incremental
+# reroute after repair_design had not ended after 45 minutes in maze routing, while a full route ends in ten rounds
 estimate_parasitics -global_routing
 repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/6_grt_congestion_design.rpt
 
-# setup repair is capped, and the hold buffers freed, as after the tree
-estimate_parasitics -global_routing
-repair_timing -setup -max_iterations 1000 -verbose
+# setup repair is capped at 300 moves, and the hold buffers freed, as after the tree: on r07's congested route,
+# 1,000 moves took 35 minutes and gained 12 ps of the 157 ps missed (r09)
+repair_timing -setup -max_iterations 300 -verbose
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -verbose
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/6_grt_congestion_timing.rpt
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/6_grt_congestion_repair.rpt \
+    -verbose
 
 # antennas
 # the kit's technology LEF states no antenna rule and its library has no diode, so this check finds nothing to repair

@@ -20,9 +20,9 @@ global_connect
 check_placement -verbose
 
 # detailed route
-# the router stops after its first pass, which takes about an hour on this block, and leaves what that pass did not
-# clear to a repair on the routed database
-detailed_route -output_drc $reports/7_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 1 \
+# up to 20 passes: on a global route with over 1,000 tracks of overflow the first pass alone took an hour and left
+# 57,000 violations, so the router was capped at one pass until the floorplan of r10 cleared the overflow
+detailed_route -output_drc $reports/7_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 20 \
     -verbose 1
 
 # antennas

@@ -1,0 +1,111 @@
+set start 7_route.odb
+set corners {SS FF}
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/kanjira_lap.func.sdc
+set_dont_use $::env(FLOW_DONT_USE)
+
+set block [ord::get_db_block]
+set reports $build/reports
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# timing repair on the routed database
+# the routed wires are extracted and read once for each corner, since a single read leaves the fast corner's hold
+# a few ps off; only new and resized cells move, and only the nets on their pins are routed again
+proc extracted {name} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::build/$name.spef
+    foreach corner $::corners {
+        read_spef -corner $corner $::build/$name.spef
+    }
+}
+
+proc report_slack {label} {
+    foreach {side corner} {max SS min FF} {
+        set scene [sta::find_scene $corner]
+        set wns [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+        set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+        puts [format "eco: %s %s wns %.1f ps, tns %.1f ps at %s" $label [expr {$side eq "max" ? "setup" : "hold"}] \
+            $wns $tns $corner]
+    }
+}
+
+extracted 7_eco_before
+report_slack before
+
+# cells as routed
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# fill leaves room for new and resized cells, and the global route is kept for incremental use
+remove_fillers
+global_route -start_incremental
+
+# setup repair is capped as at the earlier stages, and the hold buffers are freed for hold repair alone
+repair_timing -setup -max_iterations 300 -verbose
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 5 -verbose
+set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+report_slack "after repair (new nets estimated)"
+
+# unchanged cells hold their places while the new and resized ones are legalized
+set changed {}
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+puts "eco: [llength $changed] new or resized cells"
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# the wires of every net on a changed cell are taken up, so that the router lays them again
+set nets {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+set destroyed 0
+foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco: wires of $destroyed nets taken up"
+global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+
+# fill goes back ahead of the router, as at the route stage
+set fill {}
+foreach vt {L R SL} {
+    foreach size {10 6 4 2 1} {
+        lappend fill DECAPx${size}_ASAP7_75t_$vt
+    }
+    lappend fill FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fill
+global_connect
+check_placement -verbose
+
+detailed_route -output_drc $reports/7_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+puts "eco: [llength [$block getInsts]] instances"
+write_db $build/7_eco.odb
