@@ -20,6 +20,10 @@ r05c   none      placement     123,881 (12 slots)   -28.7     -0.05        n/a  
 r06    743d16b   placement     127,555 (12 slots)   -0.3      -0.0003      n/a    n/a       n/a  17,721 of 46,365 um2 (53.1%)
 r07    94fdde5   clock tree    138,408 (12 slots)   +0.9      0.0          -11.0  n/a       n/a  19,060 of 46,365 um2 (56.0%)
 r07    94fdde5   global route  138,408 (12 slots)   n/a       n/a          n/a    1,719     n/a  n/a
+r08    none      placement     127,909 (12 slots)   n/a       n/a          n/a    10,777 t  n/a  17,762 of 46,365 um2 (53.2%)
+r08    none      clock tree    n/a                  -4.5      -0.046       n/a    n/a       n/a  n/a
+r09    none      global route  n/a                  -158.8 g  -13.8 g      -84.1  1,719     n/a  n/a
+r10    R10       placement     127,926 (12 slots)   n/a       n/a          n/a    46 t      n/a  17,752 of 46,365 um2 (53.2%)
 =====  ========  ============  ===================  ========  ===========  =====  ========  ===  =====================================
 
 r03 ran on a working copy with part of the timing repair of r02 and decided
@@ -28,7 +32,12 @@ clone of 7167578, with ``make flow-report`` added. r05a to r05c ran on working
 copies between commits and decided the RTL fixes of commit 1fd39bf. r06 is
 ``make check-flow`` on a clean clone of 743d16b, with the report and picture
 made on its database. r07 ran the stages after placement of 94fdde5 on r06's
-placed database.
+placed database. Overflow marked t is from the trial global route on the
+placed database (``make grt-probe``), before the tree. Slack marked g is on
+global-route parasitics after setup repair; r09's hold figure is before hold
+repair. r08 and r09 ran on working copies of 9fe7ce4 with the floorplan and
+global-route changes that their records name; r08's hold after the tree was
+read only in the repairing session, so it is not given.
 
 Records:
 
@@ -43,3 +52,10 @@ Records:
   0.3 ps short on one endpoint.
 - ``r07_clock_tree.rst``: clock tree and global route on r06's database;
   setup met after the tree, and global-route overflow beside the table macros.
+- ``r08_spread_tables.rst``: tables spread over the west region; overflow
+  rose to 10,777 around the slots, and legalization was found to break hold
+  after the tree's repair.
+- ``r09_grt_repair.rst``: repairs on r07's global route; setup 159 ps and hold
+  84 ps short on global-route parasitics, stopped in hold repair.
+- ``r10_table_channels.rst``: a channel for each table and a corridor north of
+  the row; trial overflow 46 tracks.
