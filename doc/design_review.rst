@@ -99,7 +99,9 @@ B2    53,000 cells from synthesis at 16     serious   Budget placed cells with t
                                                       is cut or padded.
 B3    Macro inputs need 50 ps of hold at    serious   Each bank's macros are clocked about    hold at FF after the
       FF against about 32 ps from a flop.             40 to 50 ps early on their own leaf.    clock tree; r07 misses
-                                                                                              by 11 ps at bank 3
+                                                                                              by 11 ps at bank 3;
+                                                                                              r10 meets it (+9.5 ps,
+                                                                                              placement parasitics)
 B4    Per-entry wait counters and the new   moderate  The wait counters are in the base       ECO run, frozen cell
       grant exceed the 300 cells of the               revision; the ECO rewrites only the     count
       ECO.                                            grant cones.

@@ -23,7 +23,9 @@ r07    94fdde5   global route  138,408 (12 slots)   n/a       n/a          n/a  
 r08    none      placement     127,909 (12 slots)   n/a       n/a          n/a    10,777 t  n/a  17,762 of 46,365 um2 (53.2%)
 r08    none      clock tree    n/a                  -4.5      -0.046       n/a    n/a       n/a  n/a
 r09    none      global route  n/a                  -158.8 g  -13.8 g      -84.1  1,719     n/a  n/a
-r10    R10       placement     127,926 (12 slots)   n/a       n/a          n/a    46 t      n/a  17,752 of 46,365 um2 (53.2%)
+r10    287c72a   placement     127,926 (12 slots)   n/a       n/a          n/a    46 t      n/a  17,752 of 46,365 um2 (53.2%)
+r10    287c72a   clock tree    138,789 (12 slots)   -11.4     -0.038       +9.5   n/a       n/a  19,088 of 46,365 um2 (56.1%)
+r10    287c72a   global route  n/a                  -482.0 b  -140.1 b     n/a    316       n/a  n/a
 =====  ========  ============  ===================  ========  ===========  =====  ========  ===  =====================================
 
 r03 ran on a working copy with part of the timing repair of r02 and decided
@@ -34,8 +36,8 @@ copies between commits and decided the RTL fixes of commit 1fd39bf. r06 is
 made on its database. r07 ran the stages after placement of 94fdde5 on r06's
 placed database. Overflow marked t is from the trial global route on the
 placed database (``make grt-probe``), before the tree. Slack marked g is on
-global-route parasitics after setup repair; r09's hold figure is before hold
-repair. r08 and r09 ran on working copies of 9fe7ce4 with the floorplan and
+global-route parasitics after setup repair, and marked b on global-route parasitics before repair; r09's hold
+figure is before hold repair. r08 and r09 ran on working copies of 9fe7ce4 with the floorplan and
 global-route changes that their records name; r08's hold after the tree was
 read only in the repairing session, so it is not given.
 

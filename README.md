@@ -6,38 +6,39 @@ the L1 data cache into a 1,024-word banked buffer, and three load pipes probe th
 addresses, so a correctly predicted load takes its data at issue. It is one flat block, `kanjira_lap`, in ASAP7 at
 850 MHz, with 20 SRAM macros, placed as a 4:1 strip between the scheduler (north) and the L1 data cache (south).
 
-![kanjira_lap after the clock tree](runs/r07_clock_tree.png)
+![kanjira_lap after the clock tree, run r10](runs/r10_clock_tree.png)
 
-The design is **not signed off**. It has been taken through the clock tree and global route (run r07);
-detailed routing, GDS and the whole sign-off run come next. Figures below are from run r07, made with the flow of
-commit 94fdde5 on the placed database of r06 (commit 743d16b, the same RTL), unless the row says otherwise.
+The design is **not signed off**. The floorplan of commit 287c72a (run r10) has been taken through placement, the
+clock tree and global route; detailed routing, GDS and the whole sign-off run come next. Figures below are from
+run r10, made with the flow of commit 287c72a on the frozen RTL, unless the row says otherwise.
 
 | Target (specification) | Measured | Source | Status |
 |---|---|---|---|
-| Core clock 850 MHz (1,176 ps), SS, 5% OCV, 35 ps setup uncertainty | setup WNS +0.9 ps after the clock tree, propagated clocks, placement parasitics; hold WNS -11.0 ps at FF (73 ps summed) | r07 | not yet timed on extracted parasitics |
+| Core clock 850 MHz (1,176 ps), SS, 5% OCV, 35 ps setup uncertainty | after the tree, placement parasitics, propagated clocks: setup WNS -11.4 ps (37.7 ps summed, 9 endpoints, all from `st_addr` and `ren_pc` ports); hold WNS +9.5 ps at FF. On the first global route's parasitics, before repair: setup WNS -482.0 ps (140.1 ns summed over 1,751 endpoints). | r10 | open: not yet timed on extracted parasitics |
 | Ring clock 100 MHz asynchronous, scan shift 100 MHz | constrained in `func` and `shift` SDCs | `constraints/` | constrained, not timed after routing |
 | Port budgets (probe 590/530, AGU 640, fill 470, store and invalidation 530, rename 590, retire 420 ps) | in the SDCs from the mean clock arrival, sourced again after the tree | `signoff --early` on r06 | PARTIAL; lock, placement, exceptions, constrained and sdc pass on the r06 database |
-| Starting utilization 52% | 52.0% at the floorplan, 53.1% placed (r06), 56.0% after the tree and hold repair | r06, r07 | see `runs/` |
-| About 50,000 placed cells, `STREAM_SLOTS` 12 to 24 | 127,555 placed cells at 12 slots (125,958 from synthesis), 138,408 after the tree | r01, r06, r07 | planned size corrected |
-| 20 SRAM macros | 20 (16 `fakeram7_128x64`, 4 `fakeregfile_128x64`) | r06 | met |
-| SLVT at most 28% of cells | 16.6% after the tree (17.7% placed) | r06, r07 | met after the tree |
-| Signal routing M1 to M7, power on M8 and M9 | global route on M2 to M7 leaves 1,719 tracks of overflow, 1,604 of them beside the table macros | r07 | open |
+| Starting utilization 52% | 52.0% at the floorplan, 53.2% placed, 56.1% after the tree and hold repair (56.5% by `check_utilization`, which also counts taps) | r10 | see `runs/` |
+| About 50,000 placed cells, `STREAM_SLOTS` 12 to 24 | 127,926 placed cells at 12 slots (125,958 from synthesis), 138,789 after the tree | r01, r10 | planned size corrected |
+| 20 SRAM macros | 20 (16 `fakeram7_128x64`, 4 `fakeregfile_128x64`) | r10 | met |
+| SLVT at most 28% of cells | 16.6% after the tree | r10, `check_slvt` | met after the tree |
+| Signal routing M1 to M7, power on M8 and M9 | trial global route on the placed database: 46 tracks of overflow (1,143 on r06's floorplan); global route after the tree: 316 tracks of overflow after ten rounds, most of it over the slots' logic at x 120 to 160 um | r10 | open: not routed in detail |
 | Static IR drop within 3% per rail, 2 mW a macro | not run | | open |
 | Three probes a cycle | 3,000 per kcycle | bench `workload` | met |
 | One fill a cycle | 1,000 per kcycle | bench `workload` | met |
 | Two training updates a cycle | 2,000 per kcycle | bench `workload` | met |
 | No probe or update lost except to bank conflicts | 0 | bench `workload` | met |
-| Full scan and clock gating | 16 chains on `clk`, one on `ring_clk`, each folded to start and end on the east edge; every chain shifts in simulation on the placed and the clock-tree netlists | r06, r07, `make scan-flush` | met after the tree |
+| Full scan and clock gating | 16 chains on `clk`, one on `ring_clk`, each folded to start and end on the east edge; every chain shifts in simulation on the clock-tree netlist | r10, `make scan-flush` | met after the tree |
 | Bench coverage 90% of lines and branches | 99.8% of lines, 99.4% of branches | `signoff --only coverage` | met |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 30 of 30, 20 of 20 | `signoff --only mutants` | met |
 
-The bench figures, coverage and mutants come from `make check-function` on a clean clone of commit 94fdde5.
-On the clock-tree database of r07, `signoff run --only` passed lock, placement, size, structure, grid, macros,
-crossings, equiv, rtl and gatesim (the bench on the synthesized and the clock-tree netlists).
+The bench figures, coverage and mutants come from `make check-function` on a clean clone of commit 94fdde5
+(the bench and RTL are unchanged since). On the clock-tree database of r10, `signoff run --only` passed lock,
+placement, size, structure, grid, macros, crossings, equiv, rtl and gatesim (the bench on the synthesized and the
+clock-tree netlists), and `check_floorplan` passed on its placed database.
 
 ## RTL freeze
 
-The RTL is frozen at commit 1fd39bf: `rtl/` has not changed since, and r06 and r07 were built from it. Any later
+The RTL is frozen at commit 1fd39bf: `rtl/` has not changed since, and r06 to r10 were built from it. Any later
 RTL change needs a reason from a report, a review or a failing test. At this netlist, the floorplan's 52% starting
 utilization (standard cells, macros and the scan allowance over the core) gives a core of 430.380 x 107.730 um
 (46,364.8 um2) and a die of 432.540 x 109.890 um (47,531.8 um2).
@@ -47,19 +48,23 @@ utilization (standard cells, macros and the scan allowance over the core) gives 
 Closed: the specification (`doc/`), including the second review's cases C1 to C5 (`doc/design_review.rst`); the
 reference model and its tests; the two protocol models; the RTL of every unit, frozen; the self-checking testbench
 (twelve runs, all passing, with coverage and mutants above their bars and the workload goals met); the constraints
-for both modes; the flow through placement with its own checks; placed timing within 5% of the period (r06); setup
-met after the clock tree (r07); the scan flush simulation of every chain on the clock-tree netlist and the four-state
-reset simulation of the RTL; equivalence, the RTL proof and the gate-level bench on the clock-tree netlist.
+for both modes; the flow through placement with its own checks; a floorplan whose trial global route leaves 46
+tracks of overflow (r10); hold met at FF after the clock tree (r10); the scan flush simulation of every chain on the
+clock-tree netlist and the four-state reset simulation of the RTL; equivalence, the RTL proof and the gate-level
+bench on the clock-tree netlist.
 
 Open:
-- Global route leaves 1,719 tracks of overflow, almost all in the channel between the third and fourth table
-  macros (`runs/r07_clock_tree.rst`). The floorplan must give that channel more room. Until then the reroute
-  after global-route repair does not end, so there is no figure after that repair.
-- Detailed routing, fill, GDS and the whole sign-off run in both modes have not been run on this netlist. A first
-  pass of the detailed router on the netlist of an earlier RTL took an hour and left about 57,000 violations, so
-  the router is capped at that first pass until the congestion is cleared.
-- Hold after the tree misses by up to 11 ps on bank 3's SRAM data inputs at FF (r07), which the repair, timing
-  both corners in one session, did not see.
+- Setup misses by 11.4 ps after the tree on nine paths from the `st_addr` and `ren_pc` ports (r10), on
+  placement parasitics. On the first global route's parasitics, setup reads -482.0 ps
+  before repair, 470 ps worse than on the placement estimate; r09 saw the same on r07's route (-354.1 ps), so
+  congestion is not the cause. It is not yet found; clock wires routed on M4 to M7, where the tree was
+  estimated on M5, are one candidate. Repair on that route was still running when this README was written, so
+  there is no figure after it.
+- Global route after the tree leaves 316 tracks of overflow, most of it over the slots (r10).
+- Detailed routing, fill, GDS and the whole sign-off run in both modes have not been run on this netlist. The
+  route stage now allows the router 20 passes; its one pass on an earlier netlist's congested route took an hour.
+- The repair stage on the routed database (`flow/eco.tcl`, `make eco`) is written but has run only up to its
+  placement step, on an older unrouted database; the final stage still reads the routed database directly.
 - Power and IR, DRC and LVS have not been run.
 - Skew and insertion delay at the port registers are judged by `signoff`'s clocks check, which has not run yet;
   the project writes no check of its own for them.
@@ -82,6 +87,8 @@ Open:
 | `make model-test` | the Python reference model's tests |
 | `make scan-flush`, `make xprop`, `make dft-cases` | scan shift through every chain of the placed netlist, the four-state reset simulation, and their planted failures |
 | `make cts grt route final gds` | the stages after placement, each saving a database |
+| `make grt-probe` | a floorplan's trial global route on the placed database, with overflow by 20 um tile |
+| `make eco` | timing repair on the routed database (not yet in the chain) |
 | `make signoff` | the whole sign-off run on the routed block |
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7
