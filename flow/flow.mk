@@ -12,13 +12,14 @@ FLOW_ORFS_ARGS := -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.m
 	PROJECT_ROOT=$(CURDIR) RTL_FILES="$(abspath $(FLOW_RTL))" NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 FLOW_OPENROAD := BUILD_DIR=$(FLOW_BUILD) PROJECT_ROOT=$(CURDIR) FLOW_DONT_USE="$(FLOW_DONT_USE)" openroad -no_init -threads $(FLOW_THREADS) -exit
 
-.PHONY: synth floorplan pdn place cts grt route eco final gds grt-probe flow-ci flow-report check-slvt check-utilization check-floorplan flow-checks flow-cases flow-force
+.PHONY: synth floorplan pdn place cts grt-first grt route eco final gds grt-probe flow-ci flow-report check-slvt check-utilization check-floorplan flow-checks flow-cases flow-force
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 pdn: $(FLOW_BUILD)/3_pdn.odb
 place: $(FLOW_BUILD)/4_place.odb
 cts: $(FLOW_BUILD)/5_cts.odb
+grt-first: $(FLOW_BUILD)/6_1_grt.odb
 grt: $(FLOW_BUILD)/6_grt.odb
 route: $(FLOW_BUILD)/7_route.odb
 eco: $(FLOW_BUILD)/7_eco.odb
@@ -68,10 +69,16 @@ $(FLOW_BUILD)/stamps/cts: $(FLOW_BUILD)/4_place.odb flow-force
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/stamps/cts
 	set -o pipefail; $(FLOW_OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_cts.log | grep '^cts:'
 
-$(FLOW_BUILD)/stamps/grt: $(FLOW_BUILD)/5_cts.odb flow-force
-	$(call flow_stamp,$(FLOW_BUILD)/5_cts.odb flow/setup.tcl flow/global_route.tcl constraints/kanjira_lap.func.sdc)
+$(FLOW_BUILD)/stamps/grt_first: $(FLOW_BUILD)/5_cts.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/5_cts.odb flow/setup.tcl flow/grt_layers.tcl flow/global_route.tcl constraints/kanjira_lap.func.sdc)
+$(FLOW_BUILD)/6_1_grt.odb: $(FLOW_BUILD)/stamps/grt_first
+	set -o pipefail; $(FLOW_OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_1_grt.log | grep '^grt:'
+
+# repair on the first route's parasitics, then a second full route
+$(FLOW_BUILD)/stamps/grt: $(FLOW_BUILD)/6_1_grt.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/6_1_grt.odb flow/setup.tcl flow/grt_layers.tcl flow/grt_repair.tcl constraints/kanjira_lap.func.sdc)
 $(FLOW_BUILD)/6_grt.odb: $(FLOW_BUILD)/stamps/grt
-	set -o pipefail; $(FLOW_OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_grt.log | grep '^grt:'
+	set -o pipefail; $(FLOW_OPENROAD) flow/grt_repair.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_grt.log | grep '^grt:'
 
 $(FLOW_BUILD)/stamps/route: $(FLOW_BUILD)/6_grt.odb flow-force
 	$(call flow_stamp,$(FLOW_BUILD)/6_grt.odb flow/setup.tcl flow/route.tcl)

@@ -1,0 +1,41 @@
+set start 6_1_grt.odb
+set corners {SS FF}
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/kanjira_lap.func.sdc
+set_dont_use $::env(FLOW_DONT_USE)
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set reports $build/reports
+source [file join [file dirname [info script]] grt_layers.tcl]
+
+# repair on global route parasitics
+# the routes are rebuilt from the guides saved with the first route
+# all repairs are made on the first route's parasitics, and the block is then routed afresh: in r07 the incremental
+# reroute after repair_design had not ended after 45 minutes in maze routing, while a full route ends in ten rounds
+estimate_parasitics -global_routing
+repair_design
+
+# setup repair is capped at 300 moves, and the hold buffers freed, as after the tree: on r07's congested route,
+# 1,000 moves took 35 minutes and gained 12 ps of the 157 ps missed (r09)
+repair_timing -setup -max_iterations 300 -verbose
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 10 -verbose
+set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+detailed_placement
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/6_grt_congestion_repair.rpt \
+    -verbose
+
+# antennas
+# the kit's technology LEF states no antenna rule and its library has no diode, so this check finds nothing to repair
+check_antennas -report_file $reports/6_grt_antennas.txt
+
+estimate_parasitics -global_routing
+check_placement -verbose
+global_connect
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+puts "grt: [llength [$block getInsts]] instances"
+write_db $build/6_grt.odb
