@@ -105,7 +105,7 @@ filler_placement $fill
 global_connect
 check_placement -verbose
 
-detailed_route -output_drc $reports/7_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
 
 puts "eco: [llength [$block getInsts]] instances"
 write_db $build/7_eco.odb

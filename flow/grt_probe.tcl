@@ -6,11 +6,7 @@ set reports $build/reports
 
 # a floorplan is judged by global route on the placed database, with the route stage's layers and adjustments and
 # without the clock tree; the database is not written
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.6
-set_global_routing_layer_adjustment M3 0.45
-set_global_routing_layer_adjustment M4 0.3
-set_global_routing_layer_adjustment M5-M7 0.15
+source [file join [file dirname [info script]] grt_layers.tcl]
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/4_probe_congestion.rpt -verbose
 
 # overflow by 20 um tile, from the congestion report, which gives one box for each overflowing global-route cell

@@ -22,8 +22,8 @@ check_placement -verbose
 # detailed route
 # up to 20 passes: on a global route with over 1,000 tracks of overflow the first pass alone took an hour and left
 # 57,000 violations, so the router was capped at one pass until the floorplan of r10 cleared the overflow
-detailed_route -output_drc $reports/7_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 20 \
-    -verbose 1
+# the layers are those of set_routing_layers above (this release refuses -bottom_routing_layer and -top_routing_layer)
+detailed_route -output_drc $reports/7_route_drc.rpt -droute_end_iter 20 -verbose 1
 
 # antennas
 # the kit's technology LEF states no antenna rule, so this check finds nothing to repair
