@@ -20,10 +20,9 @@ global_connect
 check_placement -verbose
 
 # detailed route
-# up to 20 passes: on a global route with over 1,000 tracks of overflow the first pass alone took an hour and left
-# 57,000 violations, so the router was capped at one pass until the floorplan of r10 cleared the overflow
-# the layers are those of set_routing_layers above (this release refuses -bottom_routing_layer and -top_routing_layer)
-detailed_route -output_drc $reports/7_route_drc.rpt -droute_end_iter 20 -verbose 1
+# up to 20 passes, with the violations written after each, so that a run stopped before it converges still shows
+# where they lie; the layers come from set_routing_layers, since this release refuses -bottom_routing_layer
+detailed_route -output_drc $reports/7_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 20 -verbose 1
 
 # antennas
 # the kit's technology LEF states no antenna rule, so this check finds nothing to repair

@@ -7,26 +7,28 @@ before the tree and propagated clocks after it; hold (ps) is at FF; overflow
 is in global-route tracks. Overflow and DRC are not measured before routing.
 Cell counts leave out taps; area is standard-cell area over core area.
 
-=====  ========  ============  ===================  ========  ===========  =====  ========  ===  =====================================
-Run    Commit    Stage         Cells                WNS (ps)  TNS (ns)     Hold   Overflow  DRC  Area
-=====  ========  ============  ===================  ========  ===========  =====  ========  ===  =====================================
-r01    0a66f85   synthesis     109,084 (16 slots)   n/a       n/a          n/a    n/a       n/a  20,531 um2 with macros
-r02    0a66f85   placement     138,046 (16 slots)   -762.6    -1,222.9     n/a    n/a       n/a  17,805 of 44,786 um2 (55.2%)
-r03    none      placement     134,113 (16 slots)   -319.9    -371.2       n/a    n/a       n/a  17,397 of 44,478 um2 (54.6%)
-r04    7167578   placement     116,364 (12 slots)   -389.9    -48.8        n/a    n/a       n/a  15,994 of 43,684 um2 (52.4%)
-r05a   none      placement     115,619 (12 slots)   -91.1     -0.92        n/a    n/a       n/a  15,885 of 43,599 um2 (52.3%)
-r05b   none      placement     126,800 (12 slots)   -206.0    -6.41        n/a    n/a       n/a  17,406 of 46,121 um2 (52.7%)
-r05c   none      placement     123,881 (12 slots)   -28.7     -0.05        n/a    n/a       n/a  17,130 of 46,272 um2 (51.9%)
-r06    743d16b   placement     127,555 (12 slots)   -0.3      -0.0003      n/a    n/a       n/a  17,721 of 46,365 um2 (53.1%)
-r07    94fdde5   clock tree    138,408 (12 slots)   +0.9      0.0          -11.0  n/a       n/a  19,060 of 46,365 um2 (56.0%)
-r07    94fdde5   global route  138,408 (12 slots)   n/a       n/a          n/a    1,719     n/a  n/a
-r08    none      placement     127,909 (12 slots)   n/a       n/a          n/a    10,777 t  n/a  17,762 of 46,365 um2 (53.2%)
-r08    none      clock tree    n/a                  -4.5      -0.046       n/a    n/a       n/a  n/a
-r09    none      global route  n/a                  -158.8 g  -13.8 g      -84.1  1,719     n/a  n/a
-r10    287c72a   placement     127,926 (12 slots)   n/a       n/a          n/a    46 t      n/a  17,752 of 46,365 um2 (53.2%)
-r10    287c72a   clock tree    138,789 (12 slots)   -11.4     -0.038       +9.5   n/a       n/a  19,088 of 46,365 um2 (56.1%)
-r10    287c72a   global route  n/a                  -482.0 b  -140.1 b     n/a    316       n/a  n/a
-=====  ========  ============  ===================  ========  ===========  =====  ========  ===  =====================================
+=====  ========  ============  ===================  ========  ===========  ======  ========  ========  ============================
+Run    Commit    Stage         Cells                WNS (ps)  TNS (ns)     Hold    Overflow  DRC       Area
+=====  ========  ============  ===================  ========  ===========  ======  ========  ========  ============================
+r01    0a66f85   synthesis     109,084 (16 slots)   n/a       n/a          n/a     n/a       n/a       20,531 um2 with macros
+r02    0a66f85   placement     138,046 (16 slots)   -762.6    -1,222.9     n/a     n/a       n/a       17,805 of 44,786 um2 (55.2%)
+r03    none      placement     134,113 (16 slots)   -319.9    -371.2       n/a     n/a       n/a       17,397 of 44,478 um2 (54.6%)
+r04    7167578   placement     116,364 (12 slots)   -389.9    -48.8        n/a     n/a       n/a       15,994 of 43,684 um2 (52.4%)
+r05a   none      placement     115,619 (12 slots)   -91.1     -0.92        n/a     n/a       n/a       15,885 of 43,599 um2 (52.3%)
+r05b   none      placement     126,800 (12 slots)   -206.0    -6.41        n/a     n/a       n/a       17,406 of 46,121 um2 (52.7%)
+r05c   none      placement     123,881 (12 slots)   -28.7     -0.05        n/a     n/a       n/a       17,130 of 46,272 um2 (51.9%)
+r06    743d16b   placement     127,555 (12 slots)   -0.3      -0.0003      n/a     n/a       n/a       17,721 of 46,365 um2 (53.1%)
+r07    94fdde5   clock tree    138,408 (12 slots)   +0.9      0.0          -11.0   n/a       n/a       19,060 of 46,365 um2 (56.0%)
+r07    94fdde5   global route  138,408 (12 slots)   n/a       n/a          n/a     1,719     n/a       n/a
+r08    none      placement     127,909 (12 slots)   n/a       n/a          n/a     10,777 t  n/a       17,762 of 46,365 um2 (53.2%)
+r08    none      clock tree    n/a                  -4.5      -0.046       n/a     n/a       n/a       n/a
+r09    none      global route  n/a                  -158.8 g  -13.8 g      -84.1   1,719     n/a       n/a
+r10    287c72a   placement     127,926 (12 slots)   n/a       n/a          n/a     46 t      n/a       17,752 of 46,365 um2 (53.2%)
+r10    287c72a   clock tree    138,789 (12 slots)   -11.4     -0.038       +9.5    n/a       n/a       19,088 of 46,365 um2 (56.1%)
+r10    287c72a   global route  n/a                  -482.0 b  -140.1 b     n/a     316       n/a       n/a
+r11    none      global route  n/a                  -205.1 s  -29.5 s      -102.3  336       n/a       n/a
+r11    none      route pass 0  n/a                  n/a       n/a          n/a     n/a       54,586 r  n/a
+=====  ========  ============  ===================  ========  ===========  ======  ========  ========  ============================
 
 r03 ran on a working copy with part of the timing repair of r02 and decided
 nothing; it is kept for the trend. r04 is the run of CI's flow on a clean
@@ -39,7 +41,11 @@ placed database (``make grt-probe``), before the tree. Slack marked g is on
 global-route parasitics after setup repair, and marked b on global-route parasitics before repair; r09's hold
 figure is before hold repair. r08 and r09 ran on working copies of 9fe7ce4 with the floorplan and
 global-route changes that their records name; r08's hold after the tree was
-read only in the repairing session, so it is not given.
+read only in the repairing session, so it is not given. r11 ran the stages
+after r10's first global route on a working copy of 287c72a with the
+global-route stages of 7a43e87 and the route stage of 36028be. Slack marked s
+is on the second global route's parasitics after repair. DRC marked r counts
+the detailed router's own violations after the pass named.
 
 Records:
 
@@ -61,3 +67,5 @@ Records:
   84 ps short on global-route parasitics, stopped in hold repair.
 - ``r10_table_channels.rst``: a channel for each table and a corridor north of
   the row; trial overflow 46 tracks.
+- ``r11_route.rst``: repair on r10's global route, a second route and the
+  first detailed route; the centre of the strip runs out of horizontal tracks.

@@ -9,19 +9,21 @@ addresses, so a correctly predicted load takes its data at issue. It is one flat
 ![kanjira_lap after the clock tree, run r10](runs/r10_clock_tree.png)
 
 The design is **not signed off**. The floorplan of commit 287c72a (run r10) has been taken through placement, the
-clock tree and global route; detailed routing, GDS and the whole sign-off run come next. Figures below are from
-run r10, made with the flow of commit 287c72a on the frozen RTL, unless the row says otherwise.
+clock tree, global route, repair on the route's parasitics and a second global route (run r11). Detailed routing was
+started on it and stopped before it converged, so there is no GDS yet and the whole sign-off run has not been made.
+Figures below are from r10 (placement and the tree, flow of commit 287c72a) and r11 (the stages after it, flow of
+commits 7a43e87 and 36028be), both on the frozen RTL, unless the row says otherwise.
 
 | Target (specification) | Measured | Source | Status |
 |---|---|---|---|
-| Core clock 850 MHz (1,176 ps), SS, 5% OCV, 35 ps setup uncertainty | after the tree, placement parasitics, propagated clocks: setup WNS -11.4 ps (37.7 ps summed, 9 endpoints, all from `st_addr` and `ren_pc` ports); hold WNS +9.5 ps at FF. On the first global route's parasitics, before repair: setup WNS -482.0 ps (140.1 ns summed over 1,751 endpoints). | r10 | open: not yet timed on extracted parasitics |
+| Core clock 850 MHz (1,176 ps), SS, 5% OCV, 35 ps setup uncertainty | after the tree, placement parasitics, propagated clocks: setup WNS -11.4 ps (37.7 ps summed, 9 endpoints, all from `st_addr` and `ren_pc` ports); hold WNS +9.5 ps at FF (r10). On the first global route's parasitics before repair: setup WNS -482.0 ps (r10). After repair and the second global route, on its parasitics: setup WNS -205.1 ps (29.5 ns summed), hold WNS -102.3 ps at FF (r11). | r10, r11 | open: not yet timed on extracted parasitics |
 | Ring clock 100 MHz asynchronous, scan shift 100 MHz | constrained in `func` and `shift` SDCs | `constraints/` | constrained, not timed after routing |
 | Port budgets (probe 590/530, AGU 640, fill 470, store and invalidation 530, rename 590, retire 420 ps) | in the SDCs from the mean clock arrival, sourced again after the tree | `signoff --early` on r06 | PARTIAL; lock, placement, exceptions, constrained and sdc pass on the r06 database |
 | Starting utilization 52% | 52.0% at the floorplan, 53.2% placed, 56.1% after the tree and hold repair (56.5% by `check_utilization`, which also counts taps) | r10 | see `runs/` |
 | About 50,000 placed cells, `STREAM_SLOTS` 12 to 24 | 127,926 placed cells at 12 slots (125,958 from synthesis), 138,789 after the tree | r01, r10 | planned size corrected |
 | 20 SRAM macros | 20 (16 `fakeram7_128x64`, 4 `fakeregfile_128x64`) | r10 | met |
 | SLVT at most 28% of cells | 16.6% after the tree | r10, `check_slvt` | met after the tree |
-| Signal routing M1 to M7, power on M8 and M9 | trial global route on the placed database: 46 tracks of overflow (1,143 on r06's floorplan); global route after the tree: 316 tracks of overflow after ten rounds, most of it over the slots' logic at x 120 to 160 um | r10 | open: not routed in detail |
+| Signal routing M1 to M7, power on M8 and M9 | trial global route on the placed database: 46 tracks of overflow (r10); second global route after repair: 336 tracks, 1,834,770 um; detailed routing's first pass: 54,586 violations (28,459 on M2), 1,500,739 um | r10, r11 | open: detailed routing not converged |
 | Static IR drop within 3% per rail, 2 mW a macro | not run | | open |
 | Three probes a cycle | 3,000 per kcycle | bench `workload` | met |
 | One fill a cycle | 1,000 per kcycle | bench `workload` | met |
@@ -54,15 +56,21 @@ clock-tree netlist and the four-state reset simulation of the RTL; equivalence, 
 bench on the clock-tree netlist.
 
 Open:
-- Setup misses by 11.4 ps after the tree on nine paths from the `st_addr` and `ren_pc` ports (r10), on
-  placement parasitics. On the first global route's parasitics, setup reads -482.0 ps
-  before repair, 470 ps worse than on the placement estimate; r09 saw the same on r07's route (-354.1 ps), so
-  congestion is not the cause. It is not yet found; clock wires routed on M4 to M7, where the tree was
-  estimated on M5, are one candidate. Repair on that route was still running when this README was written, so
-  there is no figure after it.
-- Global route after the tree leaves 316 tracks of overflow, most of it over the slots (r10).
-- Detailed routing, fill, GDS and the whole sign-off run in both modes have not been run on this netlist. The
-  route stage now allows the router 20 passes; its one pass on an earlier netlist's congested route took an hour.
+- Detailed routing has not converged, so there is no GDS and no whole sign-off run. On r11's second global route
+  (336 tracks of overflow), the router's first pass took 51 minutes and 46.3 GB at 8 threads and left 54,586
+  violations, 28,459 of them on M2, where the cells' pins are reached.
+- The centre of the strip runs out of horizontal tracks. At x = 150 um, 3,244 nets cross a cut that holds about
+  3,850 tracks on M2, M4 and M6 after global route's derating, while the vertical layers carry 37% of their capacity
+  (r11). Global route clears the overflow there by detours, so its wires are 1.60 times the nets' half-perimeter in
+  all, and two to three times for nets over the slots. This accounts for most of the 470 ps by which setup read
+  worse on r10's first route than on the placement estimate. Detailed routing's first pass laid 18% less wire than
+  global route had planned, so the global route's timing is pessimistic. Commit 36028be takes less capacity from M4
+  (0.15 in place of 0.3), which cut the same route's overflow from 320 to 24 tracks. It has not yet run in the
+  chain.
+- Setup on the second global route's parasitics misses by 205.1 ps and hold by 102.3 ps at FF (r11). Hold was met on
+  the first route and lost on the second, because the clock nets were laid differently (on the worst path, one
+  clock-buffer stage takes 94 ps through a detoured net of 33 fF). Repairs made before a fresh route do not stand,
+  so the last timing repair belongs on the routed database.
 - The repair stage on the routed database (`flow/eco.tcl`, `make eco`) is written but has run only up to its
   placement step, on an older unrouted database; the final stage still reads the routed database directly.
 - Power and IR, DRC and LVS have not been run.
@@ -86,7 +94,7 @@ Open:
 | `make model` | the Murphi protocol models (outside CI, needs `rumur`) |
 | `make model-test` | the Python reference model's tests |
 | `make scan-flush`, `make xprop`, `make dft-cases` | scan shift through every chain of the placed netlist, the four-state reset simulation, and their planted failures |
-| `make cts grt route final gds` | the stages after placement, each saving a database |
+| `make cts grt-first grt route final gds` | the stages after placement, each saving a database (`grt-first` is the first global route, `grt` the repairs on it and a second route) |
 | `make grt-probe` | a floorplan's trial global route on the placed database, with overflow by 20 um tile |
 | `make eco` | timing repair on the routed database (not yet in the chain) |
 | `make signoff` | the whole sign-off run on the routed block |
