@@ -61,6 +61,23 @@ comes back. That is why the final overflow (316 tracks) understates the
 problem. r09's congested route on the earlier floorplan showed the same gap
 for the same reason.
 
+The nets that cross x = 150 um are mostly the slots' own. A net was counted
+by the top-level block of its driver and of its loads, on the first route's
+database:
+
+::
+
+    u_slots -> u_slots                 1,819
+    g_bank[0].u_bank -> itself           204
+    u_runahead -> u_runahead             148
+    u_runahead -> u_slots                 98
+    u_slots -> u_runahead, u_slots        85
+    clock nets                            59
+    g_pipe[0..2] -> u_slots     22 to 24 each
+
+So the slots' logic lies along some 180 um of the strip, and its internal
+nets make the load on the cut.
+
 The same route with M4 derated by 0.15 in place of 0.3:
 
 - Overflow fell from 320 to 24 tracks, and wire length from 1,824,533 to

@@ -61,7 +61,8 @@ Open:
   violations, 28,459 of them on M2, where the cells' pins are reached.
 - The centre of the strip runs out of horizontal tracks. At x = 150 um, 3,244 nets cross a cut that holds about
   3,850 tracks on M2, M4 and M6 after global route's derating, while the vertical layers carry 37% of their capacity
-  (r11). Global route clears the overflow there by detours, so its wires are 1.60 times the nets' half-perimeter in
+  (r11). 1,819 of those nets run from slot logic to slot logic, since the slots' logic lies along some 180 um of the
+  strip. Global route clears the overflow there by detours, so its wires are 1.60 times the nets' half-perimeter in
   all, and two to three times for nets over the slots. This accounts for most of the 470 ps by which setup read
   worse on r10's first route than on the placement estimate. Detailed routing's first pass laid 18% less wire than
   global route had planned, so the global route's timing is pessimistic. Commit 36028be takes less capacity from M4
