@@ -28,6 +28,7 @@ r10    287c72a   clock tree    138,789 (12 slots)   -11.4     -0.038       +9.5 
 r10    287c72a   global route  n/a                  -482.0 b  -140.1 b     n/a     316       n/a       n/a
 r11    none      global route  n/a                  -205.1 s  -29.5 s      -102.3  336       n/a       n/a
 r11    none      route pass 0  n/a                  n/a       n/a          n/a     n/a       54,586 r  n/a
+r12    6e357b3   global route  n/a                  -144.2 s  -18.7 s      -37.8   23        n/a       n/a
 =====  ========  ============  ===================  ========  ===========  ======  ========  ========  ============================
 
 r03 ran on a working copy with part of the timing repair of r02 and decided
@@ -44,7 +45,8 @@ global-route changes that their records name; r08's hold after the tree was
 read only in the repairing session, so it is not given. r11 ran the stages
 after r10's first global route on a working copy of 287c72a with the
 global-route stages of 7a43e87 and the route stage of 36028be. Slack marked s
-is on the second global route's parasitics after repair. DRC marked r counts
+is on the second global route's parasitics after repair. r12 ran the stages
+after the tree of 6e357b3 on r10's clock-tree database. DRC marked r counts
 the detailed router's own violations after the pass named.
 
 Records:
@@ -69,3 +71,5 @@ Records:
   the row; trial overflow 46 tracks.
 - ``r11_route.rst``: repair on r10's global route, a second route and the
   first detailed route; the centre of the strip runs out of horizontal tracks.
+- ``r12_route.rst``: the route stages again with M4 derated by 0.15; overflow
+  23 tracks and hold 37.8 ps short after the second route.

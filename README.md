@@ -9,21 +9,22 @@ addresses, so a correctly predicted load takes its data at issue. It is one flat
 ![kanjira_lap after the clock tree, run r10](runs/r10_clock_tree.png)
 
 The design is **not signed off**. The floorplan of commit 287c72a (run r10) has been taken through placement, the
-clock tree, global route, repair on the route's parasitics and a second global route (run r11). Detailed routing was
-started on it and stopped before it converged, so there is no GDS yet and the whole sign-off run has not been made.
-Figures below are from r10 (placement and the tree, flow of commit 287c72a) and r11 (the stages after it, flow of
-commits 7a43e87 and 36028be), both on the frozen RTL, unless the row says otherwise.
+clock tree, global route, repair on the route's parasitics and a second global route (runs r11 and r12). Detailed
+routing was started on both routes and stopped before it converged, so there is no GDS yet and the whole sign-off
+run has not been made. Figures below are from r10 (placement and the tree, flow of commit 287c72a), r11 (the stages
+after it, flow of commits 7a43e87 and 36028be) and r12 (the same stages, flow of commit 6e357b3), all on the frozen
+RTL, unless the row says otherwise.
 
 | Target (specification) | Measured | Source | Status |
 |---|---|---|---|
-| Core clock 850 MHz (1,176 ps), SS, 5% OCV, 35 ps setup uncertainty | after the tree, placement parasitics, propagated clocks: setup WNS -11.4 ps (37.7 ps summed, 9 endpoints, all from `st_addr` and `ren_pc` ports); hold WNS +9.5 ps at FF (r10). On the first global route's parasitics before repair: setup WNS -482.0 ps (r10). After repair and the second global route, on its parasitics: setup WNS -205.1 ps (29.5 ns summed), hold WNS -102.3 ps at FF (r11). | r10, r11 | open: not yet timed on extracted parasitics |
+| Core clock 850 MHz (1,176 ps), SS, 5% OCV, 35 ps setup uncertainty | after the tree, placement parasitics, propagated clocks: setup WNS -11.4 ps (37.7 ps summed, 9 endpoints, all from `st_addr` and `ren_pc` ports); hold WNS +9.5 ps at FF (r10). On the first global route's parasitics before repair: setup WNS -482.0 ps (r10). After repair and the second global route, on its parasitics: setup WNS -144.2 ps (18.7 ns summed), hold WNS -37.8 ps at FF (r12; r11 read -205.1 and -102.3 ps). | r10, r11, r12 | open: not yet timed on extracted parasitics |
 | Ring clock 100 MHz asynchronous, scan shift 100 MHz | constrained in `func` and `shift` SDCs | `constraints/` | constrained, not timed after routing |
 | Port budgets (probe 590/530, AGU 640, fill 470, store and invalidation 530, rename 590, retire 420 ps) | in the SDCs from the mean clock arrival, sourced again after the tree | `signoff --early` on r06 | PARTIAL; lock, placement, exceptions, constrained and sdc pass on the r06 database |
 | Starting utilization 52% | 52.0% at the floorplan, 53.2% placed, 56.1% after the tree and hold repair (56.5% by `check_utilization`, which also counts taps) | r10 | see `runs/` |
 | About 50,000 placed cells, `STREAM_SLOTS` 12 to 24 | 127,926 placed cells at 12 slots (125,958 from synthesis), 138,789 after the tree | r01, r10 | planned size corrected |
 | 20 SRAM macros | 20 (16 `fakeram7_128x64`, 4 `fakeregfile_128x64`) | r10 | met |
 | SLVT at most 28% of cells | 16.6% after the tree | r10, `check_slvt` | met after the tree |
-| Signal routing M1 to M7, power on M8 and M9 | trial global route on the placed database: 46 tracks of overflow (r10); second global route after repair: 336 tracks, 1,834,770 um; detailed routing's first pass: 54,586 violations (28,459 on M2), 1,500,739 um | r10, r11 | open: detailed routing not converged |
+| Signal routing M1 to M7, power on M8 and M9 | trial global route on the placed database: 46 tracks of overflow (r10); second global route after repair: 23 tracks, 1,778,096 um (r12; r11: 336 tracks); detailed routing's first pass on r11's route: 54,586 violations (28,459 on M2), 1,500,739 um | r10, r11, r12 | open: detailed routing not converged |
 | Static IR drop within 3% per rail, 2 mW a macro | not run | | open |
 | Three probes a cycle | 3,000 per kcycle | bench `workload` | met |
 | One fill a cycle | 1,000 per kcycle | bench `workload` | met |
@@ -66,12 +67,14 @@ Open:
   all, and two to three times for nets over the slots. This accounts for most of the 470 ps by which setup read
   worse on r10's first route than on the placement estimate. Detailed routing's first pass laid 18% less wire than
   global route had planned, so the global route's timing is pessimistic. Commit 36028be takes less capacity from M4
-  (0.15 in place of 0.3), which cut the same route's overflow from 320 to 24 tracks. It has not yet run in the
-  chain.
-- Setup on the second global route's parasitics misses by 205.1 ps and hold by 102.3 ps at FF (r11). Hold was met on
-  the first route and lost on the second, because the clock nets were laid differently (on the worst path, one
-  clock-buffer stage takes 94 ps through a detoured net of 33 fF). Repairs made before a fresh route do not stand,
-  so the last timing repair belongs on the routed database.
+  (0.15 in place of 0.3), which left 27 tracks of overflow on the first route and 23 on the second (r12). A probe
+  with M2 derated by 0.45 in place of 0.6 gained 74 ps of setup on the route, but put 104,000 more tracks of demand
+  on M2, where most of the router's violations lie, so it waits for a detailed-route pass.
+- Setup on the second global route's parasitics misses by 144.2 ps and hold by 37.8 ps at FF (r12). Hold was met on
+  the first route and lost on the second, because the clock nets were laid differently (in r11, on the worst path,
+  one clock-buffer stage takes 94 ps through a detoured net of 33 fF). Repairs made before a fresh route do not
+  stand, so the last timing repair belongs on the routed database. Routing only the changed nets again
+  (`global_route -start_incremental`) stopped in hold repair with GRT-0183, a heap underflow in the router (r12).
 - The repair stage on the routed database (`flow/eco.tcl`, `make eco`) is written but has run only up to its
   placement step, on an older unrouted database; the final stage still reads the routed database directly.
 - Power and IR, DRC and LVS have not been run.
