@@ -20,8 +20,8 @@ global_connect
 check_placement -verbose
 
 # detailed route
-# up to 20 passes, with the violations written after each, so that a run stopped before it converges still shows
-# where they lie; the layers come from set_routing_layers, since this release refuses -bottom_routing_layer
+# up to 20 passes, with a violation report asked for after each; the layers come from set_routing_layers, since this
+# release refuses -bottom_routing_layer
 detailed_route -output_drc $reports/7_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 20 -verbose 1
 
 # antennas

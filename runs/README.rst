@@ -29,6 +29,7 @@ r10    287c72a   global route  n/a                  -482.0 b  -140.1 b     n/a  
 r11    none      global route  n/a                  -205.1 s  -29.5 s      -102.3  336       n/a       n/a
 r11    none      route pass 0  n/a                  n/a       n/a          n/a     n/a       54,586 r  n/a
 r12    6e357b3   global route  n/a                  -144.2 s  -18.7 s      -37.8   23        n/a       n/a
+r12    6e357b3   route pass 0  n/a                  n/a       n/a          n/a     n/a       52,726 r  n/a
 =====  ========  ============  ===================  ========  ===========  ======  ========  ========  ============================
 
 r03 ran on a working copy with part of the timing repair of r02 and decided
@@ -72,4 +73,5 @@ Records:
 - ``r11_route.rst``: repair on r10's global route, a second route and the
   first detailed route; the centre of the strip runs out of horizontal tracks.
 - ``r12_route.rst``: the route stages again with M4 derated by 0.15; overflow
-  23 tracks and hold 37.8 ps short after the second route.
+  23 tracks and hold 37.8 ps short after the second route; the router's
+  first pass still leaves 52,726 violations, at the cells' pins.

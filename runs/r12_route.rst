@@ -89,3 +89,29 @@ less of the hold repair is lost. Hold still misses by 37.8 ps, and setup by
 Detailed route
 --------------
 
+``flow/route.tcl`` at 8 threads. Pin access took 12 minutes 51 seconds.
+
+::
+
+    pass 0: 50 min 42 s, peak 46.1 GB; 52,726 violations; wire 1,463,481 um
+    Viol/Layer      M1     M2    V2     M3    V3     M4    V4    M5    V5    M6    V6    M7
+    CutSpcTbl        0      0     0      0   721      0   480     0   151     0    32     0
+    EOL              0   2297     0    338     0    789     0    58     0    11     0     1
+    Metal Spacing  321    920     0   2000     0   1296     0    71     0    32     0     4
+    Recheck         25   6805     0   5701     0   2391     0   924     0   189     0    22
+    Short            0   2292    74    725    39   1975    59   654    36   408     9     5
+    eolKeepOut       0  15456     0   1259     0   3641     0   438     0    69     0     3
+    (and 1 corner spacing on M2, 4 rect-only on M3)
+
+The global route's overflow fell from 336 to 23 tracks, but the router's
+first pass left almost as many violations as in r11 (52,726 against 54,586).
+M2 holds 27,771 of them, and the end-of-line keep-out on M2 alone 15,456
+(r11: 15,558). So the router's violations do not come from the global
+overflow. They lie at the cells' pins, where the placement packs them. The
+next placement needs room around the pins, for example cell padding in
+detailed placement. Another derating of global route will not give it.
+
+No violation report was written after pass 0, although the stage asks for one
+after each pass. Whether one comes after later passes was not seen. The
+router was still in its second pass when this record was written, and the run
+was not carried further.

@@ -24,7 +24,7 @@ RTL, unless the row says otherwise.
 | About 50,000 placed cells, `STREAM_SLOTS` 12 to 24 | 127,926 placed cells at 12 slots (125,958 from synthesis), 138,789 after the tree | r01, r10 | planned size corrected |
 | 20 SRAM macros | 20 (16 `fakeram7_128x64`, 4 `fakeregfile_128x64`) | r10 | met |
 | SLVT at most 28% of cells | 16.6% after the tree | r10, `check_slvt` | met after the tree |
-| Signal routing M1 to M7, power on M8 and M9 | trial global route on the placed database: 46 tracks of overflow (r10); second global route after repair: 23 tracks, 1,778,096 um (r12; r11: 336 tracks); detailed routing's first pass on r11's route: 54,586 violations (28,459 on M2), 1,500,739 um | r10, r11, r12 | open: detailed routing not converged |
+| Signal routing M1 to M7, power on M8 and M9 | trial global route on the placed database: 46 tracks of overflow (r10); second global route after repair: 23 tracks, 1,778,096 um (r12; r11: 336 tracks); detailed routing's first pass: 52,726 violations (27,771 on M2), 1,463,481 um (r12; r11: 54,586) | r10, r11, r12 | open: detailed routing not converged |
 | Static IR drop within 3% per rail, 2 mW a macro | not run | | open |
 | Three probes a cycle | 3,000 per kcycle | bench `workload` | met |
 | One fill a cycle | 1,000 per kcycle | bench `workload` | met |
@@ -57,9 +57,11 @@ clock-tree netlist and the four-state reset simulation of the RTL; equivalence, 
 bench on the clock-tree netlist.
 
 Open:
-- Detailed routing has not converged, so there is no GDS and no whole sign-off run. On r11's second global route
-  (336 tracks of overflow), the router's first pass took 51 minutes and 46.3 GB at 8 threads and left 54,586
-  violations, 28,459 of them on M2, where the cells' pins are reached.
+- Detailed routing has not converged, so there is no GDS and no whole sign-off run. The router's first pass takes
+  51 minutes and 46 GB at 8 threads. It left 54,586 violations on r11's route (336 tracks of overflow) and 52,726 on
+  r12's (23 tracks), 27,771 of them on M2 and 15,456 of those end-of-line keep-out at the cells' pins. The
+  violations do not follow the global overflow, so the next placement needs room around the pins (for example cell
+  padding in detailed placement).
 - The centre of the strip runs out of horizontal tracks. At x = 150 um, 3,244 nets cross a cut that holds about
   3,850 tracks on M2, M4 and M6 after global route's derating, while the vertical layers carry 37% of their capacity
   (r11). 1,819 of those nets run from slot logic to slot logic, since the slots' logic lies along some 180 um of the
