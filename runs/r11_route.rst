@@ -1,8 +1,8 @@
-r11: the first route to GDS, and where the global route's 470 ps went
-=====================================================================
+r11: the first detailed route, and where the global route's 470 ps went
+=======================================================================
 
 r11 continues r10: the same clock-tree database (``5_cts.odb`` of r10) and
-the first global route that r10's session saved after pin access and ten
+the first global route that r10's route stage saved after pin access and ten
 rounds. Its stages after that route are those of commit 7a43e87 (repair on the
 saved route, then a second full route), with ``flow/route.tcl`` of commit
 36028be; the global-route layer settings are still r10's (M4 derated by 0.3).
@@ -95,7 +95,7 @@ Repair on the saved route, and the second route
 ``flow/grt_repair.tcl`` on the saved first route, whose routes the stage
 rebuilds from the saved guides. It read setup at -275.6 ps after
 ``repair_design`` (331 buffers, 20 resized cells), against the -482.0 ps that
-r10's session read on the route in memory. The rebuilt routes are therefore
+r10's route stage read on the route in memory. The rebuilt routes are therefore
 not the routes that were made. Net by net they are not shorter:
 ``u_slots/net16608`` loads its driver with 39.4 fF rebuilt, against 36.8 fF in
 memory. The cause of the difference was not looked into.
