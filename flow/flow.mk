@@ -4,6 +4,8 @@ FLOW_BUILD ?= build/kanjira_lap
 FLOW_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FLOW_RTL := $(FLOW_RTL)
 FLOW_THREADS := 8
+# detailed-route passes; the router stops earlier once no violation is left
+FLOW_ROUTE_PASSES ?= 20
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 FLOW_ORFS := $(abspath $(FLOW_BUILD))/orfs
@@ -81,9 +83,9 @@ $(FLOW_BUILD)/6_grt.odb: $(FLOW_BUILD)/stamps/grt
 	set -o pipefail; $(FLOW_OPENROAD) flow/grt_repair.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_grt.log | grep '^grt:'
 
 $(FLOW_BUILD)/stamps/route: $(FLOW_BUILD)/6_grt.odb flow-force
-	$(call flow_stamp,$(FLOW_BUILD)/6_grt.odb flow/setup.tcl flow/route.tcl)
+	$(call flow_stamp,$(FLOW_BUILD)/6_grt.odb flow/setup.tcl flow/route.tcl,passes $(FLOW_ROUTE_PASSES))
 $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/stamps/route
-	set -o pipefail; $(FLOW_OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/7_route.log | grep '^route:'
+	set -o pipefail; FLOW_ROUTE_PASSES=$(FLOW_ROUTE_PASSES) $(FLOW_OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/7_route.log | grep '^route:'
 
 # timing repair on the routed database, with the nets on new and resized cells routed again
 # not yet in the chain: the final stage still reads 7_route.odb until this stage has run on a routed database

@@ -20,9 +20,14 @@ global_connect
 check_placement -verbose
 
 # detailed route
-# up to 20 passes, with a violation report asked for after each; the layers come from set_routing_layers, since this
-# release refuses -bottom_routing_layer
-detailed_route -output_drc $reports/7_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 20 -verbose 1
+# FLOW_ROUTE_PASSES passes (make sets it, 20 unless named); the router numbers them from 0 and -droute_end_iter names
+# the last. A violation report is asked for after each; the router writes one from pass 1 on (7_route_drc.rpt-N.rpt)
+# and the last to 7_route_drc.rpt. The layers come from set_routing_layers, since this release refuses
+# -bottom_routing_layer
+set passes $::env(FLOW_ROUTE_PASSES)
+puts "route: $passes detailed-route passes"
+detailed_route -output_drc $reports/7_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter [expr {$passes - 1}] \
+    -verbose 1
 
 # antennas
 # the kit's technology LEF states no antenna rule, so this check finds nothing to repair
