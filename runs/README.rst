@@ -30,6 +30,7 @@ r11    none      global route  n/a                  -205.1 s  -29.5 s      -102.
 r11    none      route pass 0  n/a                  n/a       n/a          n/a     n/a       54,586 r  n/a
 r12    6e357b3   global route  n/a                  -144.2 s  -18.7 s      -37.8   23        n/a       n/a
 r12    6e357b3   route pass 0  n/a                  n/a       n/a          n/a     n/a       52,726 r  n/a
+r13    0779003   route pass 1  142,153 (12 slots)   -185.7 e  -82.6 e      -41.7   n/a       10,157 r  19,450 of 46,365 um2 (56.8%)
 =====  ========  ============  ===================  ========  ===========  ======  ========  ========  ============================
 
 r03 ran on a working copy with part of the timing repair of r02 and decided
@@ -48,7 +49,9 @@ after r10's first global route on a working copy of 287c72a with the
 global-route stages of 7a43e87 and the route stage of 36028be. Slack marked s
 is on the second global route's parasitics after repair. r12 ran the stages
 after the tree of 6e357b3 on r10's clock-tree database. DRC marked r counts
-the detailed router's own violations after the pass named.
+the detailed router's own violations after the pass named. r13 ran the route,
+final and GDS stages of 0779003 on r12's second global route, with two router
+passes; slack marked e is on parasitics extracted from the routed wires.
 
 Records:
 
@@ -75,3 +78,9 @@ Records:
 - ``r12_route.rst``: the route stages again with M4 derated by 0.15; overflow
   23 tracks and hold 37.8 ps short after the second route; the router's
   first pass still leaves 52,726 violations, at the cells' pins.
+- ``r13_route.rst``: two router passes on r12's route (10,157 violations, most
+  in the crowded centre), the first GDS and the first whole sign-off run.
+
+``signoff.csv`` is written by ``signoff run --record``, not by hand: it holds
+the figures of r13's whole sign-off run, which a later recorded run is
+compared with.
