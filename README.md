@@ -6,38 +6,40 @@ the L1 data cache into a 1,024-word banked buffer, and three load pipes probe th
 addresses, so a correctly predicted load takes its data at issue. It is one flat block, `kanjira_lap`, in ASAP7 at
 850 MHz, with 20 SRAM macros, placed as a 4:1 strip between the scheduler (north) and the L1 data cache (south).
 
-![kanjira_lap after the clock tree, run r10](runs/r10_clock_tree.png)
+![kanjira_lap routed, run r13](runs/r13_route.png)
 
-The design is **not signed off**. The floorplan of commit 287c72a (run r10) has been taken through placement, the
-clock tree, global route, repair on the route's parasitics and a second global route (runs r11 and r12). Detailed
-routing was started on both routes and stopped before it converged, so there is no GDS yet and the whole sign-off
-run has not been made. Figures below are from r10 (placement and the tree, flow of commit 287c72a), r11 (the stages
-after it, flow of commits 7a43e87 and 36028be) and r12 (the same stages, flow of commit 6e357b3), all on the frozen
-RTL, unless the row says otherwise.
+The design is **not signed off**. Run r13 took it to its first routed database and GDS: the route, final and GDS
+stages of commit 0779003 ran on r12's second global route, with the detailed router stopped after two passes. The
+whole `signoff run --record` on that GDS ended SIGNOFF FAIL: 22 checks passed, and routing, drc, lvs, slack, clocks
+and electrical failed (`runs/r13_route.rst`). Every failing check is now a row of `signoff/pending`; no whole run
+has been made with those rows in place. Figures below are from r10 (placement and the tree, flow of commit
+287c72a), r12 (the global-route stages, flow of commit 6e357b3) and r13 (the routed block, flow of commit 0779003,
+and the whole sign-off run), all on the frozen RTL, unless the row says otherwise.
 
 | Target (specification) | Measured | Source | Status |
 |---|---|---|---|
-| Core clock 850 MHz (1,176 ps), SS, 5% OCV, 35 ps setup uncertainty | after the tree, placement parasitics, propagated clocks: setup WNS -11.4 ps (37.7 ps summed, 9 endpoints, all from `st_addr` and `ren_pc` ports); hold WNS +9.5 ps at FF (r10). On the first global route's parasitics before repair: setup WNS -482.0 ps (r10). After repair and the second global route, on its parasitics: setup WNS -144.2 ps (18.7 ns summed), hold WNS -37.8 ps at FF (r12; r11 read -205.1 and -102.3 ps). | r10, r11, r12 | open: not yet timed on extracted parasitics |
-| Ring clock 100 MHz asynchronous, scan shift 100 MHz | constrained in `func` and `shift` SDCs | `constraints/` | constrained, not timed after routing |
-| Port budgets (probe 590/530, AGU 640, fill 470, store and invalidation 530, rename 590, retire 420 ps) | in the SDCs from the mean clock arrival, sourced again after the tree | `signoff --early` on r06 | PARTIAL; lock, placement, exceptions, constrained and sdc pass on the r06 database |
-| Starting utilization 52% | 52.0% at the floorplan, 53.2% placed, 56.1% after the tree and hold repair (56.5% by `check_utilization`, which also counts taps) | r10 | see `runs/` |
+| Core clock 850 MHz (1,176 ps), SS, 5% OCV, 35 ps setup uncertainty | after the tree, placement parasitics, propagated clocks: setup WNS -11.4 ps (37.7 ps summed, 9 endpoints, all from `st_addr` and `ren_pc` ports); hold WNS +9.5 ps at FF (r10). On the first global route's parasitics before repair: setup WNS -482.0 ps (r10). After repair and the second global route, on its parasitics: setup WNS -144.2 ps (18.7 ns summed), hold WNS -37.8 ps at FF (r12; r11 read -205.1 and -102.3 ps). On the routed block's extracted parasitics, before any repair there: setup WNS -185.7 ps at SS (1,624 of 31,439 endpoints, 90.1 ns summed), hold WNS -41.7 ps at FF (247 endpoints, on scan shift paths) (r13, `signoff` slack). | r10, r12, r13 | open: 185.7 ps short; no repair yet on the routed database |
+| Ring clock 100 MHz asynchronous, scan shift 100 MHz | constrained in `func` and `shift` SDCs; on the routed block, hold in `shift` misses as in `func` (-41.7 ps at FF) | r13, `signoff` slack | open with hold |
+| Port budgets (probe 590/530, AGU 640, fill 470, store and invalidation 530, rename 590, retire 420 ps) | in the SDCs from the mean clock arrival, sourced again after the tree | `signoff` on r13 | sdc, constrained and exceptions pass; clk reaches port registers up to 83.3 ps from their mean at SS (limit 58.8 ps, 313 of 1,526 over) | open with clocks |
+| Starting utilization 52% | 52.0% at the floorplan, 53.2% placed, 56.1% after the tree and hold repair (56.5% by `check_utilization`, which also counts taps) (r10); 56.8% routed (r13) | r10, r13 | see `runs/` |
 | About 50,000 placed cells, `STREAM_SLOTS` 12 to 24 | 127,926 placed cells at 12 slots (125,958 from synthesis), 138,789 after the tree | r01, r10 | planned size corrected |
 | 20 SRAM macros | 20 (16 `fakeram7_128x64`, 4 `fakeregfile_128x64`) | r10 | met |
 | SLVT at most 28% of cells | 16.6% after the tree | r10, `check_slvt` | met after the tree |
-| Signal routing M1 to M7, power on M8 and M9 | trial global route on the placed database: 46 tracks of overflow (r10); second global route after repair: 23 tracks, 1,778,096 um (r12; r11: 336 tracks); detailed routing's first pass: 52,726 violations (27,771 on M2), 1,463,481 um (r12; r11: 54,586) | r10, r11, r12 | open: detailed routing not converged |
-| Static IR drop within 3% per rail, 2 mW a macro | not run | | open |
+| Signal routing M1 to M7, power on M8 and M9 | trial global route on the placed database: 46 tracks of overflow (r10); second global route after repair: 23 tracks, 1,778,096 um (r12; r11: 336 tracks); detailed route stopped after two passes: 10,157 violations, 1,460,106 um; `signoff` routing: no open, 9,406 rule markers and 904 shorts; lvs: 426 shorts; drc: 636 markers in the 97 windows drawn (r13) | r10, r12, r13 | open: detailed routing not converged |
+| Static IR drop within 3% per rail, 2 mW a macro | VDD 1.11%, VSS 0.93%, from the 40 pin shapes of each rail on M9; power 126.9 mW on the workload | r13, `signoff` ir and power | met on the unfinished route |
 | Three probes a cycle | 3,000 per kcycle | bench `workload` | met |
 | One fill a cycle | 1,000 per kcycle | bench `workload` | met |
 | Two training updates a cycle | 2,000 per kcycle | bench `workload` | met |
 | No probe or update lost except to bank conflicts | 0 | bench `workload` | met |
-| Full scan and clock gating | 16 chains on `clk`, one on `ring_clk`, each folded to start and end on the east edge; every chain shifts in simulation on the clock-tree netlist | r10, `make scan-flush` | met after the tree |
+| Full scan and clock gating | 16 chains on `clk`, one on `ring_clk`, each folded to start and end on the east edge; every chain shifts in simulation on the routed netlist (15,027 scan flops); the 17 `scan_out` ports have no buffer | r13, `scripts/scan_flush.sh`, `signoff` electrical | open with the port buffers |
 | Bench coverage 90% of lines and branches | 99.8% of lines, 99.4% of branches | `signoff --only coverage` | met |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 30 of 30, 20 of 20 | `signoff --only mutants` | met |
 
 The bench figures, coverage and mutants come from `make check-function` on a clean clone of commit 94fdde5
-(the bench and RTL are unchanged since). On the clock-tree database of r10, `signoff run --only` passed lock,
-placement, size, structure, grid, macros, crossings, equiv, rtl and gatesim (the bench on the synthesized and the
-clock-tree netlists), and `check_floorplan` passed on its placed database.
+(the bench and RTL are unchanged since), and the whole sign-off run of r13 passed them again. That run also passed
+lock, design, size, equiv, rtl, structure, crossings, placement, macros, grid, power, ir, corners, parasitics, sdc,
+constrained, exceptions and goals, and gatesim (the bench on the synthesized and the routed netlists); its figures
+are in `runs/signoff.csv`. `check_floorplan` passed on r10's placed database.
 
 ## RTL freeze
 
@@ -57,11 +59,10 @@ clock-tree netlist and the four-state reset simulation of the RTL; equivalence, 
 bench on the clock-tree netlist.
 
 Open:
-- Detailed routing has not converged, so there is no GDS and no whole sign-off run. The router's first pass takes
-  51 minutes and 46 GB at 8 threads. It left 54,586 violations on r11's route (336 tracks of overflow) and 52,726 on
-  r12's (23 tracks), 27,771 of them on M2 and 15,456 of those end-of-line keep-out at the cells' pins. The
-  violations do not follow the global overflow, so the next placement needs room around the pins (for example cell
-  padding in detailed placement).
+- Detailed routing has not converged. On r12's route the router's first pass took 57 minutes and left 52,726
+  violations; the second took 66 minutes and left 10,157, with the run's peak at 47.8 GB at 8 threads (r13). What
+  is left peaks at x = 120 to 160 um, the crowded centre of the strip, and 3,704 of the violations touch a net of
+  the stream slots. The GDS therefore has shorts (lvs: 426) and spacing faults (drc, routing).
 - The centre of the strip runs out of horizontal tracks. At x = 150 um, 3,244 nets cross a cut that holds about
   3,850 tracks on M2, M4 and M6 after global route's derating, while the vertical layers carry 37% of their capacity
   (r11). 1,819 of those nets run from slot logic to slot logic, since the slots' logic lies along some 180 um of the
@@ -77,11 +78,16 @@ Open:
   one clock-buffer stage takes 94 ps through a detoured net of 33 fF). Repairs made before a fresh route do not
   stand, so the last timing repair belongs on the routed database. Routing only the changed nets again
   (`global_route -start_incremental`) stopped in hold repair with GRT-0183, a heap underflow in the router (r12).
+- On the routed block (r13), before any repair there, setup misses by 185.7 ps at SS and hold by 41.7 ps at FF,
+  710 pins are over the 320 ps slew limit at SS, clk reaches port registers up to 83.3 ps from their mean (limit
+  58.8 ps), and 33 clock pins exceed 60 ps of slew at TT. The worst setup path ends on a slot's claim clock gate,
+  whose clock pin is reached 306 ps before the launching register's.
 - The repair stage on the routed database (`flow/eco.tcl`, `make eco`) is written but has run only up to its
   placement step, on an older unrouted database; the final stage still reads the routed database directly.
-- Power and IR, DRC and LVS have not been run.
-- Skew and insertion delay at the port registers are judged by `signoff`'s clocks check, which has not run yet;
-  the project writes no check of its own for them.
+- The 17 `scan_out` ports are driven straight by their chains' last flops, since the ports are buffered before the
+  chains are stitched (`signoff` electrical, port_buffers).
+- The drc check's 6 markers of V6 spacing (V6.S.1-2-3) are not yet traced to the power grid's via arrays or to the
+  router.
 - The block is about 2.5 times the planned size at the lowest slot count (`runs/r01_first_synthesis.rst`).
 - The workload run reaches the probe and fill goals with wrong-path loads probing and an L1 model that answers in
   order of age. Wrong-path loads in the bench always have an AGU address equal to their prediction, and the
@@ -100,7 +106,7 @@ Open:
 | `make model` | the Murphi protocol models (outside CI, needs `rumur`) |
 | `make model-test` | the Python reference model's tests |
 | `make scan-flush`, `make xprop`, `make dft-cases` | scan shift through every chain of the placed netlist, the four-state reset simulation, and their planted failures |
-| `make cts grt-first grt route final gds` | the stages after placement, each saving a database (`grt-first` is the first global route, `grt` the repairs on it and a second route) |
+| `make cts grt-first grt route final gds` | the stages after placement, each saving a database (`grt-first` is the first global route, `grt` the repairs on it and a second route); `FLOW_ROUTE_PASSES` (20 unless named) caps the detailed router's passes, and r13 ran `make gds FLOW_ROUTE_PASSES=2` |
 | `make grt-probe` | a floorplan's trial global route on the placed database, with overflow by 20 um tile |
 | `make eco` | timing repair on the routed database (not yet in the chain) |
 | `make signoff` | the whole sign-off run on the routed block |
