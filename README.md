@@ -84,8 +84,10 @@ Open:
   whose clock pin is reached 306 ps before the launching register's.
 - The repair stage on the routed database (`flow/eco.tcl`, `make eco`) is written but has run only up to its
   placement step, on an older unrouted database; the final stage still reads the routed database directly.
-- The 17 `scan_out` ports are driven straight by their chains' last flops, since the ports are buffered before the
-  chains are stitched (`signoff` electrical, port_buffers).
+- The 17 `scan_out` ports are driven straight by their chains' last flops in r13, since the ports are buffered
+  before the chains are stitched (`signoff` electrical, port_buffers). Commit edfec7d buffers them in the place stage;
+  on r13's global placement it added 17 buffers, and the flow checks, the scan flush and `signoff --early` passed,
+  but no routed run has been made with it, so the row stays in `signoff/pending`.
 - The drc check's 6 markers of V6 spacing (V6.S.1-2-3) are not yet traced to the power grid's via arrays or to the
   router.
 - The block is about 2.5 times the planned size at the lowest slot count (`runs/r01_first_synthesis.rst`).
