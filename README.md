@@ -55,7 +55,7 @@ reference model and its tests; the two protocol models; the RTL of every unit, f
 (twelve runs, all passing, with coverage and mutants above their bars and the workload goals met); the constraints
 for both modes; the flow through placement with its own checks; a floorplan whose trial global route leaves 46
 tracks of overflow (r10); hold met at FF after the clock tree (r10); the scan flush simulation of every chain on the
-clock-tree netlist and the four-state reset simulation of the RTL; equivalence, the RTL proof and the gate-level
+clock-tree and routed netlists (r10, r13) and the four-state reset simulation of the RTL; equivalence, the RTL proof and the gate-level
 bench on the clock-tree netlist.
 
 Open:
