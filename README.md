@@ -55,8 +55,8 @@ reference model and its tests; the two protocol models; the RTL of every unit, f
 (twelve runs, all passing, with coverage and mutants above their bars and the workload goals met); the constraints
 for both modes; the flow through placement with its own checks; a floorplan whose trial global route leaves 46
 tracks of overflow (r10); hold met at FF after the clock tree (r10); the scan flush simulation of every chain on the
-clock-tree and routed netlists (r10, r13) and the four-state reset simulation of the RTL; equivalence, the RTL proof and the gate-level
-bench on the clock-tree netlist.
+clock-tree and routed netlists (r10, r13) and the four-state reset simulation of the RTL; equivalence, the RTL
+proof and the gate-level bench on the clock-tree and routed netlists (r10, r13).
 
 Open:
 - Detailed routing has not converged. On r12's route the router's first pass took 57 minutes and left 52,726
