@@ -102,3 +102,9 @@ min = 2000
 [[goal]]
 figure = "bench_drops_other"
 max = 0
+
+# outline fixed at RTL freeze: 52% starting utilization of the frozen netlist gives a core of
+# 430.380 x 107.730 um and a die of 432.540 x 109.890 um (47,531.8 um2), a 4:1 strip
+[[goal]]
+figure = "die_area_um2"
+max = 47532
