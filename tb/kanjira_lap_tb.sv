@@ -552,6 +552,10 @@ module kanjira_lap_tb;
   longint n_exact;
   longint n_probe_sent_total;
   longint n_wrong;
+  longint n_mismatches;
+  longint n_overtakes;
+  longint n_must_hit;
+  longint n_must_miss;
 
   // traffic generator
   bit traffic_rename;
@@ -568,6 +572,7 @@ module kanjira_lap_tb;
   int wrong_left;
   int wrong_timer;
   bit probe_wrong_path;
+  int wrong_agu_span;
   int body [$];
   int ren_pos;
   int ret_pos;
@@ -931,14 +936,25 @@ module kanjira_lap_tb;
   endfunction
 
   function automatic void auto_probes();
-    rename_t entry;
-    int size;
+    rename_t     entry;
+    int          size;
+    int          step;
+    logic [47:0] agu;
     if (!auto_probe || cycle < 3) return;
     for (int lane = 0; lane < 3; lane++) begin
       entry = ren_log[(cycle - 3) % 16][lane];
       if (!entry.valid || !entry.got || !entry.probe || (entry.wrong && !probe_wrong_path) || s_prb_valid[lane]) continue;
       size = entry.sid >= 0 ? stream_size[entry.sid] : 3;
-      stage_probe(lane, entry.pred, size, entry.tag, 1'b1, entry.truth, auto_expect ? 3 : 0);
+      agu = entry.truth;
+
+      // a wrong-path load computes its address from wrong-path registers: here another element of its own load
+      if (entry.wrong && wrong_agu_span > 0 && entry.sid >= 0 && stream_stride[entry.sid] != 0 && !stream_random[entry.sid]) begin
+        step = 1 + random_below(wrong_agu_span);
+        if (random_percent(50)) step = -step;
+        agu = element(entry.sid, entry.index + step);
+        if (agu == entry.pred) agu = element(entry.sid, entry.index - step);
+      end
+      stage_probe(lane, entry.pred, size, entry.tag, 1'b1, agu, auto_expect ? 3 : 0);
     end
   endfunction
 
@@ -1076,6 +1092,8 @@ module kanjira_lap_tb;
       end else begin
         entry.want = 0;
       end
+      if (entry.want == 1) n_must_hit++;
+      if (entry.want == 2) n_must_miss++;
       prb_log[at % 16][pipe] = entry;
     end
 
@@ -1086,6 +1104,7 @@ module kanjira_lap_tb;
         entry.agu_valid = agu_now_valid[pipe];
         entry.agu_addr = agu_now_addr[pipe];
         prb_log[(at - 1) % 16][pipe] = entry;
+        if (entry.valid && entry.agu_valid && entry.agu_addr != entry.addr) n_mismatches++;
         if (entry.valid && entry.agu_valid) begin
           report.at = at + 2;
           report.gen = entry.tag[5];
@@ -1184,6 +1203,12 @@ module kanjira_lap_tb;
       id = s_fill_rsp_id;
       word = l1.word[id];
       accepted = live && idle_seen && at >= idle_from;
+      for (int other = 0; other < 32; other++) begin
+        if (l1.busy[other] && l1.accepted[other] < l1.accepted[id]) begin
+          n_overtakes++;
+          break;
+        end
+      end
       if (accepted) begin
         n_returns++;
         if (s_fill_rsp_error) begin
@@ -4735,6 +4760,11 @@ module kanjira_lap_tb;
     n_probe_sent_total = 0;
     n_exact = 0;
     n_wrong = 0;
+    n_mismatches = 0;
+    n_overtakes = 0;
+    n_must_hit = 0;
+    n_must_miss = 0;
+    wrong_agu_span = 0;
     word_check = 1;
     fill_floor = '0;
     fill_ceiling = {45{1'b1}};
