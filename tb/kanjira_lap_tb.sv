@@ -1861,6 +1861,11 @@ module kanjira_lap_tb;
     longint drops;
     longint counted;
     int     loads;
+    longint mismatches0;
+    longint overtakes0;
+    longint must_hit0;
+    longint must_miss0;
+    int     outstanding0;
     start_block(3'b111);
 
     // an L1 with a return queue answers in order of age
@@ -1934,6 +1939,73 @@ module kanjira_lap_tb;
     $display("FIGURE cycles %0d", window);
     if (wrong0 > 0 && delta(C_ANCHORS) > 0) covered("O10", "wrong-path renames re-anchor their slots under sustained traffic");
     if (returns0 > 0) covered("O3", "probes that cannot hit leave the banks to fills at the sustained fill rate");
+
+    // a second window with the L1 answering in any order, and wrong-path loads whose AGU address differs from
+    // their prediction
+    l1.latency_min = 1;
+    l1.latency_max = 12;
+    l1.in_order = 1'b0;
+    wrong_interval = 100;
+    wrong_groups = 2;
+    wrong_agu_span = 4;
+    auto_expect = 1'b1;
+    keep_counters();
+    span_probes = n_probes;
+    span_retires = n_retires;
+    window = 2000;
+    traffic_on(15, 1);
+    run_cycles(lead_in);
+
+    probes0 = n_probes;
+    returns0 = n_returns;
+    requests0 = n_transfers_total;
+    wrong0 = n_wrong;
+    exact0 = n_exact;
+    predictions0 = n_predictions;
+    mismatches0 = n_mismatches;
+    overtakes0 = n_overtakes;
+    must_hit0 = n_must_hit;
+    must_miss0 = n_must_miss;
+    outstanding0 = l1.outstanding;
+    run_cycles(window);
+    probes0 = n_probes - probes0;
+    returns0 = n_returns - returns0;
+    requests0 = n_transfers_total - requests0;
+    wrong0 = n_wrong - wrong0;
+    exact0 = n_exact - exact0;
+    predictions0 = n_predictions - predictions0;
+    mismatches0 = n_mismatches - mismatches0;
+    overtakes0 = n_overtakes - overtakes0;
+    must_hit0 = n_must_hit - must_hit0;
+    must_miss0 = n_must_miss - must_miss0;
+    $display("out-of-order window: %0d probes had to hit and %0d had to miss; %0d fills outstanding at its start and %0d at its end",
+             must_hit0, must_miss0, outstanding0, l1.outstanding);
+
+    quiesce();
+    snapshot();
+    check_counters("out-of-order window");
+    span_probes = n_probes - span_probes;
+    span_retires = n_retires - span_retires;
+    if (overtakes0 == 0) fail("no fill return overtook an older request in the out-of-order window");
+    if (wrong0 == 0 || mismatches0 == 0) fail("no wrong-path load probed with an AGU address other than its prediction");
+
+    trains = delta(C_TRAINS) + delta(C_TRAIN_CONFLICTS);
+    counted = delta(C_TRAINS) + delta(C_TRAIN_CONFLICTS) + delta(C_TRAIN_IGNORED);
+    drops = delta(C_TRAIN_IGNORED);
+    if (counted != span_retires) drops += (counted > span_retires) ? counted - span_retires : span_retires - counted;
+    if (delta(C_PROBES) != span_probes) drops += (delta(C_PROBES) > span_probes) ? delta(C_PROBES) - span_probes : span_probes - delta(C_PROBES);
+    $display("out-of-order window of %0d cycles after a lead-in of %0d: %0d probes, %0d with a wrong AGU address, %0d predictions (%0d exact), %0d wrong-path renames, %0d fill requests, %0d fill returns, %0d overtaking an older request",
+             window, lead_in, probes0, mismatches0, predictions0, exact0, wrong0, requests0, returns0, overtakes0);
+    $display("counters over %0d cycles of out-of-order traffic: %0d probes, %0d hits, %0d conflicts, %0d retires, %0d train conflicts, claims %0d, refused %0d, releases %0d, anchors %0d, delayed fills %0d, poisoned %0d",
+             lead_in + window, span_probes, delta(C_PROBE_HITS), delta(C_PROBE_CONFLICTS), span_retires, delta(C_TRAIN_CONFLICTS), delta(C_CLAIMS),
+             delta(C_CLAIMS_REFUSED), delta(C_RELEASES), delta(C_ANCHORS), delta(C_FILLS_DELAYED), delta(C_FILLS_POISONED));
+    $display("FIGURE probes_per_kcycle_ooo %0d", probes0 * 1000 / window);
+    $display("FIGURE fills_per_kcycle_ooo %0d", returns0 * 1000 / window);
+    $display("FIGURE trains_per_kcycle_ooo %0d", trains * 1000 / (lead_in + window));
+    $display("FIGURE drops_other_ooo %0d", drops);
+    $display("FIGURE probe_hit_pct_ooo %0d", span_probes > 0 ? delta(C_PROBE_HITS) * 100 / span_probes : 0);
+    $display("FIGURE prediction_exact_pct_ooo %0d", predictions0 > 0 ? exact0 * 100 / predictions0 : 0);
+    $display("FIGURE agu_mismatch_pct_ooo %0d", probes0 > 0 ? mismatches0 * 100 / probes0 : 0);
   endtask
 
   task automatic test_ring();
