@@ -593,6 +593,34 @@ All signals that cross are held levels, each through a two-flop ``lap_sync``,
 and each side samples a held word one cycle after the synchronized request or
 acknowledge that qualifies it. Synchronizers that carry data are not reset.
 
+Performance
+-----------
+
+The block sustains three probes, one fill and two training updates a cycle.
+Probes and training updates are lost only to bank conflicts
+(``PROBE_CONFLICTS`` and ``TRAIN_CONFLICTS``). The fill rate needs an L1 that
+accepts a request in every cycle, returns at most one word a cycle and answers
+every request within 12 cycles, in any order. A fill entry is held from its
+pick to the cycle after its write, so a longer latency keeps the four entries
+of a bank busy for longer and lowers the fill rate.
+
+The testbench's workload run measures these rates in two windows on the same
+twelve loads, stores and invalidations. In the first the L1 answers in order of
+age. The second, whose figures end in ``_ooo``, runs under these conditions:
+
+======================  ==========================================================
+Condition               Second window
+======================  ==========================================================
+Length                  2,000 cycles after a lead-in of 100
+L1                      every request accepted at once; returns in random order,
+                        1 to 12 cycles after the request, at most one a cycle
+Wrong path              two rename groups in every 101 cycles (2% of the renamed
+                        loads), which probe
+Wrong-path AGU address  for a load with a non-zero stride, another element of the
+                        same load, 1 to 4 elements from its own and never the
+                        predicted address
+======================  ==========================================================
+
 Floorplan and clocking
 ----------------------
 
