@@ -27,19 +27,21 @@ and the whole sign-off run), all on the frozen RTL, unless the row says otherwis
 | SLVT at most 28% of cells | 16.6% after the tree | r10, `check_slvt` | met after the tree |
 | Signal routing M1 to M7, power on M8 and M9 | trial global route on the placed database: 46 tracks of overflow (r10); second global route after repair: 23 tracks, 1,778,096 um (r12; r11: 336 tracks); detailed route stopped after two passes: 10,157 violations, 1,460,106 um; `signoff` routing: no open, 9,406 rule markers and 904 shorts; lvs: 426 shorts; drc: 636 markers in the 97 windows drawn (r13) | r10, r12, r13 | open: detailed routing not converged |
 | Static IR drop within 3% per rail, 2 mW a macro | VDD 1.11%, VSS 0.93%, from the 40 pin shapes of each rail on M9; power 126.9 mW on the workload | r13, `signoff` ir and power | met on the unfinished route |
-| Three probes a cycle | 3,000 per kcycle | bench `workload` | met |
-| One fill a cycle | 1,000 per kcycle | bench `workload` | met |
-| Two training updates a cycle | 2,000 per kcycle | bench `workload` | met |
-| No probe or update lost except to bank conflicts | 0 | bench `workload` | met |
+| Three probes a cycle | 3,000 per kcycle in both windows | bench `workload` | met |
+| One fill a cycle | 1,000 per kcycle with the L1 answering in order of age; 999 with returns in any order, with all 2,000 requests of the window taken and one more fill in flight at its end than at its start | bench `workload` | met in order of age; 999 in any order |
+| Two training updates a cycle | 2,000 per kcycle in both windows | bench `workload` | met |
+| No probe or update lost except to bank conflicts | 0 in both windows | bench `workload` | met |
 | Full scan and clock gating | 16 chains on `clk`, one on `ring_clk`, each folded to start and end on the east edge; every chain shifts in simulation on the routed netlist (15,027 scan flops); the 17 `scan_out` ports have no buffer | r13, `scripts/scan_flush.sh`, `signoff` electrical | open with the port buffers |
 | Bench coverage 90% of lines and branches | 99.8% of lines, 99.4% of branches | `signoff --only coverage` | met |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 30 of 30, 20 of 20 | `signoff --only mutants` | met |
 
-The bench figures, coverage and mutants come from `make check-function` on a clean clone of commit 94fdde5
-(the bench and RTL are unchanged since), and the whole sign-off run of r13 passed them again. That run also passed
-lock, design, size, equiv, rtl, structure, crossings, placement, macros, grid, power, ir, corners, parasitics, sdc,
-constrained, exceptions and goals, and gatesim (the bench on the synthesized and the routed netlists); its figures
-are in `runs/signoff.csv`. `check_floorplan` passed on r10's placed database.
+The bench figures, coverage and mutants come from `signoff run --only lock,design,bench`, `--only coverage` and
+`--only mutants` at commit db4a06d, which added the workload run's second window; the RTL is unchanged. Before that
+they came from `make check-function` on a clean clone of commit 94fdde5, and the whole sign-off run of r13 passed
+them again. That run also passed lock, design, size, equiv, rtl, structure, crossings, placement, macros, grid,
+power, ir, corners, parasitics, sdc, constrained, exceptions and goals, and gatesim (the bench on the synthesized and
+the routed netlists, before the second window was added); its figures are in `runs/signoff.csv`. `check_floorplan`
+passed on r10's placed database.
 
 ## RTL freeze
 
@@ -91,9 +93,11 @@ Open:
 - The drc check's 6 markers of V6 spacing (V6.S.1-2-3) are not yet traced to the power grid's via arrays or to the
   router.
 - The block is about 2.5 times the planned size at the lowest slot count (`runs/r01_first_synthesis.rst`).
-- The workload run reaches the probe and fill goals with wrong-path loads probing and an L1 model that answers in
-  order of age. Wrong-path loads in the bench always have an AGU address equal to their prediction, and the
-  workload run no longer exercises out-of-order returns (the other runs still do).
+- The locked goals read the workload run's first window, in which the L1 answers in order of age. The second
+  window has returns in any order and wrong-path loads whose AGU address differs from their prediction
+  (specification, Performance). It reads 3,000 probes, 999 fills and 2,000 training updates per kcycle with no
+  other drops. The L1 took all 2,000 requests of that window, and 1,999 returns came back because the fills in
+  flight rose from 9 to 10 over it.
 - CI takes about 90 minutes (`make check-flow` on a clean clone: synthesis, timing-driven placement, the checks,
   the scan flush and `signoff --early`), against an aim of 20.
 
