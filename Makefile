@@ -50,6 +50,7 @@ signoff: $(BUILD)/$(TOP)/6_final.gds
 include flow/flow.mk
 include flow/dft.mk
 include model/model.mk
+include eco/eco.mk
 
 ci:
 	bash .ci/run

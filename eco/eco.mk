@@ -1,0 +1,29 @@
+# functional ECO: a fill that has waited four cycles takes its bank ahead of probes
+# rtl/ stays frozen; the patch is applied to a copy, rebuilt whenever the patch or a frozen source changes
+ECO_BUILD ?= $(BUILD)/eco
+ECO_PATCH := eco/fill_age_grant.patch
+ECO_SOURCES := $(sort $(wildcard rtl/*.sv))
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))"))
+ECO_LINT := verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module $(TOP)
+ECO_MODELS := eco/lint.vlt models/fakeram7_128x64.sv models/fakeregfile_128x64.sv models/ICGx1_ASAP7_75t_R.v
+
+.PHONY: eco-rtl eco-lint
+
+eco-rtl: $(ECO_BUILD)/rtl/applied
+
+$(ECO_BUILD)/stamps/rtl: flow-force
+	$(call flow_stamp,$(ECO_PATCH) $(ECO_SOURCES))
+
+# a patch that needs fuzz or finds its change already made fails, and leaves no applied marker
+$(ECO_BUILD)/rtl/applied: $(ECO_BUILD)/stamps/rtl
+	rm -rf $(ECO_BUILD)/rtl
+	mkdir -p $(ECO_BUILD)
+	cp -r rtl $(ECO_BUILD)/rtl
+	patch --directory=$(ECO_BUILD) --strip=1 --forward --batch --fuzz=0 --reject-file=- --no-backup-if-mismatch \
+	  --input=$(abspath $(ECO_PATCH))
+	touch $@
+
+# the patched copy in both revisions: 0 is the base grant, 1 the ECO's
+eco-lint: $(ECO_BUILD)/rtl/applied
+	$(ECO_LINT) -GFILL_AGE_GRANT=0 $(ECO_RTL_FILES) $(ECO_MODELS)
+	$(ECO_LINT) -GFILL_AGE_GRANT=1 $(ECO_RTL_FILES) $(ECO_MODELS)
