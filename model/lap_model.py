@@ -266,8 +266,9 @@ class Pick:
 
 
 class LapModel:
-    def __init__(self, stream_slots=STREAM_SLOTS):
+    def __init__(self, stream_slots=STREAM_SLOTS, fill_age_grant=False):
         self.stream_slots = stream_slots
+        self.fill_age_grant = fill_age_grant
         self.cycle = 0
         self.ring_cycle = 0
 
@@ -646,6 +647,11 @@ class LapModel:
         for bank, pipes in enumerate(candidates):
             if not pipes:
                 continue
+
+            # in the ECO revision an aged fill gives the bank to the next fill, and every probe on it loses
+            if self._fill_aged(bank):
+                events[PROBE_CONFLICTS] += len(pipes)
+                continue
             winner = next(p for p in order if p in pipes)
             stage[winner].granted = 1
             taken[bank] = 1
@@ -654,6 +660,10 @@ class LapModel:
             probe.agu_valid = lane(ins["agu_valid"], p, 1)
             probe.agu_addr = lane(ins["agu_addr"], p, 48)
         return stage, taken
+
+    def _fill_aged(self, bank):
+        return self.fill_age_grant and any(entry.state == RETURNED and entry.wait >= 4
+                                           for entry in self.banks[bank].entries)
 
     def _probe_p2(self):
         stage = [replace(probe) for probe in self.probe_p2]

@@ -87,8 +87,8 @@ class L1:
 
 
 class Driver:
-    def __init__(self, stream_slots=STREAM_SLOTS, l1=None):
-        self.model = LapModel(stream_slots)
+    def __init__(self, stream_slots=STREAM_SLOTS, l1=None, fill_age_grant=False):
+        self.model = LapModel(stream_slots, fill_age_grant)
         self.l1 = l1
         self.time = 0
         self.next_ring_edge = RING_OFFSET_PS

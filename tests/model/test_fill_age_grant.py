@@ -1,0 +1,216 @@
+import pytest
+
+from lap_driver import Driver, agus, probes, stores
+from lap_model import (
+    FILLS_DELAYED, FILLS_POISONED, FILLS_WRITTEN, PROBE_CONFLICTS, PROBES, REQUESTED, FillEntry, buffer_address,
+    buffer_location,
+)
+
+BANK = 5
+TARGETS = [buffer_address(BANK, row, 0x1234 + row) for row in (3, 40, 77)]
+FILLS = [buffer_address(BANK, 100 + entry, 0x5678 + entry) for entry in range(4)]
+MASK64 = (1 << 64) - 1
+
+
+def preload(driver, addr, data):
+    bank, row, tag = buffer_location(addr)
+    memory = driver.model.banks[bank]
+    memory.valid[row] = 1
+    memory.tag[row] = tag
+    memory.data[row] = data
+
+
+def fill_valid(driver, entry):
+    return driver.model.banks[BANK].valid[buffer_location(FILLS[entry])[1]]
+
+
+# three pipes probe words of the bank in cycles 0 to cycles-1 while fills return in the cycles given;
+# gives each cycle's outputs and which fill rows are valid at its end
+def hammered(age, returns, cycles, extra=None, preloaded=3):
+    driver = Driver(fill_age_grant=age)
+    driver.start()
+    for number, addr in enumerate(TARGETS[:preloaded]):
+        preload(driver, addr, 0x1111 * (number + 1))
+    for entry in returns.values():
+        driver.model.banks[BANK].entries[entry] = FillEntry(REQUESTED, FILLS[entry] >> 3)
+    first = driver.n
+    items = [(pipe, addr, 0, 3) for pipe, addr in enumerate(TARGETS)]
+    outputs = []
+    valid = []
+    for cycle in range(cycles + 5):
+        inputs = {}
+        if cycle < cycles:
+            inputs.update(probes(*items))
+        if 0 < cycle <= cycles:
+            inputs.update(agus(*[(pipe, addr) for pipe, addr in enumerate(TARGETS)]))
+        if cycle in returns:
+            entry = returns[cycle]
+            inputs.update(fill_rsp_valid=1, fill_rsp_id=(BANK << 2) | entry, fill_rsp_data=0xF000 + entry)
+        inputs.update((extra or {}).get(cycle, {}))
+        outputs.append(driver.cycle(**inputs))
+        valid.append([fill_valid(driver, entry) for entry in range(4)])
+    return driver, outputs, first, valid
+
+
+# the pipe with priority in the P1 cycle of a probe on the port in this cycle
+def winner(first, cycle):
+    return (first + cycle + 1) % 3
+
+
+def test_fill_takes_its_bank_after_four_cycles_of_waiting():
+    driver, outputs, first, valid = hammered(True, {0: 0}, 12)
+
+    # returned from cycle 2, passed over in cycles 2 to 5, written in cycle 6
+    assert [row[0] for row in valid[:8]] == [0, 0, 0, 0, 0, 0, 1, 1]
+    assert driver.model.banks[BANK].data[buffer_location(FILLS[0])[1]] == 0xF000
+    assert driver.model.banks[BANK].entries[0].state == "free"
+
+    # the three probes of cycle 5 (P1 in cycle 6) miss with zero data; the others follow the rotation
+    for cycle in range(12):
+        result = outputs[cycle + 4]
+        if cycle == 5:
+            assert (result["prb_hit"], result["prb_data"]) == (0, 0)
+        else:
+            pipe = winner(first, cycle)
+            assert result["prb_hit"] == 1 << pipe
+            assert (result["prb_data"] >> (64 * pipe)) & MASK64 == 0x1111 * (pipe + 1)
+
+    counters = driver.model.counters
+    assert counters[PROBES] == 36
+    assert counters[PROBE_CONFLICTS] == 11 * 2 + 3
+    assert (counters[FILLS_WRITTEN], counters[FILLS_DELAYED], counters[FILLS_POISONED]) == (1, 1, 0)
+
+
+def test_base_revision_keeps_the_fill_waiting_while_probes_take_the_bank():
+    driver, outputs, first, valid = hammered(False, {0: 0}, 12)
+
+    # the probes' last P1 is cycle 12, so the fill is first written in cycle 13
+    assert [row[0] for row in valid] == [0] * 13 + [1] * 4
+    for cycle in range(12):
+        assert outputs[cycle + 4]["prb_hit"] == 1 << winner(first, cycle)
+    counters = driver.model.counters
+    assert counters[PROBE_CONFLICTS] == 12 * 2
+    assert (counters[FILLS_WRITTEN], counters[FILLS_DELAYED]) == (1, 1)
+
+
+def test_lowest_numbered_returned_entry_goes_first_while_any_is_aged():
+    # entry 3 returns in cycle 0, entry 2 in 1 and entry 0 in 2: entry 3 ages in cycle 6, entry 2 in 7
+    driver, outputs, first, valid = hammered(True, {0: 3, 1: 2, 2: 0}, 12)
+    written = {entry: next(cycle for cycle, row in enumerate(valid) if row[entry]) for entry in (0, 2, 3)}
+    assert written == {0: 6, 2: 7, 3: 8}
+    for cycle in range(12):
+        expected = 0 if cycle in (5, 6, 7) else 1 << winner(first, cycle)
+        assert outputs[cycle + 4]["prb_hit"] == expected
+    counters = driver.model.counters
+    assert counters[PROBE_CONFLICTS] == 9 * 2 + 3 * 3
+    assert (counters[FILLS_WRITTEN], counters[FILLS_DELAYED]) == (3, 2)
+
+
+def test_a_younger_lower_entry_is_written_ahead_of_the_aged_one():
+    # entry 3 ages in cycle 6 while entry 1, returned a cycle later, has waited three: entry 1 goes first
+    driver, outputs, first, valid = hammered(True, {0: 3, 1: 1}, 12)
+    written = {entry: next(cycle for cycle, row in enumerate(valid) if row[entry]) for entry in (1, 3)}
+    assert written == {1: 6, 3: 7}
+    assert driver.model.counters[PROBE_CONFLICTS] == 10 * 2 + 2 * 3
+    assert (driver.model.counters[FILLS_WRITTEN], driver.model.counters[FILLS_DELAYED]) == (2, 1)
+
+
+def line_of(addr):
+    return addr >> 6
+
+
+@pytest.mark.parametrize("kind, cycle, valid_after, poisoned", [
+    ("store", 5, [0, 0, 0], 1),
+    ("store", 6, [1, 0, 0], 0),
+    ("invalidation", 5, [0, 0, 0], 1),
+    ("invalidation", 6, [1, 0, 0], 0),
+    ("flush", 5, [0, 0, 0], 1),
+])
+def test_store_or_invalidation_on_the_aged_fill(kind, cycle, valid_after, poisoned):
+    addr = FILLS[0]
+    extra = {
+        "store": stores((addr, 3)),
+        "invalidation": {"inv_valid": 1, "inv_addr": line_of(addr)},
+        "flush": {"inv_flush": 1},
+    }[kind]
+    driver, outputs, first, valid = hammered(True, {0: 0}, 12, extra={cycle: extra})
+    assert [row[0] for row in valid[6:9]] == valid_after
+    assert driver.model.banks[BANK].entries[0].state == "free"
+    counters = driver.model.counters
+
+    # the aged fill takes the bank in cycle 6 whether it is poisoned or not
+    assert outputs[9]["prb_hit"] == 0
+    assert (counters[FILLS_POISONED], counters[FILLS_WRITTEN], counters[FILLS_DELAYED]) == (poisoned, 1 - poisoned, 1)
+
+
+def test_core_reset_drops_a_waiting_fill_and_its_wait():
+    driver = Driver(fill_age_grant=True)
+    driver.start()
+    for number, addr in enumerate(TARGETS):
+        preload(driver, addr, number + 1)
+    driver.model.banks[BANK].entries[0] = FillEntry(REQUESTED, FILLS[0] >> 3)
+    items = [(pipe, addr, 0, 3) for pipe, addr in enumerate(TARGETS)]
+
+    # returned in cycle 0 and passed over in cycles 2 to 4; rst_n is low from cycle 3, so the core is in reset
+    # in cycles 5 to 8, while the fill has waited three cycles
+    for cycle in range(9):
+        inputs = probes(*items) if cycle < 5 else {}
+        if cycle == 0:
+            inputs.update(fill_rsp_valid=1, fill_rsp_id=BANK << 2, fill_rsp_data=0xF000)
+        if 3 <= cycle < 7:
+            inputs.update(rst_n=0)
+        if cycle == 5:
+            assert driver.model.core_in_reset
+            assert (driver.model.banks[BANK].entries[0].state, driver.model.banks[BANK].entries[0].wait) == ("returned", 3)
+        driver.cycle(**inputs)
+    assert driver.model.banks[BANK].entries[0].state == "free"
+    assert fill_valid(driver, 0) == 0
+    assert driver.model.counters[FILLS_WRITTEN] == driver.model.counters[FILLS_DELAYED] == 0
+
+    # cycle 9 is the first out of reset and samples fill_idle; a new return then waits four cycles of its own
+    assert not driver.model.core_in_reset
+    driver.cycle()
+    for number, addr in enumerate(TARGETS):
+        preload(driver, addr, number + 1)
+    driver.model.banks[BANK].entries[0] = FillEntry(REQUESTED, FILLS[0] >> 3)
+    valid = []
+    for cycle in range(9):
+        inputs = probes(*items)
+        if cycle == 0:
+            inputs.update(fill_rsp_valid=1, fill_rsp_id=BANK << 2, fill_rsp_data=0xF001)
+        driver.cycle(**inputs)
+        valid.append(fill_valid(driver, 0))
+    assert valid == [0, 0, 0, 0, 0, 0, 1, 1, 1]
+    assert (driver.model.counters[FILLS_WRITTEN], driver.model.counters[FILLS_DELAYED]) == (1, 1)
+
+
+def test_probe_with_a_clear_valid_bit_is_not_a_conflict_of_the_aged_fill():
+    # pipe 2's word is invalid, so pipe 2 never asks for the bank, in cycle 6 or any other
+    driver, outputs, first, valid = hammered(True, {0: 0}, 12, preloaded=2)
+    assert [row[0] for row in valid[:8]] == [0, 0, 0, 0, 0, 0, 1, 1]
+    assert all(outputs[cycle + 4]["prb_hit"] & 0b100 == 0 for cycle in range(12))
+    assert driver.model.counters[PROBE_CONFLICTS] == 11 + 2
+
+
+@pytest.mark.parametrize("returns", [{0: 0}, {0: 3, 1: 2, 2: 0}])
+def test_revisions_agree_while_no_fill_waits_four_cycles(returns):
+    # probes on the bank in every other cycle leave it idle often enough that no fill ages
+    traces = []
+    for age in (False, True):
+        driver = Driver(fill_age_grant=age)
+        driver.start()
+        for number, addr in enumerate(TARGETS):
+            preload(driver, addr, number + 1)
+        for entry in returns.values():
+            driver.model.banks[BANK].entries[entry] = FillEntry(REQUESTED, FILLS[entry] >> 3)
+        items = [(pipe, addr, 0, 3) for pipe, addr in enumerate(TARGETS)]
+        trace = []
+        for cycle in range(20):
+            inputs = probes(*items) if cycle % 2 == 0 else agus(*[(p, a) for p, a in enumerate(TARGETS)])
+            if cycle in returns:
+                entry = returns[cycle]
+                inputs.update(fill_rsp_valid=1, fill_rsp_id=(BANK << 2) | entry, fill_rsp_data=entry)
+            trace.append(driver.cycle(**inputs))
+        traces.append((trace, list(driver.model.counters), [fill_valid(driver, e) for e in range(4)]))
+    assert traces[0] == traces[1]
+    assert traces[0][1][FILLS_DELAYED] == 0
