@@ -9,6 +9,12 @@ the port during the n-th cycle after it.
 Buses pack lane 0 in the low bits. Addresses and PCs are 48-bit virtual byte
 addresses, a word is 8 bytes and a line is 64 bytes.
 
+The block ships in a base revision and a fill age grant revision (the
+specification's Fill age grant revision). Both have the same ports, registers
+and latencies. They differ only where a fill that has waited four cycles meets
+probes on its bank, and the rows below that name the fill age grant revision
+give its outcome.
+
 Ports
 -----
 
@@ -129,7 +135,8 @@ hold:
 - ``agu_valid[p]`` is high in cycle T+1 with ``agu_addr`` equal to ``prb_addr``;
 - the access lies in one word: ``prb_addr[2:0] + 2**prb_size <= 8``;
 - the probe's valid bit was set in its bank in cycle T+1 (P1), and the probe won
-  its bank's grant;
+  its bank's grant (in the fill age grant revision, no probe wins a bank in a
+  cycle in which the bank holds an aged fill entry);
 - in cycle T+2 the bank's tag macro holds ``prb_addr[47:13]`` on the row and the
   valid bit is still set.
 
@@ -152,12 +159,34 @@ Several probes on one bank in one cycle         Probes whose valid bit is clear 
                                                 the following pipe numbers. The losers miss and
                                                 count as probe bank conflicts.
 Two or three probes of one word                 As above: one can hit, the others miss.
-Probe and fill on one bank                      The probe takes the bank; the fill waits (base
-                                                revision) and counts its waiting cycles.
+Probe and fill on one bank                      The probe takes the bank; the fill waits and
+                                                counts its waiting cycles. In the base revision
+                                                this holds however long the fill waits.
+Probe and aged fill on one bank (fill age       A returned entry is aged once it has spent four
+grant revision)                                 cycles as a returned entry without a write,
+                                                whatever took the bank in them: from cycle R+6
+                                                for a return on the port in cycle R. In every
+                                                cycle in which a bank holds an aged entry, the
+                                                bank writes its lowest-numbered returned entry,
+                                                and every probe whose valid bit is set in that
+                                                bank in P1 loses the bank: ``prb_hit`` is low
+                                                and ``prb_data`` zero in cycle T+4, and the
+                                                probe counts in ``PROBES`` and
+                                                ``PROBE_CONFLICTS``. A probe whose valid bit is
+                                                clear misses and is not a conflict. Priority
+                                                in later cycles still follows the cycle number.
+Several returned entries of one bank, one or    The lowest-numbered returned entry is written
+more of them aged (fill age grant revision)     first, aged or not. The bank then writes one
+                                                entry a cycle, ahead of every probe, until no
+                                                aged entry is left, so a return without error
+                                                on the port in cycle R is written by cycle R+9.
 Probe and fill write of the same word           A fill written in cycle W sets the valid bit at
                                                 the end of W. A probe whose P1 is W or earlier
                                                 sees it clear and misses; from P1 = W+1 it can
-                                                hit.
+                                                hit. In the fill age grant revision a probe in
+                                                P1 in an aged write cycle W whose row's valid bit
+                                                is set for an older word loses the bank and
+                                                counts as a conflict.
 Store or invalidation and a valid word          The word's valid bit is cleared at the end of
                                                 cycle T+1. Probes in cycle T or later miss it.
 Store or invalidation and a fill entry          In cycle T+1 the entry is poisoned in every
@@ -173,6 +202,14 @@ Flush and any word or fill entry                At the end of cycle T+1 every va
                                                 every state, is poisoned. Fill entries
                                                 allocated from cycle T+1 on are written
                                                 normally.
+Store, invalidation or flush and an aged        As for any write cycle W: one on the port in
+fill's write cycle W (fill age grant            cycle W-1 is compared in W, so the word is
+revision)                                       written with its valid bit clear and counts in
+                                                ``FILLS_POISONED`` and ``FILLS_DELAYED``; one on
+                                                the port in W lets the write set the valid bit
+                                                and clears it at the end of W+1. Either way the
+                                                fill takes the bank in W and the probes in P1 in
+                                                W lose it.
 Two stores on one word in one cycle             Both clear it; the order is free.
 Store crossing a word boundary                  Both words are cleared.
 Two retiring lanes on one table entry           Merged: one read-modify-write applies lane 0,
@@ -197,6 +234,12 @@ Two retiring lanes of one PC that a slot holds  The slot sees only their differe
                                                 address less lane 0's.
 Re-anchor with fills in flight                  Fills already requested complete and are written
                                                 normally; they may never be probed.
+Core reset while a fill waits for its bank      The entry is freed at the end of the first
+                                                cycle in reset, its word is never made valid
+                                                and no counter counts it. In the fill age grant
+                                                revision its waiting is forgotten: after the
+                                                reset an entry is aged only from cycle R+6 of a
+                                                return of its own in cycle R.
 Fill return during or after a core reset        Dropped until ``fill_idle`` is seen high after
                                                 the reset; ``fill_rsp_ready`` is low in reset.
 Rename, probe, retire, store or invalidation    Ignored (no prediction, no hit, no training,
@@ -242,9 +285,10 @@ In the first cycle out of a core reset a rename gives no prediction
 valid bit is clear), a retiring load is ignored (the sweep runs for 128
 cycles), a store, invalidation or flush is taken and clears nothing that is valid,
 ``fill_rsp_ready`` is high and a return is dropped unless ``fill_idle`` was high
-in an earlier cycle out of reset. In the first ring cycle out of a ring reset a
-packet is taken and forwarded, and a read returns the register's default or a
-counter copy of zero.
+in an earlier cycle out of reset. No fill entry is aged in that cycle, in
+either revision. In the first ring cycle out of a ring reset a packet is taken
+and forwarded, and a read returns the register's default or a counter copy of
+zero.
 
 Configuration ring
 ------------------
@@ -285,7 +329,9 @@ Number  Name                   Bits    Default   Meaning
                                                  0 never releases
 0x10    ``PROBES``             31:0    0         valid probes taken
 0x11    ``PROBE_HITS``         31:0    0         probes answered with ``prb_hit``
-0x12    ``PROBE_CONFLICTS``    31:0    0         probes lost to a bank conflict
+0x12    ``PROBE_CONFLICTS``    31:0    0         probes lost to a bank conflict, including
+                                                 probes that lose their bank to an aged fill
+                                                 in the fill age grant revision
 0x13    ``PREDICTIONS``        31:0    0         predictions sent on ``ren_pred_valid``
 0x14    ``FILL_REQUESTS``      31:0    0         fill requests transferred
 0x15    ``FILLS_WRITTEN``      31:0    0         fills written with the valid bit set

@@ -417,7 +417,8 @@ out of core reset as 0, pipe n mod 3 has the highest priority, then the next
 pipe numbers in order. A probe on the port in cycle T is therefore granted with
 pipe (T+1) mod 3 first. Probes that lose are lost to the bank conflict and miss.
 In the base revision a fill write takes the bank only in a cycle that no probe
-takes it.
+takes it. The fill age grant revision below lets a fill that has waited four
+cycles take it first.
 
 Fill entries
 ~~~~~~~~~~~~
@@ -472,6 +473,95 @@ predictions, which the AGU check confirms.
 
 Because a probe reads its valid bit again in P2, a probe in cycle P sees every
 store, invalidation and flush in cycle P or earlier.
+
+Fill age grant revision
+-----------------------
+
+The block ships in two revisions. In the base revision, described above, fills
+always yield to probes. In the fill age grant revision, the functional ECO taken
+after netlist freeze, a fill that has waited four cycles takes its bank ahead of
+probes, so that the time a word spends in a fill entry stays bounded under any
+probe traffic. The revision is made from the frozen ``rtl/`` by the patch
+``eco/fill_age_grant.patch``, which ``make eco-rtl`` applies to a copy in
+``build/eco/rtl``. In that copy ``kanjira_lap`` and every ``lap_bank`` take the
+parameter ``FILL_AGE_GRANT``: 1, the default, gives the ECO revision and 0 gives
+the base revision exactly. Ports, ring registers, counters, fill entries, wait
+counters and every latency of this specification are the same in both.
+
+Aged entries
+~~~~~~~~~~~~
+
+A fill entry is aged in a cycle in which it is returned and its wait counter
+holds 4 or more, that is, once it has spent four cycles as a returned entry
+without a write. Cycles in which a probe takes the bank and cycles in which
+another entry of the bank is written both count. The port cycles of this and of
+the bound below are given in ``interface.rst``.
+
+In every cycle in which a bank holds at least one aged entry, that cycle is the
+bank's write cycle, whatever the probes ask for:
+
+- the bank writes its next fill, chosen as in the base revision: the
+  lowest-numbered returned entry. That is the lowest-numbered aged entry, unless
+  a lower-numbered entry returned later and is not yet aged, in which case the
+  younger entry is written first;
+- the bank grants no probe. Every probe whose valid bit is set in this bank in
+  P1 loses the bank, exactly as a probe loses a conflict to another pipe;
+- the grant priority is unchanged, because it follows the cycle number alone:
+  pipe n mod 3 comes first in P1 cycle n, whether or not a fill took the bank in
+  an earlier cycle.
+
+Because an aged entry keeps its bank until it is written, and a bank writes one
+entry a cycle, an aged entry is written within three cycles, after the at most
+three lower-numbered returned entries. None of those can return again in that
+time, since a written entry is free only from the cycle after its write and
+passes through allocation, the request port and the return port before it is
+returned again. Every fill is therefore written after at most seven cycles of
+waiting, unless a core reset drops it first.
+
+A poisoned entry ages and takes the bank like any other, and its write clears
+the row's valid bit. Stores, invalidations and flushes poison and clear exactly
+as in the base revision, with the aged write cycle as the write cycle: a match
+in it, from a store, invalidation or flush on the port in the cycle before,
+forces the written valid bit to zero, and one on the port in the write cycle
+itself clears the word at the end of the next cycle.
+
+A core reset frees every fill entry at the end of its first cycle in reset, so
+a waiting fill, aged or not, is dropped and never written valid. In that first
+cycle the bank still acts on its old state and may write the macros, but every
+valid bit is cleared at the end of the cycle, so the write cannot be seen. The
+wait counters are not reset. An entry's counter restarts at 0 when its next
+return is loaded, so after a reset no entry is aged before four cycles as a
+returned entry of its own.
+
+Counters and workload figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A probe that loses its bank to an aged entry counts in ``PROBES`` and in
+``PROBE_CONFLICTS``, because the bank, which serves one probe or one fill write a
+cycle, is the resource it lost. The fill written counts in ``FILLS_WRITTEN`` or
+``FILLS_POISONED`` as in the base revision, and in ``FILLS_DELAYED`` when its
+own wait counter was 4 or more, so an aged entry's write counts as delayed and a
+younger, lower-numbered entry written ahead of it does not.
+
+The workload bench prints the same figures in both revisions with the same
+meaning. ``probes_per_kcycle`` and ``fills_per_kcycle`` count transfers at the
+ports and ``trains_per_kcycle`` counts table updates, none of which the grant
+changes. ``drops_other`` counts probes and retiring loads that the counters do
+not account for, together with retiring loads not trained. A probe lost to an
+aged fill is accounted for as a bank conflict, so it adds nothing to
+``drops_other``, which stays at 0.
+
+Grant logic
+~~~~~~~~~~~
+
+The change is confined to the grant beside each bank's macro pins. The bank
+ANDs each entry's returned flag with bit 2 of its wait counter and ORs the four
+results, and that signal masks the three probe grants and forces the fill write
+of the candidate that the base revision already holds in a register. No flop, clock
+gate or scan cell is added, and the path starts at flops, well ahead of the
+valid read that sets the timing of the grant. Yosys maps the added logic to
+about eight ASAP7 cells a bank, 64 for the block, within the 300 cells that the
+ECO may add or move.
 
 Training
 --------
