@@ -48,6 +48,7 @@ signoff: $(BUILD)/$(TOP)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
 
 include flow/flow.mk
+include flow/views.mk
 include flow/dft.mk
 include model/model.mk
 
