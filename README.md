@@ -116,9 +116,11 @@ Open:
 | `make grt-probe` | a floorplan's trial global route on the placed database, with overflow by 20 um tile |
 | `make eco` | timing repair on the routed database (not yet in the chain) |
 | `make signoff` | the whole sign-off run on the routed block |
+| `make views` | the hand-off views into `build/views/` from the final database as it stands (abstract, Liberty at SS, TT and FF, netlist, SPEF, GDS, both SDC files and the pin order), each checked against the database; outside CI, as it needs a routed database |
+| `make views-cases` | each view damaged in one way, and its check seen to fail |
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7
-platform (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, `rumur`, Python 3 with pytest.
+platform (`$FLOW_HOME`), OpenSTA (`sta`, for the views' timing check), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, `rumur`, Python 3 with pytest.
 
 ## Layout
 
