@@ -648,8 +648,8 @@ class LapModel:
             if not pipes:
                 continue
 
-            # in the ECO revision an aged fill gives the bank to the next fill, and every probe on it loses
-            if self._fill_aged(bank):
+            # in the ECO revision an aged fill takes the bank, and every probe on it loses
+            if self._aged_entry(bank) is not None:
                 events[PROBE_CONFLICTS] += len(pipes)
                 continue
             winner = next(p for p in order if p in pipes)
@@ -661,9 +661,11 @@ class LapModel:
             probe.agu_addr = lane(ins["agu_addr"], p, 48)
         return stage, taken
 
-    def _fill_aged(self, bank):
-        return self.fill_age_grant and any(entry.state == RETURNED and entry.wait >= 4
-                                           for entry in self.banks[bank].entries)
+    def _aged_entry(self, bank):
+        if not self.fill_age_grant:
+            return None
+        return next((e for e, entry in enumerate(self.banks[bank].entries)
+                     if entry.state == RETURNED and entry.wait >= 4), None)
 
     def _probe_p2(self):
         stage = [replace(probe) for probe in self.probe_p2]
@@ -1074,7 +1076,9 @@ class LapModel:
             sets = {}
             writer = None
             if not taken[b]:
-                writer = next((e for e, entry in enumerate(bank.entries) if entry.state == RETURNED), None)
+                writer = self._aged_entry(b)
+                if writer is None:
+                    writer = next((e for e, entry in enumerate(bank.entries) if entry.state == RETURNED), None)
             if writer is not None:
                 entry = bank.entries[writer]
                 _, row, tag = buffer_location(entry.word << 3)

@@ -1,3 +1,5 @@
+import random
+
 import pytest
 
 from lap_driver import Driver, agus, probes, stores
@@ -93,26 +95,88 @@ def test_base_revision_keeps_the_fill_waiting_while_probes_take_the_bank():
     assert (counters[FILLS_WRITTEN], counters[FILLS_DELAYED]) == (1, 1)
 
 
-def test_lowest_numbered_returned_entry_goes_first_while_any_is_aged():
-    # entry 3 returns in cycle 0, entry 2 in 1 and entry 0 in 2: entry 3 ages in cycle 6, entry 2 in 7
-    driver, outputs, first, valid = hammered(True, {0: 3, 1: 2, 2: 0}, 12)
-    written = {entry: next(cycle for cycle, row in enumerate(valid) if row[entry]) for entry in (0, 2, 3)}
-    assert written == {0: 6, 2: 7, 3: 8}
-    for cycle in range(12):
-        expected = 0 if cycle in (5, 6, 7) else 1 << winner(first, cycle)
+def written_cycles(valid, entries):
+    return {entry: next(cycle for cycle, row in enumerate(valid) if row[entry]) for entry in entries}
+
+
+def test_aged_entry_goes_ahead_of_lower_numbered_returned_entries():
+    # entry 2 returns in cycle 0, entry 1 in 3 and entry 0 in 5: each is written in its own aging cycle, and the
+    # probes lose the bank only then
+    driver, outputs, first, valid = hammered(True, {0: 2, 3: 1, 5: 0}, 14)
+    assert written_cycles(valid, (0, 1, 2)) == {2: 6, 1: 9, 0: 11}
+    for cycle in range(14):
+        expected = 0 if cycle in (5, 8, 10) else 1 << winner(first, cycle)
         assert outputs[cycle + 4]["prb_hit"] == expected
     counters = driver.model.counters
-    assert counters[PROBE_CONFLICTS] == 9 * 2 + 3 * 3
-    assert (counters[FILLS_WRITTEN], counters[FILLS_DELAYED]) == (3, 2)
+    assert counters[PROBE_CONFLICTS] == 11 * 2 + 3 * 3
+    assert (counters[FILLS_WRITTEN], counters[FILLS_DELAYED]) == (3, 3)
 
 
-def test_a_younger_lower_entry_is_written_ahead_of_the_aged_one():
-    # entry 3 ages in cycle 6 while entry 1, returned a cycle later, has waited three: entry 1 goes first
-    driver, outputs, first, valid = hammered(True, {0: 3, 1: 1}, 12)
-    written = {entry: next(cycle for cycle, row in enumerate(valid) if row[entry]) for entry in (1, 3)}
-    assert written == {1: 6, 3: 7}
-    assert driver.model.counters[PROBE_CONFLICTS] == 10 * 2 + 2 * 3
-    assert (driver.model.counters[FILLS_WRITTEN], driver.model.counters[FILLS_DELAYED]) == (2, 1)
+def test_worst_return_order_leaves_no_fill_waiting_past_four_cycles():
+    # entries 3, 2, 1 and 0 return in cycles 0 to 3, the order in which the lowest-numbered rule waits longest
+    driver, outputs, first, valid = hammered(True, {0: 3, 1: 2, 2: 1, 3: 0}, 12)
+    assert written_cycles(valid, range(4)) == {3: 6, 2: 7, 1: 8, 0: 9}
+    for cycle in range(12):
+        expected = 0 if 5 <= cycle <= 8 else 1 << winner(first, cycle)
+        assert outputs[cycle + 4]["prb_hit"] == expected
+    counters = driver.model.counters
+    assert counters[PROBE_CONFLICTS] == 8 * 2 + 4 * 3
+    assert (counters[FILLS_WRITTEN], counters[FILLS_DELAYED]) == (4, 4)
+
+
+# random probes on valid and invalid rows of the bank while its entries return at random; gives the wait of every
+# fill written and the number of probes in P1 that found their valid bit set in the bank in its write cycle
+def random_writes(age, cycles=2000, seed=5):
+    generator = random.Random(seed)
+    driver = Driver(fill_age_grant=age)
+    driver.start()
+    for number, addr in enumerate(TARGETS[:2]):
+        preload(driver, addr, number + 1)
+    bank = driver.model.banks[BANK]
+    words = TARGETS + FILLS
+    sent = None
+    writes = []
+    for cycle in range(cycles):
+        for entry in range(4):
+            if bank.entries[entry].state == "free":
+                bank.entries[entry] = FillEntry(REQUESTED, FILLS[entry] >> 3)
+        inputs = {}
+        items = [(pipe, generator.choice(words), 0, 3) for pipe in range(3) if generator.random() < 0.6]
+        if items:
+            inputs.update(probes(*items))
+        waiting = [entry for entry in range(4) if bank.entries[entry].state == REQUESTED and entry != sent]
+        sent = None
+        if waiting and generator.random() < 0.5:
+            sent = generator.choice(waiting)
+            inputs.update(fill_rsp_valid=1, fill_rsp_id=(BANK << 2) | sent, fill_rsp_data=cycle)
+
+        contending = 0
+        for probe in driver.model.probe_p1:
+            probe_bank, row, _ = buffer_location(probe.addr)
+            contending += probe.valid and probe_bank == BANK and bank.valid[row]
+        before = [(entry.state, entry.wait) for entry in bank.entries]
+        driver.cycle(**inputs)
+        for entry in range(4):
+            if before[entry][0] == "returned" and bank.entries[entry].state == "free":
+                writes.append((before[entry][1], contending))
+    return writes, driver.model.counters
+
+
+def test_no_unaged_fill_is_written_over_a_probe():
+    writes, counters = random_writes(True)
+    assert max(wait for wait, _ in writes) == 4
+    assert all(wait == 4 for wait, contending in writes if contending)
+    assert counters[FILLS_DELAYED] == sum(wait == 4 for wait, _ in writes)
+
+    # both kinds of write occur often
+    assert sum(1 for _, contending in writes if contending) > 400
+    assert sum(1 for wait, contending in writes if wait < 4 and not contending) > 50
+
+
+def test_base_revision_under_the_same_traffic_yields_every_write_to_probes():
+    writes, counters = random_writes(False)
+    assert all(contending == 0 for _, contending in writes)
+    assert max(wait for wait, _ in writes) == 7
 
 
 def line_of(addr):
