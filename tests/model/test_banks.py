@@ -202,7 +202,9 @@ def test_clear_of_another_word_in_the_write_cycle_beats_the_set():
     driver.cycle()
     assert driver.model.banks[BANK].valid[3] == 0
     assert driver.model.banks[BANK].entries[2].state == "free"
-    assert driver.model.counters[FILLS_POISONED] == 0
+
+    # the entry was not poisoned, so the write counts as written although the bit ends clear
+    assert (driver.model.counters[FILLS_WRITTEN], driver.model.counters[FILLS_POISONED]) == (1, 0)
 
 
 @pytest.mark.parametrize("with_line", [0, 1])
