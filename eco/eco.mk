@@ -27,3 +27,24 @@ $(ECO_BUILD)/rtl/applied: $(ECO_BUILD)/stamps/rtl
 eco-lint: $(ECO_BUILD)/rtl/applied
 	$(ECO_LINT) -GFILL_AGE_GRANT=0 $(ECO_RTL_FILES) $(ECO_MODELS)
 	$(ECO_LINT) -GFILL_AGE_GRANT=1 $(ECO_RTL_FILES) $(ECO_MODELS)
+
+# cells of the grant rewrite in one bank, mapped by yosys to the flow's RVT cells at SS
+# abc reads no compressed Liberty, so those libraries are unpacked into the build
+ECO_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_COST_BUILD := $(ECO_BUILD)/cost
+ECO_COST_LIBRARIES := $(patsubst %,$(ECO_COST_BUILD)/asap7sc7p5t_%.lib,AO_RVT_SS_nldm_211120 INVBUF_RVT_SS_nldm_220122 \
+  OA_RVT_SS_nldm_211120 SIMPLE_RVT_SS_nldm_211120) $(ECO_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+.PHONY: eco-cost
+
+$(ECO_COST_BUILD)/%.lib: $(ECO_NLDM)/%.lib.gz
+	mkdir -p $(@D)
+	zcat $< > $@
+
+eco-cost: $(ECO_BUILD)/rtl/applied $(ECO_COST_LIBRARIES)
+	for revision in 0 1; do \
+	  ECO_RTL=$(ECO_BUILD)/rtl FILL_AGE_GRANT=$$revision ECO_COST_BUILD=$(ECO_COST_BUILD) \
+	  ECO_COST_LIBRARIES="$(ECO_COST_LIBRARIES)" ECO_COST_MACRO=$(ECO_NLDM)/fakeram7_128x64.lib \
+	  ECO_COST_DONT_USE="$(FLOW_DONT_USE)" \
+	  yosys -q -l $(ECO_COST_BUILD)/cost_$$revision.log -c eco/cost.tcl || exit 1; \
+	done
