@@ -11,8 +11,8 @@ addresses, a word is 8 bytes and a line is 64 bytes.
 
 The block ships in a base revision and a fill age grant revision (the
 specification's Fill age grant revision). Both have the same ports, registers
-and latencies. They differ only where a fill that has waited four cycles meets
-probes on its bank, and the rows below that name the fill age grant revision
+and latencies. They differ only in a cycle in which a bank holds a fill that has
+waited four cycles, and the rows below that name the fill age grant revision
 give its outcome.
 
 Ports
@@ -167,19 +167,22 @@ grant revision)                                 cycles as a returned entry witho
                                                 whatever took the bank in them: from cycle R+6
                                                 for a return on the port in cycle R. In every
                                                 cycle in which a bank holds an aged entry, the
-                                                bank writes its lowest-numbered returned entry,
-                                                and every probe whose valid bit is set in that
-                                                bank in P1 loses the bank: ``prb_hit`` is low
-                                                and ``prb_data`` zero in cycle T+4, and the
-                                                probe counts in ``PROBES`` and
-                                                ``PROBE_CONFLICTS``. A probe whose valid bit is
-                                                clear misses and is not a conflict. Priority
-                                                in later cycles still follows the cycle number.
-Several returned entries of one bank, one or    The lowest-numbered returned entry is written
-more of them aged (fill age grant revision)     first, aged or not. The bank then writes one
-                                                entry a cycle, ahead of every probe, until no
-                                                aged entry is left, so a return without error
-                                                on the port in cycle R is written by cycle R+9.
+                                                bank writes that entry, and every probe whose
+                                                valid bit is set in that bank in P1 loses the
+                                                bank: ``prb_hit`` is low and ``prb_data`` zero
+                                                in cycle T+4, and the probe counts in
+                                                ``PROBES`` and ``PROBE_CONFLICTS``. A probe
+                                                whose valid bit is clear misses and is not a
+                                                conflict. Priority in later cycles still
+                                                follows the cycle number.
+Several returned entries of one bank, one of    The aged entry is written first, ahead of
+them aged (fill age grant revision)             lower-numbered returned entries and of every
+                                                probe. A bank holds at most one aged entry in a
+                                                cycle and writes it in that cycle, so a return
+                                                without error on the port in cycle R is written
+                                                by cycle R+6. Entries that are not aged are
+                                                written lowest-numbered first, in cycles that
+                                                no probe takes the bank.
 Probe and fill write of the same word           A fill written in cycle W sets the valid bit at
                                                 the end of W. A probe whose P1 is W or earlier
                                                 sees it clear and misses; from P1 = W+1 it can
@@ -334,9 +337,12 @@ Number  Name                   Bits    Default   Meaning
                                                  in the fill age grant revision
 0x13    ``PREDICTIONS``        31:0    0         predictions sent on ``ren_pred_valid``
 0x14    ``FILL_REQUESTS``      31:0    0         fill requests transferred
-0x15    ``FILLS_WRITTEN``      31:0    0         fills written with the valid bit set
+0x15    ``FILLS_WRITTEN``      31:0    0         fills written whose entry was not poisoned,
+                                                 even when a clear of another word on the row
+                                                 leaves the valid bit clear
 0x16    ``FILLS_POISONED``     31:0    0         fills written with the valid bit clear because
-                                                 a store, invalidation or flush matched
+                                                 a store, invalidation or flush poisoned the
+                                                 entry, in the write cycle or before
 0x17    ``FILL_ERRORS``        31:0    0         returns with ``fill_rsp_error``
 0x18    ``FILLS_DELAYED``      31:0    0         fills written after waiting four or more cycles
                                                  for their bank

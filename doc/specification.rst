@@ -446,9 +446,11 @@ write cycle.
 
 The write sets the row's valid bit and writes data and tag, unless the entry is
 poisoned, in which case the valid bit is cleared instead. Fill events count in
-the write cycle: a poisoned write counts as poisoned, any other as written (even
-when an unrelated clear of the row leaves the bit clear), and a write after four
-or more waiting cycles also counts as delayed.
+the write cycle. A write whose entry is poisoned, by its flag or by a match in
+the write cycle itself, counts in ``FILLS_POISONED``. Any other write counts in
+``FILLS_WRITTEN``, even when a clear of another word on the same row leaves the
+bit clear. A write after four or more waiting cycles also counts in
+``FILLS_DELAYED``.
 
 Stores and invalidations
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -497,26 +499,38 @@ without a write. Cycles in which a probe takes the bank and cycles in which
 another entry of the bank is written both count. The port cycles of this and of
 the bound below are given in ``interface.rst``.
 
-In every cycle in which a bank holds at least one aged entry, that cycle is the
-bank's write cycle, whatever the probes ask for:
+In a cycle in which a bank holds an aged entry, that cycle is the bank's write
+cycle, whatever the probes ask for:
 
-- the bank writes its next fill, chosen as in the base revision: the
-  lowest-numbered returned entry. That is the lowest-numbered aged entry, unless
-  a lower-numbered entry returned later and is not yet aged, in which case the
-  younger entry is written first;
+- the bank writes the aged entry, ahead of every lower-numbered returned entry;
 - the bank grants no probe. Every probe whose valid bit is set in this bank in
   P1 loses the bank, exactly as a probe loses a conflict to another pipe;
 - the grant priority is unchanged, because it follows the cycle number alone:
   pipe n mod 3 comes first in P1 cycle n, whether or not a fill took the bank in
   an earlier cycle.
 
-Because an aged entry keeps its bank until it is written, and a bank writes one
-entry a cycle, an aged entry is written within three cycles, after the at most
-three lower-numbered returned entries. None of those can return again in that
-time, since a written entry is free only from the cycle after its write and
-passes through allocation, the request port and the return port before it is
-returned again. Every fill is therefore written after at most seven cycles of
-waiting, unless a core reset drops it first.
+In every other cycle the bank writes as in the base revision: the
+lowest-numbered returned entry, and only in a cycle that no probe takes the
+bank. A fill that has waited fewer than four cycles is therefore never written
+while a probe with its valid bit set asks for the bank.
+
+The entry to write is chosen a cycle ahead and held in a register, as in the
+base revision. A returned entry whose wait counter holds 3 is ripe: it is aged
+in the next cycle unless it is written in this one. The register takes a ripe
+entry in preference to the lowest-numbered returned entry.
+
+Every fill is written after at most four cycles of waiting, unless a core reset
+drops it first. A bank loads at most one return a cycle, and the counters of its
+returned entries rise together, one a cycle, from 0 in each entry's first
+returned cycle, so no two returned entries hold the same count below 7. Suppose
+that in cycle C-1 no returned entry holds more than 4, and that an entry holding
+4 is the held one and is written. Every entry returned in cycle C then held 3 or
+less in cycle C-1, or is new and holds 0, so none holds more than 4 and at most
+one holds 4: the ripe entry of cycle C-1. The register took that entry at the
+end of cycle C-1, so it is written in cycle C, the cycle in which it is aged.
+The condition holds while a core reset leaves no entry returned, and therefore
+in every cycle after it. At most one entry of a bank is aged in a cycle, and it
+is always the held entry.
 
 A poisoned entry ages and takes the bank like any other, and its write clears
 the row's valid bit. Stores, invalidations and flushes poison and clear exactly
@@ -540,8 +554,8 @@ A probe that loses its bank to an aged entry counts in ``PROBES`` and in
 ``PROBE_CONFLICTS``, because the bank, which serves one probe or one fill write a
 cycle, is the resource it lost. The fill written counts in ``FILLS_WRITTEN`` or
 ``FILLS_POISONED`` as in the base revision, and in ``FILLS_DELAYED`` when its
-own wait counter was 4 or more, so an aged entry's write counts as delayed and a
-younger, lower-numbered entry written ahead of it does not.
+own wait counter was 4 or more. In this revision that is exactly the write of an
+aged entry, with its counter at 4.
 
 The workload bench prints the same figures in both revisions with the same
 meaning. ``probes_per_kcycle`` and ``fills_per_kcycle`` count transfers at the
@@ -554,14 +568,68 @@ aged fill is accounted for as a bank conflict, so it adds nothing to
 Grant logic
 ~~~~~~~~~~~
 
-The change is confined to the grant beside each bank's macro pins. The bank
-ANDs each entry's returned flag with bit 2 of its wait counter and ORs the four
-results, and that signal masks the three probe grants and forces the fill write
-of the candidate that the base revision already holds in a register. No flop, clock
-gate or scan cell is added, and the path starts at flops, well ahead of the
-valid read that sets the timing of the grant. Yosys maps the added logic to
-about eight ASAP7 cells a bank, 64 for the block, within the 300 cells that the
-ECO may add or move.
+The revision changes only the grant and the choice of the next fill beside each
+bank's macro pins, and adds no flop, clock gate or scan cell. The patch adds
+these signals to ``lap_bank``:
+
+==================  =============================================================
+Signal              Function
+==================  =============================================================
+``fill_aged``       some entry is returned (``loaded``) with bit 2 of its wait
+                    counter set
+``contend[p]``      ``prq_valid[p]`` and not ``fill_aged``, ANDed with the valid
+                    read of pipe p's row; replaces ``request`` in the grant and in
+                    ``fill_write``
+``ripe[e]``         entry e is returned with bits 1 and 0 of its wait counter set
+``held_pick``,      the next candidate for a cycle without and with a write: the
+``drained_pick``    ripe entry, unless it is the one being written, else the
+                    lowest-numbered returned entry as in the base revision
+==================  =============================================================
+
+``ripe`` reads bits 1 and 0 alone, because a returned entry's counter never
+passes 4 in this revision. The probe lost flags still take the unmasked
+``request``, so a probe that loses to an aged fill is reported as lost.
+
+The valid read arrives late in the cycle. The mask is applied to the port valid
+ahead of it, and the grant and ``fill_write`` are formed from ``contend``
+exactly as the base revision forms them from ``request``, so the path from the
+valid read to the macro row select, enable and write enable passes the same
+gates as in the base revision. ``fill_aged`` and ``ripe`` start at flops. The
+grant path of this revision has not been timed yet. Its slack is taken from the
+ECO's routed database.
+
+The added gates of a bank are placed in its ECO pocket (see Floorplan and
+clocking). These nets reach them:
+
+- the returned flags (``loaded``, four nets) and the wait counters (twelve nets)
+  of the fill entries, from the south band;
+- the held candidate (``fill_pick``, four nets) and the two lowest-entry picks of
+  the base revision (eight nets);
+- the probe valids (``prq_valid``, three nets) from the pipes' port registers,
+  and the three valid reads.
+
+The three ``contend`` nets leave the pocket for the grant logic, and the two
+candidates (eight nets) for the candidate register.
+
+``make eco-cost`` maps the logic of one bank with Yosys (``synth``, then ``abc``
+at 1,176 ps onto the ASAP7 RVT cells at SS, without the cells that the flow does
+not use). Each part is mapped as a module of its own:
+
+=========================================  =====  =========  ===========
+Part                                       Cells  Area       Eight banks
+=========================================  =====  =========  ===========
+grant and candidate cones, base revision   41     3.28 um2   328 cells
+grant and candidate cones, this revision   59     5.48 um2   472 cells
+logic added by this revision               25     2.49 um2   200 cells
+=========================================  =====  =========  ===========
+
+Rebuilding the cones whole would place 472 cells, more than the 300 that the
+ECO may add or move. The netlist change therefore keeps the cells of the base
+cones, adds the new logic beside them and reconnects the grant and
+``fill_write`` from ``request`` to ``contend``. That leaves 100 cells for
+buffers and for cells that timing repair resizes or moves. The added logic
+takes about a quarter of a pocket. The netlist change itself is counted by the
+ECO run.
 
 Training
 --------
@@ -740,8 +808,15 @@ Only the macro-facing logic of a bank (grant, address and write-data
 multiplexers, valid flops and their read multiplexer, tag compare, result
 register and hold buffers) is placed in the channel beside its macro pins,
 because the macros block M1 to M4 and every macro pin is on M4 at the macro's
-left edge. Buses cross the bank row over the macros on M5 to M7. A placement
-blockage beside each bank's grant logic keeps a pocket for the functional ECO.
+left edge. Buses cross the bank row over the macros on M5 to M7.
+
+A placement blockage beside each bank's grant logic keeps a pocket for the
+functional ECO. It spans six rows across the channel just above the address
+pins and stops four sites short of either side, where the end caps of the rows
+stand. The pocket is 6.318 um wide (the 6.75 um channel less eight sites of
+0.054 um) and 1.62 um high (six rows of 0.27 um), 10.24 um2. The 2.0 um halo is
+not a whole number of sites, so the pocket's edges lie 0.002 um off the site
+grid, and each of its rows holds 116 whole sites (10.15 um2 in all).
 
 Signal routing uses M1 to M7. M8 and M9 carry the power grid, fed at the
 block's M9 pins. The macros' M4 supply stripes are joined by M5 straps. Static

@@ -31,23 +31,26 @@ proc part_cells {selection} {
     yosys opt_clean
     set report $::env(ECO_COST_BUILD)/count.txt
     yosys tee -q -o $report select -count part/c:*
+    yosys tee -q -a $report stat -liberty [lindex $::libraries 0] {*}[concat {*}[lmap library [lrange $::libraries 1 end] {list -liberty $library}]] part
     set file [open $report]
     set text [read $file]
     close $file
-    if {![regexp {(\d+) objects} $text -> count] || $count == 0} {
+    if {![regexp {(\d+) objects} $text -> count] || $count == 0 || ![regexp {Chip area for module '\\part': ([0-9.]+)} $text -> area]} {
         error "eco cost: no cells counted in $report"
     }
-    return $count
+    return [list $count $area]
 }
 
 # grant and candidate cones, from flops, ports and the valid read to the grant, the fill write and both candidates
 # the return decode of the entries feeds them but is left out
-set cones [part_cells {w:grant w:fill_write %u w:held_pick %u w:drained_pick %u %cie*:-$bmux[A,S] t:$bmux %d w:fill_load %cie* %d}]
-puts "eco cost: FILL_AGE_GRANT=$revision, grant and candidate cones $cones cells a bank, [expr {8 * $cones}] for eight"
+lassign [part_cells {w:grant w:fill_write %u w:held_pick %u w:drained_pick %u %cie*:-$bmux[A,S] t:$bmux %d w:fill_load %cie* %d}] cells area
+puts [format "eco cost: FILL_AGE_GRANT=%d, grant and candidate cones %d cells (%.2f um2) a bank, %d for eight" \
+    $revision $cells $area [expr {8 * $cells}]]
 
 # the logic that the revision adds beside the base cones: the aged flag and request mask, the ripe flags and the
 # candidate multiplexers, up to the base's lowest-entry picks
 if {$revision != 0} {
-    set added [part_cells {w:contend w:held_pick %u w:drained_pick %u %cie*:-$bmux[A,S]:-$mux[A] t:$bmux %d}]
-    puts "eco cost: FILL_AGE_GRANT=$revision, added logic $added cells a bank, [expr {8 * $added}] for eight"
+    lassign [part_cells {w:contend w:held_pick %u w:drained_pick %u %cie*:-$bmux[A,S]:-$mux[A] t:$bmux %d}] cells area
+    puts [format "eco cost: FILL_AGE_GRANT=%d, added logic %d cells (%.2f um2) a bank, %d for eight" \
+        $revision $cells $area [expr {8 * $cells}]]
 }
