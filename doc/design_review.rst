@@ -185,3 +185,54 @@ C5    A node that forwards a spent hop      serious   Already specified: a node 
                                                                                               model nodes)
       repeat the access.                              other count lowered by one.
 ====  ====================================  ========  ======================================  ==========================
+
+Functional ECO
+--------------
+
+The fill age grant revision was reviewed against the requirements, the
+specification and the patch alone. The fixes below are in the patch, the
+specification and the model. The model tests are in ``tests/model``, and ECO
+bench stands for the top-level testbench run on the patched RTL, which has not
+been run yet. On the model before the fix, the random run of
+``test_no_unaged_fill_is_written_over_a_probe`` wrote 372 of its 896 fills
+unaged over probes, and the two other tests of E1 failed too.
+
+====  ====================================  ========  ======================================  ====================================================================
+ID    Failing case                          Severity  Fix                                     Covered by
+====  ====================================  ========  ======================================  ====================================================================
+E1    Entry 2 returns in cycle R, entry 1   serious   The held candidate register takes the   Python model tests
+      in R+3 and entry 0 in R+5, while                entry whose wait counter holds 3, so    ``test_aged_entry_goes_ahead_of_lower_numbered_returned_entries``,
+      three pipes probe the bank on valid             an aged entry is written in the cycle   ``test_worst_return_order_leaves_no_fill_waiting_past_four_cycles``,
+      rows every cycle. Entry 2 is aged in            in which it ages and an unaged fill     ``test_no_unaged_fill_is_written_over_a_probe``;
+      R+6, but the lowest-numbered rule               never takes a bank from a probe. No     ECO bench
+      writes entry 1 (wait 1) over the                flop is added.
+      probes, entry 0 (wait 0) at R+7 and
+      entry 2 only at R+8 (wait 6). With
+      entries 3, 2, 1 and 0 returning in R
+      to R+3, entry 3 waits 7.
+E2    A store on another word of the row    moderate  Both documents count in                 Python model test
+      in the write cycle of a fill that is            ``FILLS_WRITTEN`` every write whose     ``test_clear_of_another_word_in_the_write_cycle_beats_the_set``;
+      not poisoned. The interface counted             entry was not poisoned, which is what   ECO bench
+      the write in ``FILLS_WRITTEN`` only             the base RTL counts.
+      with the valid bit set, and the
+      specification counted it although
+      the bit ends clear.
+E3    The mask was ANDed into the grant     moderate  The mask is applied to the port valid   ECO layout run (grant path slack, not yet run);
+      after the valid read, and an OR was             ahead of the valid read (``contend``).  ECO bench
+      added to ``fill_write``, which                  Grant and ``fill_write`` keep the base
+      drives the macro row select and                 revision's gates after the valid read,
+      write enable, so the late path to               and the lost flags use the unmasked
+      the macro pins gained gates.                    request.
+E4    The stated bound let an aged entry    minor     The bound is restated for the new       Python model tests
+      wait behind up to three lower-                  rule: a bank loads one return a cycle,  ``test_worst_return_order_leaves_no_fill_waiting_past_four_cycles``,
+      numbered entries, seven cycles in               so at most one entry ages in a cycle,   ``test_no_unaged_fill_is_written_over_a_probe``;
+      all, and did not meet the four                  and it is the held entry, written at    ECO bench
+      cycles of the requirement.                      once. Every fill waits at most four
+                                                      cycles (written by R+6).
+E5    The ECO pocket beside each bank's     minor     The specification gives the pocket      ``make eco-cost``; ECO layout run
+      grant logic had no stated size,                 (6.318 by 1.62 um, 116 whole sites in   (not yet run); no model test
+      place for the new gates or list of              each of six rows), the added gates
+      the nets that reach them, so the                placed in it (25 cells, 2.49 um2 a
+      added cells could not be checked                bank) and the nets that reach them.
+      against it.
+====  ====================================  ========  ======================================  ====================================================================
