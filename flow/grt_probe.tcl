@@ -38,3 +38,6 @@ foreach entry [lrange $ranked 0 11] {
         [lindex $tile 1] [expr {[lindex $tile 1] + 20}] $overflow]
 }
 puts "probe: $total tracks of overflow in the congestion report"
+
+# the strip's profile on the placed database
+source [file join [file dirname [info script]] profile.tcl]
