@@ -44,7 +44,10 @@ puts "scan: $swapped flops swapped"
 # a single timing-driven pass late in the spreading keeps the run short, because each pass rebuffers every net
 remove_buffers
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
-global_placement -timing_driven -timing_driven_net_reweight_overflow {30} -routability_driven -density 0.62
+# a site of padding on each side of every cell keeps neighbouring M2 pin shapes apart: on r12's and r13's placements,
+# packed without padding, the router's largest class was the M2 end-of-line keep-out at the cells' pins
+global_placement -timing_driven -timing_driven_net_reweight_overflow {30} -routability_driven -density 0.62 \
+    -pad_left 1 -pad_right 1
 
 # scan chains
 # each flop is assigned to the clock it is reached by through gates and buffers
