@@ -8,10 +8,20 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+set_placement_padding -global -left 1 -right 1
 
 # clock wire estimate
 # the tree is routed on M4 to M7, where M5 has 19 ohm/um against the platform's default clock estimate of 51
 set_wire_rc -clock -layer M5
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
 
 # macro clock pins
 # the tree builder would put the SRAMs on a macro tree of their own, clocked well apart from their flops,
@@ -31,20 +41,79 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_pins] macro clock pins set aside"
 
+# clock gates at their leaves
+# each gate is cloned for every cluster of up to 24 of its flops, stands at the cluster's centre and drives it
+# alone, and the tree builder leaves the gated nets unbuffered: in r13 a gate feeding a subtree of its own was clocked
+# about 300 ps ahead of its flops, and the enable paths from those flops lost that time
+proc split_sinks {sinks limit} {
+    if {[llength $sinks] <= $limit} {
+        return [list $sinks]
+    }
+    set placed [lmap iterm $sinks {list $iterm {*}[pin_centre $iterm]}]
+    set xs [lmap entry $placed {lindex $entry 1}]
+    set ys [lmap entry $placed {lindex $entry 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lmap entry [lsort -integer -index $axis $placed] {lindex $entry 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set gated_nets {}
+set gates 0
+set clones 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    $inst swapMaster $gate_master
+    set groups [split_sinks $sinks 24]
+    lappend gated_nets [$output getName]
+    incr gates
+    for {set index 1} {$index < [llength $groups]} {incr index} {
+        set clone [odb::dbInst_create $block $gate_master "[$inst getName]_leaf_$index"]
+        foreach pin {CLK ENA SE} {
+            [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$output getName]_leaf_$index"]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach iterm [lindex $groups $index] {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lappend gated_nets [$net getName]
+        incr clones
+    }
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        set members [lindex $groups $index]
+        set x [expr {round([mean [lmap iterm $members {lindex [pin_centre $iterm] 0}]])}]
+        set y [expr {round([mean [lmap iterm $members {lindex [pin_centre $iterm] 1}]])}]
+        set gate [expr {$index == 0 ? $inst : [$block findInst "[$inst getName]_leaf_$index"]}]
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+    }
+}
+puts "cts: $gates clock gates, $clones clones added, each at up to 24 flops"
+set_cts_config -skip_nets $gated_nets
+
 # register tree
+# the trunk alone takes the double-spacing rule, since on all 2,164 clock nets it left overflow around the slots (r10)
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets -apply_ndr root_only
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
 # the tree's buffers are legalized before any latency is measured, so that the balancing below sees them where they stay
 detailed_placement
 estimate_parasitics -placement
-
-proc pin_centre {iterm} {
-    set box [$iterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 proc sta_pin {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -67,10 +136,6 @@ proc latency {pin} {
         return [list $clock [expr {[dict get $times $clock SS] * 1e12}]]
     }
     error "cts: no clock reaches [get_full_name $pin]"
-}
-
-proc mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
 # the clock defined on the port that drives a net

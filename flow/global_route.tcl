@@ -12,13 +12,15 @@ set reports $build/reports
 source [file join [file dirname [info script]] grt_layers.tcl]
 
 # clock wire rules
-# the tree builder gives its nets double spacing, and with 2,164 clock nets the router could not clear the overflow
-# around the slots' gated clocks: after 30 rounds it began to drop the rule one net at a time, ten rounds for each
+# the tree builder gives the trunk alone its double-spacing rule: with it on all 2,164 clock nets (r10) the router could
+# not clear the overflow around the slots' gated clocks, and after 30 rounds began to drop the rule one net at a time
+set rules 0
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
+        incr rules
     }
 }
+puts "grt: $rules clock nets keep the double-spacing rule"
 
 # global route
 # what overflow is left after ten rounds is reported and left to the detailed router
