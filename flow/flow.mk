@@ -13,6 +13,9 @@ FLOW_ORFS_RESULTS := $(FLOW_ORFS)/results/asap7/kanjira_lap/base
 FLOW_ORFS_ARGS := -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_ORFS) \
 	PROJECT_ROOT=$(CURDIR) RTL_FILES="$(abspath $(FLOW_RTL))" NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 FLOW_OPENROAD := BUILD_DIR=$(FLOW_BUILD) PROJECT_ROOT=$(CURDIR) FLOW_DONT_USE="$(FLOW_DONT_USE)" openroad -no_init -threads $(FLOW_THREADS) -exit
+# the detailed router runs at 6 threads: at 8, r13's router peaked at 47.8 GB on a machine of 47 GB and went to swap
+FLOW_ROUTE_THREADS := 6
+FLOW_ROUTER := $(subst -threads $(FLOW_THREADS),-threads $(FLOW_ROUTE_THREADS),$(FLOW_OPENROAD))
 
 .PHONY: synth floorplan pdn place cts grt-first grt route eco final gds grt-probe flow-ci flow-report check-slvt check-utilization check-floorplan flow-checks flow-cases flow-force
 
@@ -83,16 +86,17 @@ $(FLOW_BUILD)/6_grt.odb: $(FLOW_BUILD)/stamps/grt
 	set -o pipefail; $(FLOW_OPENROAD) flow/grt_repair.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_grt.log | grep '^grt:'
 
 $(FLOW_BUILD)/stamps/route: $(FLOW_BUILD)/6_grt.odb flow-force
-	$(call flow_stamp,$(FLOW_BUILD)/6_grt.odb flow/setup.tcl flow/route.tcl,passes $(FLOW_ROUTE_PASSES))
+	$(call flow_stamp,$(FLOW_BUILD)/6_grt.odb flow/setup.tcl flow/route.tcl,passes $(FLOW_ROUTE_PASSES) threads $(FLOW_ROUTE_THREADS))
 $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/stamps/route
-	set -o pipefail; FLOW_ROUTE_PASSES=$(FLOW_ROUTE_PASSES) $(FLOW_OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/7_route.log | grep '^route:'
+	set -o pipefail; FLOW_ROUTE_PASSES=$(FLOW_ROUTE_PASSES) $(FLOW_ROUTER) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/7_route.log | grep '^route:'
 
 # timing repair on the routed database, with the nets on new and resized cells routed again
-# not yet in the chain: the final stage still reads 7_route.odb until this stage has run on a routed database
+# not in the chain: the final stage reads 7_route.odb, since this stage stops in its repair on a routed database
+# (RSZ-0074 after a fresh global route of the routed block, a segmentation fault on extracted parasitics)
 $(FLOW_BUILD)/stamps/eco: $(FLOW_BUILD)/7_route.odb flow-force
 	$(call flow_stamp,$(FLOW_BUILD)/7_route.odb flow/setup.tcl flow/eco.tcl constraints/kanjira_lap.func.sdc)
 $(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/stamps/eco
-	set -o pipefail; $(FLOW_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/7_eco.log | grep '^eco:'
+	set -o pipefail; $(FLOW_ROUTER) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/7_eco.log | grep '^eco:'
 
 $(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/7_route.odb flow-force
 	$(call flow_stamp,$(FLOW_BUILD)/7_route.odb flow/setup.tcl flow/final.tcl)
@@ -107,8 +111,13 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/stamps/gds
 	  -r flow/gds.py 2>&1 | tee $(FLOW_BUILD)/logs/6_gds.log | grep '^gds:'
 
 # a floorplan's trial global route on the placed database, with overflow by tile
+# route wire over half-perimeter wire is read from the router's total and the profile's sum
 grt-probe: $(FLOW_BUILD)/4_place.odb
-	set -o pipefail; $(FLOW_OPENROAD) flow/grt_probe.tcl 2>&1 | tee $(FLOW_BUILD)/logs/4_probe.log | grep '^probe:'
+	set -o pipefail; $(FLOW_OPENROAD) flow/grt_probe.tcl 2>&1 | tee $(FLOW_BUILD)/logs/4_probe.log | grep '^probe:\|^profile:'
+	@route=$$(sed -n 's/.*GRT-0018\] Total wirelength: \([0-9.]*\) um.*/\1/p' $(FLOW_BUILD)/logs/4_probe.log | tail -1); \
+	hpwl=$$(sed -n 's/^profile: half-perimeter wire \([0-9.]*\) um$$/\1/p' $(FLOW_BUILD)/logs/4_probe.log); \
+	test -n "$$route" -a -n "$$hpwl" || { echo "probe: route or half-perimeter wire missing from the log"; exit 1; }; \
+	awk -v route=$$route -v hpwl=$$hpwl 'BEGIN { printf "probe: route wire %d um over half-perimeter wire %d um: %.2f\n", route, hpwl, route / hpwl }'
 
 # ci gate on the globally placed design
 flow-ci: $(FLOW_BUILD)/4_1_global.odb

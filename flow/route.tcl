@@ -6,13 +6,11 @@ set reports $build/reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # fill
-# filler and decap cells go in ahead of the router, which then sees the decap cells' M1 shapes
+# filler cells go in ahead of the router, and no decap: a decap cell's M1 shapes stand in the gaps beside the pins
+# that the router must reach, while the static drop check takes no credit for its capacitance
 # every flavor's fill is offered, because a gap takes the implant of the cells beside it
 set fill {}
 foreach vt {L R SL} {
-    foreach size {10 6 4 2 1} {
-        lappend fill DECAPx${size}_ASAP7_75t_$vt
-    }
     lappend fill FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 filler_placement $fill
