@@ -40,16 +40,27 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# fill leaves room for new and resized cells, and the global route is kept for incremental use
+# repair on a global route of the routed block
+# the resizer takes no extracted parasitics in this release: repair_timing after read_spef, and after
+# est::set_parasitics_src detailed_routing, ends in a segmentation fault, and with placement estimates added it
+# stops with EST-0104 (inconsistent parasitics state); so the block is routed globally again, the repairs are made on
+# that route's parasitics, and the extracted parasitics judge the result. On r13's routed block this global route
+# leaves nets whose routes miss a pin, and repair_design stops with RSZ-0074, so the stage is not yet in the chain
 remove_fillers
+source [file join [file dirname [info script]] grt_layers.tcl]
+pin_access
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/7_eco_congestion_before.rpt
+estimate_parasitics -global_routing
+report_slack "on the global route"
 global_route -start_incremental
 
 # setup repair is capped as at the earlier stages, and the hold buffers are freed for hold repair alone
+repair_design
 repair_timing -setup -max_iterations 300 -verbose
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 5 -verbose
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-report_slack "after repair (new nets estimated)"
+report_slack "after repair on the global route"
 
 # unchanged cells hold their places while the new and resized ones are legalized
 set changed {}
@@ -66,6 +77,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: [llength $changed] new or resized cells"
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
@@ -96,9 +108,6 @@ global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.
 # fill goes back ahead of the router, as at the route stage
 set fill {}
 foreach vt {L R SL} {
-    foreach size {10 6 4 2 1} {
-        lappend fill DECAPx${size}_ASAP7_75t_$vt
-    }
     lappend fill FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 filler_placement $fill
@@ -106,6 +115,8 @@ global_connect
 check_placement -verbose
 
 detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
+extracted 7_eco_after
+report_slack after
 
 puts "eco: [llength [$block getInsts]] instances"
 write_db $build/7_eco.odb
