@@ -52,6 +52,22 @@ if {$stage ne "4_place"} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
 }
 
+# insertion delay
+# rising clock arrival at every register clock pin at the slow corner, midway between early and late
+set insertion {}
+if {$stage ne "4_place"} {
+    sta::worst_slack_cmd max
+    foreach pin [all_registers -clock_pins] {
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        dict for {clock corners} $times {
+            dict lappend insertion $clock [expr {[dict get $corners SS] * 1e12}]
+        }
+    }
+    if {[dict size $insertion] == 0} {
+        error "report: no clock arrival at any register"
+    }
+}
+
 # violations by the top-level blocks they start and end in
 set groups {}
 foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
@@ -112,6 +128,12 @@ if {$stage eq "4_place"} {
         puts $summary [format "%s wns %.1f ps, tns %.1f ps (%s, 5%% derates, %s parasitics, propagated clocks)" \
             [expr {$side eq "max" ? "setup" : "hold"}] $wns $tns $corner $source]
     }
+}
+
+dict for {clock values} $insertion {
+    puts $summary [format "insertion delay %s %.1f to %.1f ps, mean %.1f ps over %d clock pins (SS)" $clock \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+        [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] [llength $values]]
 }
 
 # global route overflow, from the stage's own log
