@@ -32,6 +32,13 @@ module kanjira_lap_tb;
   localparam int MAX_SLOTS = 24;
   localparam longint STORE_REGION = 64'h0000_7F00_0000_0000;
 
+  // revision under test
+`ifdef REVISION_FILL_AGE_GRANT
+  localparam bit FILL_AGE_REVISION = 1'b1;
+`else
+  localparam bit FILL_AGE_REVISION = 1'b0;
+`endif
+
   // ports
   logic         clk;
   logic         rst_n;
@@ -498,6 +505,31 @@ module kanjira_lap_tb;
         shadow[bank][row].maybe = 1'b0;
       end
     end
+  endfunction
+
+  // in the fill age grant revision a bank grants no probe while it holds an aged entry, which a return in
+  // cycle R can be from P1 = R+6 until its write, by R+9. Every P1 cycle from R+2 on that no probe takes
+  // writes one returned entry of the bank.
+  typedef struct {
+    int     at;
+    longint quiet;
+  } return_t;
+
+  return_t bank_returns [8][$];
+
+  function automatic bit aged_fill_possible(int bank, int p1_cycle);
+    int returned;
+    if (!FILL_AGE_REVISION) return 1'b0;
+    while (bank_returns[bank].size() > 0 && bank_returns[bank][0].at + 20 < p1_cycle) void'(bank_returns[bank].pop_front());
+    foreach (bank_returns[bank][k]) begin
+      if (p1_cycle < bank_returns[bank][k].at + 6 || p1_cycle > bank_returns[bank][k].at + 9) continue;
+      returned = 0;
+      foreach (bank_returns[bank][other]) returned += bank_returns[bank][other].at >= bank_returns[bank][k].at - 7;
+
+      // the quiet cycles since the return may include R+1, in which the entry is not yet returned
+      if (bank_quiet[bank] - bank_returns[bank][k].quiet - 1 < returned) return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   function automatic int find_certain(int bank, int avoid_row);
@@ -1071,7 +1103,7 @@ module kanjira_lap_tb;
       end
       if (!agu_next_valid[pipe] || agu_next_addr[pipe] != entry.addr || !one_word(entry.addr, entry.size)) begin
         entry.want = 2;
-      end else if (others == 0 && certain(entry.addr[47:3])) begin
+      end else if (others == 0 && certain(entry.addr[47:3]) && !aged_fill_possible(word_bank(entry.addr[47:3]), at + 1)) begin
         entry.want = 1;
       end else begin
         entry.want = 0;
@@ -1191,6 +1223,7 @@ module kanjira_lap_tb;
         end else begin
           n_fill_ok++;
           shadow_fill(word, at, l1.accepted[id]);
+          if (FILL_AGE_REVISION) bank_returns[word_bank(word)].push_back('{at, bank_quiet[word_bank(word)]});
         end
       end else begin
         n_dropped++;
@@ -2296,7 +2329,9 @@ module kanjira_lap_tb;
       tick();
       l1.release_one(id, cycle);
       for (int k = 0; k < 10; k++) begin
-        stage_probe(2, {blocker, 3'b000}, 3, tag, 1'b1, {blocker, 3'b000}, 3);
+        // in the fill age grant revision the poisoned fill ages and takes the bank in P1 = R+6
+        if (FILL_AGE_REVISION) stage_probe(2, {blocker, 3'b000}, 3, tag, 1'b1, {blocker, 3'b000}, k == 5 ? 2 : 1);
+        else stage_probe(2, {blocker, 3'b000}, 3, tag, 1'b1, {blocker, 3'b000}, 3);
         if (k == 4) stage_store(0, {word, 3'b000}, 3);
         tick();
       end
@@ -2635,6 +2670,12 @@ module kanjira_lap_tb;
       release_at = cycle + 2;
       for (int k = 0; k < 14; k++) begin
         if (cycle == release_at) l1.release_one(id, cycle);
+
+        // in the fill age grant revision the fill takes the bank in W = R+6 and the blocker loses it there
+        if (FILL_AGE_REVISION && cycle == release_at + 5) begin
+          stage_probe(1, {blocker, 3'b000}, 3, tag, 1'b1, {blocker, 3'b000}, 2);
+          break;
+        end
         stage_probe(1, {blocker, 3'b000}, 3, tag, 1'b1, {blocker, 3'b000}, 1);
         tick();
       end
@@ -4775,6 +4816,8 @@ module kanjira_lap_tb;
     drive();
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (FILL_AGE_REVISION) $display("revision: fill age grant");
+    else $display("revision: base");
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random_seed(seed * 1000003 + longint'(test_name.len()));
     l1 = new();
