@@ -2797,6 +2797,8 @@ module kanjira_lap_tb;
     if (delta(C_FILLS_DELAYED) != delayed) fail($sformatf("FILLS_DELAYED rose by %0d, expected %0d for the fills held out four cycles or more", delta(C_FILLS_DELAYED), delayed));
   endtask
 
+`include "kanjira_lap_tb_fill_age.svh"
+
   function automatic int index_of_word(int sid, logic [44:0] word);
     for (int index = stream_ren[sid] - 128; index <= stream_ren[sid] + 16; index++) begin
       if (element_word(sid, index) == word) return index;
@@ -4830,7 +4832,10 @@ module kanjira_lap_tb;
       "ring": test_ring();
       "resets": test_resets();
       "races": test_races();
-      "conflicts": test_conflicts();
+      "conflicts": begin
+        test_conflicts();
+        test_fill_age();
+      end
       "strides": test_strides();
       "anchoring": test_anchoring();
       "training": test_training();
