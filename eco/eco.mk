@@ -7,7 +7,7 @@ ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(shell python3 -c "import 
 ECO_LINT := verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module $(TOP)
 ECO_MODELS := eco/lint.vlt models/fakeram7_128x64.sv models/fakeregfile_128x64.sv models/ICGx1_ASAP7_75t_R.v
 
-.PHONY: eco-rtl eco-lint
+.PHONY: eco-rtl eco-lint eco-bench
 
 eco-rtl: $(ECO_BUILD)/rtl/applied
 
@@ -27,3 +27,7 @@ $(ECO_BUILD)/rtl/applied: $(ECO_BUILD)/stamps/rtl
 eco-lint: $(ECO_BUILD)/rtl/applied
 	$(ECO_LINT) -GFILL_AGE_GRANT=0 $(ECO_RTL_FILES) $(ECO_MODELS)
 	$(ECO_LINT) -GFILL_AGE_GRANT=1 $(ECO_RTL_FILES) $(ECO_MODELS)
+
+# the testbench on the patched copy, with the bench's fill age grant switch
+eco-bench: $(ECO_BUILD)/rtl/applied
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(BUILD)/signoff/eco_bench
