@@ -35,11 +35,13 @@ and the whole sign-off run), all on the frozen RTL, unless the row says otherwis
 | Bench coverage 90% of lines and branches | 99.8% of lines, 99.4% of branches | `signoff --only coverage` | met |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 30 of 30, 20 of 20 | `signoff --only mutants` | met |
 
-The bench figures, coverage and mutants come from `make check-function` on a clean clone of commit 94fdde5
-(the bench and RTL are unchanged since), and the whole sign-off run of r13 passed them again. That run also passed
+The bench figures, coverage and mutants come from `make check-function` on a clean clone of commit 94fdde5,
+and the whole sign-off run of r13 passed them again. That run also passed
 lock, design, size, equiv, rtl, structure, crossings, placement, macros, grid, power, ir, corners, parasitics, sdc,
 constrained, exceptions and goals, and gatesim (the bench on the synthesized and the routed netlists); its figures
-are in `runs/signoff.csv`. `check_floorplan` passed on r10's placed database.
+are in `runs/signoff.csv`. `check_floorplan` passed on r10's placed database. The RTL is unchanged since. The
+bench has since taken the fill age grant cases in its `conflicts` run (commit f8567b6), and `signoff` on lock,
+design, bench, coverage and mutants gave the same figures on it. Gatesim has not run on that bench.
 
 ## RTL freeze
 
@@ -103,6 +105,7 @@ Open:
 |---|---|
 | `make check` | the test command: `signoff` on lock, design, bench, coverage and mutants, the model tests and the four-state reset simulation, beside the flow through placement with its checks, planted bad cases, the scan flush simulation and `signoff run --early` |
 | `make bench` | the testbench through `signoff` |
+| `make eco-rtl eco-bench` | the fill age grant revision: the patched copy of `rtl/` in `build/eco/rtl`, and the testbench on it through `signoff/kanjira_lap_eco.toml` |
 | `make synth floorplan pdn place` | the flow stages; each saves a database under `build/kanjira_lap/` and reruns only when its inputs' content changes |
 | `make flow-report` | placed timing, worst paths and the layout picture |
 | `make model` | the Murphi protocol models (outside CI, needs `rumur`) |
