@@ -7,7 +7,7 @@ ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(shell python3 -c "import 
 ECO_LINT := verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module $(TOP)
 ECO_MODELS := eco/lint.vlt models/fakeram7_128x64.sv models/fakeregfile_128x64.sv models/ICGx1_ASAP7_75t_R.v
 
-.PHONY: eco-rtl eco-lint
+.PHONY: eco-rtl eco-lint eco-bench
 
 eco-rtl: $(ECO_BUILD)/rtl/applied
 
@@ -48,3 +48,7 @@ eco-cost: $(ECO_BUILD)/rtl/applied $(ECO_COST_LIBRARIES)
 	  ECO_COST_DONT_USE="$(FLOW_DONT_USE)" \
 	  yosys -q -l $(ECO_COST_BUILD)/cost_$$revision.log -c eco/cost.tcl || exit 1; \
 	done
+
+# the testbench on the patched copy, with the bench's fill age grant switch
+eco-bench: $(ECO_BUILD)/rtl/applied
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(BUILD)/signoff/eco_bench

@@ -41,7 +41,9 @@ they came from `make check-function` on a clean clone of commit 94fdde5, and the
 them again. That run also passed lock, design, size, equiv, rtl, structure, crossings, placement, macros, grid,
 power, ir, corners, parasitics, sdc, constrained, exceptions and goals, and gatesim (the bench on the synthesized and
 the routed netlists, before the second window was added); its figures are in `runs/signoff.csv`. `check_floorplan`
-passed on r10's placed database.
+passed on r10's placed database. The bench has since
+taken the fill age grant cases in its `conflicts` run (commit f8567b6), and `signoff` on lock, design, bench,
+coverage and mutants gave the same figures on it. Gatesim has not run on that bench.
 
 ## RTL freeze
 
@@ -107,6 +109,7 @@ Open:
 |---|---|
 | `make check` | the test command: `signoff` on lock, design, bench, coverage and mutants, the model tests and the four-state reset simulation, beside the flow through placement with its checks, planted bad cases, the scan flush simulation and `signoff run --early` |
 | `make bench` | the testbench through `signoff` |
+| `make eco-rtl eco-bench` | the fill age grant revision: the patched copy of `rtl/` in `build/eco/rtl`, and the testbench on it through `signoff/kanjira_lap_eco.toml` |
 | `make synth floorplan pdn place` | the flow stages; each saves a database under `build/kanjira_lap/` and reruns only when its inputs' content changes |
 | `make flow-report` | placed timing, worst paths and the layout picture |
 | `make model` | the Murphi protocol models (outside CI, needs `rumur`) |
