@@ -12,15 +12,40 @@ set reports $build/reports
 source [file join [file dirname [info script]] grt_layers.tcl]
 
 # clock wire rules
-# the tree builder gives the trunk alone its double-spacing rule: with it on all 2,164 clock nets (r10) the router could
-# not clear the overflow around the slots' gated clocks, and after 30 rounds began to drop the rule one net at a time
+# the double-spacing rule stays on the trunk and comes off every net below a clock gate: with it on all 2,164 clock
+# nets (r10), and on the 687 roots of the trunk and the gates' small trees (r14), the router could not clear the
+# overflow around the slots' gated clocks and began to drop the rule one net at a time, ten rounds for each
+set nets {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+    }
+}
+set cleared 0
+while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+        continue
+    }
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr cleared
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend nets [[$inst findITerm Y] getNet]
+        }
+    }
+}
 set rules 0
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
         incr rules
     }
 }
-puts "grt: $rules clock nets keep the double-spacing rule"
+puts "grt: $rules clock nets of the trunk keep the double-spacing rule, $cleared below the clock gates lose it"
 
 # global route
 # what overflow is left after ten rounds is reported and left to the detailed router
