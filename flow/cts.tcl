@@ -102,12 +102,18 @@ foreach inst [$block getInsts] {
     }
 }
 puts "cts: $gates clock gates, $clones clones added, each at up to 24 flops"
-set_cts_config -skip_nets $gated_nets
+# the gated nets are named both as the database names them and without escapes: given the database's names alone the
+# tree builder skipped 78 and gave the other 336, whose names hold brackets, trees of one or two levels (r14)
+set_cts_config -skip_nets [lsort -unique [concat $gated_nets [lmap name $gated_nets {string map {\\ {}} $name}]]]
 
 # register tree
 # the trunk alone takes the double-spacing rule, since on all 2,164 clock nets it left overflow around the slots (r10)
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -repair_clock_nets -apply_ndr root_only
+# with BUFx12 at most, r14's latest flop sat behind twelve buffers of 25 to 49 ps over about 240 um of the strip
+# (402 to 505 ps at SS), so the upper levels may take BUFx16f and BUFx24 and each leaf buffer up to 30 flops
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -repair_clock_nets \
+    -apply_ndr root_only
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
