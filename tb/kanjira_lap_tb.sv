@@ -507,9 +507,9 @@ module kanjira_lap_tb;
     end
   endfunction
 
-  // in the fill age grant revision a bank grants no probe while it holds an aged entry, which a return in
-  // cycle R can be from P1 = R+6 until its write, by R+9. Every P1 cycle from R+2 on that no probe takes
-  // writes one returned entry of the bank.
+  // in the fill age grant revision a bank grants no probe while it holds an aged entry. A return in cycle R
+  // can be aged only in P1 = R+6, the cycle of its write. Every P1 cycle from R+2 on that no probe takes
+  // writes one returned entry of the bank, and an entry returned before R-4 has been written by R+1.
   typedef struct {
     int     at;
     longint quiet;
@@ -522,14 +522,31 @@ module kanjira_lap_tb;
     if (!FILL_AGE_REVISION) return 1'b0;
     while (bank_returns[bank].size() > 0 && bank_returns[bank][0].at + 20 < p1_cycle) void'(bank_returns[bank].pop_front());
     foreach (bank_returns[bank][k]) begin
-      if (p1_cycle < bank_returns[bank][k].at + 6 || p1_cycle > bank_returns[bank][k].at + 9) continue;
+      if (p1_cycle != bank_returns[bank][k].at + 6) continue;
       returned = 0;
-      foreach (bank_returns[bank][other]) returned += bank_returns[bank][other].at >= bank_returns[bank][k].at - 7;
+      foreach (bank_returns[bank][other]) returned += bank_returns[bank][other].at >= bank_returns[bank][k].at - 4;
 
       // the quiet cycles since the return may include R+1, in which the entry is not yet returned
       if (bank_quiet[bank] - bank_returns[bank][k].quiet - 1 < returned) return 1'b1;
     end
     return 1'b0;
+  endfunction
+
+  // several probes on one bank in the fill age grant revision: the pipe first in priority wins whenever every
+  // one of them finds its own word valid and no aged entry can hold the bank, so an unaged fill never takes a
+  // bank from requesting probes. Gives -1 when the winner is not known.
+  function automatic int contest_winner(int at, int bank);
+    int pipe;
+    int winner;
+    if (!FILL_AGE_REVISION || aged_fill_possible(bank, at + 1)) return -1;
+    winner = -1;
+    for (int k = 0; k < 3; k++) begin
+      pipe = (priority_pipe(at + 1) + k) % 3;
+      if (!prb_log[at % 16][pipe].valid || word_bank(prb_log[at % 16][pipe].addr[47:3]) != bank) continue;
+      if (!certain(prb_log[at % 16][pipe].addr[47:3])) return -1;
+      if (winner < 0) winner = pipe;
+    end
+    return winner;
   endfunction
 
   function automatic int find_certain(int bank, int avoid_row);
@@ -588,6 +605,7 @@ module kanjira_lap_tb;
   longint n_overtakes;
   longint n_must_hit;
   longint n_must_miss;
+  longint n_contested;
 
   // traffic generator
   bit traffic_rename;
@@ -1121,6 +1139,9 @@ module kanjira_lap_tb;
         entry.want = 2;
       end else if (others == 0 && certain(entry.addr[47:3]) && !aged_fill_possible(word_bank(entry.addr[47:3]), at + 1)) begin
         entry.want = 1;
+      end else if (others > 0 && contest_winner(at, word_bank(entry.addr[47:3])) >= 0) begin
+        entry.want = contest_winner(at, word_bank(entry.addr[47:3])) == pipe ? 1 : 2;
+        n_contested++;
       end else begin
         entry.want = 0;
       end
@@ -4878,6 +4899,7 @@ module kanjira_lap_tb;
     n_mismatches = 0;
     n_overtakes = 0;
     n_must_hit = 0;
+    n_contested = 0;
     n_must_miss = 0;
     wrong_agu_span = 0;
     word_check = 1;
@@ -4949,6 +4971,7 @@ module kanjira_lap_tb;
     endcase
 
     $display("%s: %0d core cycles, %0d probes sent, %0d fills transferred, %0d errors", test_name, cycle, n_probe_sent_total, n_transfers_total, errors);
+    if (FILL_AGE_REVISION) $display("%s: %0d probes on a shared bank with a known winner", test_name, n_contested);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
