@@ -234,7 +234,7 @@
   endtask
 
   // the four fills of one bank return in R to R+3, entries 3, 2, 0 and 1, while three probes hold the bank.
-  // Entries 0 and 1 go first, unaged, in R+6 and R+7, then the aged 2 and 3 in R+8 and R+9.
+  // Each entry is written in the cycle it ages: 3 in R+6, 2 in R+7, 0 in R+8 and 1 in R+9.
   task automatic fill_age_several(logic [5:0] tag, int wanted);
     int          order [4];
     int          bank;
@@ -254,10 +254,50 @@
     run_cycles(10);
     for (int k = 1; k <= 4; k++) probe_word(0, element_word(sid, k), tag, 1);
     drain_probes();
-    fill_age_counts("four fills of one bank", conflicts, 4, 0, FILL_AGE_REVISION ? 2 : 4);
-    if (FILL_AGE_REVISION) covered("ECO", "four returned entries of one bank are written lowest-numbered first, aged or not, the last by R+9");
+    fill_age_counts("four fills of one bank", conflicts, 4, 0, 4);
+    if (FILL_AGE_REVISION) covered("ECO", "four returned entries of one bank are each written in the cycle they age, the last by R+9");
     else covered("ECO", "base revision: four returned entries of one bank wait until the probes stop");
     covered("ECO", "a core reset drops fills that have waited one to four cycles, and their entries age again only from R+6 of their own next return");
+  endtask
+
+  // entry 2 returns in R, entry 1 in R+3 and entry 0 in R+5 while three probes hold the bank. Each is written
+  // in the cycle it ages, R+6, R+9 and R+11, and in every other cycle the first pipe in priority keeps the bank.
+  // In the cycle after each write, that pipe probes the word just written.
+  task automatic fill_age_staggered(logic [5:0] tag, int wanted);
+    int          releases [12];
+    int          written [12];
+    int          bank;
+    int          sid;
+    int          pipe;
+    int          conflicts;
+    logic [44:0] holders [3];
+    four_fills(48'h0000_0049_0000, 64'h0000_7a00_0000, wanted, sid, bank, holders);
+    if (bank < 0) return;
+    releases = '{0: 2, 3: 1, 5: 0, default: -1};
+    written = '{6: 2, 9: 1, 11: 0, default: -1};
+    conflicts = 0;
+    for (int step = 0; step <= 11; step++) begin
+      if (releases[step] >= 0) l1.release_one(bank * 4 + releases[step], cycle);
+      if (step >= 1 && FILL_AGE_REVISION && written[step] >= 0) begin
+        pipe = priority_pipe(cycle + 1);
+        conflicts += hold_bank(holders, 3'b111 & ~(3'b001 << pipe), 1'b1, tag);
+        stage_probe(pipe, element(sid, written[step] + 1), 3, tag, 1'b1, element(sid, written[step] + 1), 1);
+      end else if (step >= 1) begin
+        conflicts += hold_bank(holders, 3'b111, FILL_AGE_REVISION && (step == 5 || step == 8 || step == 10), tag);
+      end
+      tick();
+    end
+    drain_probes();
+
+    // entry 3 goes in a quiet bank, without waiting
+    l1.release_one(bank * 4 + 3, cycle);
+    tick();
+    run_cycles(10);
+    for (int k = 1; k <= 4; k++) probe_word(0, element_word(sid, k), tag, 1);
+    drain_probes();
+    fill_age_counts("returns in R, R+3 and R+5", conflicts, 4, 0, 3);
+    if (FILL_AGE_REVISION) covered("ECO", "returns in R, R+3 and R+5 against three probes are written in R+6, R+9 and R+11, and no unaged fill takes the bank");
+    else covered("ECO", "base revision: returns in R, R+3 and R+5 wait until the probes stop");
   endtask
 
   task automatic test_fill_age();
@@ -292,6 +332,16 @@
 
     // the bank whose fills the reset dropped
     fill_age_several(tag, bank);
+
+    // the same bank, once the fills that the L1 still holds have been answered
+    l1.hold_new = 1'b0;
+    l1.release_all(cycle);
+    wait_fills(10);
+    l1.hold_new = 1'b1;
+    snapshot();
+    check_counters("fill age grant, fills answered");
+    keep_counters();
+    fill_age_staggered(tag, bank);
 
     quiesce();
     snapshot();
