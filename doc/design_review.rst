@@ -192,8 +192,9 @@ Functional ECO
 The fill age grant revision was reviewed against the requirements, the
 specification and the patch alone. The fixes below are in the patch, the
 specification and the model. The model tests are in ``tests/model``, and ECO
-bench stands for the top-level testbench run on the patched RTL, which has not
-been run yet. On the model before the fix, the random run of
+bench stands for the top-level testbench run on the patched RTL (``make
+eco-bench``), whose ``conflicts`` run holds the return order of E1. On the model
+before the fix, the random run of
 ``test_no_unaged_fill_is_written_over_a_probe`` wrote 372 of its 896 fills
 unaged over probes, and the two other tests of E1 failed too.
 
