@@ -42,8 +42,10 @@ them again. That run also passed lock, design, size, equiv, rtl, structure, cros
 power, ir, corners, parasitics, sdc, constrained, exceptions and goals, and gatesim (the bench on the synthesized and
 the routed netlists, before the second window was added); its figures are in `runs/signoff.csv`. `check_floorplan`
 passed on r10's placed database. The bench has since
-taken the fill age grant cases in its `conflicts` run (commit f8567b6), and `signoff` on lock, design, bench,
-coverage and mutants gave the same figures on it. Gatesim has not run on that bench.
+taken the fill age grant cases in its `conflicts` run (commit f8567b6), brought to the revised grant rule in
+commits 129d83e and 9861323. On that bench `signoff` on lock, design, bench, coverage and mutants gave the same
+figures, and lock, design and bench also pass on the fill age grant revision (`make eco-bench`). Gatesim has not
+run on that bench.
 
 ## RTL freeze
 
