@@ -8,7 +8,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set_placement_padding -global -left 1 -right 1
 
 # clock wire estimate
 # the tree is routed on M4 to M7, where M5 has 19 ohm/um against the platform's default clock estimate of 51

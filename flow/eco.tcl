@@ -77,7 +77,6 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: [llength $changed] new or resized cells"
-set_placement_padding -global -left 1 -right 1
 detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED

@@ -13,7 +13,8 @@ FLOW_ORFS_RESULTS := $(FLOW_ORFS)/results/asap7/kanjira_lap/base
 FLOW_ORFS_ARGS := -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_ORFS) \
 	PROJECT_ROOT=$(CURDIR) RTL_FILES="$(abspath $(FLOW_RTL))" NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 FLOW_OPENROAD := BUILD_DIR=$(FLOW_BUILD) PROJECT_ROOT=$(CURDIR) FLOW_DONT_USE="$(FLOW_DONT_USE)" openroad -no_init -threads $(FLOW_THREADS) -exit
-# the detailed router runs at 6 threads: at 8, r13's router peaked at 47.8 GB on a machine of 47 GB and went to swap
+# the detailed router runs at 6 threads: at 8, r13's router peaked at 47.8 GB on a machine of 47 GB and went to swap;
+# at 6, r14's first pass peaked at 44.8 GB
 FLOW_ROUTE_THREADS := 6
 FLOW_ROUTER := $(subst -threads $(FLOW_THREADS),-threads $(FLOW_ROUTE_THREADS),$(FLOW_OPENROAD))
 

@@ -44,10 +44,9 @@ puts "scan: $swapped flops swapped"
 # a single timing-driven pass late in the spreading keeps the run short, because each pass rebuffers every net
 remove_buffers
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
-# a site of padding on each side of every cell keeps neighbouring M2 pin shapes apart: on r12's and r13's placements,
-# packed without padding, the router's largest class was the M2 end-of-line keep-out at the cells' pins
-global_placement -timing_driven -timing_driven_net_reweight_overflow {30} -routability_driven -density 0.62 \
-    -pad_left 1 -pad_right 1
+# cells are not padded: with a site each side (r14) the router's first pass still left 48,883 violations (52,726
+# unpadded), while the wire grew by 9% and the first global route left 1,268 tracks of overflow against 27
+global_placement -timing_driven -timing_driven_net_reweight_overflow {30} -routability_driven -density 0.62
 
 # scan chains
 # each flop is assigned to the clock it is reached by through gates and buffers

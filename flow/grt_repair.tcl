@@ -8,7 +8,6 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 set reports $build/reports
-set_placement_padding -global -left 1 -right 1
 source [file join [file dirname [info script]] grt_layers.tcl]
 
 # repair on global route parasitics

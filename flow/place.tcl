@@ -54,8 +54,6 @@ repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 global_connect
 
 # legal placement
-# the padding of global placement is kept, and every later legalization sets it again
-set_placement_padding -global -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose
