@@ -31,6 +31,12 @@ r11    none      route pass 0  n/a                  n/a       n/a          n/a  
 r12    6e357b3   global route  n/a                  -144.2 s  -18.7 s      -37.8   23        n/a       n/a
 r12    6e357b3   route pass 0  n/a                  n/a       n/a          n/a     n/a       52,726 r  n/a
 r13    0779003   route pass 1  142,153 (12 slots)   -185.7 e  -82.6 e      -41.7   n/a       10,157 r  19,450 of 46,365 um2 (56.8%)
+r14    none      placement     129,465 (12 slots)   -99.4     -4.18        n/a     146 t     n/a       17,916 of 46,365 um2 (53.5%)
+r14    none      clock tree    140,323 (12 slots)   -12.2     -0.070       +3.6    n/a       n/a       19,349 of 46,365 um2 (56.6%)
+r14    none      global route  n/a                  -417.9 b  -67.1 b      n/a     1,268     n/a       n/a
+r14    none      route pass 0  n/a                  n/a       n/a          n/a     n/a       48,883 r  n/a
+r15    none      placement     136,403 inst.        n/a       n/a          n/a     3,218 t   n/a       n/a
+r15    none      clock tree    137,569 (12 slots)   -82.1     -1.35        +5.0    n/a       n/a       18,988 of 46,365 um2 (55.8%)
 =====  ========  ============  ===================  ========  ===========  ======  ========  ========  ============================
 
 r03 ran on a working copy with part of the timing repair of r02 and decided
@@ -51,7 +57,11 @@ is on the second global route's parasitics after repair. r12 ran the stages
 after the tree of 6e357b3 on r10's clock-tree database. DRC marked r counts
 the detailed router's own violations after the pass named. r13 ran the route,
 final and GDS stages of 0779003 on r12's second global route, with two router
-passes; slack marked e is on parasitics extracted from the routed wires.
+passes; slack marked e is on parasitics extracted from the routed wires. r14 ran the flow of commits a946ff9 to
+c521163 (padding, clock gates at their leaves) from r13's power grid on a working copy, and its first global route
+and detailed-route pass with the clock rule of 19f9d5a; the detailed router ran on the first global route, without
+the repair stage. r15 added a trainer region in global placement (dropped) and the tree of 90cea8c. r15's placement
+row counts instances, taps included, since no report was made on it.
 
 Records:
 
@@ -80,6 +90,8 @@ Records:
   first pass still leaves 52,726 violations, at the cells' pins.
 - ``r13_route.rst``: two router passes on r12's route (10,157 violations, most
   in the crowded centre), the first GDS and the first whole sign-off run.
+- ``r14_padding_gates.rst``: cell padding, clock gates cloned at their leaves, the slots' crossing nets by kind,
+  and r15's trainer region in the table row, which failed.
 
 ``signoff.csv`` is written by ``signoff run --record``, not by hand: it holds
 the figures of r13's whole sign-off run, which a later recorded run is

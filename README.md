@@ -14,7 +14,14 @@ whole `signoff run --record` on that GDS ended SIGNOFF FAIL: 22 checks passed, a
 and electrical failed (`runs/r13_route.rst`). Every failing check is now a row of `signoff/pending`; no whole run
 has been made with those rows in place. Figures below are from r10 (placement and the tree, flow of commit
 287c72a), r12 (the global-route stages, flow of commit 6e357b3) and r13 (the routed block, flow of commit 0779003,
-and the whole sign-off run), all on the frozen RTL, unless the row says otherwise.
+and the whole sign-off run), all on the frozen RTL, unless the row says otherwise. Runs r14 and r15 (flow of
+commits a946ff9 to 90cea8c, `runs/r14_padding_gates.rst`) tried cell padding, clock gates at their leaves and a
+region for the trainer; they reached the first global route and one detailed-route pass, and made no GDS.
+
+The functional ECO, the fill age grant revision, is specified (specification, Fill age grant revision), reviewed
+(`doc/design_review.rst`, E1 to E5), patched (`eco/fill_age_grant.patch`) and passes the testbench in both
+revisions through `signoff --only lock,design,bench`. Its layout on the base revision's database waits for that
+database to be signed off.
 
 | Target (specification) | Measured | Source | Status |
 |---|---|---|---|
@@ -88,22 +95,44 @@ Open:
   710 pins are over the 320 ps slew limit at SS, clk reaches port registers up to 83.3 ps from their mean (limit
   58.8 ps), and 33 clock pins exceed 60 ps of slew at TT. The worst setup path ends on a slot's claim clock gate,
   whose clock pin is reached 306 ps before the launching register's.
-- The repair stage on the routed database (`flow/eco.tcl`, `make eco`) is written but has run only up to its
-  placement step, on an older unrouted database; the final stage still reads the routed database directly.
+- The repair stage on the routed database (`flow/eco.tcl`, `make eco`) does not run through on r13's routed
+  block, so the final stage still reads the routed database directly. The resizer takes no extracted parasitics in
+  this OpenROAD release: `repair_timing` after `read_spef`, and after `est::set_parasitics_src detailed_routing`,
+  ends in a segmentation fault, and with placement estimates added it stops with EST-0104. A fresh global route of
+  the routed block (setup -133.3 ps, hold -37.8 ps on its parasitics) leaves routes that miss a pin, and
+  `repair_design` stops with RSZ-0074. Repair on extracted parasitics is therefore open.
+- The detailed router's first pass still leaves some 49,000 violations, most of them on M2 at the cells' pins
+  (r14: 48,883, of which 13,881 are M2 end-of-line keep-out; r12: 52,726 and 15,456). Padding every cell by a site
+  each side (r14) cut them by 7% only, while it added 8% of routed wire and left 1,268 tracks of overflow on the
+  first global route against r12's 27, so it was taken out again. Filler cells without decap cut pin access from
+  13 to about 2 minutes. The cause of the keep-out markers is open. A region that held the trainer in the table row
+  kept slot logic out of the row but left 3,218 tracks of trial overflow there (r15), and was dropped.
+- The clock's insertion delay is 333.8 to 440.5 ps at SS on placement parasitics (r15), above the aim of 300 ps.
+  The latest flop sits behind about a dozen buffer stages over some 240 um of the strip. Clock gates now stand at
+  their leaves (commit 857b93e), but a slot's claim gate is still clocked 208 ps ahead of a launching flop in
+  another slot, mostly the gate's own delay into its unbuffered cluster.
+- The slots' broadcast inputs (1,094 nets across x = 150 um, the largest kind) cross every cut of the slot array
+  whatever the slots' order (r14). Fewer crossings need a change of the slot RTL or of the array's shape.
 - The 17 `scan_out` ports are driven straight by their chains' last flops in r13, since the ports are buffered
   before the chains are stitched (`signoff` electrical, port_buffers). Commit edfec7d buffers them in the place stage;
   on r13's global placement it added 17 buffers, and the flow checks, the scan flush and `signoff --early` passed,
   but no routed run has been made with it, so the row stays in `signoff/pending`.
 - The drc check's 6 markers of V6 spacing (V6.S.1-2-3) are not yet traced to the power grid's via arrays or to the
   router.
+- The ECO revision's `[frozen]` check, its layout script (the grant cones patched into the pockets beside each
+  bank) and its whole sign-off run have not run, since they start from the base revision's signed-off database.
+  `make eco-cost` maps the change to 25 cells a bank, 200 for the block, against the limit of 300 added or moved.
+- The hand-off views (`make views`) have been built and checked on r13's unsigned database only, and none is
+  committed yet.
 - The block is about 2.5 times the planned size at the lowest slot count (`runs/r01_first_synthesis.rst`).
 - The locked goals read the workload run's first window, in which the L1 answers in order of age. The second
   window has returns in any order and wrong-path loads whose AGU address differs from their prediction
   (specification, Performance). It reads 3,000 probes, 999 fills and 2,000 training updates per kcycle with no
   other drops. The L1 took all 2,000 requests of that window, and 1,999 returns came back because the fills in
   flight rose from 9 to 10 over it.
-- CI takes about 90 minutes (`make check-flow` on a clean clone: synthesis, timing-driven placement, the checks,
-  the scan flush and `signoff --early`), against an aim of 20.
+- CI took about 94 minutes at the last landing (`make check-flow` on a clean clone: synthesis, timing-driven
+  placement, the checks, the scan flush and `signoff --early`), against an aim of 20. With padding, r14's global
+  placement took 70 minutes, about ten more than before.
 
 ## Use
 
@@ -118,8 +147,9 @@ Open:
 | `make model-test` | the Python reference model's tests |
 | `make scan-flush`, `make xprop`, `make dft-cases` | scan shift through every chain of the placed netlist, the four-state reset simulation, and their planted failures |
 | `make cts grt-first grt route final gds` | the stages after placement, each saving a database (`grt-first` is the first global route, `grt` the repairs on it and a second route); `FLOW_ROUTE_PASSES` (20 unless named) caps the detailed router's passes, and r13 ran `make gds FLOW_ROUTE_PASSES=2` |
-| `make grt-probe` | a floorplan's trial global route on the placed database, with overflow by 20 um tile |
-| `make eco` | timing repair on the routed database (not yet in the chain) |
+| `make grt-probe` | a floorplan's trial global route on the placed database, with overflow by 20 um tile, route wire over half-perimeter wire, and the strip's profile (density by 20 um of x, nets across each 25 um cut against the derated tracks, the slots' crossing nets by kind) |
+| `make eco` | timing repair on the routed database (not in the chain: it stops in its repair, see Open) |
+| `make eco-cost` | the fill age grant change mapped by Yosys, cells and area a bank |
 | `make signoff` | the whole sign-off run on the routed block |
 | `make views` | the hand-off views into `build/views/` from the final database as it stands (abstract, Liberty at SS, TT and FF, netlist, SPEF, GDS, both SDC files and the pin order), each checked against the database; outside CI, as it needs a routed database |
 | `make views-cases` | each view damaged in one way, and its check seen to fail |
