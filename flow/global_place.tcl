@@ -45,7 +45,7 @@ puts "scan: $swapped flops swapped"
 remove_buffers
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 # cells are not padded: with a site each side (r14) the router's first pass still left 48,883 violations (52,726
-# unpadded), while the wire grew by 9% and the first global route left 1,268 tracks of overflow against 27
+# unpadded), while the routed wire grew by 8% and the first global route left 1,268 tracks of overflow against 27
 global_placement -timing_driven -timing_driven_net_reweight_overflow {30} -routability_driven -density 0.62
 
 # scan chains
