@@ -18,7 +18,7 @@ FLOW_OPENROAD := BUILD_DIR=$(FLOW_BUILD) PROJECT_ROOT=$(CURDIR) FLOW_DONT_USE="$
 FLOW_ROUTE_THREADS := 6
 FLOW_ROUTER := $(subst -threads $(FLOW_THREADS),-threads $(FLOW_ROUTE_THREADS),$(FLOW_OPENROAD))
 
-.PHONY: synth floorplan pdn place cts grt-first grt route eco final gds grt-probe flow-ci flow-report check-slvt check-utilization check-floorplan flow-checks flow-cases flow-force
+.PHONY: synth floorplan pdn place cts grt-first grt route eco eco-route-cases final gds grt-probe flow-ci flow-report check-slvt check-utilization check-floorplan flow-checks flow-cases flow-force
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -98,6 +98,23 @@ $(FLOW_BUILD)/stamps/eco: $(FLOW_BUILD)/7_route.odb flow-force
 	$(call flow_stamp,$(FLOW_BUILD)/7_route.odb flow/setup.tcl flow/eco.tcl constraints/kanjira_lap.func.sdc)
 $(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/stamps/eco
 	set -o pipefail; $(FLOW_ROUTER) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/7_eco.log | grep '^eco:'
+
+# eco_route.tcl on the flow's own gcd example, built from $(FLOW_HOME) into ECO_ROUTE_HOME
+# the step must route the changed nets and leave every other net's shapes as they were; a held net given a stub,
+# and a plain detailed_route, which moves untouched nets, must both fail that comparison
+ECO_ROUTE_HOME ?= $(abspath build/gcd)
+ECO_ROUTE_GCD := $(ECO_ROUTE_HOME)/results/asap7/gcd/base
+ECO_ROUTE_RUN := PROJECT_ROOT=$(CURDIR) ECO_ROUTE_GCD=$(ECO_ROUTE_GCD) openroad -no_init -threads 2 -exit flow/eco_route_gcd.tcl
+
+$(ECO_ROUTE_GCD)/5_route.odb:
+	set -o pipefail; $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk \
+	  WORK_HOME=$(ECO_ROUTE_HOME) NUM_CORES=2 route 2>&1 | tail -3
+
+eco-route-cases: $(ECO_ROUTE_GCD)/5_route.odb
+	mkdir -p $(FLOW_BUILD)/logs
+	set -o pipefail; ECO_ROUTE_OUT=$(ECO_ROUTE_HOME)/eco_route $(ECO_ROUTE_RUN) 2>&1 | tee $(FLOW_BUILD)/logs/eco_route_gcd.log | grep '^eco_route'
+	$(call flow_expect_failure,ECO_ROUTE_OUT=$(ECO_ROUTE_HOME)/eco_route_stub ECO_ROUTE_CASE=tests/cases/eco_route/held_wire_stub.tcl $(ECO_ROUTE_RUN),held_wire_stub,FAIL held nets changed: _000_)
+	$(call flow_expect_failure,ECO_ROUTE_OUT=$(ECO_ROUTE_HOME)/eco_route_plain ECO_ROUTE_PLAIN=1 $(ECO_ROUTE_RUN),plain_detailed_route,FAIL held nets changed)
 
 $(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/7_route.odb flow-force
 	$(call flow_stamp,$(FLOW_BUILD)/7_route.odb flow/setup.tcl flow/final.tcl)
