@@ -10,6 +10,7 @@ set reports $build/reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # timing repair on the routed database
+# note that extraction rewrites every net's wire in its own order, so the held wires keep the order of this first one
 # the routed wires are extracted and read once for each corner, since a single read leaves the fast corner's hold
 # a few ps off; only new and resized cells move, and only the nets on their pins are routed again
 proc extracted {name} {
@@ -113,9 +114,13 @@ filler_placement $fill
 global_connect
 check_placement -verbose
 
-detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
-extracted 7_eco_after
-report_slack after
+# only the changed nets are routed, every other wire is held as it lies
+set eco_route_nets [dict keys $nets]
+set eco_route_reports $reports
+source [file join [file dirname [info script]] eco_route.tcl]
 
+# the database is written ahead of the last extraction, since extract_parasitics rewrites every wire in its own order
 puts "eco: [llength [$block getInsts]] instances"
 write_db $build/7_eco.odb
+extracted 7_eco_after
+report_slack after

@@ -7,6 +7,9 @@
 # routed, so each held net is made special for the run, with its wire's shapes copied to special wiring, and its own
 # wire is detached and attached again afterwards, unchanged. global_route takes no account of a special signal net's
 # wiring, so the held segments also stand as obstructions while the changed nets are routed globally.
+# The router checks corner spacing against special wiring less strictly than between its own nets: on the gcd
+# example, check_drc on the written database found two M2 corner-spacing markers between a routed and a held net
+# that the router had not counted.
 
 if {[info exists eco_route_start]} {
     if {[file extension $eco_route_start] eq ".def"} {

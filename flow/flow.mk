@@ -95,9 +95,9 @@ $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/stamps/route
 # not in the chain: the final stage reads 7_route.odb, since this stage stops in its repair on a routed database
 # (RSZ-0074 after a fresh global route of the routed block, a segmentation fault on extracted parasitics)
 $(FLOW_BUILD)/stamps/eco: $(FLOW_BUILD)/7_route.odb flow-force
-	$(call flow_stamp,$(FLOW_BUILD)/7_route.odb flow/setup.tcl flow/eco.tcl constraints/kanjira_lap.func.sdc)
+	$(call flow_stamp,$(FLOW_BUILD)/7_route.odb flow/setup.tcl flow/eco.tcl flow/eco_route.tcl constraints/kanjira_lap.func.sdc)
 $(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/stamps/eco
-	set -o pipefail; $(FLOW_ROUTER) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/7_eco.log | grep '^eco:'
+	set -o pipefail; $(FLOW_ROUTER) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/7_eco.log | grep '^eco'
 
 # eco_route.tcl on the flow's own gcd example, built from $(FLOW_HOME) into ECO_ROUTE_HOME
 # the step must route the changed nets and leave every other net's shapes as they were; a held net given a stub,

@@ -100,7 +100,12 @@ Open:
   this OpenROAD release: `repair_timing` after `read_spef`, and after `est::set_parasitics_src detailed_routing`,
   ends in a segmentation fault, and with placement estimates added it stops with EST-0104. A fresh global route of
   the routed block (setup -133.3 ps, hold -37.8 ps on its parasitics) leaves routes that miss a pin, and
-  `repair_design` stops with RSZ-0074. Repair on extracted parasitics is therefore open.
+  `repair_design` stops with RSZ-0074. Repair on extracted parasitics is therefore open. The stage now routes the
+  changed nets through `flow/eco_route.tcl`, which holds every other net as special wiring, since `detailed_route`
+  on a routed database routes every net again from its guides. On the gcd example (`make eco-route-cases`) it
+  routed 11 nets in 7 s with no violation and left the 423 other nets' shapes as they were, where a global and
+  detailed route of the whole example took 66 s and moved 5 untouched nets, two of them clock nets. It has not run
+  on this block.
 - The detailed router's first pass still leaves some 49,000 violations, most of them on M2 at the cells' pins
   (r14: 48,883, of which 13,881 are M2 end-of-line keep-out; r12: 52,726 and 15,456). Padding every cell by a site
   each side (r14) cut them by 7% only, while it added 8% of routed wire and left 1,268 tracks of overflow on the
@@ -149,6 +154,7 @@ Open:
 | `make cts grt-first grt route final gds` | the stages after placement, each saving a database (`grt-first` is the first global route, `grt` the repairs on it and a second route); `FLOW_ROUTE_PASSES` (20 unless named) caps the detailed router's passes, and r13 ran `make gds FLOW_ROUTE_PASSES=2` |
 | `make grt-probe` | a floorplan's trial global route on the placed database, with overflow by 20 um tile, route wire over half-perimeter wire, and the strip's profile (density by 20 um of x, nets across each 25 um cut against the derated tracks, the slots' crossing nets by kind) |
 | `make eco` | timing repair on the routed database (not in the chain: it stops in its repair, see Open) |
+| `make eco-route-cases` | `flow/eco_route.tcl`, which routes only the changed nets of an ECO and holds every other net's wiring, on the flow's own gcd example (built from `$FLOW_HOME` into `build/gcd`, or `ECO_ROUTE_HOME`), with the held nets' shapes compared before and after, and a planted stub and a plain `detailed_route` that must fail that comparison |
 | `make eco-cost` | the fill age grant change mapped by Yosys, cells and area a bank |
 | `make signoff` | the whole sign-off run on the routed block |
 | `make views` | the hand-off views into `build/views/` from the final database as it stands (abstract, Liberty at SS, TT and FF, netlist, SPEF, GDS, both SDC files and the pin order), each checked against the database; outside CI, as it needs a routed database |
