@@ -3,7 +3,7 @@
 # .def to read first); routing layers and layer adjustments are the caller's, as for any global route
 #
 # detailed_route on a routed database keeps no wire: it routes every net again from pass 0 along the stored guides,
-# and moves untouched neighbours and clock nets, whatever their wire type or dont_touch. A special net is never
+# and moves untouched neighbours and clock nets (5 of 423 on the gcd example). A special net is never
 # routed, so each held net is made special for the run, with its wire's shapes copied to special wiring, and its own
 # wire is detached and attached again afterwards, unchanged. global_route takes no account of a special signal net's
 # wiring, so the held segments also stand as obstructions while the changed nets are routed globally.
