@@ -1,0 +1,268 @@
+set base $::env(ECO_BASE)
+set out $::env(ECO_OUT)
+set plan $::env(ECO_PLAN)
+set route [expr {$::env(ECO_ROUTE) != 0}]
+set ::env(BUILD_DIR) [file dirname $base]
+set start [file tail $base]
+source [file join [file dirname [info script]] .. flow setup.tcl]
+
+set block [ord::get_db_block]
+set reports $out/reports
+file mkdir $reports
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# incremental global route
+# the router takes its picture of the routed block before the netlist changes
+if {$route} {
+    global_route -start_incremental
+}
+
+# netlist patch
+set touched {}
+set added {}
+set flops {}
+
+# the database keeps the brackets of flattened names escaped, and the netlist does not
+proc escaped {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+    set inst [$::block findInst [escaped $name]]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst $name]
+    }
+    return $inst
+}
+
+proc net {name} {
+    set net [$::block findNet [escaped $name]]
+    if {$net eq "NULL"} {
+        set net [$::block findNet $name]
+    }
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+    }
+    dict set ::touched [$net getName] 1
+    return $net
+}
+
+proc pin {inst_name pin_name} {
+    set inst [find_inst $inst_name]
+    if {$inst eq "NULL"} {
+        error "eco: no instance $inst_name"
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+        error "eco: no pin $pin_name on $inst_name"
+    }
+    return $iterm
+}
+
+proc eco_connect {inst_name pin_name net_name} {
+    set iterm [pin $inst_name $pin_name]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        dict set ::touched [$old getName] 1
+        $iterm disconnect
+    }
+    $iterm connect [net $net_name]
+}
+
+proc eco_cell {name master_name pins} {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco: no master $master_name"
+    }
+    set inst [odb::dbInst_create $::block $master $name]
+    foreach {pin_name net_name} $pins {
+        [$inst findITerm $pin_name] connect [net $net_name]
+    }
+    lappend ::added $inst
+    return $inst
+}
+
+# the returned flag of entry 0 gets a register of its own, placed in the scan chain right after the merged register
+proc eco_bank {bank merged flop_net next_net} {
+    set old [find_inst $merged]
+    if {$old eq "NULL"} {
+        error "eco: no register $merged"
+    }
+    set merged_net [[$old findITerm QN] getNet]
+    set successors {}
+    foreach iterm [$merged_net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend successors $iterm
+        }
+    }
+    set flop [eco_cell fill_age_bank${bank}_loaded SDFHx1_ASAP7_75t_L \
+        [list D $next_net QN $flop_net SI [$merged_net getName] SE [[[$old findITerm SE] getNet] getName]]]
+    foreach iterm $successors {
+        $iterm disconnect
+        $iterm connect [net $flop_net]
+    }
+    dict set ::flops $bank $flop
+}
+
+source $plan
+puts "eco: [llength $added] cells added, [dict size $touched] nets changed"
+
+# pockets
+# each bank's new cells start at the middle of the pocket nearest its data macro, and the pocket's blockage is
+# taken out so that the legalizer may use it
+set pockets [$block getBlockages]
+foreach inst $added {
+    regexp {^fill_age_bank(\d+)_} [$inst getName] -> bank
+    set macro [[find_inst "g_bank\[$bank\].u_bank/u_data/u_macro"] getBBox]
+    set best {}
+    foreach blockage $pockets {
+        set box [$blockage getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$macro xMin] + [$macro xMax]) / 2)}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+            set best [list $distance $box]
+        }
+    }
+    set box [lindex $best 1]
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst setPlacementStatus PLACED
+}
+foreach blockage $pockets {
+    odb::dbBlockage_destroy $blockage
+}
+
+# only the new cells move: every placed cell is locked around the legalizer and placed again after it
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# clock leaves
+# a new register takes the clock net of the nearest register whose clock comes from clk through buffers alone, so
+# no clock buffer is added and no gated clock is used
+proc clock_root {net} {
+    while {true} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [$net getName]
+        }
+        set inst [$driver getInst]
+        if {![string match *BUF* [[$inst getMaster] getName]]} {
+            return {}
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+set roots {}
+foreach {bank flop} $flops {
+    set box [$flop getBBox]
+    set best {}
+    foreach inst [$block getInsts] {
+        if {$inst eq $flop || ![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set other [$inst getBBox]
+        set distance [expr {abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin])}]
+        if {$best ne {} && $distance >= [lindex $best 0]} {
+            continue
+        }
+        set clock [[$inst findITerm CLK] getNet]
+        if {$clock eq "NULL"} {
+            continue
+        }
+        if {![dict exists $roots [$clock getName]]} {
+            dict set roots [$clock getName] [clock_root $clock]
+        }
+        if {[dict get $roots [$clock getName]] eq "clk"} {
+            set best [list $distance $clock]
+        }
+    }
+    [$flop findITerm CLK] connect [lindex $best 1]
+    dict set touched [[lindex $best 1] getName] 1
+    puts [format "eco: bank %d register on %s, %.2f um from its nearest leaf register" $bank \
+        [[lindex $best 1] getName] [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
+}
+
+# where the new cells stand
+set dbu [$block getDbUnitsPerMicron]
+for {set bank 0} {$bank < 8} {incr bank} {
+    set xs {}
+    set ys {}
+    set count 0
+    foreach inst $added {
+        if {[string match fill_age_bank${bank}_* [$inst getName]]} {
+            set box [$inst getBBox]
+            lappend xs [$box xMin] [$box xMax]
+            lappend ys [$box yMin] [$box yMax]
+            incr count
+        }
+    }
+    puts [format "eco: bank %d, %d cells in x %.3f to %.3f um, y %.3f to %.3f um" $bank $count \
+        [expr {[tcl::mathfunc::min {*}$xs] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$xs] / double($dbu)}] \
+        [expr {[tcl::mathfunc::min {*}$ys] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$ys] / double($dbu)}]]
+}
+global_connect
+
+if {$route} {
+    # wires of every net whose pins changed, and of every net on a cell beside a new one, are taken up. The
+    # router cannot reach a pin whose access changed with its neighbour (DRT-1231 on nets that were not touched)
+    set margin [expr {2 * $dbu}]
+    foreach inst $added {
+        set box [$inst getBBox]
+        foreach other [$block getInsts] {
+            set near [$other getBBox]
+            if {[$near xMax] + $margin < [$box xMin] || [$box xMax] + $margin < [$near xMin] ||
+                [$near yMax] + $margin < [$box yMin] || [$box yMax] + $margin < [$near yMin]} {
+                continue
+            }
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set touched [$net getName] 1
+                }
+            }
+        }
+    }
+    set destroyed 0
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    puts "eco: wires of $destroyed nets taken up"
+    global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+    # the rest of each pocket is filled with cells named as the ECO's own
+    set fill {}
+    foreach vt {L R SL} {
+        lappend fill FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+    }
+    filler_placement -prefix fill_age_filler_ $fill
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+}
+
+# the database and DEF are written before any extraction, which would drop the router's patches
+write_db $out/6_final.odb
+write_def $out/6_final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $out/6_final.v
+puts "eco: [llength [$block getInsts]] instances"

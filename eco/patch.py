@@ -1,0 +1,519 @@
+#!/usr/bin/env python3
+# usage: patch.py analyse NETLIST LIBERTY_DIR OUT_DIR
+#        patch.py plan OUT_DIR
+
+import gzip
+import json
+import random
+import re
+import sys
+from collections import defaultdict, deque
+from pathlib import Path
+
+BANKS = 8
+PIPES = 3
+ENTRIES = 4
+SAMPLES = 256
+MASK = (1 << SAMPLES) - 1
+
+# registers of a bank whose rtl reads loaded[0] and not fill_pick[0], named as in the netlist
+LOADED_ROLE = {"waited[0]", "waited[1]", "late[0]", "g_entry[0].u_data_gate"}
+# registers whose next state the patch forms again in the divergent state
+FORMED_AGAIN = {"fill_pick[0]", "fill_pick[1]", "fill_pick[2]", "fill_pick[3]", "fill_fresh", "entry_busy[0]"}
+BUFFERS = re.compile(r"^(BUF|HB)\w*_ASAP7")
+INVERTERS = re.compile(r"^INV\w*_ASAP7")
+
+
+def fail(message):
+    print(f"patch: FAIL {message}")
+    sys.exit(1)
+
+
+def read_netlist(path):
+    text = Path(path).read_text()
+    cells = {}
+    for match in re.finditer(r"^\s*(\S+)\s+(\\\S+|\w\S*)\s*\((.*?)\);", text, re.S | re.M):
+        master, name, body = match.groups()
+        if master in ("module", "input", "output", "inout", "wire", "assign"):
+            continue
+        pins = {}
+        for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body):
+            net = net.strip()
+            if net.startswith("{"):
+                bits = [bit.strip().lstrip("\\").strip() for bit in net.strip("{}").split(",")]
+                for index, bit in enumerate(reversed(bits)):
+                    pins[f"{pin}[{index}]"] = bit
+            elif net:
+                pins[pin] = net.lstrip("\\").strip()
+        cells[name.lstrip("\\").strip()] = (master, pins)
+    return cells
+
+
+def read_functions(directory):
+    functions = {}
+    outputs = defaultdict(set)
+    for path in sorted(Path(directory).glob("asap7sc7p5t_*_SS_*")):
+        opener = gzip.open if path.suffix == ".gz" else open
+        with opener(path, "rt") as handle:
+            cell = pin = None
+            for line in handle:
+                found = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                if found:
+                    cell, pin = found.group(1), None
+                    continue
+                found = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                if found:
+                    pin = found.group(1)
+                    continue
+                if cell and pin and re.match(r"\s*direction\s*:\s*output", line):
+                    outputs[cell].add(pin)
+                found = re.match(r"\s*function\s*:\s*\"(.*)\"", line)
+                if found and cell and pin:
+                    expression = found.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+                    functions[(cell, pin)] = expression
+    return functions, outputs
+
+
+class Design:
+    def __init__(self, cells, functions, outputs):
+        self.cells = cells
+        self.functions = functions
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for name, (master, pins) in cells.items():
+            for pin, net in pins.items():
+                if pin in outputs.get(master, ()) or (master.startswith("fake") and pin.startswith("rd_out")):
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+
+    def master(self, name):
+        return self.cells[name][0]
+
+    def combinational(self, name):
+        master = self.master(name)
+        return any((master, pin) in self.functions for pin in self.cells[name][1]) and not master.startswith(("ICG", "SDF", "DFF", "DHL", "DLL"))
+
+    def output(self, name):
+        master, pins = self.cells[name]
+        for pin, net in pins.items():
+            if (master, pin) in self.functions:
+                return pin, net
+        return None, None
+
+    def evaluate(self, net, values, inside):
+        if net in values:
+            return values[net]
+        driver = self.driver.get(net)
+        if driver is None or driver[0] not in inside:
+            values[net] = random.getrandbits(SAMPLES)
+            return values[net]
+        name, pin = driver
+        master, pins = self.cells[name]
+        scope = {}
+        for input_pin, input_net in pins.items():
+            if input_pin != pin:
+                scope[input_pin] = self.evaluate(input_net, values, inside)
+        values[net] = eval(self.functions[(master, pin)], {}, scope) & MASK
+        return values[net]
+
+
+def register(design, prefix, name):
+    pattern = re.compile(re.escape(prefix + name) + r"\$_\w+$")
+    found = [cell for cell in design.cells if pattern.match(cell)]
+    if len(found) != 1:
+        fail(f"{prefix}{name}: {len(found)} registers in the netlist")
+    return found[0]
+
+
+def endpoint_name(design, cell, prefix):
+    master = design.master(cell)
+    name = cell[len(prefix):] if cell.startswith(prefix) else "/" + cell
+    if master.startswith("ICG"):
+        return name.rsplit("/u_icg", 1)[0]
+    return name.split("$")[0]
+
+
+def endpoints(design, net, prefix, cache):
+    if net in cache:
+        return cache[net]
+    found = set()
+    for cell, pin in design.loads.get(net, ()):
+        if design.combinational(cell):
+            found |= endpoints(design, design.output(cell)[1], prefix, cache)
+        else:
+            found.add(endpoint_name(design, cell, prefix))
+    cache[net] = frozenset(found)
+    return cache[net]
+
+
+def in_bank(design, prefix):
+    member = {name for name in design.cells if name.startswith(prefix)}
+    changed = True
+    while changed:
+        changed = False
+        for name, (master, pins) in design.cells.items():
+            if name in member or not BUFFERS.match(master) and not INVERTERS.match(master):
+                continue
+            loads = design.loads.get(design.output(name)[1], [])
+            if loads and all(cell in member for cell, pin in loads):
+                member.add(name)
+                changed = True
+    return member
+
+
+def keyed(design, keys, member):
+    support = defaultdict(set)
+    for key, net in keys.items():
+        queue = deque([net])
+        seen = set()
+        while queue:
+            current = queue.popleft()
+            if current in seen:
+                continue
+            seen.add(current)
+            support[current].add(key)
+            for cell, pin in design.loads.get(current, ()):
+                if cell in member and design.combinational(cell):
+                    queue.append(design.output(cell)[1])
+    return support
+
+
+def request_net(design, cone, port, bank, pipe, prefix):
+    # the request of a pipe is its port valid and the valid bit of its row (specification, Probes)
+    values = {}
+    candidates = sorted({design.output(name)[1] for name in cone})
+    inside = set()
+    queue = deque(candidates)
+    while queue:
+        driver = design.driver.get(queue.popleft())
+        if driver and driver[0] not in inside and design.combinational(driver[0]):
+            inside.add(driver[0])
+            queue.extend(net for pin, net in design.cells[driver[0]][1].items() if pin != driver[1])
+    for net in candidates:
+        design.evaluate(net, values, inside)
+    rows = [values.setdefault(f"prq_row[{pipe * 56 + bank * 7 + bit}]", random.getrandbits(SAMPLES)) for bit in range(7)]
+    expected = 0
+    for row in range(128):
+        flop = register(design, prefix, f"valid[{row}]")
+        valid = ~values.setdefault(design.cells[flop][1]["QN"], random.getrandbits(SAMPLES)) & MASK
+        match = MASK
+        for bit in range(7):
+            match &= rows[bit] if row >> bit & 1 else ~rows[bit] & MASK
+        expected |= match & valid
+    expected &= values.setdefault(port, random.getrandbits(SAMPLES))
+    for net in candidates:
+        if values[net] in (expected, ~expected & MASK):
+            return net, values[net] != expected
+    fail(f"bank {bank} pipe {pipe}: no net of the request cone carries the request")
+
+
+def analyse_bank(design, bank):
+    prefix = f"g_bank[{bank}].u_bank/"
+    member = in_bank(design, prefix)
+    cells = design.cells
+
+    def pin_net(cell, pin):
+        net = cells[cell][1].get(pin)
+        if net is None:
+            fail(f"{cell} has no {pin} connection")
+        return net
+
+    # keys of the grant: the three port valids, the turn and the held candidate
+    keys = {f"valid{pipe}": f"prq_bank[{pipe * 8 + bank}]" for pipe in range(PIPES)}
+    for bit in range(2):
+        keys[f"turn{bit}"] = pin_net(register(design, prefix, f"turn[{bit}]"), "QN")
+    for entry in range(ENTRIES):
+        keys[f"pick{entry}"] = pin_net(register(design, prefix, f"fill_pick[{entry}]"), "QN")
+    support = keyed(design, keys, member)
+
+    # request cone of each pipe: cells that depend on that port valid and on no other key
+    masks = []
+    lost_fix = []
+    for pipe in range(PIPES):
+        key = f"valid{pipe}"
+        port = keys[key]
+        cone = set()
+        for name in member:
+            if design.combinational(name):
+                net = design.output(name)[1]
+                if support.get(net) == {key} and net != port:
+                    cone.add(name)
+        lost = register(design, prefix, f"p2_lost[{pipe}]")
+        gate = design.driver[pin_net(lost, "D")][0]
+        while BUFFERS.match(design.master(gate)):
+            gate = design.driver[pin_net(gate, "A")][0]
+        boundary = defaultdict(list)
+        nets = {design.output(name)[1] for name in cone} | {port}
+        for net in nets:
+            for cell, pin in design.loads.get(net, ()):
+                if cell in member and cell not in cone:
+                    boundary[net].append((cell, pin))
+        request, inverted = request_net(design, cone, port, bank, pipe, prefix)
+        lost_fix.append({"pipe": pipe, "request": request, "inverted": inverted, "flop": lost})
+
+        # each request net that leaves the cone is replaced, for every reader but the lost flag, by its value with
+        # the port valid masked: its cofactor with the valid low while an entry is aged
+        for net in sorted(boundary):
+            loads = [load for load in boundary[net] if load[0] != gate]
+            if not loads:
+                continue
+            inside = set()
+            queue = deque([net])
+            while queue:
+                current = queue.popleft()
+                driver = design.driver.get(current)
+                if driver and driver[0] in cone and driver[0] not in inside:
+                    inside.add(driver[0])
+                    queue.extend(pin_net_any for pin, pin_net_any in cells[driver[0]][1].items() if pin != driver[1])
+            value = design.evaluate(net, {port: 0}, cone)
+            masks.append({
+                "pipe": pipe,
+                "net": net,
+                "port": port,
+                "idle": {0: "0", MASK: "1"}.get(value, "cone"),
+                "cone": sorted(inside) if value not in (0, MASK) else [],
+                "loads": loads,
+            })
+
+    # merged returned flag of entry 0
+    if any(re.match(re.escape(prefix + "loaded[0]") + r"\$_\w+$", name) for name in cells):
+        fail(f"bank {bank}: loaded[0] is a register of its own, and the patch is written for a netlist that merged it")
+    merged = register(design, prefix, "fill_pick[0]")
+    merged_net = pin_net(merged, "QN")
+    cache = {}
+    moves = []
+    scan = []
+    queue = deque([(merged_net, 1)])
+    while queue:
+        net, inverted = queue.popleft()
+        for cell, pin in design.loads.get(net, ()):
+            master = design.master(cell)
+            if pin == "SI":
+                scan.append((cell, pin))
+                continue
+            if BUFFERS.match(master) or INVERTERS.match(master):
+                queue.append((design.output(cell)[1], inverted ^ bool(INVERTERS.match(master))))
+                continue
+            if not design.combinational(cell):
+                reached = {endpoint_name(design, cell, prefix)}
+            else:
+                reached = endpoints(design, design.output(cell)[1], prefix, cache)
+            remaining = reached - FORMED_AGAIN
+            if remaining and remaining <= LOADED_ROLE:
+                moves.append({"cell": cell, "pin": pin, "inverted": inverted})
+            elif remaining & LOADED_ROLE:
+                fail(f"bank {bank}: {cell}/{pin} reads the merged flag for {sorted(remaining)}")
+
+    # nets that the patch reads
+    def qn(name):
+        return pin_net(register(design, prefix, name), "QN")
+
+    def d(name):
+        return pin_net(register(design, prefix, name), "D")
+
+    ports = {
+        "loaded_n[0]": None,
+        "fill_write": pin_net(prefix + "u_data/u_macro", "we_in"),
+        "fill_load_first": pin_net(prefix + "g_entry[0].u_data_gate/u_icg", "ENA"),
+        "allocate_first": pin_net(prefix + "g_entry[0].u_word_gate/u_icg", "ENA"),
+        "busy_first_n": qn("entry_busy[0]"),
+        "busy_first_old": d("entry_busy[0]"),
+        "fresh_old": d("fill_fresh"),
+    }
+    for entry in range(ENTRIES):
+        if entry:
+            ports[f"loaded_n[{entry}]"] = qn(f"loaded[{entry}]")
+        ports[f"late_n[{entry}]"] = qn(f"late[{entry}]")
+        ports[f"count0_n[{entry}]"] = qn(f"waited[{entry * 3}]")
+        ports[f"count1_n[{entry}]"] = qn(f"waited[{entry * 3 + 1}]")
+        ports[f"pick_n[{entry}]"] = qn(f"fill_pick[{entry}]")
+        ports[f"pick_old[{entry}]"] = d(f"fill_pick[{entry}]")
+        ports[f"poisoned_next[{entry}]"] = d(f"poisoned[{entry}]")
+
+    # the reset from the buffer of the core reset that serves this bank most
+    tree = {"rst"}
+    queue = deque(["rst"])
+    while queue:
+        net = queue.popleft()
+        for cell, pin in design.loads.get(net, ()):
+            if BUFFERS.match(design.master(cell)):
+                output = design.output(cell)[1]
+                if output not in tree:
+                    tree.add(output)
+                    queue.append(output)
+    ports["rst"] = max(sorted(tree), key=lambda net: sum(cell in member for cell, pin in design.loads.get(net, ())))
+
+    # registers whose next state the patch gives
+    targets = {f"pick_next[{entry}]": [register(design, prefix, f"fill_pick[{entry}]"), "D"] for entry in range(ENTRIES)}
+    targets["fresh_next"] = [register(design, prefix, "fill_fresh"), "D"]
+    targets["busy_first_next"] = [register(design, prefix, "entry_busy[0]"), "D"]
+
+    return {
+        "bank": bank,
+        "merged": merged,
+        "ports": ports,
+        "targets": targets,
+        "masks": masks,
+        "lost": lost_fix,
+        "moves": moves,
+        "scan": scan,
+    }
+
+
+def pin_of(design, cell, pin):
+    return design.cells[cell][1][pin]
+
+
+def write_bank(result, design, path):
+    inputs = {}
+    outputs = {}
+    body = []
+
+    def source(net):
+        if net not in inputs:
+            inputs[net] = f"in_{len(inputs)}"
+        return inputs[net]
+
+    def sink(key):
+        outputs[key] = f"out_{len(outputs)}"
+        return outputs[key]
+
+    connections = []
+    for port, net in result["ports"].items():
+        name, index = re.match(r"(\w+)(?:\[(\d+)\])?$", port).groups()
+        connections.append((name, index, source(net if net else "fill_age_loaded_n")))
+    exported = ["pick_next", "fresh_next", "busy_first_next", "loaded_first_next"]
+    if any(not move["inverted"] for move in result["moves"]):
+        exported.append("loaded_first")
+    for port in ("fill_aged", "fill_aged_n", "pick_next", "fresh_next", "busy_first_next", "loaded_first_next", "loaded_first"):
+        width = 4 if port == "pick_next" else 1
+        for index in range(width):
+            key = f"{port}[{index}]" if width > 1 else port
+            wire = f"patch_{port}_{index}"
+            body.append(f"  wire {wire};")
+            connections.append((port, str(index) if width > 1 else None, wire))
+            if port in exported:
+                body.append(f"  assign {sink(key)} = {wire};")
+    grouped = defaultdict(dict)
+    for name, index, net in connections:
+        grouped[name][int(index) if index is not None else None] = net
+    bindings = []
+    for name, bits in grouped.items():
+        if None in bits:
+            bindings.append(f".{name}({bits[None]})")
+        else:
+            bindings.append(f".{name}({{{', '.join(bits[index] for index in sorted(bits, reverse=True))}}})")
+    body.append("  fill_age_patch u_patch (" + ", ".join(bindings) + ");")
+
+    for number, mask in enumerate(result["masks"]):
+        value = source(mask["net"])
+        output = sink(f"mask[{number}]")
+        if mask["idle"] == "0":
+            body.append(f"  assign {output} = {value} & patch_fill_aged_n_0;")
+        elif mask["idle"] == "1":
+            body.append(f"  assign {output} = {value} | patch_fill_aged_0;")
+        else:
+            local = {}
+            for cell in mask["cone"]:
+                local[design.output(cell)[1]] = f"cofactor_{number}_{len(local)}"
+            for wire in local.values():
+                body.append(f"  wire {wire};")
+            for index, cell in enumerate(mask["cone"]):
+                master, pins = design.cells[cell]
+                bound = []
+                for pin, net in pins.items():
+                    if net == mask["port"]:
+                        bound.append(f".{pin}(1'b0)")
+                    elif net in local:
+                        bound.append(f".{pin}({local[net]})")
+                    else:
+                        bound.append(f".{pin}({source(net)})")
+                body.append(f"  {master} cofactor_{number}_cell_{index} ({', '.join(bound)});")
+            body.append(f"  assign {output} = patch_fill_aged_0 ? {local[mask['net']]} : {value};")
+
+    # a probe that loses its bank to an aged fill is reported lost, which the masked grant cannot show
+    reset = source(result["ports"]["rst"])
+    for fix in result["lost"]:
+        old = source(pin_of(design, fix["flop"], "D"))
+        request = ("~" if fix["inverted"] else "") + source(fix["request"])
+        output = sink(f"lost[{fix['pipe']}]")
+        body.append(f"  assign {output} = {old} | patch_fill_aged_0 & ~{reset} & {request};")
+
+    ports = [f"  input {name}" for name in inputs.values()] + [f"  output {name}" for name in outputs.values()]
+    text = "module fill_age_bank (\n" + ",\n".join(ports) + "\n);\n" + "\n".join(body) + "\nendmodule\n"
+    Path(path).write_text(text)
+    return {name: net for net, name in inputs.items()}, {name: key for key, name in outputs.items()}
+
+
+def analyse(netlist, liberty, out):
+    sys.setrecursionlimit(100000)
+    random.seed(1)
+    functions, outputs = read_functions(liberty)
+    design = Design(read_netlist(netlist), functions, outputs)
+    out = Path(out)
+    out.mkdir(parents=True, exist_ok=True)
+    for bank in range(BANKS):
+        result = analyse_bank(design, bank)
+        result["inputs"], result["outputs"] = write_bank(result, design, out / f"bank_{bank}.v")
+        (out / f"bank_{bank}.json").write_text(json.dumps(result, indent=1))
+        print(f"patch: bank {bank}: {len(result['masks'])} request nets masked, "
+              f"{len(result['moves'])} pins moved to loaded[0], {len(result['scan'])} scan input")
+
+
+def tcl(text):
+    return "{" + text + "}"
+
+
+def plan(out):
+    out = Path(out)
+    lines = []
+    added = 0
+    for bank in range(BANKS):
+        result = json.loads((out / f"bank_{bank}.json").read_text())
+        module = json.loads((out / f"mapped_{bank}.json").read_text())["modules"]["fill_age_bank"]
+        stem = f"fill_age_bank{bank}"
+        flop_net = f"{stem}_loaded_n"
+        nets = {}
+        for port, entry in module["ports"].items():
+            if entry["direction"] == "input":
+                net = result["inputs"][port]
+                nets[entry["bits"][0]] = flop_net if net == "fill_age_loaded_n" else net
+
+        def net_of(bit):
+            if isinstance(bit, str):
+                fail(f"bank {bank}: the mapped patch ties a pin to {bit}")
+            return nets.setdefault(bit, f"{stem}_n{bit}")
+
+        driven = {}
+        for port, entry in module["ports"].items():
+            if entry["direction"] == "output":
+                driven[result["outputs"][port]] = net_of(entry["bits"][0])
+
+        lines.append(f"eco_bank {bank} {tcl(result['merged'])} {flop_net} {driven['loaded_first_next']}")
+        for number, (name, cell) in enumerate(sorted(module["cells"].items())):
+            pins = " ".join(f"{pin} {tcl(net_of(bits[0]))}" for pin, bits in sorted(cell["connections"].items()))
+            lines.append(f"eco_cell {stem}_{number} {cell['type']} {{{pins}}}")
+            added += 1
+        for key, (cell, pin) in sorted(result["targets"].items()):
+            lines.append(f"eco_connect {tcl(cell)} {pin} {tcl(driven[key])}")
+        for number, mask in enumerate(result["masks"]):
+            for cell, pin in mask["loads"]:
+                lines.append(f"eco_connect {tcl(cell)} {pin} {tcl(driven[f'mask[{number}]'])}")
+        for fix in result["lost"]:
+            lines.append(f"eco_connect {tcl(fix['flop'])} D {tcl(driven['lost[' + str(fix['pipe']) + ']'])}")
+        for move in result["moves"]:
+            net = flop_net if move["inverted"] else driven["loaded_first"]
+            lines.append(f"eco_connect {tcl(move['cell'])} {move['pin']} {tcl(net)}")
+        added += 1
+    (out / "plan.tcl").write_text("\n".join(lines) + "\n")
+    print(f"patch: {added} cells to add, flops included")
+
+
+if __name__ == "__main__":
+    if len(sys.argv) == 5 and sys.argv[1] == "analyse":
+        analyse(*sys.argv[2:])
+    elif len(sys.argv) == 3 and sys.argv[1] == "plan":
+        plan(sys.argv[2])
+    else:
+        fail("usage: patch.py analyse NETLIST LIBERTY_DIR OUT_DIR | plan OUT_DIR")

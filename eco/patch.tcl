@@ -1,0 +1,23 @@
+set libraries $::env(ECO_PATCH_LIBRARIES)
+
+# the cells of the copied request cones keep their function for constant folding, so every flavor is read whole
+foreach library [glob $::env(ECO_PATCH_MODELS)] {
+    yosys read_liberty -ignore_miss_func $library
+}
+yosys read_slang eco/fill_age_patch.sv --top fill_age_patch
+yosys read_verilog $::env(ECO_PATCH_BANK)
+yosys hierarchy -top fill_age_bank
+yosys flatten
+yosys synth -top fill_age_bank
+
+set options {}
+foreach library $libraries {
+    lappend options -liberty $library
+}
+foreach pattern $::env(ECO_PATCH_DONT_USE) {
+    lappend options -dont_use $pattern
+}
+yosys abc -D 1176 {*}$options
+yosys opt_clean -purge
+yosys tee -o $::env(ECO_PATCH_JSON).txt stat
+yosys write_json $::env(ECO_PATCH_JSON)
