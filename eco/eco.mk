@@ -52,3 +52,80 @@ eco-cost: $(ECO_BUILD)/rtl/applied $(ECO_COST_LIBRARIES)
 # the testbench on the patched copy, with the bench's fill age grant switch
 eco-bench: $(ECO_BUILD)/rtl/applied
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(BUILD)/signoff/eco_bench
+
+# layout of the revision, a script on the base revision's final database
+# ECO_BASE may name another routed database of the frozen rtl; ECO_ROUTE=0 stops after the placement of the new cells
+ECO_BASE ?= $(FLOW_BUILD)/6_final.odb
+ECO_ROUTE ?= 1
+ECO_THREADS ?= $(FLOW_ROUTE_THREADS)
+ECO_PATCH_BUILD := $(ECO_BUILD)/patch
+ECO_LAYOUT := $(ECO_BUILD)/layout
+ECO_BASE_NEEDS := $(if $(wildcard $(ECO_BASE)),,$(ECO_BASE))
+ECO_MODELS := $(foreach group,AO_%_SS_nldm_211120 INVBUF_%_SS_nldm_220122 OA_%_SS_nldm_211120 SIMPLE_%_SS_nldm_211120, \
+  $(foreach vt,LVT RVT SLVT,$(ECO_COST_BUILD)/asap7sc7p5t_$(subst %,$(vt),$(group)).lib))
+ECO_PATCH_SOURCES := eco/patch.py eco/patch.tcl eco/fill_age_patch.sv
+ECO_OPENROAD := PROJECT_ROOT=$(CURDIR) FLOW_DONT_USE="$(FLOW_DONT_USE)" openroad -no_init -threads $(ECO_THREADS) -exit
+
+.PHONY: eco-patch eco-layout eco-synth eco-gds
+
+eco-patch: $(ECO_PATCH_BUILD)/plan.tcl
+eco-layout: $(ECO_LAYOUT)/6_final.odb
+eco-gds: $(ECO_LAYOUT)/6_final.gds
+
+# base netlist, as the database holds it
+$(ECO_BUILD)/stamps/netlist: $(ECO_BASE_NEEDS) flow-force
+	$(call flow_stamp,$(ECO_BASE) eco/netlist.tcl)
+$(ECO_PATCH_BUILD)/base.v: $(ECO_BUILD)/stamps/netlist
+	mkdir -p $(ECO_PATCH_BUILD)
+	set -o pipefail; ECO_BASE=$(ECO_BASE) ECO_NETLIST=$@ openroad -no_init -threads 2 -exit eco/netlist.tcl 2>&1 | \
+	  tee $(ECO_PATCH_BUILD)/netlist.log | grep '^eco:'
+
+# patch of each bank: the nets found in the base netlist, its logic mapped by yosys, and the list of edits
+$(ECO_BUILD)/stamps/patch: $(ECO_PATCH_BUILD)/base.v flow-force
+	$(call flow_stamp,$(ECO_PATCH_BUILD)/base.v $(ECO_PATCH_SOURCES),$(FLOW_DONT_USE))
+$(ECO_PATCH_BUILD)/plan.tcl: $(ECO_BUILD)/stamps/patch $(ECO_MODELS) $(ECO_COST_LIBRARIES)
+	set -o pipefail; python3 eco/patch.py analyse $(ECO_PATCH_BUILD)/base.v $(ECO_NLDM) $(ECO_PATCH_BUILD) 2>&1 | \
+	  tee $(ECO_PATCH_BUILD)/analyse.log
+	for bank in 0 1 2 3 4 5 6 7; do \
+	  ECO_PATCH_MODELS="$(ECO_MODELS)" ECO_PATCH_LIBRARIES="$(filter-out $(ECO_NLDM)/%,$(ECO_COST_LIBRARIES))" \
+	  ECO_PATCH_DONT_USE="$(FLOW_DONT_USE)" ECO_PATCH_BANK=$(ECO_PATCH_BUILD)/bank_$$bank.v \
+	  ECO_PATCH_JSON=$(ECO_PATCH_BUILD)/mapped_$$bank.json \
+	  yosys -q -l $(ECO_PATCH_BUILD)/mapped_$$bank.log -c eco/patch.tcl || exit 1; \
+	done
+	python3 eco/patch.py plan $(ECO_PATCH_BUILD)
+
+$(ECO_BUILD)/stamps/layout: $(ECO_PATCH_BUILD)/plan.tcl flow-force
+	$(call flow_stamp,$(ECO_BASE) $(ECO_PATCH_BUILD)/plan.tcl eco/layout.tcl flow/setup.tcl,route $(ECO_ROUTE))
+$(ECO_LAYOUT)/6_final.odb: $(ECO_BUILD)/stamps/layout
+	mkdir -p $(ECO_LAYOUT)
+	set -o pipefail; ECO_BASE=$(ECO_BASE) ECO_OUT=$(ECO_LAYOUT) ECO_PLAN=$(ECO_PATCH_BUILD)/plan.tcl ECO_ROUTE=$(ECO_ROUTE) \
+	  $(ECO_OPENROAD) eco/layout.tcl 2>&1 | tee $(ECO_LAYOUT)/layout.log | grep '^eco:'
+
+$(ECO_BUILD)/stamps/gds: $(ECO_LAYOUT)/6_final.odb flow-force
+	$(call flow_stamp,$(ECO_LAYOUT)/6_final.odb flow/gds.py)
+$(ECO_LAYOUT)/6_final.gds: $(ECO_BUILD)/stamps/gds
+	set -o pipefail; klayout -zz -rd platform=$(FLOW_HOME)/platforms/asap7 -rd in_def=$(ECO_LAYOUT)/6_final.def -rd out_gds=$@ \
+	  -r flow/gds.py 2>&1 | tee $(ECO_LAYOUT)/gds.log | grep '^gds:'
+
+# the revision's netlist from the flow's own synthesis of the patched rtl, which the equivalence check compares with
+eco-synth: $(ECO_BUILD)/rtl/applied
+	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_BUILD)/kanjira_lap FLOW_RTL="$(ECO_RTL_FILES)"
+
+# the bound of 300 cells added or moved, judged by signoff on a copy of the base with 301 cells moved
+ECO_CASES := tests/cases/eco
+ECO_CASE_MOVED := $(ECO_BUILD)/cases/cells_moved
+
+.PHONY: eco-cases
+
+eco-cases: $(ECO_BASE_NEEDS)
+	mkdir -p $(ECO_CASE_MOVED)/layout
+	set -o pipefail; ECO_BASE=$(ECO_BASE) ECO_CASE_DB=$(ECO_CASE_MOVED)/layout/6_final.odb \
+	  openroad -no_init -threads 2 -exit $(ECO_CASES)/cells_moved.tcl 2>&1 | grep '^case:'
+	@if signoff run signoff/$(TOP)_eco.toml --only frozen,goals -D base=$(patsubst %/,%,$(dir $(ECO_BASE))) -D eco=$(ECO_CASE_MOVED) \
+	  --out $(BUILD)/signoff/eco_cells_moved > $(ECO_CASE_MOVED)/signoff.log 2>&1; then \
+	  echo "case cells_moved: PASSED, expected a failure"; exit 1; fi
+	@python3 -c "import json, sys; report = json.load(open('$(BUILD)/signoff/eco_cells_moved/report.json')); \
+	  items = {item['name']: item['status'] for item in report['checks']['goals']['items']}; \
+	  ok = items.get('eco_cells_changed') == 'fail' and report['figures'].get('eco_cells_changed') == 301; \
+	  print('case cells_moved: ' + ('fails as expected (goals:eco_cells_changed, 301)' if ok else 'failed without goals:eco_cells_changed at 301')); \
+	  sys.exit(0 if ok else 1)"

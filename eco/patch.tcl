@@ -1,7 +1,7 @@
 set libraries $::env(ECO_PATCH_LIBRARIES)
 
 # the cells of the copied request cones keep their function for constant folding, so every flavor is read whole
-foreach library [glob $::env(ECO_PATCH_MODELS)] {
+foreach library $::env(ECO_PATCH_MODELS) {
     yosys read_liberty -ignore_miss_func $library
 }
 yosys read_slang eco/fill_age_patch.sv --top fill_age_patch

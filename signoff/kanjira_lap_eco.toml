@@ -2,11 +2,22 @@ include = "signoff/kanjira_lap.limits.toml"
 design = "design_eco.json"
 patience = 4
 
+# the base revision's build folder and the revision's own, to be named with -D base=... or -D eco=... for others
+[vars]
+base = "build/kanjira_lap"
+eco = "build/eco"
+
+# the netlist is the flow's synthesis of the patched rtl (make eco-synth), against which the patched layout is proved
+[files]
+synth = "$eco/kanjira_lap/1_synth.v"
+odb = "$eco/layout/6_final.odb"
+gds = "$eco/layout/6_final.gds"
+
 # the ECO edits the base revision's routed block in place. M8 and M9 carry only the power grid and are frozen whole.
 # The grid's rails and straps on M1, M2 and M5 to M7 share their layers with signal wires that the ECO may reroute,
 # so a frozen layer cannot hold them.
 [frozen]
-start = "build/kanjira_lap/6_final.odb"
+start = "$base/6_final.odb"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
 except = ["fill_age_*"]
