@@ -631,6 +631,94 @@ buffers and for cells that timing repair resizes or moves. The added logic
 takes about a quarter of a pocket. The netlist change itself is counted by the
 ECO run.
 
+Layout
+~~~~~~
+
+The revision's layout is a script on the base revision's final database
+(``build/kanjira_lap/6_final.odb``, or the database that ``ECO_BASE`` names).
+``make eco-layout`` writes its database, DEF and netlist to
+``build/eco/layout``, and ``make eco-gds`` streams the GDS. The netlist
+against which sign-off proves it is the flow's own synthesis of the patched
+RTL (``make eco-synth``, into ``build/eco/kanjira_lap``). Only cells named
+``fill_age_*`` are new, and no other cell moves.
+
+The stage runs in three steps:
+
+1. The base netlist is written from the database, and ``eco/patch.py`` finds
+   in it, for each bank, the nets that the patch reads and the pins that it
+   takes over. No tool computes the patch: it is the logic of
+   ``eco/fill_age_patch.sv`` and the masks below, mapped by Yosys
+   (``eco/patch.tcl``) to the RVT cells that the flow uses, at SS.
+2. ``eco/layout.tcl`` creates the cells and makes the connections. Each bank's
+   new cells start in the pocket nearest its data macro, the pocket's blockage
+   is removed, and every other cell is locked while ``detailed_placement``
+   legalizes them. The new register of each bank takes the clock net of the
+   nearest register that ``clk`` reaches through buffers alone, so no clock
+   buffer is added, and it follows the register that it was split from in that
+   register's scan chain.
+3. With ``ECO_ROUTE`` at 1 (the default), the router's state is read before
+   the edits, the wires of every net whose pins changed and of every net on a
+   cell within 2 um of a new one are removed, and the block is routed
+   incrementally (``global_route -end_incremental``, then
+   ``detailed_route``). The rest of each pocket is filled with cells named
+   ``fill_age_filler_*``, and supplies are connected again. The nets beside the
+   new cells are routed again because the detailed router stops with DRT-1231
+   on a pin whose access changed with its neighbour. ``ECO_ROUTE=0`` stops
+   after placement.
+
+The base netlist differs from the RTL in two ways that the patch must follow:
+
+- No net carries a pipe's ``request``. Synthesis folds the port valid into the
+  last levels of the 128-row valid read, so ``contend`` cannot be formed
+  ahead of the valid read as planned. Instead, every net that leaves a pipe's
+  request logic (the gates that depend on that pipe's port valid and on no
+  other pipe, ``turn`` or ``fill_pick``) is replaced, for each of its readers,
+  by its value with the port valid low while an entry is aged. Where that
+  value is constant, the mask is an AND or OR with ``fill_aged``. Where it is
+  not, the gates between the port valid and the net are copied with the port
+  valid tied low and Yosys folds them. The lost flag of each pipe is then
+  ORed with ``fill_aged`` and the pipe's request (the net of the request
+  logic that equals the port valid ANDed with the row's valid bit), so that a
+  probe that loses to an aged fill is still reported.
+- ``loaded[0]`` is not a register. It equals ``fill_pick[0]`` in the base
+  revision, and synthesis merged the two. The patch adds the register
+  (``fill_age_bank<N>_loaded``) and moves to it every pin of the merged register
+  whose fan-out reaches only registers that read ``loaded[0]`` (the wait
+  counter of entry 0 and its data clock gate). The candidate register, the
+  fresh flag and the busy flag of entry 0 keep their base logic, which is
+  corrected in the state that the merge did not foresee, entry 0 returned while
+  another entry is the held candidate.
+
+The patch is exact in every state in which ``fill_pick[0]`` implies
+``loaded[0]``, which the RTL sets up again in every cycle, even after a state
+that breaks it. A proof that takes the matched registers as its only
+assumption sees the candidate register, the fresh flag and the busy flag of
+entry 0 differ in the states that break it.
+
+Run r16 made the patch and its placement on the routed database of run r13,
+with ``ECO_ROUTE=0``:
+
+====  ======================  ===============  =============  ===================
+Bank  Request nets replaced   Pins moved to    Cells added,   Placed in x (um),
+                              ``loaded[0]``    register too   y 59.670 to 61.290
+====  ======================  ===============  =============  ===================
+0     13                      5                65             205.794 to 210.762
+1     11                      6                63             233.280 to 238.086
+2     14                      6                65             260.766 to 265.896
+3     10 (3 copied)           5                64             288.252 to 293.220
+4     13                      5                66             315.738 to 320.706
+5     14 (3 copied)           5                68             343.116 to 348.354
+6     9                       5                60             370.818 to 375.516
+7     15 (3 copied)           5                70             398.034 to 403.326
+====  ======================  ===============  =============  ===================
+
+Every new cell lies in its bank's pocket, and no other cell moved. The 521
+cells added (513 gates and 8 registers) are over the 300 that the revision may
+add or move: the masks of 99 nets, the lost flags and the register split take
+the place of the 25 cells a bank that ``make eco-cost`` counts on the RTL.
+Routing, timing repair of the new paths, the revision's synthesis and its
+sign-off have not run.
+
 Training
 --------
 

@@ -20,8 +20,9 @@ region for the trainer; they reached the first global route and one detailed-rou
 
 The functional ECO, the fill age grant revision, is specified (specification, Fill age grant revision), reviewed
 (`doc/design_review.rst`, E1 to E5), patched (`eco/fill_age_grant.patch`) and passes the testbench in both
-revisions through `signoff --only lock,design,bench`. Its layout on the base revision's database waits for that
-database to be signed off.
+revisions through `signoff --only lock,design,bench`. Its layout stage (`make eco-layout`) has placed the patch on
+a copy of r13's database (r16), where it adds 521 cells against the bound of 300; its routing waits for the base
+revision's signed-off database.
 
 | Target (specification) | Measured | Source | Status |
 |---|---|---|---|
@@ -119,9 +120,12 @@ Open:
   but no routed run has been made with it, so the row stays in `signoff/pending`.
 - The drc check's 6 markers of V6 spacing (V6.S.1-2-3) are not yet traced to the power grid's via arrays or to the
   router.
-- The ECO revision's `[frozen]` check, its layout script (the grant cones patched into the pockets beside each
-  bank) and its whole sign-off run have not run, since they start from the base revision's signed-off database.
-  `make eco-cost` maps the change to 25 cells a bank, 200 for the block, against the limit of 300 added or moved.
+- The ECO revision's layout adds 521 cells, against the limit of 300 added or moved (r16, on a copy of r13's
+  routed database; signoff's `[frozen]` check passes and its goal `eco_cells_changed` fails at 521). `make eco-cost`
+  counted 25 cells a bank on the RTL, but the base netlist has neither the request nets nor a `loaded[0]` register,
+  which synthesis merged into `fill_pick[0]`, so the patch masks 9 to 15 request nets a bank and adds a register
+  (specification, Layout). The stage's routing, timing on the new paths, the revision's synthesis (`make
+  eco-synth`) and its whole sign-off run have not run.
 - The hand-off views (`make views`) have been built and checked on r13's unsigned database only, and none is
   committed yet.
 - The block is about 2.5 times the planned size at the lowest slot count (`runs/r01_first_synthesis.rst`).
@@ -150,6 +154,9 @@ Open:
 | `make grt-probe` | a floorplan's trial global route on the placed database, with overflow by 20 um tile, route wire over half-perimeter wire, and the strip's profile (density by 20 um of x, nets across each 25 um cut against the derated tracks, the slots' crossing nets by kind) |
 | `make eco` | timing repair on the routed database (not in the chain: it stops in its repair, see Open) |
 | `make eco-cost` | the fill age grant change mapped by Yosys, cells and area a bank |
+| `make eco-layout` | the revision's layout on the base revision's final database (`ECO_BASE`), into `build/eco/layout`; `ECO_ROUTE=0` stops after placement, and `make eco-patch` makes only the patch |
+| `make eco-synth eco-gds` | the flow's synthesis of the patched RTL, and the revision's GDS |
+| `make eco-cases` | a copy of the base database with 301 cells moved, on which signoff's goal `eco_cells_changed` must fail |
 | `make signoff` | the whole sign-off run on the routed block |
 | `make views` | the hand-off views into `build/views/` from the final database as it stands (abstract, Liberty at SS, TT and FF, netlist, SPEF, GDS, both SDC files and the pin order), each checked against the database; outside CI, as it needs a routed database |
 | `make views-cases` | each view damaged in one way, and its check seen to fail |
