@@ -1,8 +1,6 @@
-// netlist patch of one bank for the fill age grant revision, mapped by eco/patch.tcl and stitched into the base
-// revision's database by eco/layout.tcl
-// the base netlist has no loaded[0] register: synthesis merged it into fill_pick[0], which is equal to it in the
-// base revision, so the patch adds that register and corrects the logic that read the merged one in the one state
-// in which the two now differ (divergent: entry 0 returned, another entry held as the ripe candidate)
+// the base netlist has no loaded[0] register: synthesis merged it into fill_pick[0], which equals it in the base
+// revision, so the patch adds that register and corrects the logic that read the merged one in the one state in
+// which the two now differ (divergent: entry 0 returned while another entry is the held candidate)
 module fill_age_patch (
   input  logic [3:0] loaded_n,
   input  logic [3:0] late_n,
@@ -40,7 +38,7 @@ module fill_age_patch (
   assign fill_aged = |(loaded & ~late_n);
   assign fill_aged_n = ~fill_aged;
 
-  // the ripe entry is held next unless it is the one written in this cycle
+  // ripe entry and divergent state
   assign ripe = loaded & ~count1_n & ~count0_n;
   assign divergent = loaded[0] & ~pick[0];
 
@@ -65,7 +63,7 @@ module fill_age_patch (
   // entry 0 busy flag: no return is taken for a returned entry, and only the held entry is written
   assign busy_first_next = divergent ? ~rst & (allocate_first | ~busy_first_n) : busy_first_old;
 
-  // the returned flag of entry 0, as the base revision's rtl computes it
+  // returned flag of entry 0
   assign loaded_first_next = ~rst & (fill_load_first | loaded[0] & ~(fill_write & pick[0]));
 
 endmodule

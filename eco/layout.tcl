@@ -131,9 +131,13 @@ foreach blockage $pockets {
 }
 
 # only the new cells move: every placed cell is locked around the legalizer and placed again after it
+set new {}
+foreach inst $added {
+    dict set new [$inst getName] 1
+}
 set held {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new [$inst getName]]} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
@@ -215,15 +219,27 @@ if {$route} {
     # wires of every net whose pins changed, and of every net on a cell beside a new one, are taken up. The
     # router cannot reach a pin whose access changed with its neighbour (DRT-1231 on nets that were not touched)
     set margin [expr {2 * $dbu}]
+    set areas {}
     foreach inst $added {
+        regexp {^fill_age_bank(\d+)_} [$inst getName] -> bank
         set box [$inst getBBox]
-        foreach other [$block getInsts] {
-            set near [$other getBBox]
-            if {[$near xMax] + $margin < [$box xMin] || [$box xMax] + $margin < [$near xMin] ||
-                [$near yMax] + $margin < [$box yMin] || [$box yMax] + $margin < [$near yMin]} {
+        set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[dict exists $areas $bank]} {
+            lassign [dict get $areas $bank] x0 y0 x1 y1
+            set area [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        }
+        dict set areas $bank $area
+    }
+    foreach inst [$block getInsts] {
+        set near [$inst getBBox]
+        foreach {bank area} $areas {
+            lassign $area x0 y0 x1 y1
+            if {[$near xMax] + $margin < $x0 || $x1 + $margin < [$near xMin] ||
+                [$near yMax] + $margin < $y0 || $y1 + $margin < [$near yMin]} {
                 continue
             }
-            foreach iterm [$other getITerms] {
+            foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net ne "NULL" && ![$net isSpecial]} {
                     dict set touched [$net getName] 1

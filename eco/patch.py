@@ -180,7 +180,7 @@ def keyed(design, keys, member):
 
 
 def request_net(design, cone, port, bank, pipe, prefix):
-    # the request of a pipe is its port valid and the valid bit of its row (specification, Probes)
+    # the request of a pipe is its port valid and the valid bit of its row (specification, Probe pipeline)
     values = {}
     candidates = sorted({design.output(name)[1] for name in cone})
     inside = set()
@@ -229,7 +229,7 @@ def analyse_bank(design, bank):
 
     # request cone of each pipe: cells that depend on that port valid and on no other key
     masks = []
-    lost_fix = []
+    lost_flags = []
     for pipe in range(PIPES):
         key = f"valid{pipe}"
         port = keys[key]
@@ -250,7 +250,7 @@ def analyse_bank(design, bank):
                 if cell in member and cell not in cone:
                     boundary[net].append((cell, pin))
         request, inverted = request_net(design, cone, port, bank, pipe, prefix)
-        lost_fix.append({"pipe": pipe, "request": request, "inverted": inverted, "flop": lost})
+        lost_flags.append({"pipe": pipe, "request": request, "inverted": inverted, "flop": lost})
 
         # each request net that leaves the cone is replaced, for every reader but the lost flag, by its value with
         # the port valid masked: its cofactor with the valid low while an entry is aged
@@ -265,7 +265,7 @@ def analyse_bank(design, bank):
                 driver = design.driver.get(current)
                 if driver and driver[0] in cone and driver[0] not in inside:
                     inside.add(driver[0])
-                    queue.extend(pin_net_any for pin, pin_net_any in cells[driver[0]][1].items() if pin != driver[1])
+                    queue.extend(input_net for pin, input_net in cells[driver[0]][1].items() if pin != driver[1])
             value = design.evaluate(net, {port: 0}, cone)
             masks.append({
                 "pipe": pipe,
@@ -283,14 +283,12 @@ def analyse_bank(design, bank):
     merged_net = pin_net(merged, "QN")
     cache = {}
     moves = []
-    scan = []
     queue = deque([(merged_net, 1)])
     while queue:
         net, inverted = queue.popleft()
         for cell, pin in design.loads.get(net, ()):
             master = design.master(cell)
             if pin == "SI":
-                scan.append((cell, pin))
                 continue
             if BUFFERS.match(master) or INVERTERS.match(master):
                 queue.append((design.output(cell)[1], inverted ^ bool(INVERTERS.match(master))))
@@ -355,9 +353,8 @@ def analyse_bank(design, bank):
         "ports": ports,
         "targets": targets,
         "masks": masks,
-        "lost": lost_fix,
+        "lost": lost_flags,
         "moves": moves,
-        "scan": scan,
     }
 
 
@@ -434,10 +431,10 @@ def write_bank(result, design, path):
 
     # a probe that loses its bank to an aged fill is reported lost, which the masked grant cannot show
     reset = source(result["ports"]["rst"])
-    for fix in result["lost"]:
-        old = source(pin_of(design, fix["flop"], "D"))
-        request = ("~" if fix["inverted"] else "") + source(fix["request"])
-        output = sink(f"lost[{fix['pipe']}]")
+    for flag in result["lost"]:
+        old = source(pin_of(design, flag["flop"], "D"))
+        request = ("~" if flag["inverted"] else "") + source(flag["request"])
+        output = sink(f"lost[{flag['pipe']}]")
         body.append(f"  assign {output} = {old} | patch_fill_aged_0 & ~{reset} & {request};")
 
     ports = [f"  input {name}" for name in inputs.values()] + [f"  output {name}" for name in outputs.values()]
@@ -458,7 +455,7 @@ def analyse(netlist, liberty, out):
         result["inputs"], result["outputs"] = write_bank(result, design, out / f"bank_{bank}.v")
         (out / f"bank_{bank}.json").write_text(json.dumps(result, indent=1))
         print(f"patch: bank {bank}: {len(result['masks'])} request nets masked, "
-              f"{len(result['moves'])} pins moved to loaded[0], {len(result['scan'])} scan input")
+              f"{len(result['moves'])} pins moved to loaded[0]")
 
 
 def tcl(text):
@@ -500,8 +497,8 @@ def plan(out):
         for number, mask in enumerate(result["masks"]):
             for cell, pin in mask["loads"]:
                 lines.append(f"eco_connect {tcl(cell)} {pin} {tcl(driven[f'mask[{number}]'])}")
-        for fix in result["lost"]:
-            lines.append(f"eco_connect {tcl(fix['flop'])} D {tcl(driven['lost[' + str(fix['pipe']) + ']'])}")
+        for flag in result["lost"]:
+            lines.append(f"eco_connect {tcl(flag['flop'])} D {tcl(driven['lost[' + str(flag['pipe']) + ']'])}")
         for move in result["moves"]:
             net = flop_net if move["inverted"] else driven["loaded_first"]
             lines.append(f"eco_connect {tcl(move['cell'])} {move['pin']} {tcl(net)}")
