@@ -658,13 +658,13 @@ The stage runs in three steps:
    register's scan chain.
 3. With ``ECO_ROUTE`` at 1 (the default), the router's state is read before
    the edits, the wires of every net whose pins changed and of every net on a
-   cell within 2 um of a new one are removed, and the block is routed
+   cell within 2 um of a bank's new cells are removed, and the block is routed
    incrementally (``global_route -end_incremental``, then
    ``detailed_route``). The rest of each pocket is filled with cells named
    ``fill_age_filler_*``, and supplies are connected again. The nets beside the
-   new cells are routed again because the detailed router stops with DRT-1231
-   on a pin whose access changed with its neighbour. ``ECO_ROUTE=0`` stops
-   after placement.
+   new cells are routed again because the detailed router can stop with
+   DRT-1231 (a pin without access point) on a net that was not touched but
+   whose neighbour changed. ``ECO_ROUTE=0`` stops after placement.
 
 The base netlist differs from the RTL in two ways that the patch must follow:
 
@@ -705,19 +705,22 @@ Bank  Request nets replaced   Pins moved to    Cells added,   Placed in x (um),
 0     13                      5                65             205.794 to 210.762
 1     11                      6                63             233.280 to 238.086
 2     14                      6                65             260.766 to 265.896
-3     10 (3 copied)           5                64             288.252 to 293.220
+3     10 (3 by copies)        5                64             288.252 to 293.220
 4     13                      5                66             315.738 to 320.706
-5     14 (3 copied)           5                68             343.116 to 348.354
+5     14 (3 by copies)        5                68             343.116 to 348.354
 6     9                       5                60             370.818 to 375.516
-7     15 (3 copied)           5                70             398.034 to 403.326
+7     15 (3 by copies)        5                70             398.034 to 403.326
 ====  ======================  ===============  =============  ===================
 
-Every new cell lies in its bank's pocket, and no other cell moved. The 521
-cells added (513 gates and 8 registers) are over the 300 that the revision may
-add or move: the masks of 99 nets, the lost flags and the register split take
-the place of the 25 cells a bank that ``make eco-cost`` counts on the RTL.
-Routing, timing repair of the new paths, the revision's synthesis and its
-sign-off have not run.
+Every new cell lies in its bank's pocket. On that database ``signoff run
+--only frozen,goals`` passes the ``[frozen]`` check (no start cell moved or
+removed, and the clock tree changed only by the 8 new registers) and reads
+``eco_cells_changed`` as 521. The 521 cells added (513 gates and 8 registers)
+are over the 300 that the revision may add or move, because the masks of 99
+nets, the lost flags and the register split take the place of the 25 cells a
+bank that ``make eco-cost`` counts on the RTL. Routing, the timing of the new
+paths, the revision's synthesis and its sign-off have not run, and the stage
+has no timing repair of its own.
 
 Training
 --------
