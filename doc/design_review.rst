@@ -231,7 +231,7 @@ E4    The stated bound let an aged entry    minor     The bound is restated for 
       cycles of the requirement.                      once. Every fill waits at most four
                                                       cycles (written by R+6).
 E5    The ECO pocket beside each bank's     minor     The specification gives the pocket      ``make eco-cost``; ECO layout run
-      grant logic had no stated size,                 (6.318 by 1.62 um, 116 whole sites in   r16 (placement only); no model test
+      grant logic had no stated size,                 (6.318 by 1.62 um, 116 whole sites in   r18 (placement only); no model test
       place for the new gates or list of              each of six rows), the added gates
       the nets that reach them, so the                placed in it (25 cells, 2.49 um2 a
       added cells could not be checked                bank) and the nets that reach them.

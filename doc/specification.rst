@@ -695,7 +695,7 @@ that breaks it. A proof that takes the matched registers as its only
 assumption sees the candidate register, the fresh flag and the busy flag of
 entry 0 differ in the states that break it.
 
-Run r16 made the patch and its placement on the routed database of run r13,
+Run r18 made the patch and its placement on the routed database of run r13,
 with ``ECO_ROUTE=0``:
 
 ====  ======================  ===============  =============  ===================

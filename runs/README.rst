@@ -37,7 +37,7 @@ r14    none      global route  n/a                  -417.9 b  -67.1 b      n/a  
 r14    none      route pass 0  n/a                  n/a       n/a          n/a     n/a       48,883 r  n/a
 r15    none      placement     136,403 inst.        n/a       n/a          n/a     3,218 t   n/a       n/a
 r15    none      clock tree    137,569 (12 slots)   -82.1     -1.35        +5.0    n/a       n/a       18,988 of 46,365 um2 (55.8%)
-r16    6c2d476   ECO patch     142,674 (12 slots)   n/a       n/a          n/a     n/a       n/a       n/a
+r18    6c2d476   ECO patch     142,674 (12 slots)   n/a       n/a          n/a     n/a       n/a       n/a
 =====  ========  ============  ===================  ========  ===========  ======  ========  ========  ============================
 
 r03 ran on a working copy with part of the timing repair of r02 and decided
@@ -62,7 +62,7 @@ passes; slack marked e is on parasitics extracted from the routed wires. r14 ran
 c521163 (padding, clock gates at their leaves) from r13's power grid on a working copy, and its first global route
 and detailed-route pass with the clock rule of 19f9d5a; the detailed router ran on the first global route, without
 the repair stage. r15 added a trainer region in global placement (dropped) and the tree of 90cea8c. r15's placement
-row counts instances, taps included, since no report was made on it. r16 placed the fill age grant revision's patch on
+row counts instances, taps included, since no report was made on it. r18 placed the fill age grant revision's patch on
 a copy of r13's routed database, with no routing and no timing.
 
 Records:
@@ -94,7 +94,7 @@ Records:
   in the crowded centre), the first GDS and the first whole sign-off run.
 - ``r14_padding_gates.rst``: cell padding, clock gates cloned at their leaves, the slots' crossing nets by kind,
   and r15's trainer region in the table row, which failed.
-- ``r16_eco_layout.rst``: the fill age grant layout on r13's database; 521 cells added against the bound of 300.
+- ``r18_eco_layout.rst``: the fill age grant layout on r13's database; 521 cells added against the bound of 300.
 
 ``signoff.csv`` is written by ``signoff run --record``, not by hand: it holds
 the figures of r13's whole sign-off run, which a later recorded run is

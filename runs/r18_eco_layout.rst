@@ -1,7 +1,7 @@
-r16: the fill age grant layout on r13's database
+r18: the fill age grant layout on r13's database
 =================================================
 
-r16 runs ``make eco-layout ECO_BASE=... ECO_ROUTE=0 ECO_THREADS=2`` of commit
+r18 runs ``make eco-layout ECO_BASE=... ECO_ROUTE=0 ECO_THREADS=2`` of commit
 6c2d476 on a copy of r13's routed database, which stands in for the base
 revision's signed-off database until there is one. It stops after placement:
 the incremental global route and the detailed route of the full block were not
@@ -47,7 +47,7 @@ Result
     figures: cells_added=521 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=0
 
 ========================  =====================  ==========================================
-Figure                    Plan (make eco-cost)   r16
+Figure                    Plan (make eco-cost)   r18
 ========================  =====================  ==========================================
 cells added a bank        25                     60 to 70
 cells added in all        200                    521 (8 registers)

@@ -21,7 +21,7 @@ region for the trainer; they reached the first global route and one detailed-rou
 The functional ECO, the fill age grant revision, is specified (specification, Fill age grant revision), reviewed
 (`doc/design_review.rst`, E1 to E5), patched (`eco/fill_age_grant.patch`) and passes the testbench in both
 revisions through `signoff --only lock,design,bench`. Its layout stage (`make eco-layout`) has placed the patch on
-a copy of r13's database (r16), where it adds 521 cells against the bound of 300; its routing waits for the base
+a copy of r13's database (r18), where it adds 521 cells against the bound of 300; its routing waits for the base
 revision's signed-off database.
 
 | Target (specification) | Measured | Source | Status |
@@ -125,7 +125,7 @@ Open:
   but no routed run has been made with it, so the row stays in `signoff/pending`.
 - The drc check's 6 markers of V6 spacing (V6.S.1-2-3) are not yet traced to the power grid's via arrays or to the
   router.
-- The ECO revision's layout adds 521 cells, against the limit of 300 added or moved (r16, on a copy of r13's
+- The ECO revision's layout adds 521 cells, against the limit of 300 added or moved (r18, on a copy of r13's
   routed database; signoff's `[frozen]` check passes and its goal `eco_cells_changed` fails at 521). `make eco-cost`
   counted 25 cells a bank on the RTL, but the base netlist has neither the request nets nor a `loaded[0]` register,
   which synthesis merged into `fill_pick[0]`, so the patch masks 9 to 15 request nets a bank and adds a register
