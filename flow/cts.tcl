@@ -264,7 +264,7 @@ proc sinks {} {
             }
             set net [[[$source getInst] findITerm A] getNet]
         }
-        lappend found [list {*}[latency $pin] $gate {*}[pin_centre $iterm]]
+        lappend found [list {*}[latency $pin] $gate {*}[pin_centre $iterm] $iterm]
     }
     return $found
 }
@@ -307,6 +307,58 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     place_feeds $items [tree_nets]
     set offsets [gate_offsets]
 }
+
+# port registers
+# every register on a port path of clk must stand within 5% of the period (58.8 ps) of their mean at each corner, so
+# their spread is reported, and each one that no clock gate drives and that stands more than 30 ps off the mean is fed
+# again from the tree net that brings it nearest the mean. On placement parasitics the tree of commit 90cea8c left
+# them within 26 ps and nothing moved (r19); r13's routed tree had them up to 83 ps off
+proc port_registers {} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni {clk ring_clk rst_n ring_rst_n scan_en}} {
+            lappend inputs $port
+        }
+    }
+    set registers {}
+    foreach pin [concat [get_fanout -from $inputs -flat -endpoints_only] \
+        [get_fanin -to [all_outputs] -flat -startpoints_only]] {
+        if {![get_property $pin is_port]} {
+            dict set registers [[sta::sta_to_db_pin $pin] getInst] 1
+        }
+    }
+    return $registers
+}
+
+proc port_offsets {registers} {
+    set times {}
+    foreach sink [sinks] {
+        lassign $sink clock time gate x y iterm
+        if {$clock eq "clk" && [dict exists $registers [$iterm getInst]]} {
+            lappend times [list $iterm $time $gate]
+        }
+    }
+    set centre [mean [lmap entry $times {lindex $entry 1}]]
+    set offsets [lmap entry $times {expr {[lindex $entry 1] - $centre}}]
+    set strays [llength [lsearch -all [lmap offset $offsets {expr {abs($offset) > 30.0}}] 1]]
+    puts [format "cts: %d port registers about %.1f ps, %.1f to %+.1f ps off, %d more than 30 ps" [llength $times] $centre \
+        [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $strays]
+    return [list $centre $times]
+}
+
+set port_set [port_registers]
+for {set pass 1} {$pass <= 2} {incr pass} {
+    lassign [port_offsets $port_set] centre times
+    set items {}
+    foreach entry $times {
+        lassign $entry iterm time gate
+        if {$gate eq "" && abs($time - $centre) > 30.0} {
+            lappend items [list $iterm [sta_pin $iterm] $centre]
+        }
+    }
+    place_feeds $items [tree_nets]
+}
+port_offsets $port_set
 
 # macro groups
 # clock pins within 5 um of each other share a leaf buffer: those of a bank's data and tag macro, which meet at the

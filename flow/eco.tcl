@@ -10,16 +10,11 @@ set reports $build/reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # timing repair on the routed database
-# note that extraction rewrites every net's wire in its own order, so the held wires keep the order of this first one
-# the routed wires are extracted and read once for each corner, since a single read leaves the fast corner's hold
-# a few ps off; only new and resized cells move, and only the nets on their pins are routed again
-proc extracted {name} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $::build/$name.spef
-    foreach corner $::corners {
-        read_spef -corner $corner $::build/$name.spef
-    }
+# the routed wires are extracted in a session of their own (flow/extract.tcl) and read once for each corner, since a
+# single read leaves the fast corner's hold a few ps off; only new and resized cells move, and only the nets on their
+# pins are routed again
+foreach corner $corners {
+    read_spef -corner $corner $build/7_route.spef
 }
 
 proc report_slack {label} {
@@ -32,7 +27,6 @@ proc report_slack {label} {
     }
 }
 
-extracted 7_eco_before
 report_slack before
 
 # cells as routed
@@ -41,18 +35,13 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# repair on a global route of the routed block
-# the resizer takes no extracted parasitics in this release: repair_timing after read_spef, and after
-# est::set_parasitics_src detailed_routing, ends in a segmentation fault, and with placement estimates added it
-# stops with EST-0104 (inconsistent parasitics state); so the block is routed globally again, the repairs are made on
-# that route's parasitics, and the extracted parasitics judge the result. On r13's routed block this global route
-# leaves nets whose routes miss a pin, and repair_design stops with RSZ-0074, so the stage is not yet in the chain
+# repair on the extracted parasitics
+# the router's incremental mode records the nets that repair changes, to route them globally at its end; every
+# other net keeps its extracted parasitics, and repair_design warns that it falls back to wire load models for the
+# nets it builds (EST-0027). On r13's routed block this ran through (setup -185.7 to -130.6 ps, hold -41.7 to +5.0
+# ps), where repair on extracted parasitics alone crashed and repair on a fresh global route stopped with RSZ-0074
 remove_fillers
 source [file join [file dirname [info script]] grt_layers.tcl]
-pin_access
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/7_eco_congestion_before.rpt
-estimate_parasitics -global_routing
-report_slack "on the global route"
 global_route -start_incremental
 
 # setup repair is capped as at the earlier stages, and the hold buffers are freed for hold repair alone
@@ -61,7 +50,7 @@ repair_timing -setup -max_iterations 300 -verbose
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 5 -verbose
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-report_slack "after repair on the global route"
+report_slack "after repair"
 
 # unchanged cells hold their places while the new and resized ones are legalized
 set changed {}
@@ -119,8 +108,14 @@ set eco_route_nets [dict keys $nets]
 set eco_route_reports $reports
 source [file join [file dirname [info script]] eco_route.tcl]
 
-# the database is written ahead of the last extraction, since extract_parasitics rewrites every wire in its own order
+# the database is written ahead of the extraction, since extract_parasitics rewrites every wire and drops the router's
+# patches
 puts "eco: [llength [$block getInsts]] instances"
 write_db $build/7_eco.odb
-extracted 7_eco_after
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/7_eco.spef
+foreach corner $corners {
+    read_spef -corner $corner $build/7_eco.spef
+}
 report_slack after

@@ -13,9 +13,10 @@ FLOW_ORFS_RESULTS := $(FLOW_ORFS)/results/asap7/kanjira_lap/base
 FLOW_ORFS_ARGS := -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_ORFS) \
 	PROJECT_ROOT=$(CURDIR) RTL_FILES="$(abspath $(FLOW_RTL))" NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 FLOW_OPENROAD := BUILD_DIR=$(FLOW_BUILD) PROJECT_ROOT=$(CURDIR) FLOW_DONT_USE="$(FLOW_DONT_USE)" openroad -no_init -threads $(FLOW_THREADS) -exit
-# the detailed router runs at 6 threads: at 8, r13's router peaked at 47.8 GB on a machine of 47 GB and went to swap;
-# at 6, r14's first pass peaked at 44.8 GB
-FLOW_ROUTE_THREADS := 6
+# the router's memory follows the block, not its threads: its peak was 44.8 GB at 6 threads (r14, first pass), 47.8 GB
+# at 8 (r13) and 47.9 GB at 10 (r16, 3 to 5 GB of it in swap), on a machine of 47 GB and 23 GB of swap. At 10 threads
+# r16 routed to no violation in 2 h 52 min, where its first passes took about an hour each at 6 to 8
+FLOW_ROUTE_THREADS := 10
 FLOW_ROUTER := $(subst -threads $(FLOW_THREADS),-threads $(FLOW_ROUTE_THREADS),$(FLOW_OPENROAD))
 
 .PHONY: synth floorplan pdn place cts grt-first grt route eco eco-route-cases final gds grt-probe flow-ci flow-report check-slvt check-utilization check-floorplan flow-checks flow-cases flow-force
@@ -91,11 +92,18 @@ $(FLOW_BUILD)/stamps/route: $(FLOW_BUILD)/6_grt.odb flow-force
 $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/stamps/route
 	set -o pipefail; FLOW_ROUTE_PASSES=$(FLOW_ROUTE_PASSES) $(FLOW_ROUTER) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/7_route.log | grep '^route:'
 
-# timing repair on the routed database, with the nets on new and resized cells routed again
-# not in the chain: the final stage reads 7_route.odb, since this stage stops in its repair on a routed database
-# (RSZ-0074 after a fresh global route of the routed block, a segmentation fault on extracted parasitics)
-$(FLOW_BUILD)/stamps/eco: $(FLOW_BUILD)/7_route.odb flow-force
-	$(call flow_stamp,$(FLOW_BUILD)/7_route.odb flow/setup.tcl flow/eco.tcl flow/eco_route.tcl constraints/kanjira_lap.func.sdc)
+# the routed block's parasitics, from a session that writes no database
+$(FLOW_BUILD)/stamps/route_spef: $(FLOW_BUILD)/7_route.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/7_route.odb flow/setup.tcl flow/extract.tcl)
+$(FLOW_BUILD)/7_route.spef: $(FLOW_BUILD)/stamps/route_spef
+	set -o pipefail; EXTRACT_DB=7_route.odb EXTRACT_SPEF=$@ $(FLOW_OPENROAD) flow/extract.tcl 2>&1 | \
+	  tee $(FLOW_BUILD)/logs/7_route_spef.log | grep '^extract:'
+
+# timing repair on the routed database, with the nets on new and resized cells routed again alone
+# not in the chain until it has run on a full routed block: the final stage reads 7_route.odb
+$(FLOW_BUILD)/stamps/eco: $(FLOW_BUILD)/7_route.spef flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/7_route.odb $(FLOW_BUILD)/7_route.spef flow/setup.tcl flow/eco.tcl flow/eco_route.tcl \
+	  flow/grt_layers.tcl constraints/kanjira_lap.func.sdc)
 $(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/stamps/eco
 	set -o pipefail; $(FLOW_ROUTER) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/7_eco.log | grep '^eco'
 

@@ -18,6 +18,8 @@ global_connect
 check_placement -verbose
 
 # detailed route
+# the first three passes lay every net again, about 40 to 50 minutes each here, and the later ones work only around
+# the markers: r16 went from 8,655 violations after its third pass to none after its sixth
 # FLOW_ROUTE_PASSES passes (make sets it, 20 unless named); the router numbers them from 0 and -droute_end_iter names
 # the last. A violation report is asked for after each; the router writes one from pass 1 on (7_route_drc.rpt-N.rpt)
 # and the last to 7_route_drc.rpt. The layers come from set_routing_layers, since this release refuses
