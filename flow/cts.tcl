@@ -312,7 +312,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 # every register on a port path of clk must stand within 5% of the period (58.8 ps) of their mean at each corner, so
 # their spread is reported, and each one that no clock gate drives and that stands more than 30 ps off the mean is fed
 # again from the tree net that brings it nearest the mean. On placement parasitics the tree of commit 90cea8c left
-# them within 26 ps and nothing moved (r19); r13's routed tree had them up to 83 ps off
+# them within 26 ps and nothing moved (r20); r13's routed tree had them up to 83 ps off
 proc port_registers {} {
     set inputs {}
     foreach port [all_inputs] {
