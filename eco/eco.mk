@@ -63,7 +63,7 @@ ECO_LAYOUT := $(ECO_BUILD)/layout
 ECO_BASE_NEEDS := $(if $(wildcard $(ECO_BASE)),,$(ECO_BASE))
 ECO_MODELS := $(foreach group,AO_%_SS_nldm_211120 INVBUF_%_SS_nldm_220122 OA_%_SS_nldm_211120 SIMPLE_%_SS_nldm_211120, \
   $(foreach vt,LVT RVT SLVT,$(ECO_COST_BUILD)/asap7sc7p5t_$(subst %,$(vt),$(group)).lib))
-ECO_PATCH_SOURCES := eco/patch.py eco/patch.tcl eco/fill_age_patch.sv
+ECO_PATCH_SOURCES := eco/patch.py eco/patch.tcl eco/fill_age_patch.v
 ECO_OPENROAD := PROJECT_ROOT=$(CURDIR) FLOW_DONT_USE="$(FLOW_DONT_USE)" openroad -no_init -threads $(ECO_THREADS) -exit
 
 .PHONY: eco-patch eco-layout eco-synth eco-gds
@@ -87,7 +87,7 @@ $(ECO_PATCH_BUILD)/plan.tcl: $(ECO_BUILD)/stamps/patch $(ECO_MODELS) $(ECO_COST_
 	set -o pipefail; python3 eco/patch.py analyse $(ECO_PATCH_BUILD)/base.v $(ECO_NLDM) $(ECO_PATCH_BUILD) 2>&1 | \
 	  tee $(ECO_PATCH_BUILD)/analyse.log
 	for bank in 0 1 2 3 4 5 6 7; do \
-	  ECO_PATCH_MODELS="$(ECO_MODELS)" ECO_PATCH_LIBRARIES="$(filter-out $(ECO_NLDM)/%,$(ECO_COST_LIBRARIES))" \
+	  ECO_PATCH_LIBRARIES="$(filter-out $(ECO_NLDM)/%,$(ECO_COST_LIBRARIES))" \
 	  ECO_PATCH_DONT_USE="$(FLOW_DONT_USE)" ECO_PATCH_BANK=$(ECO_PATCH_BUILD)/bank_$$bank.v \
 	  ECO_PATCH_JSON=$(ECO_PATCH_BUILD)/mapped_$$bank.json \
 	  yosys -q -l $(ECO_PATCH_BUILD)/mapped_$$bank.log -c eco/patch.tcl || exit 1; \
@@ -106,6 +106,47 @@ $(ECO_BUILD)/stamps/gds: $(ECO_LAYOUT)/6_final.odb flow-force
 $(ECO_LAYOUT)/6_final.gds: $(ECO_BUILD)/stamps/gds
 	set -o pipefail; klayout -zz -rd platform=$(FLOW_HOME)/platforms/asap7 -rd in_def=$(ECO_LAYOUT)/6_final.def -rd out_gds=$@ \
 	  -r flow/gds.py 2>&1 | tee $(ECO_LAYOUT)/gds.log | grep '^gds:'
+
+# each bank of the patched netlist against the patched rtl's bank, registers matched by name or by the base meaning
+# that the patch keeps, under the invariant of fill_age_invariant.sv, which is proved kept and set up by a reset
+ECO_PROVE := $(ECO_BUILD)/prove
+ECO_PROVE_SOURCES := eco/prove.py eco/prove.tcl eco/fill_age_invariant.sv
+ECO_PROVE_ENV := ECO_RTL=$(ECO_BUILD)/rtl ECO_PROVE_SEQUENTIAL=$(ECO_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  ECO_PROVE_MACRO=$(ECO_NLDM)/fakeram7_128x64.lib ECO_PROVE_CELLS="$(ECO_MODELS)"
+
+# usage: $(call eco_prove,PLAN,BANKS,OUT)
+define eco_prove
+for bank in $(2); do \
+  mkdir -p $(3)/bank_$$bank && \
+  $(ECO_PROVE_ENV) ECO_PROVE_STEP=gold ECO_PROVE_BANK=$$bank ECO_PROVE_OUT=$(3)/bank_$$bank \
+    yosys -q -l $(3)/bank_$$bank/gold.log -c eco/prove.tcl > /dev/null && \
+  python3 eco/prove.py $(ECO_PATCH_BUILD)/base.v $(ECO_NLDM) $(1) $$bank $(3)/bank_$$bank/gold.v $(3)/bank_$$bank && \
+  $(ECO_PROVE_ENV) ECO_PROVE_STEP=check ECO_PROVE_BANK=$$bank ECO_PROVE_OUT=$(3)/bank_$$bank \
+    yosys -q -l $(3)/bank_$$bank/check.log -c eco/prove.tcl > /dev/null && \
+  echo "prove: bank $$bank: patched netlist equals the patched rtl" || \
+  { echo "prove: FAIL bank $$bank (see $(3)/bank_$$bank)"; exit 1; }; \
+done
+endef
+
+.PHONY: eco-prove eco-prove-cases
+
+eco-prove: $(ECO_PATCH_BUILD)/plan.tcl $(ECO_BUILD)/rtl/applied $(ECO_MODELS)
+	$(call eco_prove,$(ECO_PATCH_BUILD)/plan.tcl,0 1 2 3 4 5 6 7,$(ECO_PROVE))
+
+# a plan whose lost flags of bank 0 keep their base logic must fail the proof on those flags
+ECO_PROVE_CASE := $(ECO_BUILD)/cases/lost_flag
+eco-prove-cases: $(ECO_PATCH_BUILD)/plan.tcl $(ECO_BUILD)/rtl/applied $(ECO_MODELS)
+	mkdir -p $(ECO_PROVE_CASE)
+	grep -v -f $(ECO_CASES)/lost_flag.pattern $(ECO_PATCH_BUILD)/plan.tcl > $(ECO_PROVE_CASE)/plan.tcl
+	@if $(MAKE) --no-print-directory eco-prove-case > $(ECO_PROVE_CASE)/prove.log 2>&1; then \
+	  echo "case lost_flag: PASSED, expected a failure"; exit 1; fi
+	@if grep -q "model found: FAIL" $(ECO_PROVE_CASE)/bank_0/same.txt && grep -q "p2_lost" $(ECO_PROVE_CASE)/bank_0/failed.txt; then \
+	  echo "case lost_flag: fails as expected ($$(tr '\n' ' ' < $(ECO_PROVE_CASE)/bank_0/failed.txt))"; \
+	else echo "case lost_flag: failed, but not on a lost flag"; exit 1; fi
+
+.PHONY: eco-prove-case
+eco-prove-case:
+	$(call eco_prove,$(ECO_PROVE_CASE)/plan.tcl,0,$(ECO_PROVE_CASE))
 
 # the revision's netlist from the flow's own synthesis of the patched rtl, which the equivalence check compares with
 eco-synth: $(ECO_BUILD)/rtl/applied

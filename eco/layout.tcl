@@ -20,7 +20,6 @@ if {$route} {
 # netlist patch
 set touched {}
 set added {}
-set flops {}
 
 # the database keeps the brackets of flattened names escaped, and the netlist does not
 proc escaped {name} {
@@ -82,28 +81,6 @@ proc eco_cell {name master_name pins} {
     return $inst
 }
 
-# the returned flag of entry 0 gets a register of its own, placed in the scan chain right after the merged register
-proc eco_bank {bank merged flop_net next_net} {
-    set old [find_inst $merged]
-    if {$old eq "NULL"} {
-        error "eco: no register $merged"
-    }
-    set merged_net [[$old findITerm QN] getNet]
-    set successors {}
-    foreach iterm [$merged_net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-            lappend successors $iterm
-        }
-    }
-    set flop [eco_cell fill_age_bank${bank}_loaded SDFHx1_ASAP7_75t_L \
-        [list D $next_net QN $flop_net SI [$merged_net getName] SE [[[$old findITerm SE] getNet] getName]]]
-    foreach iterm $successors {
-        $iterm disconnect
-        $iterm connect [net $flop_net]
-    }
-    dict set ::flops $bank $flop
-}
-
 source $plan
 puts "eco: [llength $added] cells added, [dict size $touched] nets changed"
 
@@ -147,53 +124,6 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-
-# clock leaves
-# a new register takes the clock net of the nearest register whose clock comes from clk through buffers alone, so
-# no clock buffer is added and no gated clock is used
-proc clock_root {net} {
-    while {true} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return [$net getName]
-        }
-        set inst [$driver getInst]
-        if {![string match *BUF* [[$inst getMaster] getName]]} {
-            return {}
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-}
-
-set roots {}
-foreach {bank flop} $flops {
-    set box [$flop getBBox]
-    set best {}
-    foreach inst [$block getInsts] {
-        if {$inst eq $flop || ![string match SDFH* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set other [$inst getBBox]
-        set distance [expr {abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin])}]
-        if {$best ne {} && $distance >= [lindex $best 0]} {
-            continue
-        }
-        set clock [[$inst findITerm CLK] getNet]
-        if {$clock eq "NULL"} {
-            continue
-        }
-        if {![dict exists $roots [$clock getName]]} {
-            dict set roots [$clock getName] [clock_root $clock]
-        }
-        if {[dict get $roots [$clock getName]] eq "clk"} {
-            set best [list $distance $clock]
-        }
-    }
-    [$flop findITerm CLK] connect [lindex $best 1]
-    dict set touched [[lindex $best 1] getName] 1
-    puts [format "eco: bank %d register on %s, %.2f um from its nearest leaf register" $bank \
-        [[lindex $best 1] getName] [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
-}
 
 # where the new cells stand
 set dbu [$block getDbUnitsPerMicron]

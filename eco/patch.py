@@ -16,10 +16,10 @@ ENTRIES = 4
 SAMPLES = 256
 MASK = (1 << SAMPLES) - 1
 
-# registers of a bank whose rtl reads loaded[0] and not fill_pick[0], named as in the netlist
-LOADED_ROLE = {"waited[0]", "waited[1]", "late[0]", "g_entry[0].u_data_gate"}
-# registers whose next state the patch forms again in the divergent state
-FORMED_AGAIN = {"fill_pick[0]", "fill_pick[1]", "fill_pick[2]", "fill_pick[3]", "fill_fresh", "entry_busy[0]"}
+# registers of a bank that read the merged register of entry 0 as loaded[0], named as in the netlist
+PICKS = {"fill_pick[0]", "fill_pick[1]", "fill_pick[2]", "fill_pick[3]"}
+CANDIDATE = PICKS | {"fill_fresh"}
+LOADED_ROLE = {"waited[0]", "waited[1]", "late[0]", "g_entry[0].u_data_gate"} | CANDIDATE
 BUFFERS = re.compile(r"^(BUF|HB)\w*_ASAP7")
 INVERTERS = re.compile(r"^INV\w*_ASAP7")
 
@@ -227,6 +227,17 @@ def analyse_bank(design, bank):
         keys[f"pick{entry}"] = pin_net(register(design, prefix, f"fill_pick[{entry}]"), "QN")
     support = keyed(design, keys, member)
 
+    logic = {name for name in member if design.combinational(name)}
+
+    # nets of the core reset, through its buffers
+    resets = {"rst"}
+    queue = deque(["rst"])
+    while queue:
+        for cell, pin in design.loads.get(queue.popleft(), ()):
+            if BUFFERS.match(design.master(cell)) and design.output(cell)[1] not in resets:
+                resets.add(design.output(cell)[1])
+                queue.append(design.output(cell)[1])
+
     # request cone of each pipe: cells that depend on that port valid and on no other key
     masks = []
     lost_flags = []
@@ -250,7 +261,26 @@ def analyse_bank(design, bank):
                 if cell in member and cell not in cone:
                     boundary[net].append((cell, pin))
         request, inverted = request_net(design, cone, port, bank, pipe, prefix)
-        lost_flags.append({"pipe": pipe, "request": request, "inverted": inverted, "flop": lost})
+
+        # the lost flag reads the request unmasked and the other pipes' requests masked, which gives the revision's
+        # flag unless its gate takes the probe's own request as granted; such a flag is also set on an aged entry
+        own_nets = {port} | {design.output(name)[1] for name in cone}
+        mine = {net: 0 for net in resets}
+        wanted = design.evaluate(request, mine, logic)
+        wanted = ~wanted & MASK if inverted else wanted
+        inputs = {}
+        for pin, net in cells[gate][1].items():
+            if pin != design.output(gate)[0] and net in own_nets:
+                inputs[pin] = design.evaluate(net, mine, logic)
+        values = {net: value for net, value in mine.items()
+                  if net in resets or not (design.driver.get(net) and design.driver[net][0] in logic)}
+        values.update({keys[f"valid{other}"]: 0 for other in range(PIPES)})
+        for pin, net in cells[gate][1].items():
+            if pin != design.output(gate)[0] and net not in own_nets:
+                inputs[pin] = design.evaluate(net, values, logic)
+        flagged = eval(design.functions[(design.master(gate), design.output(gate)[0])], {}, inputs) & MASK
+        if flagged != wanted:
+            lost_flags.append({"pipe": pipe, "request": request, "inverted": inverted, "flop": lost})
 
         # each request net that leaves the cone is replaced, for every reader but the lost flag, by its value with
         # the port valid masked: its cofactor with the valid low while an entry is aged
@@ -276,85 +306,102 @@ def analyse_bank(design, bank):
                 "loads": loads,
             })
 
-    # merged returned flag of entry 0
+    # the candidate registers keep the base revision's lowest returned entry, in which fill_pick[0] is also
+    # loaded[0], and an aged entry overrides that candidate wherever the candidate is read
     if any(re.match(re.escape(prefix + "loaded[0]") + r"\$_\w+$", name) for name in cells):
         fail(f"bank {bank}: loaded[0] is a register of its own, and the patch is written for a netlist that merged it")
     merged = register(design, prefix, "fill_pick[0]")
-    merged_net = pin_net(merged, "QN")
+    fresh = register(design, prefix, "fill_fresh")
     cache = {}
-    moves = []
-    queue = deque([(merged_net, 1)])
-    while queue:
-        net, inverted = queue.popleft()
-        for cell, pin in design.loads.get(net, ()):
-            master = design.master(cell)
-            if pin == "SI":
-                continue
-            if BUFFERS.match(master) or INVERTERS.match(master):
-                queue.append((design.output(cell)[1], inverted ^ bool(INVERTERS.match(master))))
-                continue
-            if not design.combinational(cell):
-                reached = {endpoint_name(design, cell, prefix)}
-            else:
-                reached = endpoints(design, design.output(cell)[1], prefix, cache)
-            remaining = reached - FORMED_AGAIN
-            if remaining and remaining <= LOADED_ROLE:
-                moves.append({"cell": cell, "pin": pin, "inverted": inverted})
-            elif remaining & LOADED_ROLE:
-                fail(f"bank {bank}: {cell}/{pin} reads the merged flag for {sorted(remaining)}")
 
-    # nets that the patch reads
+    def reached(cell, pin):
+        if not design.combinational(cell):
+            return {endpoint_name(design, cell, prefix)}
+        return endpoints(design, design.output(cell)[1], prefix, cache)
+
+    moves = []
+
+    # readers of the candidate of entries 1 to 3 take the revision's candidate
+    for entry in range(1, ENTRIES):
+        net = pin_net(register(design, prefix, f"fill_pick[{entry}]"), "QN")
+        for cell, pin in design.loads.get(net, ()):
+            if pin != "SI":
+                moves.append({"cell": cell, "pin": pin, "to": f"pick_n[{entry}]"})
+
+    # the fill write, and every net of the bank that carries it or its complement while a candidate is held, which
+    # is all that the candidate registers' next state needs; synthesis forms it more than once there, as the absence
+    # of requests among others. Nets are matched on random values of the bank's inputs and registers
+    write = pin_net(prefix + "u_data/u_macro", "we_in")
+    values = {}
+    for name in sorted(logic):
+        design.evaluate(design.output(name)[1], values, logic)
+    written = design.evaluate(write, values, logic)
+    held = 0
+    for entry in range(ENTRIES):
+        held |= ~design.evaluate(pin_net(register(design, prefix, f"fill_pick[{entry}]"), "QN"), values, logic) & MASK
+    carried = {net: value & held != written & held for net, value in values.items()
+               if value & held in (written & held, ~written & held) and design.driver.get(net) and design.driver[net][0] in logic}
+
+    # readers of the merged register: the returned flag stays, the candidate moves, a buffer whole where it can
+    def split(net, inverted):
+        found = []
+        whole = True
+        for cell, pin in design.loads.get(net, ()):
+            if pin == "SI" or cell.startswith("fill_age_"):
+                continue
+            master = design.master(cell)
+            move = {"cell": cell, "pin": pin, "to": "pick" if inverted else "pick_n[0]"}
+            if BUFFERS.match(master) or INVERTERS.match(master):
+                inner, all_moved = split(design.output(cell)[1], inverted ^ bool(INVERTERS.match(master)))
+                if all_moved:
+                    found.append(move)
+                else:
+                    found += inner
+                    whole = False
+                continue
+            ends = reached(cell, pin)
+            # the busy flag reads it as loaded[0] where a return is taken, and as the candidate beside the write
+            beside_write = any(other in carried for other in cells[cell][1].values())
+            if ends & LOADED_ROLE and ends - LOADED_ROLE <= {"entry_busy[0]"} or ends == {"entry_busy[0]"} and not beside_write:
+                whole = False
+            else:
+                found.append(move)
+        return found, whole
+
+    moves += split(pin_net(merged, "QN"), False)[0]
+
+    # the candidate's next state sees no write in the cycle in which another entry is aged and entry 0 stays
+    for net, inverted in sorted(carried.items()):
+        for cell, pin in design.loads.get(net, ()):
+            if cell in logic and not (BUFFERS.match(design.master(cell)) or INVERTERS.match(design.master(cell))):
+                ends = reached(cell, pin)
+                if ends and ends <= PICKS:
+                    moves.append({"cell": cell, "pin": pin, "to": "write_n" if inverted else "write"})
+
+    # readers of the fresh flag take the candidate's, formed from the poison flags
+    for cell, pin in design.loads.get(pin_net(fresh, "QN"), ()):
+        if pin != "SI":
+            moves.append({"cell": cell, "pin": pin, "to": "fresh_n"})
+
     def qn(name):
         return pin_net(register(design, prefix, name), "QN")
 
-    def d(name):
-        return pin_net(register(design, prefix, name), "D")
-
-    ports = {
-        "loaded_n[0]": None,
-        "fill_write": pin_net(prefix + "u_data/u_macro", "we_in"),
-        "fill_load_first": pin_net(prefix + "g_entry[0].u_data_gate/u_icg", "ENA"),
-        "allocate_first": pin_net(prefix + "g_entry[0].u_word_gate/u_icg", "ENA"),
-        "busy_first_n": qn("entry_busy[0]"),
-        "busy_first_old": d("entry_busy[0]"),
-        "fresh_old": d("fill_fresh"),
-    }
+    ports = {"fill_write": write}
     for entry in range(ENTRIES):
-        if entry:
-            ports[f"loaded_n[{entry}]"] = qn(f"loaded[{entry}]")
+        ports[f"loaded_n[{entry}]"] = qn(f"fill_pick[0]") if entry == 0 else qn(f"loaded[{entry}]")
         ports[f"late_n[{entry}]"] = qn(f"late[{entry}]")
-        ports[f"count0_n[{entry}]"] = qn(f"waited[{entry * 3}]")
-        ports[f"count1_n[{entry}]"] = qn(f"waited[{entry * 3 + 1}]")
         ports[f"pick_n[{entry}]"] = qn(f"fill_pick[{entry}]")
-        ports[f"pick_old[{entry}]"] = d(f"fill_pick[{entry}]")
-        ports[f"poisoned_next[{entry}]"] = d(f"poisoned[{entry}]")
+        ports[f"poisoned_n[{entry}]"] = qn(f"poisoned[{entry}]")
 
-    # the reset from the buffer of the core reset that serves this bank most
-    tree = {"rst"}
-    queue = deque(["rst"])
-    while queue:
-        net = queue.popleft()
-        for cell, pin in design.loads.get(net, ()):
-            if BUFFERS.match(design.master(cell)):
-                output = design.output(cell)[1]
-                if output not in tree:
-                    tree.add(output)
-                    queue.append(output)
-    ports["rst"] = max(sorted(tree), key=lambda net: sum(cell in member for cell, pin in design.loads.get(net, ())))
-
-    # registers whose next state the patch gives
-    targets = {f"pick_next[{entry}]": [register(design, prefix, f"fill_pick[{entry}]"), "D"] for entry in range(ENTRIES)}
-    targets["fresh_next"] = [register(design, prefix, "fill_fresh"), "D"]
-    targets["busy_first_next"] = [register(design, prefix, "entry_busy[0]"), "D"]
+    if lost_flags:
+        ports["rst"] = max(sorted(resets), key=lambda net: sum(cell in member for cell, pin in design.loads.get(net, ())))
 
     return {
         "bank": bank,
-        "merged": merged,
         "ports": ports,
-        "targets": targets,
         "masks": masks,
-        "lost": lost_flags,
         "moves": moves,
+        "lost": lost_flags,
     }
 
 
@@ -376,25 +423,23 @@ def write_bank(result, design, path):
         outputs[key] = f"out_{len(outputs)}"
         return outputs[key]
 
-    connections = []
+    grouped = defaultdict(dict)
     for port, net in result["ports"].items():
+        if port == "rst":
+            continue
         name, index = re.match(r"(\w+)(?:\[(\d+)\])?$", port).groups()
-        connections.append((name, index, source(net if net else "fill_age_loaded_n")))
-    exported = ["pick_next", "fresh_next", "busy_first_next", "loaded_first_next"]
-    if any(not move["inverted"] for move in result["moves"]):
-        exported.append("loaded_first")
-    for port in ("fill_aged", "fill_aged_n", "pick_next", "fresh_next", "busy_first_next", "loaded_first_next", "loaded_first"):
-        width = 4 if port == "pick_next" else 1
+        grouped[name][int(index) if index is not None else None] = source(net)
+    used = {move["to"] for move in result["moves"]} | {"aged", "aged_n"}
+    for port, width in (("aged", 1), ("aged_n", 1), ("pick", 1), ("pick_n", 4), ("write", 1), ("write_n", 1), ("fresh_n", 1)):
+        bits = {}
         for index in range(width):
             key = f"{port}[{index}]" if width > 1 else port
             wire = f"patch_{port}_{index}"
             body.append(f"  wire {wire};")
-            connections.append((port, str(index) if width > 1 else None, wire))
-            if port in exported:
+            bits[index if width > 1 else None] = wire
+            if key in used:
                 body.append(f"  assign {sink(key)} = {wire};")
-    grouped = defaultdict(dict)
-    for name, index, net in connections:
-        grouped[name][int(index) if index is not None else None] = net
+        grouped["next_" + port if port in ("pick", "pick_n", "write", "write_n", "fresh_n") else port] = bits
     bindings = []
     for name, bits in grouped.items():
         if None in bits:
@@ -407,35 +452,39 @@ def write_bank(result, design, path):
         value = source(mask["net"])
         output = sink(f"mask[{number}]")
         if mask["idle"] == "0":
-            body.append(f"  assign {output} = {value} & patch_fill_aged_n_0;")
+            body.append(f"  assign {output} = {value} & patch_aged_n_0;")
         elif mask["idle"] == "1":
-            body.append(f"  assign {output} = {value} | patch_fill_aged_0;")
+            body.append(f"  assign {output} = {value} | patch_aged_0;")
         else:
             local = {}
             for cell in mask["cone"]:
                 local[design.output(cell)[1]] = f"cofactor_{number}_{len(local)}"
             for wire in local.values():
                 body.append(f"  wire {wire};")
-            for index, cell in enumerate(mask["cone"]):
+            # the copied gates are written as their functions, so that yosys folds the port valid away
+            for cell in mask["cone"]:
                 master, pins = design.cells[cell]
-                bound = []
-                for pin, net in pins.items():
-                    if net == mask["port"]:
-                        bound.append(f".{pin}(1'b0)")
-                    elif net in local:
-                        bound.append(f".{pin}({local[net]})")
+                result_pin, result_net = design.output(cell)
+                operands = {}
+                for pin, input_net in pins.items():
+                    if pin == result_pin:
+                        continue
+                    if input_net == mask["port"]:
+                        operands[pin] = "1'b0"
+                    elif input_net in local:
+                        operands[pin] = local[input_net]
                     else:
-                        bound.append(f".{pin}({source(net)})")
-                body.append(f"  {master} cofactor_{number}_cell_{index} ({', '.join(bound)});")
-            body.append(f"  assign {output} = patch_fill_aged_0 ? {local[mask['net']]} : {value};")
+                        operands[pin] = source(input_net)
+                function = re.sub(r"\b[A-Z]\w*\b", lambda found: operands[found.group(0)], design.functions[(master, result_pin)])
+                body.append(f"  assign {local[result_net]} = {function};")
+            body.append(f"  assign {output} = patch_aged_0 ? {local[mask['net']]} : {value};")
 
-    # a probe that loses its bank to an aged fill is reported lost, which the masked grant cannot show
-    reset = source(result["ports"]["rst"])
+    # a probe that loses its bank to an aged fill is reported lost
     for flag in result["lost"]:
         old = source(pin_of(design, flag["flop"], "D"))
         request = ("~" if flag["inverted"] else "") + source(flag["request"])
         output = sink(f"lost[{flag['pipe']}]")
-        body.append(f"  assign {output} = {old} | patch_fill_aged_0 & ~{reset} & {request};")
+        body.append(f"  assign {output} = {old} | patch_aged_0 & ~{source(result['ports']['rst'])} & {request};")
 
     ports = [f"  input {name}" for name in inputs.values()] + [f"  output {name}" for name in outputs.values()]
     text = "module fill_age_bank (\n" + ",\n".join(ports) + "\n);\n" + "\n".join(body) + "\nendmodule\n"
@@ -454,8 +503,8 @@ def analyse(netlist, liberty, out):
         result = analyse_bank(design, bank)
         result["inputs"], result["outputs"] = write_bank(result, design, out / f"bank_{bank}.v")
         (out / f"bank_{bank}.json").write_text(json.dumps(result, indent=1))
-        print(f"patch: bank {bank}: {len(result['masks'])} request nets masked, "
-              f"{len(result['moves'])} pins moved to loaded[0]")
+        print(f"patch: bank {bank}: {len(result['masks'])} request nets masked, {len(result['moves'])} pins moved, "
+              f"lost flag set on an aged entry in pipes {[flag['pipe'] for flag in result['lost']]}")
 
 
 def tcl(text):
@@ -470,12 +519,10 @@ def plan(out):
         result = json.loads((out / f"bank_{bank}.json").read_text())
         module = json.loads((out / f"mapped_{bank}.json").read_text())["modules"]["fill_age_bank"]
         stem = f"fill_age_bank{bank}"
-        flop_net = f"{stem}_loaded_n"
         nets = {}
         for port, entry in module["ports"].items():
             if entry["direction"] == "input":
-                net = result["inputs"][port]
-                nets[entry["bits"][0]] = flop_net if net == "fill_age_loaded_n" else net
+                nets[entry["bits"][0]] = result["inputs"][port]
 
         def net_of(bit):
             if isinstance(bit, str):
@@ -487,24 +534,31 @@ def plan(out):
             if entry["direction"] == "output":
                 driven[result["outputs"][port]] = net_of(entry["bits"][0])
 
-        lines.append(f"eco_bank {bank} {tcl(result['merged'])} {flop_net} {driven['loaded_first_next']}")
-        for number, (name, cell) in enumerate(sorted(module["cells"].items())):
+        # cells of fill_age_patch.v whose outputs nothing reads are left out
+        kept = dict(module["cells"])
+        while True:
+            read = {bit for port, entry in module["ports"].items() if entry["direction"] == "output" for bit in entry["bits"]}
+            for cell in kept.values():
+                read |= {bits[0] for pin, bits in cell["connections"].items() if cell["port_directions"][pin] == "input"}
+            dead = [name for name, cell in kept.items()
+                    if all(bits[0] not in read for pin, bits in cell["connections"].items() if cell["port_directions"][pin] == "output")]
+            if not dead:
+                break
+            for name in dead:
+                del kept[name]
+        for number, (name, cell) in enumerate(sorted(kept.items())):
             pins = " ".join(f"{pin} {tcl(net_of(bits[0]))}" for pin, bits in sorted(cell["connections"].items()))
             lines.append(f"eco_cell {stem}_{number} {cell['type']} {{{pins}}}")
             added += 1
-        for key, (cell, pin) in sorted(result["targets"].items()):
-            lines.append(f"eco_connect {tcl(cell)} {pin} {tcl(driven[key])}")
         for number, mask in enumerate(result["masks"]):
             for cell, pin in mask["loads"]:
                 lines.append(f"eco_connect {tcl(cell)} {pin} {tcl(driven[f'mask[{number}]'])}")
+        for move in result["moves"]:
+            lines.append(f"eco_connect {tcl(move['cell'])} {move['pin']} {tcl(driven[move['to']])}")
         for flag in result["lost"]:
             lines.append(f"eco_connect {tcl(flag['flop'])} D {tcl(driven['lost[' + str(flag['pipe']) + ']'])}")
-        for move in result["moves"]:
-            net = flop_net if move["inverted"] else driven["loaded_first"]
-            lines.append(f"eco_connect {tcl(move['cell'])} {move['pin']} {tcl(net)}")
-        added += 1
     (out / "plan.tcl").write_text("\n".join(lines) + "\n")
-    print(f"patch: {added} cells to add, flops included")
+    print(f"patch: {added} cells to add")
 
 
 if __name__ == "__main__":

@@ -1,10 +1,9 @@
 set libraries $::env(ECO_PATCH_LIBRARIES)
 
-# the cells of the copied request cones keep their function for constant folding, so every flavor is read whole
-foreach library $::env(ECO_PATCH_MODELS) {
-    yosys read_liberty -ignore_miss_func $library
+foreach library $libraries {
+    yosys read_liberty -lib $library
 }
-yosys read_slang eco/fill_age_patch.sv --top fill_age_patch
+yosys read_verilog eco/fill_age_patch.v
 yosys read_verilog $::env(ECO_PATCH_BANK)
 yosys hierarchy -top fill_age_bank
 yosys flatten
