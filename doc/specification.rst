@@ -646,16 +646,15 @@ The stage runs in three steps:
 
 1. The base netlist is written from the database, and ``eco/patch.py`` finds
    in it, for each bank, the nets that the patch reads and the pins that it
-   takes over. No tool computes the patch: it is the logic of
-   ``eco/fill_age_patch.sv`` and the masks below, mapped by Yosys
-   (``eco/patch.tcl``) to the RVT cells that the flow uses, at SS.
+   takes over. No tool computes the patch. The candidate logic is the
+   hand-placed cells of ``eco/fill_age_patch.v``, and the masks and lost flags
+   below are mapped by Yosys (``eco/patch.tcl``) to the RVT cells that the
+   flow uses, at SS.
 2. ``eco/layout.tcl`` creates the cells and makes the connections. Each bank's
    new cells start in the pocket nearest its data macro, the pocket's blockage
    is removed, and every other cell is locked while ``detailed_placement``
-   legalizes them. The new register of each bank takes the clock net of the
-   nearest register that ``clk`` reaches through buffers alone, so no clock
-   buffer is added, and it follows the register that it was split from in that
-   register's scan chain.
+   legalizes them. The patch adds no register, so the clock tree and the scan
+   chains are not touched.
 3. With ``ECO_ROUTE`` at 1 (the default), the router's state is read before
    the edits, the wires of every net whose pins changed and of every net on a
    cell within 2 um of a bank's new cells are removed, and the block is routed
@@ -669,58 +668,87 @@ The stage runs in three steps:
 The base netlist differs from the RTL in two ways that the patch must follow:
 
 - No net carries a pipe's ``request``. Synthesis folds the port valid into the
-  last levels of the 128-row valid read, so ``contend`` cannot be formed
+  first level of the 128-row valid read, so ``contend`` cannot be formed
   ahead of the valid read as planned. Instead, every net that leaves a pipe's
   request logic (the gates that depend on that pipe's port valid and on no
-  other pipe, ``turn`` or ``fill_pick``) is replaced, for each of its readers,
-  by its value with the port valid low while an entry is aged. Where that
-  value is constant, the mask is an AND or OR with ``fill_aged``. Where it is
-  not, the gates between the port valid and the net are copied with the port
-  valid tied low and Yosys folds them. The lost flag of each pipe is then
-  ORed with ``fill_aged`` and the pipe's request (the net of the request
-  logic that equals the port valid ANDed with the row's valid bit), so that a
-  probe that loses to an aged fill is still reported.
+  other pipe, ``turn`` or ``fill_pick``) is replaced, for each of its readers
+  but the pipe's lost flag, by its value with the port valid low while an
+  entry is aged. Where that value is constant, the mask is an AND or OR with
+  ``fill_aged``. Where it is not, the gates between the port valid and the
+  net are copied with the port valid tied low and Yosys folds them. The lost
+  flag therefore reads the request unmasked and the other pipes masked. Where
+  its gate was built as the request ANDed with another pipe winning, which no
+  longer holds when every pipe is masked, the flag is also set by
+  ``fill_aged`` and the request, so that a probe that loses to an aged fill
+  is still reported.
 - ``loaded[0]`` is not a register. It equals ``fill_pick[0]`` in the base
-  revision, and synthesis merged the two. The patch adds the register
-  (``fill_age_bank<N>_loaded``) and moves to it every pin of the merged register
-  whose fan-out reaches only registers that read ``loaded[0]`` (the wait
-  counter of entry 0 and its data clock gate). The candidate register, the
-  fresh flag and the busy flag of entry 0 keep their base logic, which is
-  corrected in the state that the merge did not foresee, entry 0 returned while
-  another entry is the held candidate.
+  revision, and synthesis merged the two, so the candidate registers hold
+  the lowest returned entry and ``fill_pick[0]`` is also ``loaded[0]``. In
+  this revision the held candidate is the aged entry when there is one and
+  that lowest entry otherwise, which is a function of the state (see Aged
+  entries). The registers therefore keep their base meaning, and the patch
+  forms the revision's candidate from them, ``loaded``, ``late`` and
+  ``fill_aged``, with one complex gate an entry. Every pin that reads a
+  candidate register as the candidate takes that net instead, and the pins of
+  the merged register that read it as ``loaded[0]`` (the wait counter of
+  entry 0, its data clock gate, the return and fail logic of its busy flag,
+  and the candidate registers' own next state) keep it. The fresh flag of
+  the candidate is formed from the poison flags, which it equals whenever a
+  candidate is held, so the ``fill_fresh`` register is read by the scan chain
+  only. In the one cycle that the base logic of the candidate registers does
+  not foresee, entry 0 returned while another entry is aged and written, its
+  pins that read the write (or, where synthesis formed it so, the absence of
+  requests) take the write with that cycle removed.
 
-The patch is exact in every state in which ``fill_pick[0]`` implies
-``loaded[0]``, which the RTL sets up again in every cycle, even after a state
-that breaks it. A proof that takes the matched registers as its only
-assumption sees the candidate register, the fresh flag and the busy flag of
-entry 0 differ in the states that break it.
+``make eco-prove`` proves each bank of the patched netlist against the
+patched RTL's bank with Yosys (``eco/prove.py``, ``eco/prove.tcl``). The
+bank's registers, macro pins and clock gate enables are cut into ports, the
+bank's inputs are found through buffers and inverters to the top-level nets
+that the instance connects, and registers are matched by name, except that
+``fill_pick[0]`` stands for ``loaded[0]``, the other candidate registers for
+the lowest returned entry, and ``fill_fresh`` is compared only where it is
+read. The proof assumes the invariant of ``eco/fill_age_invariant.sv``:
 
-Run r18 made the patch and its placement on the routed database of run r13,
+- returned entries hold distinct wait counts of at most 4;
+- ``fill_pick`` is the aged entry when there is one, else the lowest returned
+  entry;
+- ``fill_fresh`` is the fresh flag of ``fill_pick`` whenever it is not empty.
+
+The same run proves that a core reset sets the invariant up and that every
+cycle keeps it, and that the invariant is satisfiable. ``make
+eco-prove-cases`` drops the lost flag reconnections of bank 0 from the plan
+(``tests/cases/eco/lost_flag.pattern``) and must see the proof fail on a lost
+flag.
+
+Run r19 made the patch and its placement on the routed database of run r13,
 with ``ECO_ROUTE=0``:
 
-====  ======================  ===============  =============  ===================
-Bank  Request nets replaced   Pins moved to    Cells added,   Placed in x (um),
-                              ``loaded[0]``    register too   y 59.670 to 61.290
-====  ======================  ===============  =============  ===================
-0     13                      5                65             205.794 to 210.762
-1     11                      6                63             233.280 to 238.086
-2     14                      6                65             260.766 to 265.896
-3     10 (3 by copies)        5                64             288.252 to 293.220
-4     13                      5                66             315.738 to 320.706
-5     14 (3 by copies)        5                68             343.116 to 348.354
-6     9                       5                60             370.818 to 375.516
-7     15 (3 by copies)        5                70             398.034 to 403.326
-====  ======================  ===============  =============  ===================
+====  ======================  ===========  ==============  ============  ===================
+Bank  Request nets replaced   Pins moved   Lost flags set  Cells added   Placed in x (um),
+                                           on an aged                    y 59.670 to 61.290
+                                           entry
+====  ======================  ===========  ==============  ============  ===================
+0     13                      73           3               30            206.928 to 209.790
+1     11                      77           3               28            234.414 to 237.276
+2     14                      83           2               30            261.954 to 264.762
+3     10 (3 by copies)        62           3               30            289.224 to 292.248
+4     13                      77           2               29            316.926 to 319.734
+5     14 (3 by copies)        116          3               33            344.196 to 347.220
+6     9                       60           2               26            371.898 to 374.382
+7     15 (3 by copies)        64           3               36            399.006 to 402.192
+====  ======================  ===========  ==============  ============  ===================
 
 Every new cell lies in its bank's pocket. On that database ``signoff run
 --only frozen,goals`` passes the ``[frozen]`` check (no start cell moved or
-removed, and the clock tree changed only by the 8 new registers) and reads
-``eco_cells_changed`` as 521. The 521 cells added (513 gates and 8 registers)
-are over the 300 that the revision may add or move, because the masks of 99
-nets, the lost flags and the register split take the place of the 25 cells a
-bank that ``make eco-cost`` counts on the RTL. Routing, the timing of the new
-paths, the revision's synthesis and its sign-off have not run, and the stage
-has no timing repair of its own.
+removed, and the clock tree unchanged) and reads ``eco_cells_changed`` as
+242, within the 300 that the revision may add or move. The masks take about
+half of the cells. Routing, the timing of the new paths, the revision's
+synthesis and its sign-off have not run, and the stage has no timing repair
+of its own. The candidate nets now drive the fill row, tag and data
+multiplexers in place of the registers, which adds a gate on those paths.
+The sign-off equivalence check compares the layout with the revision's
+synthesis register by register, and it has not been seen to accept the
+candidate registers' base meaning.
 
 Training
 --------

@@ -130,12 +130,12 @@ endef
 
 .PHONY: eco-prove eco-prove-cases
 
-eco-prove: $(ECO_PATCH_BUILD)/plan.tcl $(ECO_BUILD)/rtl/applied $(ECO_MODELS)
+eco-prove: $(ECO_PATCH_BUILD)/plan.tcl $(ECO_BUILD)/rtl/applied $(ECO_MODELS) $(ECO_PROVE_SOURCES)
 	$(call eco_prove,$(ECO_PATCH_BUILD)/plan.tcl,0 1 2 3 4 5 6 7,$(ECO_PROVE))
 
 # a plan whose lost flags of bank 0 keep their base logic must fail the proof on those flags
 ECO_PROVE_CASE := $(ECO_BUILD)/cases/lost_flag
-eco-prove-cases: $(ECO_PATCH_BUILD)/plan.tcl $(ECO_BUILD)/rtl/applied $(ECO_MODELS)
+eco-prove-cases: $(ECO_PATCH_BUILD)/plan.tcl $(ECO_BUILD)/rtl/applied $(ECO_MODELS) $(ECO_PROVE_SOURCES)
 	mkdir -p $(ECO_PROVE_CASE)
 	grep -v -f $(ECO_CASES)/lost_flag.pattern $(ECO_PATCH_BUILD)/plan.tcl > $(ECO_PROVE_CASE)/plan.tcl
 	@if $(MAKE) --no-print-directory eco-prove-case > $(ECO_PROVE_CASE)/prove.log 2>&1; then \

@@ -38,6 +38,7 @@ r14    none      route pass 0  n/a                  n/a       n/a          n/a  
 r15    none      placement     136,403 inst.        n/a       n/a          n/a     3,218 t   n/a       n/a
 r15    none      clock tree    137,569 (12 slots)   -82.1     -1.35        +5.0    n/a       n/a       18,988 of 46,365 um2 (55.8%)
 r18    6c2d476   ECO patch     142,674 (12 slots)   n/a       n/a          n/a     n/a       n/a       n/a
+r19    c27d0c1   ECO patch     142,395 (12 slots)   n/a       n/a          n/a     n/a       n/a       n/a
 =====  ========  ============  ===================  ========  ===========  ======  ========  ========  ============================
 
 r03 ran on a working copy with part of the timing repair of r02 and decided
@@ -63,7 +64,8 @@ c521163 (padding, clock gates at their leaves) from r13's power grid on a workin
 and detailed-route pass with the clock rule of 19f9d5a; the detailed router ran on the first global route, without
 the repair stage. r15 added a trainer region in global placement (dropped) and the tree of 90cea8c. r15's placement
 row counts instances, taps included, since no report was made on it. r18 placed the fill age grant revision's patch on
-a copy of r13's routed database, with no routing and no timing.
+a copy of r13's routed database, with no routing and no timing, and r19 placed the smaller patch that replaced it the
+same way.
 
 Records:
 
@@ -95,6 +97,7 @@ Records:
 - ``r14_padding_gates.rst``: cell padding, clock gates cloned at their leaves, the slots' crossing nets by kind,
   and r15's trainer region in the table row, which failed.
 - ``r18_eco_layout.rst``: the fill age grant layout on r13's database; 521 cells added against the bound of 300.
+- ``r19_eco_layout.rst``: the patch without a new register, proved against the patched RTL; 242 cells added.
 
 ``signoff.csv`` is written by ``signoff run --record``, not by hand: it holds
 the figures of r13's whole sign-off run, which a later recorded run is

@@ -20,8 +20,6 @@ gds = "$eco/layout/6_final.gds"
 start = "$base/6_final.odb"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
-except = ["fill_age_*"]
-reason = "the ECO adds its grant cells, named fill_age_*, in the pocket beside each bank's macro pins"
 
 [[mode]]
 name = "func"

@@ -21,8 +21,8 @@ region for the trainer; they reached the first global route and one detailed-rou
 The functional ECO, the fill age grant revision, is specified (specification, Fill age grant revision), reviewed
 (`doc/design_review.rst`, E1 to E5), patched (`eco/fill_age_grant.patch`) and passes the testbench in both
 revisions through `signoff --only lock,design,bench`. Its layout stage (`make eco-layout`) has placed the patch on
-a copy of r13's database (r18), where it adds 521 cells against the bound of 300; its routing waits for the base
-revision's signed-off database.
+a copy of r13's database (r19), where it adds 242 cells against the bound of 300, and `make eco-prove` proves each
+bank of the patched netlist against the patched RTL; its routing waits for the base revision's signed-off database.
 
 | Target (specification) | Measured | Source | Status |
 |---|---|---|---|
@@ -125,12 +125,12 @@ Open:
   but no routed run has been made with it, so the row stays in `signoff/pending`.
 - The drc check's 6 markers of V6 spacing (V6.S.1-2-3) are not yet traced to the power grid's via arrays or to the
   router.
-- The ECO revision's layout adds 521 cells, against the limit of 300 added or moved (r18, on a copy of r13's
-  routed database; signoff's `[frozen]` check passes and its goal `eco_cells_changed` fails at 521). `make eco-cost`
-  counted 25 cells a bank on the RTL, but the base netlist has neither the request nets nor a `loaded[0]` register,
-  which synthesis merged into `fill_pick[0]`, so the patch masks 9 to 15 request nets a bank and adds a register
+- The ECO revision's layout adds 242 cells, within the limit of 300 added or moved (r19, on a copy of r13's
+  routed database; signoff's `[frozen]` check and goal `eco_cells_changed` pass). The patch adds no register: the
+  candidate registers keep the base netlist's meaning and the aged entry overrides them where they are read
   (specification, Layout). The stage's routing, timing on the new paths, the revision's synthesis (`make
-  eco-synth`) and its whole sign-off run have not run.
+  eco-synth`) and its whole sign-off run have not run, and sign-off's equivalence check has not yet compared the
+  layout, whose candidate registers hold their base meaning, with the revision's synthesis.
 - The hand-off views (`make views`) have been built and checked on r13's unsigned database only, and none is
   committed yet.
 - The block is about 2.5 times the planned size at the lowest slot count (`runs/r01_first_synthesis.rst`).
@@ -160,6 +160,7 @@ Open:
 | `make eco` | timing repair on the routed database (not in the chain: it stops in its repair, see Open) |
 | `make eco-route-cases` | `flow/eco_route.tcl`, which routes only the changed nets of an ECO and holds every other net's wiring, on the flow's own gcd example (built from `$FLOW_HOME` into `build/gcd`, or `ECO_ROUTE_HOME`), with the held nets' shapes compared before and after, and a planted stub and a plain `detailed_route` that must fail that comparison |
 | `make eco-cost` | the fill age grant change mapped by Yosys, cells and area a bank |
+| `make eco-prove`, `make eco-prove-cases` | each bank of the patched netlist proved against the patched RTL with Yosys, and a plan without bank 0's lost flags that must fail it |
 | `make eco-layout` | the revision's layout on the base revision's final database (`ECO_BASE`), into `build/eco/layout`; `ECO_ROUTE=0` stops after placement, and `make eco-patch` makes only the patch |
 | `make eco-synth eco-gds` | the flow's synthesis of the patched RTL, and the revision's GDS |
 | `make eco-cases` | a copy of the base database with 301 cells moved, on which signoff's goal `eco_cells_changed` must fail |
