@@ -37,8 +37,12 @@ r14    none      global route  n/a                  -417.9 b  -67.1 b      n/a  
 r14    none      route pass 0  n/a                  n/a       n/a          n/a     n/a       48,883 r  n/a
 r15    none      placement     136,403 inst.        n/a       n/a          n/a     3,218 t   n/a       n/a
 r15    none      clock tree    137,569 (12 slots)   -82.1     -1.35        +5.0    n/a       n/a       18,988 of 46,365 um2 (55.8%)
+r16    33d2e37   route         142,153 (12 slots)   -175.8 e  -91.0 e      -40.8   n/a       0 r       19,450 of 46,365 um2 (56.8%)
+r17    33d2e37   repair        n/a                  -118.2 w  -3.2 w       +5.0 w  n/a       13,489 p  n/a
 r18    6c2d476   ECO patch     142,674 (12 slots)   n/a       n/a          n/a     n/a       n/a       n/a
 r19    c27d0c1   ECO patch     142,395 (12 slots)   n/a       n/a          n/a     n/a       n/a       n/a
+r20    dd1d980   clock tree    144,098 (12 slots)   -12.4     -0.042       +9.8    n/a       n/a       n/a
+r20    dd1d980   global route  n/a                  n/a       n/a          n/a     26        n/a       n/a
 =====  ========  ============  ===================  ========  ===========  ======  ========  ========  ============================
 
 r03 ran on a working copy with part of the timing repair of r02 and decided
@@ -66,6 +70,13 @@ the repair stage. r15 added a trainer region in global placement (dropped) and t
 row counts instances, taps included, since no report was made on it. r18 placed the fill age grant revision's patch on
 a copy of r13's routed database, with no routing and no timing, and r19 placed the smaller patch that replaced it the
 same way.
+r16 ran the route stage of 33d2e37 (20 passes allowed, 10 threads) on r12's second global route, as r13 did with
+two; its slack (e) is ``signoff``'s, on the whole sign-off run of its GDS, and its area is r13's, since the route
+moves no cell. r17 ran the repair of ``flow/eco.tcl`` on r16's routed block: its slack (w) is the resizer's own
+figure after repair, with its new nets on wire load models, and DRC marked p counts the router's violations after
+the first pass of routing the changed nets alone, when the run was stopped. r20 runs the flow of dd1d980 (scan
+output buffers, clock gates at their leaves) from synthesis, on working copies whose files differ from that
+commit's only in comments.
 
 Records:
 
@@ -96,6 +107,8 @@ Records:
   in the crowded centre), the first GDS and the first whole sign-off run.
 - ``r14_padding_gates.rst``: cell padding, clock gates cloned at their leaves, the slots' crossing nets by kind,
   and r15's trainer region in the table row, which failed.
+- ``r16_route_repair.rst``: routing to no violation in six passes, repair on the extracted parasitics, the
+  incremental route of the changed nets, and the sign-off run of the routed block.
 - ``r18_eco_layout.rst``: the fill age grant layout on r13's database; 521 cells added against the bound of 300.
 - ``r19_eco_layout.rst``: the patch without a new register, proved against the patched RTL; 242 cells added.
 

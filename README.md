@@ -6,17 +6,23 @@ the L1 data cache into a 1,024-word banked buffer, and three load pipes probe th
 addresses, so a correctly predicted load takes its data at issue. It is one flat block, `kanjira_lap`, in ASAP7 at
 850 MHz, with 20 SRAM macros, placed as a 4:1 strip between the scheduler (north) and the L1 data cache (south).
 
-![kanjira_lap routed, run r13](runs/r13_route.png)
+![kanjira_lap routed, run r16](runs/r16_route.png)
 
-The design is **not signed off**. Run r13 took it to its first routed database and GDS: the route, final and GDS
-stages of commit 0779003 ran on r12's second global route, with the detailed router stopped after two passes. The
-whole `signoff run --record` on that GDS ended SIGNOFF FAIL: 22 checks passed, and routing, drc, lvs, slack, clocks
-and electrical failed (`runs/r13_route.rst`). Every failing check is now a row of `signoff/pending`; no whole run
-has been made with those rows in place. Figures below are from r10 (placement and the tree, flow of commit
-287c72a), r12 (the global-route stages, flow of commit 6e357b3) and r13 (the routed block, flow of commit 0779003,
-and the whole sign-off run), all on the frozen RTL, unless the row says otherwise. Runs r14 and r15 (flow of
-commits a946ff9 to 90cea8c, `runs/r14_padding_gates.rst`) tried cell padding, clock gates at their leaves and a
-region for the trainer; they reached the first global route and one detailed-route pass, and made no GDS.
+The design is **not signed off**. Run r16 routed the block to no violation on the router's own count: the route
+stage of this flow, with 20 passes allowed, on r12's second global route (flow of commits 6e357b3 and 0779003),
+cleared the 8,655 violations left after its third pass in three more (2 h 52 min at 10 threads,
+`runs/r16_route_repair.rst`). A whole `signoff run --record` on r16's GDS, with no repair after routing, passed lvs
+and drc for the first time, and found slack (setup -175.8 ps at SS, hold -40.8 ps at FF) and electrical (709 pins
+over the slew limit at SS, the 17 unbuffered `scan_out` ports) open. It was stopped before its routing, clocks, sdc,
+constrained, exceptions, ir, goals and record checks reported; its routing check had already drawn rule markers
+(107 in one tile at x = 151 to 212 um). So it ended no verdict, `runs/signoff.csv` still holds r13's figures, and
+the routing and clocks rows of `signoff/pending` keep r13's. Repair on the routed block now runs on its extracted
+parasitics (r17: on r13's block setup went from -185.7 to -130.6 ps and hold from -41.7 to +5.0 ps, on the
+repair's own estimate), but its changed nets have not yet been routed to a clean block. Figures below are from r10
+(placement and the tree, flow of commit 287c72a), r12 (the global-route stages, flow of commit 6e357b3) and r16
+(the routed block, the route stage of commit 33d2e37, and the sign-off run), all on the frozen RTL, unless the row
+says otherwise. Run r20, the flow of commit dd1d980 with the scan output buffers and the clock gates at their
+leaves, reached its first global route (26 tracks of overflow).
 
 The functional ECO, the fill age grant revision, is specified (specification, Fill age grant revision), reviewed
 (`doc/design_review.rst`, E1 to E5), patched (`eco/fill_age_grant.patch`) and passes the testbench in both
@@ -73,10 +79,11 @@ clock-tree and routed netlists (r10, r13) and the four-state reset simulation of
 proof and the gate-level bench on the clock-tree and routed netlists (r10, r13).
 
 Open:
-- Detailed routing has not converged. On r12's route the router's first pass took 57 minutes and left 52,726
-  violations; the second took 66 minutes and left 10,157, with the run's peak at 47.8 GB at 8 threads (r13). What
-  is left peaks at x = 120 to 160 um, the crowded centre of the strip, and 3,704 of the violations touch a net of
-  the stream slots. The GDS therefore has shorts (lvs: 426) and spacing faults (drc, routing).
+- Detailed routing converges on r12's route once the router has more than two passes: 52,754 violations after the
+  first pass, 10,383 and 8,655 after the next two, which lay every net again, then 321, 27 and none (r16). The
+  first three passes take 37 to 53 minutes each at 10 threads, and the peak of 47.9 GB goes 3 to 5 GB into swap.
+  The M2 end-of-line keep-out markers of the first passes (r14: 13,881) are the router's intermediate state, not a
+  fault of the placement.
 - The centre of the strip runs out of horizontal tracks. At x = 150 um, 3,244 nets cross a cut that holds about
   3,850 tracks on M2, M4 and M6 after global route's derating, while the vertical layers carry 37% of their capacity
   (r11). 1,819 of those nets run from slot logic to slot logic, since the slots' logic lies along some 180 um of the
@@ -96,35 +103,29 @@ Open:
   710 pins are over the 320 ps slew limit at SS, clk reaches port registers up to 83.3 ps from their mean (limit
   58.8 ps), and 33 clock pins exceed 60 ps of slew at TT. The worst setup path ends on a slot's claim clock gate,
   whose clock pin is reached 306 ps before the launching register's.
-- The repair stage on the routed database (`flow/eco.tcl`, `make eco`) does not run through on r13's routed
-  block, so the final stage still reads the routed database directly. The resizer takes no extracted parasitics in
-  this OpenROAD release: `repair_timing` after `read_spef`, and after `est::set_parasitics_src detailed_routing`,
-  ends in a segmentation fault, and with placement estimates added it stops with EST-0104. A fresh global route of
-  the routed block (setup -133.3 ps, hold -37.8 ps on its parasitics) leaves routes that miss a pin, and
-  `repair_design` stops with RSZ-0074. Repair on extracted parasitics is therefore open. The stage now routes the
-  changed nets through `flow/eco_route.tcl`, which holds every other net as special wiring, since `detailed_route`
-  on a routed database routes every net again from its guides. On the gcd example (`make eco-route-cases`) it
-  routed 11 nets in 7 s with no violation and left the 423 other nets' shapes as they were, where a global and
-  detailed route of the whole example took 66 s and moved 5 untouched nets, two of them clock nets. It has not run
-  on this block.
-- The detailed router's first pass still leaves some 49,000 violations, most of them on M2 at the cells' pins
-  (r14: 48,883, of which 13,881 are M2 end-of-line keep-out; r12: 52,726 and 15,456). Padding every cell by a site
-  each side (r14) cut them by 7% only, while it added 8% of routed wire and left 1,268 tracks of overflow on the
-  first global route against r12's 27, so it was taken out again. Filler cells without decap cut pin access from
-  13 to about 2 minutes. The cause of the keep-out markers is open. A region that held the trainer in the table row
-  kept slot logic out of the row but left 3,218 tracks of trial overflow there (r15), and was dropped.
+- Repair on the routed block (`flow/eco.tcl`, `make eco`) runs on the parasitics extracted in a session of its own,
+  after `global_route -start_incremental` (r17): on r13's block it took setup from -185.7 to -130.6 ps and hold from
+  -41.7 to +5.0 ps, and on r16's from -175.8 to -118.2 ps and -40.8 to +5.0 ps, on the resizer's own figures, which
+  build its new nets on wire load models. Routing its changed nets alone (`flow/eco_route.tcl`, every other net
+  held as special wiring) routed the gcd example cleanly (`make eco-route-cases`), but on r16's block the router's
+  first pass over 3,298 changed nets took 41 minutes and left 13,489 violations, and the run was stopped. The stage
+  therefore stays out of the chain, and the final stage reads `7_route.odb`. The 131 endpoints left after the repair
+  on r13's block end on the slots' claim and stride clock-gate enables and on the run-ahead engine's store-window
+  registers, whose `st_addr` paths carry four hold buffers.
+- Padding every cell by a site each side (r14) cut the router's first-pass violations by 7% only, while it added 8%
+  of routed wire and left 1,268 tracks of overflow on the first global route against r12's 27, so it was taken out
+  again. Filler cells without decap cut pin access from 13 to about 2 minutes (12 minutes in r16 at 10 threads). A
+  region that held the trainer in the table row left 3,218 tracks of trial overflow there (r15), and was dropped.
 - The clock's insertion delay is 333.8 to 440.5 ps at SS on placement parasitics (r15), above the aim of 300 ps.
   The latest flop sits behind about a dozen buffer stages over some 240 um of the strip. Clock gates now stand at
   their leaves (commit 857b93e), but a slot's claim gate is still clocked 208 ps ahead of a launching flop in
   another slot, mostly the gate's own delay into its unbuffered cluster.
 - The slots' broadcast inputs (1,094 nets across x = 150 um, the largest kind) cross every cut of the slot array
   whatever the slots' order (r14). Fewer crossings need a change of the slot RTL or of the array's shape.
-- The 17 `scan_out` ports are driven straight by their chains' last flops in r13, since the ports are buffered
-  before the chains are stitched (`signoff` electrical, port_buffers). Commit edfec7d buffers them in the place stage;
+- The 17 `scan_out` ports are driven straight by their chains' last flops in r13 and r16, since the ports are
+  buffered before the chains are stitched (`signoff` electrical, port_buffers). Commit edfec7d buffers them in the place stage;
   on r13's global placement it added 17 buffers, and the flow checks, the scan flush and `signoff --early` passed,
   but no routed run has been made with it, so the row stays in `signoff/pending`.
-- The drc check's 6 markers of V6 spacing (V6.S.1-2-3) are not yet traced to the power grid's via arrays or to the
-  router.
 - The ECO revision's layout adds 242 cells, within the limit of 300 added or moved (r19, on a copy of r13's
   routed database; signoff's `[frozen]` check and goal `eco_cells_changed` pass). The patch adds no register: the
   candidate registers keep the base netlist's meaning and the aged entry overrides them where they are read
