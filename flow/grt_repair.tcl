@@ -12,9 +12,12 @@ source [file join [file dirname [info script]] grt_layers.tcl]
 
 # repair on global route parasitics
 # the routes are rebuilt from the guides saved with the first route
-# all repairs are made on the first route's parasitics, and the block is then routed afresh: in r07 the incremental
-# reroute after repair_design had not ended after 45 minutes in maze routing, while a full route ends in ten rounds
+# the repairs are made on the first route's parasitics, and only the nets that they and legalization change are
+# routed again: a full second route (r21) lost what the repair had won, from -63.4 ps after the repair to -219.0 ps
+# on the new route, since it laid the repaired paths' nets along new detours; in r07, on an earlier floorplan, the
+# incremental route after repair_design had not ended after 45 minutes
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_design
 
 # setup repair is capped at 300 moves, and the hold buffers freed, as after the tree: on r07's congested route,
@@ -24,8 +27,7 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -verbose
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 detailed_placement
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/6_grt_congestion_repair.rpt \
-    -verbose
+global_route -end_incremental -congestion_report_file $reports/6_grt_congestion_repair.rpt -verbose
 
 # antennas
 # the kit's technology LEF states no antenna rule and its library has no diode, so this check finds nothing to repair

@@ -43,6 +43,10 @@ r18    6c2d476   ECO patch     142,674 (12 slots)   n/a       n/a          n/a  
 r19    c27d0c1   ECO patch     142,395 (12 slots)   n/a       n/a          n/a     n/a       n/a       n/a
 r20    dd1d980   clock tree    144,098 (12 slots)   -12.4     -0.042       +9.8    n/a       n/a       n/a
 r20    dd1d980   global route  n/a                  n/a       n/a          n/a     26        n/a       n/a
+r21    5d3ef63   placement     135,106 inst.        n/a       n/a          n/a     5 t       n/a       n/a
+r21    5d3ef63   clock tree    144,098 (12 slots)   -12.4     -0.042       +9.8    n/a       n/a       n/a
+r21    5d3ef63   global route  146,761 inst.        -219.0    -22.65       -43.7   26 f      n/a       n/a
+r23    this      global route  146,780 inst.        -114.6    -12.06       -10.9   0 i       n/a       n/a
 =====  ========  ============  ===================  ========  ===========  ======  ========  ========  ============================
 
 r03 ran on a working copy with part of the timing repair of r02 and decided
@@ -77,6 +81,11 @@ figure after repair, with its new nets on wire load models, and DRC marked p cou
 the first pass of routing the changed nets alone, when the run was stopped. r20 runs the flow of dd1d980 (scan
 output buffers, clock gates at their leaves) from synthesis, on working copies whose files differ from that
 commit's only in comments.
+r21 runs the flow of 5d3ef63 from synthesis to the repaired global route on a new machine; its placement row's
+overflow (t) is the trial global route of ``make grt-probe``, its global-route overflow (f) the first route's, and its
+slack is read on the full second route. r23 reran the repair stage on r21's first route with the second route made
+incremental (commit ``this`` is the one that adds ``r21_grt_incremental.rst``); its overflow (i) is the incremental
+route's.
 
 Records:
 
@@ -109,6 +118,8 @@ Records:
   and r15's trainer region in the table row, which failed.
 - ``r16_route_repair.rst``: routing to no violation in six passes, repair on the extracted parasitics, the
   incremental route of the changed nets, and the sign-off run of the routed block.
+- ``r21_grt_incremental.rst``: the flow again from synthesis, the repair lost on a full second global route, and
+  r23's incremental second route, 104 ps better.
 - ``r18_eco_layout.rst``: the fill age grant layout on r13's database; 521 cells added against the bound of 300.
 - ``r19_eco_layout.rst``: the patch without a new register, proved against the patched RTL; 242 cells added.
 
