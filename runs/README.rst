@@ -46,7 +46,7 @@ r20    dd1d980   global route  n/a                  n/a       n/a          n/a  
 r21    5d3ef63   placement     135,106 inst.        n/a       n/a          n/a     5 t       n/a       n/a
 r21    5d3ef63   clock tree    144,098 (12 slots)   -12.4     -0.042       +9.8    n/a       n/a       n/a
 r21    5d3ef63   global route  146,761 inst.        -219.0    -22.65       -43.7   26 f      n/a       n/a
-r23    this      global route  146,780 inst.        -114.6    -12.06       -10.9   0 i       n/a       n/a
+r23    9113139   global route  146,780 inst.        -114.6    -12.06       -10.9   0 i       n/a       n/a
 =====  ========  ============  ===================  ========  ===========  ======  ========  ========  ============================
 
 r03 ran on a working copy with part of the timing repair of r02 and decided
@@ -84,8 +84,7 @@ commit's only in comments.
 r21 runs the flow of 5d3ef63 from synthesis to the repaired global route on a new machine; its placement row's
 overflow (t) is the trial global route of ``make grt-probe``, its global-route overflow (f) the first route's, and its
 slack is read on the full second route. r23 reran the repair stage on r21's first route with the second route made
-incremental (commit ``this`` is the one that adds ``r21_grt_incremental.rst``); its overflow (i) is the incremental
-route's.
+incremental (commit 9113139); its overflow (i) is the incremental route's.
 
 Records:
 

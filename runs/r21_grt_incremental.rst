@@ -7,7 +7,7 @@ from synthesis to the repaired global route, on a new machine, all stages at 8
 threads. r22 tried fences for the stream slots in global placement (see
 below). r23 reran only the repair stage on r21's first global route, with the
 second route made incremental (``flow/grt_repair.tcl`` of the commit that adds
-this record).
+this record, 9113139).
 
 r21, stage by stage
 -------------------

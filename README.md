@@ -21,8 +21,12 @@ parasitics (r17: on r13's block setup went from -185.7 to -130.6 ps and hold fro
 repair's own estimate), but its changed nets have not yet been routed to a clean block. Figures below are from r10
 (placement and the tree, flow of commit 287c72a), r12 (the global-route stages, flow of commit 6e357b3) and r16
 (the routed block, the route stage of commit 33d2e37, and the sign-off run), all on the frozen RTL, unless the row
-says otherwise. Run r20, the flow of commit dd1d980 with the scan output buffers and the clock gates at their
-leaves, reached its first global route (26 tracks of overflow).
+says otherwise. Run r21, the flow of commit 5d3ef63 with the scan output buffers and the clock gates at their
+leaves, ran from synthesis to the repaired global route: the repair reached -63.4 ps on the first route, and a
+full second route lost most of it again (-219.0 ps). With the second route made incremental (commit 9113139, run
+r23) setup reads -114.6 ps and hold -10.9 ps on the global route's parasitics, with no overflow
+(`runs/r21_grt_incremental.rst`); that is still above the 5% of the period at which detailed routing should
+start, and no detailed route has been made from it.
 
 The functional ECO, the fill age grant revision, is specified (specification, Fill age grant revision), reviewed
 (`doc/design_review.rst`, E1 to E5), patched (`eco/fill_age_grant.patch`) and passes the testbench in both
@@ -79,6 +83,9 @@ clock-tree and routed netlists (r10, r13) and the four-state reset simulation of
 proof and the gate-level bench on the clock-tree and routed netlists (r10, r13).
 
 Open:
+- Setup on the global route is 114.6 ps short after the repair stage (r23), against the 5% of the period (59 ps)
+  at which detailed routing should start; its worst endpoint is a slot's stride clock-gate enable. The repair's
+  own end figure was -102.5 ps, so the repair itself stops short, not only the route after it.
 - Detailed routing converges on r12's route once the router has more than two passes: 52,754 violations after the
   first pass, 10,383 and 8,655 after the next two, which lay every net again, then 321, 27 and none (r16). The
   first three passes take 37 to 53 minutes each at 10 threads, and the peak of 47.9 GB goes 3 to 5 GB into swap.
