@@ -46,6 +46,7 @@ r20    dd1d980   global route  n/a                  n/a       n/a          n/a  
 r21    5d3ef63   placement     135,106 inst.        n/a       n/a          n/a     5 t       n/a       n/a
 r21    5d3ef63   clock tree    144,098 (12 slots)   -12.4     -0.042       +9.8    n/a       n/a       n/a
 r21    5d3ef63   global route  146,761 inst.        -219.0    -22.65       -43.7   26 f      n/a       n/a
+r22    5d3ef63   placement     n/a                  n/a       n/a          n/a     n/a       n/a       n/a
 r23    9113139   global route  146,780 inst.        -114.6    -12.06       -10.9   0 i       n/a       n/a
 =====  ========  ============  ===================  ========  ===========  ======  ========  ========  ============================
 
@@ -83,8 +84,9 @@ output buffers, clock gates at their leaves) from synthesis, on working copies w
 commit's only in comments.
 r21 runs the flow of 5d3ef63 from synthesis to the repaired global route on a new machine; its placement row's
 overflow (t) is the trial global route of ``make grt-probe``, its global-route overflow (f) the first route's, and its
-slack is read on the full second route. r23 reran the repair stage on r21's first route with the second route made
-incremental (commit 9113139); its overflow (i) is the incremental route's.
+slack is read on the full second route. r22 fenced the slots into bands in global placement and was stopped in its
+placement stage (no figures). r23 reran the repair stage on r21's first route with the second route made incremental
+(commit 9113139); its overflow (i) is the incremental route's.
 
 Records:
 
@@ -117,6 +119,7 @@ Records:
   and r15's trainer region in the table row, which failed.
 - ``r16_route_repair.rst``: routing to no violation in six passes, repair on the extracted parasitics, the
   incremental route of the changed nets, and the sign-off run of the routed block.
+- ``r22_slot_bands.rst``: the stream slots fenced into bands for global placement; its placement stage failed.
 - ``r21_grt_incremental.rst``: the flow again from synthesis, the repair lost on a full second global route, and
   r23's incremental second route, 104 ps better.
 - ``r18_eco_layout.rst``: the fill age grant layout on r13's database; 521 cells added against the bound of 300.

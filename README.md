@@ -83,6 +83,10 @@ clock-tree and routed netlists (r10, r13) and the four-state reset simulation of
 proof and the gate-level bench on the clock-tree and routed netlists (r10, r13).
 
 Open:
+- Fences that put each stream slot in a band of its own across the slot array during global placement (r22,
+  `flow/slot_bands.tcl`, not in the chain) left too little room for the other cells of the west region: the
+  placement stage's repair then inserted 274,060 buffers and legalization did not end, so the run was stopped
+  (`runs/r22_slot_bands.rst`).
 - Setup on the global route is 114.6 ps short after the repair stage (r23), against the 5% of the period (59 ps)
   at which detailed routing should start; its worst endpoint is a slot's stride clock-gate enable. The repair's
   own end figure was -102.5 ps, so the repair itself stops short, not only the route after it.
