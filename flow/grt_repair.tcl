@@ -20,12 +20,21 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 
+# clock gates whose enables miss get their clock pins delayed, before the repair, which then sees the paths as they
+# stand (flow/gate_skew.tcl): at most four BUFx2 a gate, about 20 ps each at SS
+source [file join [file dirname [info script]] gate_skew.tcl]
+gate_skew [clock_gates] BUFx2_ASAP7_75t_R 0.0 4
+
 # setup repair is capped at 300 moves, and the hold buffers freed, as after the tree: on r07's congested route,
 # 1,000 moves took 35 minutes and gained 12 ps of the 157 ps missed (r09)
-repair_timing -setup -max_iterations 300 -verbose
+# buffer removal stays off: in r24 one removal left a 173 um net unbuffered (95 fF, 529 ps of slew into a slot's
+# after_bank register), which took the worst slack from -97.7 to -334.7 ps, and the repair never won it back
+repair_timing -setup -max_iterations 300 -skip_buffer_removal -verbose
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -verbose
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+# slew and capacitance once more, on what the repairs left
+repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_grt_congestion_repair.rpt -verbose
 

@@ -48,6 +48,9 @@ r21    5d3ef63   clock tree    144,098 (12 slots)   -12.4     -0.042       +9.8 
 r21    5d3ef63   global route  146,761 inst.        -219.0    -22.65       -43.7   26 f      n/a       n/a
 r22    5d3ef63   placement     n/a                  n/a       n/a          n/a     n/a       n/a       n/a
 r23    9113139   global route  146,780 inst.        -114.6    -12.06       -10.9   0 i       n/a       n/a
+r24    none      global route  147,120 inst.        -227.0    -20.14       +3.1    0 i       n/a       n/a
+r25    (r25)     global route  147,152 inst.        -48.9     -3.33        -14.0   0 i       n/a       n/a
+r26    none      global route  146,985 inst.        -158.8    -9.20        -11.9   0 i       n/a       n/a
 =====  ========  ============  ===================  ========  ===========  ======  ========  ========  ============================
 
 r03 ran on a working copy with part of the timing repair of r02 and decided
@@ -87,6 +90,10 @@ overflow (t) is the trial global route of ``make grt-probe``, its global-route o
 slack is read on the full second route. r22 fenced the slots into bands in global placement and was stopped in its
 placement stage (no figures). r23 reran the repair stage on r21's first route with the second route made incremental
 (commit 9113139); its overflow (i) is the incremental route's.
+r24 to r26 ran the repair stage again on r21's first route, rebuilt from synthesis on a new machine with the same
+figures: r24 with the clock gates delayed at their enables (``flow/gate_skew.tcl``), r25 with that and buffer removal
+off in the repair (commit (r25)), r26 with buffer removal off and no gate delayed. Their hold is the repair session's
+worst over both corners; read again from r25's saved database it is -46.4 ps at FF.
 
 Records:
 
@@ -122,6 +129,8 @@ Records:
 - ``r22_slot_bands.rst``: the stream slots fenced into bands for global placement; its placement stage failed.
 - ``r21_grt_incremental.rst``: the flow again from synthesis, the repair lost on a full second global route, and
   r23's incremental second route, 104 ps better.
+- ``r24_gate_skew.rst``: clock gates delayed where their enables miss; r25 reaches -48.9 ps on the global route,
+  within 5% of the period.
 - ``r18_eco_layout.rst``: the fill age grant layout on r13's database; 521 cells added against the bound of 300.
 - ``r19_eco_layout.rst``: the patch without a new register, proved against the patched RTL; 242 cells added.
 
