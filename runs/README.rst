@@ -49,7 +49,7 @@ r21    5d3ef63   global route  146,761 inst.        -219.0    -22.65       -43.7
 r22    5d3ef63   placement     n/a                  n/a       n/a          n/a     n/a       n/a       n/a
 r23    9113139   global route  146,780 inst.        -114.6    -12.06       -10.9   0 i       n/a       n/a
 r24    none      global route  147,120 inst.        -227.0    -20.14       +3.1    0 i       n/a       n/a
-r25    (r25)     global route  147,152 inst.        -48.9     -3.33        -14.0   0 i       n/a       n/a
+r25    df7449c   global route  147,152 inst.        -48.9     -3.33        -14.0   0 i       n/a       n/a
 r26    none      global route  146,985 inst.        -158.8    -9.20        -11.9   0 i       n/a       n/a
 =====  ========  ============  ===================  ========  ===========  ======  ========  ========  ============================
 
@@ -92,7 +92,7 @@ placement stage (no figures). r23 reran the repair stage on r21's first route wi
 (commit 9113139); its overflow (i) is the incremental route's.
 r24 to r26 ran the repair stage again on r21's first route, rebuilt from synthesis on a new machine with the same
 figures: r24 with the clock gates delayed at their enables (``flow/gate_skew.tcl``), r25 with that and buffer removal
-off in the repair (commit (r25)), r26 with buffer removal off and no gate delayed. Their hold is the repair session's
+off in the repair (commit df7449c), r26 with buffer removal off and no gate delayed. Their hold is the repair session's
 worst over both corners; read again from r25's saved database it is -46.4 ps at FF.
 
 Records:

@@ -25,8 +25,11 @@ says otherwise. Run r21, the flow of commit 5d3ef63 with the scan output buffers
 leaves, ran from synthesis to the repaired global route: the repair reached -63.4 ps on the first route, and a
 full second route lost most of it again (-219.0 ps). With the second route made incremental (commit 9113139, run
 r23) setup reads -114.6 ps and hold -10.9 ps on the global route's parasitics, with no overflow
-(`runs/r21_grt_incremental.rst`); that is still above the 5% of the period at which detailed routing should
-start, and no detailed route has been made from it.
+(`runs/r21_grt_incremental.rst`); that was still above the 5% of the period at which detailed routing should
+start. Commit df7449c delays each clock gate whose enable misses by buffers on its clock pin, as far as the paths
+launched by the gate's own flops allow, and keeps the repair from removing buffers: run r25, from synthesis on a new
+machine, reads setup -48.9 ps and TNS -3.33 ns on the global route's parasitics with no overflow, within the 5%
+(`runs/r24_gate_skew.rst`); the same stage without the gate delays read -158.8 ps (r26).
 
 The functional ECO, the fill age grant revision, is specified (specification, Fill age grant revision), reviewed
 (`doc/design_review.rst`, E1 to E5), patched (`eco/fill_age_grant.patch`) and passes the testbench in both
@@ -87,9 +90,12 @@ Open:
   `flow/slot_bands.tcl`, not in the chain) left too little room for the other cells of the west region: the
   placement stage's repair then inserted 274,060 buffers and legalization did not end, so the run was stopped
   (`runs/r22_slot_bands.rst`).
-- Setup on the global route is 114.6 ps short after the repair stage (r23), against the 5% of the period (59 ps)
-  at which detailed routing should start; its worst endpoint is a slot's stride clock-gate enable. The repair's
-  own end figure was -102.5 ps, so the repair itself stops short, not only the route after it.
+- Setup on the global route is 48.9 ps short after the repair stage (r25, commit df7449c), TNS 3.33 ns, 164
+  endpoints, most of them slot `ptr` registers (71) and the rename lanes' predicted addresses (28); the worst is a
+  slot's stride clock-gate enable, whose gate could not be delayed further because its own flops feed the restride
+  compare. Read again from the saved database, hold at FF is -46.4 ps on a store-window register's `st_addr` path,
+  against -14.0 ps in the repair's own session, and -42.4 ps at SS on a bank tag register's scan input behind a
+  delayed word gate: hold is left to the repair on the routed database.
 - Detailed routing converges on r12's route once the router has more than two passes: 52,754 violations after the
   first pass, 10,383 and 8,655 after the next two, which lay every net again, then 321, 27 and none (r16). The
   first three passes take 37 to 53 minutes each at 10 threads, and the peak of 47.9 GB goes 3 to 5 GB into swap.
