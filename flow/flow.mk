@@ -83,7 +83,7 @@ $(FLOW_BUILD)/6_1_grt.odb: $(FLOW_BUILD)/stamps/grt_first
 
 # repair on the first route's parasitics, then a second full route
 $(FLOW_BUILD)/stamps/grt: $(FLOW_BUILD)/6_1_grt.odb flow-force
-	$(call flow_stamp,$(FLOW_BUILD)/6_1_grt.odb flow/setup.tcl flow/grt_layers.tcl flow/grt_repair.tcl flow/gate_skew.tcl constraints/kanjira_lap.func.sdc)
+	$(call flow_stamp,$(FLOW_BUILD)/6_1_grt.odb flow/setup.tcl flow/grt_layers.tcl flow/grt_repair.tcl flow/gate_skew.tcl flow/hold_unbuffer.tcl constraints/kanjira_lap.func.sdc)
 $(FLOW_BUILD)/6_grt.odb: $(FLOW_BUILD)/stamps/grt
 	set -o pipefail; $(FLOW_OPENROAD) flow/grt_repair.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_grt.log | grep '^grt:'
 

@@ -30,8 +30,15 @@ gate_skew [clock_gates] BUFx2_ASAP7_75t_R 0.0 4
 # buffer removal stays off: in r24 one removal left a 173 um net unbuffered (95 fF, 529 ps of slew into a slot's
 # after_bank register), which took the worst slack from -97.7 to -334.7 ps, and the repair never won it back
 repair_timing -setup -max_iterations 300 -skip_buffer_removal -verbose
+
+# hold buffers that the repair after the tree left on the paths that still miss setup come off
+# (flow/hold_unbuffer.tcl; none in r27), the setup repair takes another round of 100 moves (r27: -54.4 to -20.4 ps on
+# the repair's own figures), and the hold repair below puts back what hold needs where it leaves setup a margin of 20 ps
+source [file join [file dirname [info script]] hold_unbuffer.tcl]
+unbuffer_setup_paths 2000
+repair_timing -setup -max_iterations 100 -skip_buffer_removal -verbose
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 10 -setup_margin 20 -verbose
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 # slew and capacitance once more, on what the repairs left
 repair_design

@@ -51,6 +51,8 @@ r23    9113139   global route  146,780 inst.        -114.6    -12.06       -10.9
 r24    none      global route  147,120 inst.        -227.0    -20.14       +3.1    0 i       n/a       n/a
 r25    df7449c   global route  147,152 inst.        -48.9     -3.33        -14.0   0 i       n/a       n/a
 r26    none      global route  146,985 inst.        -158.8    -9.20        -11.9   0 i       n/a       n/a
+r25    df7449c   route pass 0  n/a                  n/a       n/a          n/a     n/a       58,967 r  n/a
+r27    (r27)     global route  147,187 inst.        -22.7     -0.57        +3.0    0 i       n/a       n/a
 =====  ========  ============  ===================  ========  ===========  ======  ========  ========  ============================
 
 r03 ran on a working copy with part of the timing repair of r02 and decided
@@ -94,6 +96,9 @@ r24 to r26 ran the repair stage again on r21's first route, rebuilt from synthes
 figures: r24 with the clock gates delayed at their enables (``flow/gate_skew.tcl``), r25 with that and buffer removal
 off in the repair (commit df7449c), r26 with buffer removal off and no gate delayed. Their hold is the repair session's
 worst over both corners; read again from r25's saved database it is -46.4 ps at FF.
+r25's route row is the router's first pass on its database, after which the route was stopped. r27 adds a second
+setup round and hold repair with a setup margin (commit (r27)); read again from its saved database, hold is -29.4 ps
+at FF.
 
 Records:
 
@@ -130,7 +135,7 @@ Records:
 - ``r21_grt_incremental.rst``: the flow again from synthesis, the repair lost on a full second global route, and
   r23's incremental second route, 104 ps better.
 - ``r24_gate_skew.rst``: clock gates delayed where their enables miss; r25 reaches -48.9 ps on the global route,
-  within 5% of the period.
+  within 5% of the period, and r27, with a second setup round, -22.7 ps; r25's first router pass.
 - ``r18_eco_layout.rst``: the fill age grant layout on r13's database; 521 cells added against the bound of 300.
 - ``r19_eco_layout.rst``: the patch without a new register, proved against the patched RTL; 242 cells added.
 

@@ -1,5 +1,5 @@
-r24 to r26: clock gates delayed at their enables' cost, and no buffer removal in the repair at global route
-=========================================================================================================
+r24 to r27: clock gates delayed at their enables' cost, and the repair at global route taken further
+=================================================================================================
 
 The flow ran again from synthesis on a new machine (all stages at 8 threads).
 Placement, the tree and the first global route came out the same as r21's:
@@ -82,6 +82,12 @@ on a bank tag register's scan input behind a delayed word gate (four buffers,
 database rebuild the global routes differently; which one the router sees is
 not yet known, and hold goes to the repair on the routed database in any case.
 
+The worst path into a slot's ``ptr`` register (``g_slot[4].ptr[46]``, -32.6 ps)
+starts at ``lane1_match[4]`` and carries a hold buffer of 130.8 ps; the worst
+into the rename lanes' ``ren_pred_addr[94]`` (-27.8 ps) starts at slot 2's
+stride register, which its delayed gate clocks 157 ps later than the capturing
+register.
+
 The 164 failing endpoints of r25:
 
 ::
@@ -104,6 +110,74 @@ repair end -113.5 ps on slot 0's stride gate, leaf 1; on the second route setup
 -158.82 ps, TNS -9.20 ns, hold -11.86 ps, 146,985 instances, 1,736,723 um. So
 the step, not the repair settings, takes the enables out: 110 ps on the final
 figure against r26.
+
+r25's detailed route, stopped after its first pass
+--------------------------------------------------
+
+``make route`` on r25's database (fillers without decap, 20 passes allowed,
+10 threads) was started, to measure the first pass on this placement, and
+stopped once that pass had ended, since the whole route (about three hours on
+r16's evidence) did not fit the session:
+
+::
+
+    pin access:   11.0 min
+    pass 0:       33.6 min, 58,967 violations, peak 45.3 GB (no swap used)
+                  1,443,539 um of wire (global route: 1,734,026 um, 17% more)
+    by kind:      eolKeepOut 24,231 (M2 18,171), Recheck 15,647, Short 7,822,
+                  Metal Spacing 5,346, EOL 4,415, CutSpcTbl 1,506
+
+r16's first pass, on r12's route, left 52,754 violations. The first pass is
+well under the hour at which the placement would be judged not ready. No
+timing was read on the partial route.
+
+Hold buffers on setup paths
+---------------------------
+
+On r25's database, 83 of the 164 endpoints that miss setup have hold buffers
+(HB cells) on their worst path, 16,985 ps of them in all (205 ps a path), and
+each of the 83 would meet setup without them; the slot ``ptr`` path above
+carries one of 130.8 ps. The stage after the tree inserted 631 and 333 hold
+buffers on placement parasitics, where those paths still had setup slack to
+give. (Counted by a script of 25 lines walking each failing endpoint's worst
+path, not committed.)
+
+r27: a second setup round and hold repair with a setup margin (kept)
+--------------------------------------------------------------------
+
+r25's stage, and then, after the setup repair: every hold buffer on the worst
+path of an endpoint that still misses setup is bypassed
+(``flow/hold_unbuffer.tcl``), the setup repair takes another 100 moves, and
+the hold repair keeps a setup margin of 20 ps (``-setup_margin 20``). Run on a
+copy of the build folder at 8 threads, with the stage files of the commit that
+adds this section, which differ from the run's only in comments:
+
+::
+
+    gate skew: 97 gates delayed by 308 buffers, 19 stopped at the guard
+    repair_timing -setup (300 moves): -54.409 ps, as in r25
+    hold unbuffer: no hold buffer on the repair session's failing paths, none removed
+    repair_timing -setup (100 more moves): -20.355 ps at its end, 28 buffers, 655 resized, 2 clones
+    repair_timing -hold: 644 hold buffers, +10.0 ps at its end (its margin)
+    incremental route: no overflow; 1,733,802 um of wire
+    setup WNS -22.74 ps, TNS -0.57 ns (SS); worst hold +2.97 ps; 147,187 instances
+
+So the gain over r25 comes from the second setup round and from the hold
+repair's setup margin, not from the bypass, which found nothing in the repair
+session: the 83 hold buffers above were counted on the saved database read in
+a session of its own, whose worst paths differ from the repair session's.
+
+Read again from the saved database: setup -22.74 ps, TNS -0.50 ns, 53
+endpoints (``ren_pred_addr`` 15, slot ``ptr`` 12, ``picked_word`` 7,
+``picked_row`` 7, others 12); hold -29.41 ps at FF on
+``g_pipe[1].u_pipe/p2_agu_addr[18]`` D (from the ``agu_addr`` port) and
+-42.35 ps at SS on the bank tag register's scan input of r25, where the repair
+session read +2.97 ps. The two worst at each corner start at input ports
+(``agu_addr``, ``scan_in``), whose delays count from the port registers' clock
+pins; why the two sessions differ there is not yet found.
+
+r27 is the first global route of this floorplan with setup within 2% of the
+period. Its database has not been routed.
 
 What was not run: the placement picture (the placement is r21's) and the
 trial global route on the placed database (r21's figures stand: overflow 5,
