@@ -52,7 +52,7 @@ r24    none      global route  147,120 inst.        -227.0    -20.14       +3.1 
 r25    df7449c   global route  147,152 inst.        -48.9     -3.33        -14.0   0 i       n/a       n/a
 r26    none      global route  146,985 inst.        -158.8    -9.20        -11.9   0 i       n/a       n/a
 r25    df7449c   route pass 0  n/a                  n/a       n/a          n/a     n/a       58,967 r  n/a
-r27    (r27)     global route  147,187 inst.        -22.7     -0.57        +3.0    0 i       n/a       n/a
+r27    4509da3   global route  147,187 inst.        -22.7     -0.57        +3.0    0 i       n/a       n/a
 =====  ========  ============  ===================  ========  ===========  ======  ========  ========  ============================
 
 r03 ran on a working copy with part of the timing repair of r02 and decided
@@ -97,7 +97,7 @@ figures: r24 with the clock gates delayed at their enables (``flow/gate_skew.tcl
 off in the repair (commit df7449c), r26 with buffer removal off and no gate delayed. Their hold is the repair session's
 worst over both corners; read again from r25's saved database it is -46.4 ps at FF.
 r25's route row is the router's first pass on its database, after which the route was stopped. r27 adds a second
-setup round and hold repair with a setup margin (commit (r27)); read again from its saved database, hold is -29.4 ps
+setup round and hold repair with a setup margin (commit 4509da3); read again from its saved database, hold is -29.4 ps
 at FF.
 
 Records:

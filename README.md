@@ -29,7 +29,11 @@ r23) setup reads -114.6 ps and hold -10.9 ps on the global route's parasitics, w
 start. Commit df7449c delays each clock gate whose enable misses by buffers on its clock pin, as far as the paths
 launched by the gate's own flops allow, and keeps the repair from removing buffers: run r25, from synthesis on a new
 machine, reads setup -48.9 ps and TNS -3.33 ns on the global route's parasitics with no overflow, within the 5%
-(`runs/r24_gate_skew.rst`); the same stage without the gate delays read -158.8 ps (r26).
+(`runs/r24_gate_skew.rst`); the same stage without the gate delays read -158.8 ps (r26). Commit 4509da3 adds a
+second setup round and a setup margin of 20 ps to the hold repair: run r27 reads setup -22.7 ps, TNS -0.57 ns and hold
++3.0 ps in the repair's session, and hold -29.4 ps at FF when its saved database is read again. The router's first
+pass on r25's database left 58,967 violations in 33.6 minutes at a peak of 45.3 GB; that route was stopped, and r27's
+database has not been routed.
 
 The functional ECO, the fill age grant revision, is specified (specification, Fill age grant revision), reviewed
 (`doc/design_review.rst`, E1 to E5), patched (`eco/fill_age_grant.patch`) and passes the testbench in both
@@ -90,12 +94,12 @@ Open:
   `flow/slot_bands.tcl`, not in the chain) left too little room for the other cells of the west region: the
   placement stage's repair then inserted 274,060 buffers and legalization did not end, so the run was stopped
   (`runs/r22_slot_bands.rst`).
-- Setup on the global route is 48.9 ps short after the repair stage (r25, commit df7449c), TNS 3.33 ns, 164
-  endpoints, most of them slot `ptr` registers (71) and the rename lanes' predicted addresses (28); the worst is a
-  slot's stride clock-gate enable, whose gate could not be delayed further because its own flops feed the restride
-  compare. Read again from the saved database, hold at FF is -46.4 ps on a store-window register's `st_addr` path,
-  against -14.0 ps in the repair's own session, and -42.4 ps at SS on a bank tag register's scan input behind a
-  delayed word gate: hold is left to the repair on the routed database.
+- Setup on the global route is 22.7 ps short after the repair stage (r27, commit 4509da3), TNS 0.57 ns, 53
+  endpoints, most of them the rename lanes' predicted addresses (15) and slot `ptr` registers (12). Read again from
+  the saved database, hold at FF is -29.4 ps on a load pipe's `agu_addr` input path, against +3.0 ps in the repair's
+  own session, and -42.4 ps at SS on a bank tag register's scan input behind a delayed word gate; the two sessions'
+  hold figures differ on input-port paths for a reason not yet found, and hold is left to the repair on the routed
+  database.
 - Detailed routing converges on r12's route once the router has more than two passes: 52,754 violations after the
   first pass, 10,383 and 8,655 after the next two, which lay every net again, then 321, 27 and none (r16). The
   first three passes take 37 to 53 minutes each at 10 threads, and the peak of 47.9 GB goes 3 to 5 GB into swap.
