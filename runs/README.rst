@@ -53,6 +53,8 @@ r25    df7449c   global route  147,152 inst.        -48.9     -3.33        -14.0
 r26    none      global route  146,985 inst.        -158.8    -9.20        -11.9   0 i       n/a       n/a
 r25    df7449c   route pass 0  n/a                  n/a       n/a          n/a     n/a       58,967 r  n/a
 r27    4509da3   global route  147,187 inst.        -22.7     -0.57        +3.0    0 i       n/a       n/a
+r28    none      clock tree    144,104 inst.        -7.3      -0.016       +8.5    n/a       n/a       n/a
+r28    none      global route  147,462 inst.        -23.3     -0.29        -7.1    0 i       n/a       n/a
 =====  ========  ============  ===================  ========  ===========  ======  ========  ========  ============================
 
 r03 ran on a working copy with part of the timing repair of r02 and decided
@@ -98,7 +100,7 @@ off in the repair (commit df7449c), r26 with buffer removal off and no gate dela
 worst over both corners; read again from r25's saved database it is -46.4 ps at FF.
 r25's route row is the router's first pass on its database, after which the route was stopped. r27 adds a second
 setup round and hold repair with a setup margin (commit 4509da3); read again from its saved database, hold is -29.4 ps
-at FF.
+at FF. r28 is r27 with a setup margin of 100 ps in the hold repairs after the tree, run on a working copy.
 
 Records:
 

@@ -1,4 +1,4 @@
-r24 to r27: clock gates delayed at their enables' cost, and the repair at global route taken further
+r24 to r28: clock gates delayed at their enables' cost, and the repair at global route taken further
 =================================================================================================
 
 The flow ran again from synthesis on a new machine (all stages at 8 threads).
@@ -178,6 +178,34 @@ pins; why the two sessions differ there is not yet found.
 
 r27 is the first global route of this floorplan with setup within 2% of the
 period. Its database has not been routed.
+
+r28: hold repair after the tree with a setup margin (working copy, not committed)
+-------------------------------------------------------------------------------
+
+r27's stage scripts, and in ``flow/cts.tcl`` both hold repairs with
+``-setup_margin 100``, from the placed database (copy of the build folder, 8
+threads):
+
+::
+
+    cts:        97 and 105 hold buffers (r21: 631 and 333); setup -7.26 ps, TNS -0.016 ns;
+                hold +8.54 ps; 144,104 instances
+    grt-first:  overflow 22 tracks (max H 3), 1,771,683 um; setup -372.38 ps, TNS -190.71 ns
+    grt:        gate skew: 104 gates delayed by 347 buffers, 20 stopped at the guard
+                repair_timing -setup: -37.6 ps after 300 moves, -13.0 ps after 100 more
+                hold unbuffer: none removed
+                repair_timing -hold: 390 hold buffers
+                incremental route: no overflow; 1,754,644 um of wire
+                setup WNS -23.33 ps, TNS -0.29 ns (SS); worst hold -7.08 ps; 147,462 instances
+
+With far fewer hold buffers after the tree, the first route came out worse
+(-372.4 against -291.7 ps, TNS twice r21's, 22 tracks of overflow against 26
+and 25,656 um more wire), and the repair at global route then went further
+than r27's (-13.0 against -20.4 ps on its own figures), to end within 0.6 ps
+of r27's setup with half its TNS, worse hold (-7.08 against +2.97 ps) and
+20,842 um more wire. That decides nothing either way, so the setup margin
+after the tree stays out of the committed flow; the saved database was not
+read again in a session of its own.
 
 What was not run: the placement picture (the placement is r21's) and the
 trial global route on the placed database (r21's figures stand: overflow 5,
