@@ -2,7 +2,6 @@ set start 7_route.odb
 set corners {SS FF}
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/kanjira_lap.func.sdc
 set_dont_use $::env(FLOW_DONT_USE)
 
 set block [ord::get_db_block]
@@ -13,6 +12,15 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # the routed wires are extracted in a session of their own (flow/extract.tcl) and read once for each corner, since a
 # single read leaves the fast corner's hold a few ps off; only new and resized cells move, and only the nets on their
 # pins are routed again
+foreach corner $corners {
+    read_spef -corner $corner $build/7_route.spef
+}
+# the constraints are read on the extracted parasitics, as sign-off reads them: the port budgets take as reference the
+# register whose clock arrives nearest the mean, and a register picked on a database without parasitics can sit far
+# from it (on r27's global route hold at FF read -29.4 ps with the SDC read first, +3.5 ps with it read after the
+# parasitics, on input-port paths). The parasitics are read again after it, since its set_load is timed wrongly
+# until they are
+read_sdc $::env(PROJECT_ROOT)/constraints/kanjira_lap.func.sdc
 foreach corner $corners {
     read_spef -corner $corner $build/7_route.spef
 }

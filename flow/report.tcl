@@ -9,7 +9,6 @@ if {$stage ne "4_place"} {
     set ::clock_tree_built 1
 }
 source [file join [file dirname [info script]] setup.tcl]
-read_sdc $::env(PROJECT_ROOT)/constraints/kanjira_lap.func.sdc
 set reports $build/reports
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -35,6 +34,19 @@ switch $stage {
             read_spef -corner $corner $build/$stage.spef
         }
         set source "extracted"
+    }
+}
+# the constraints are read on the parasitics, as sign-off reads them, since the port budgets take as reference the
+# register whose clock arrives nearest the mean; the parasitics are set again after them, for the SDC's set_load
+read_sdc $::env(PROJECT_ROOT)/constraints/kanjira_lap.func.sdc
+switch $stage {
+    4_place -
+    5_cts { estimate_parasitics -placement }
+    6_grt { estimate_parasitics -global_routing }
+    default {
+        foreach corner $corners {
+            read_spef -corner $corner $build/$stage.spef
+        }
     }
 }
 
