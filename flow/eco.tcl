@@ -114,7 +114,11 @@ check_placement -verbose
 # only the changed nets are routed, every other wire is held as it lies
 set eco_route_nets [dict keys $nets]
 set eco_route_reports $reports
-source [file join [file dirname [info script]] eco_route.tcl]
+# a route that ends with violations stops the stage, and its database is kept apart for a look at them
+if {[catch {source [file join [file dirname [info script]] eco_route.tcl]} message]} {
+    write_db $build/7_eco_unclean.odb
+    error $message
+}
 
 # the database is written ahead of the extraction, since extract_parasitics rewrites every wire and drops the router's
 # patches

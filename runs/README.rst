@@ -55,6 +55,8 @@ r25    df7449c   route pass 0  n/a                  n/a       n/a          n/a  
 r27    4509da3   global route  147,187 inst.        -22.7     -0.57        +3.0    0 i       n/a       n/a
 r28    none      clock tree    144,104 inst.        -7.3      -0.016       +8.5    n/a       n/a       n/a
 r28    none      global route  147,462 inst.        -23.3     -0.29        -7.1    0 i       n/a       n/a
+r29    4509da3   route         n/a                  -104.4 e  -13.97 e     -6.0    n/a       0 r       n/a
+r30    17ba2b1   repair        n/a                  -24.7 w   -0.08 w      +5.0 w  n/a       14 p      n/a
 =====  ========  ============  ===================  ========  ===========  ======  ========  ========  ============================
 
 r03 ran on a working copy with part of the timing repair of r02 and decided
@@ -101,6 +103,10 @@ worst over both corners; read again from r25's saved database it is -46.4 ps at 
 r25's route row is the router's first pass on its database, after which the route was stopped. r27 adds a second
 setup round and hold repair with a setup margin (commit 4509da3); read again from its saved database, hold is -29.4 ps
 at FF. r28 is r27 with a setup margin of 100 ps in the hold repairs after the tree, run on a working copy.
+r29 ran the route stage (10 threads) on r27's database; its slack (e) and hold are ``signoff``'s, on the whole
+sign-off run of its GDS. r30 ran ``flow/eco.tcl`` of 17ba2b1 on r29's routed block: slack (w) is the resizer's own
+figure after repair, and DRC marked p counts the router's violations on the changed nets when the run was stopped in
+its 21st pass.
 
 Records:
 
@@ -140,6 +146,8 @@ Records:
   within 5% of the period, and r27, with a second setup round, -22.7 ps; r25's first router pass.
 - ``r18_eco_layout.rst``: the fill age grant layout on r13's database; 521 cells added against the bound of 300.
 - ``r19_eco_layout.rst``: the patch without a new register, proved against the patched RTL; 242 cells added.
+- ``r29_route.rst``: r27's global route routed to no violation in ten passes, its sign-off run, the SDC read after
+  the parasitics, and r30's repair on the routed block, whose changed nets' route stayed at 14 violations.
 
 ``signoff.csv`` is written by ``signoff run --record``, not by hand: it holds
 the figures of r13's whole sign-off run, which a later recorded run is

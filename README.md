@@ -8,32 +8,21 @@ addresses, so a correctly predicted load takes its data at issue. It is one flat
 
 ![kanjira_lap routed, run r16](runs/r16_route.png)
 
-The design is **not signed off**. Run r16 routed the block to no violation on the router's own count: the route
-stage of this flow, with 20 passes allowed, on r12's second global route (flow of commits 6e357b3 and 0779003),
-cleared the 8,655 violations left after its third pass in three more (2 h 52 min at 10 threads,
-`runs/r16_route_repair.rst`). A whole `signoff run --record` on r16's GDS, with no repair after routing, passed lvs
-and drc for the first time, and found slack (setup -175.8 ps at SS, hold -40.8 ps at FF) and electrical (709 pins
-over the slew limit at SS, the 17 unbuffered `scan_out` ports) open. It was stopped before its routing, clocks, sdc,
-constrained, exceptions, ir, goals and record checks reported; its routing check had already drawn rule markers
-(107 in one tile at x = 151 to 212 um). So it ended no verdict, `runs/signoff.csv` still holds r13's figures, and
-the routing and clocks rows of `signoff/pending` keep r13's. Repair on the routed block now runs on its extracted
-parasitics (r17: on r13's block setup went from -185.7 to -130.6 ps and hold from -41.7 to +5.0 ps, on the
-repair's own estimate), but its changed nets have not yet been routed to a clean block. Figures below are from r10
-(placement and the tree, flow of commit 287c72a), r12 (the global-route stages, flow of commit 6e357b3) and r16
-(the routed block, the route stage of commit 33d2e37, and the sign-off run), all on the frozen RTL, unless the row
-says otherwise. Run r21, the flow of commit 5d3ef63 with the scan output buffers and the clock gates at their
-leaves, ran from synthesis to the repaired global route: the repair reached -63.4 ps on the first route, and a
-full second route lost most of it again (-219.0 ps). With the second route made incremental (commit 9113139, run
-r23) setup reads -114.6 ps and hold -10.9 ps on the global route's parasitics, with no overflow
-(`runs/r21_grt_incremental.rst`); that was still above the 5% of the period at which detailed routing should
-start. Commit df7449c delays each clock gate whose enable misses by buffers on its clock pin, as far as the paths
-launched by the gate's own flops allow, and keeps the repair from removing buffers: run r25, from synthesis on a new
-machine, reads setup -48.9 ps and TNS -3.33 ns on the global route's parasitics with no overflow, within the 5%
-(`runs/r24_gate_skew.rst`); the same stage without the gate delays read -158.8 ps (r26). Commit 4509da3 adds a
-second setup round and a setup margin of 20 ps to the hold repair: run r27 reads setup -22.7 ps, TNS -0.57 ns and hold
-+3.0 ps in the repair's session, and hold -29.4 ps at FF when its saved database is read again. The router's first
-pass on r25's database left 58,967 violations in 33.6 minutes at a peak of 45.3 GB; that route was stopped, and r27's
-database has not been routed.
+The design is **not signed off**. Run r29 (`runs/r29_route.rst`) routed r27's repaired global route (flow of commit
+4509da3) to no violation in ten router passes (2 h 45 min at 10 threads, peak 47.8 GB, 1,440,580 um). A whole
+`signoff run --record` on its GDS and database, with no repair after routing (final stage of this flow on
+`7_route.odb`), passed lvs, drc, equiv, rtl, gatesim and the function checks, and found the 17 `scan_out` ports
+buffered (the `port_buffers` row of `signoff/pending` has nothing left to fail). Slack is open: setup -104.4 ps at SS
+(480 of 31,723 endpoints, 13.97 ns in all) and hold -6.0 ps at FF (33 endpoints, scan inputs); 439 pins are over
+the 320 ps slew limit at SS. The repair on the routed block (`make eco`, run r30) took setup to -24.7 ps and hold to
++5.0 ps on the resizer's own figures, with 685 cells changed, but routing its 1,562 changed nets alone stayed at 14
+violations from its 13th pass on and was stopped, so the final stage still reads `7_route.odb`. Figures below come
+from r29 and r30 where the row names them; other rows keep r10 (placement and the tree, flow of commit 287c72a), r12
+(the global-route stages, flow of commit 6e357b3), r13 and r16 (the earlier routed blocks), all on the frozen RTL.
+Commit 17ba2b1 makes the repair and report stages read the SDC after the parasitics, as sign-off does; the
+global-route stages still read it first (r29's database was made so), which picks the port budgets' reference
+register on a database without parasitics: on r27's global route that read hold at FF -29.4 ps where the pick on its
+parasitics reads +3.5 ps.
 
 The functional ECO, the fill age grant revision, is specified (specification, Fill age grant revision), reviewed
 (`doc/design_review.rst`, E1 to E5), patched (`eco/fill_age_grant.patch`) and passes the testbench in both
@@ -43,20 +32,20 @@ bank of the patched netlist against the patched RTL; its routing waits for the b
 
 | Target (specification) | Measured | Source | Status |
 |---|---|---|---|
-| Core clock 850 MHz (1,176 ps), SS, 5% OCV, 35 ps setup uncertainty | after the tree, placement parasitics, propagated clocks: setup WNS -11.4 ps (37.7 ps summed, 9 endpoints, all from `st_addr` and `ren_pc` ports); hold WNS +9.5 ps at FF (r10). On the first global route's parasitics before repair: setup WNS -482.0 ps (r10). After repair and the second global route, on its parasitics: setup WNS -144.2 ps (18.7 ns summed), hold WNS -37.8 ps at FF (r12; r11 read -205.1 and -102.3 ps). On the routed block's extracted parasitics, before any repair there: setup WNS -185.7 ps at SS (1,624 of 31,439 endpoints, 90.1 ns summed), hold WNS -41.7 ps at FF (247 endpoints, on scan shift paths) (r13, `signoff` slack). | r10, r12, r13 | open: 185.7 ps short; no repair yet on the routed database |
-| Ring clock 100 MHz asynchronous, scan shift 100 MHz | constrained in `func` and `shift` SDCs; on the routed block, hold in `shift` misses as in `func` (-41.7 ps at FF) | r13, `signoff` slack | open with hold |
-| Port budgets (probe 590/530, AGU 640, fill 470, store and invalidation 530, rename 590, retire 420 ps) | in the SDCs from the mean clock arrival, sourced again after the tree | `signoff` on r13 | sdc, constrained and exceptions pass; clk reaches port registers up to 83.3 ps from their mean at SS (limit 58.8 ps, 313 of 1,526 over) | open with clocks |
+| Core clock 850 MHz (1,176 ps), SS, 5% OCV, 35 ps setup uncertainty | after the tree, placement parasitics, propagated clocks: setup WNS -11.4 ps (37.7 ps summed, 9 endpoints, all from `st_addr` and `ren_pc` ports); hold WNS +9.5 ps at FF (r10). On the first global route's parasitics before repair: setup WNS -482.0 ps (r10). After repair and the second global route, on its parasitics: setup WNS -144.2 ps (18.7 ns summed), hold WNS -37.8 ps at FF (r12; r11 read -205.1 and -102.3 ps). On the routed block's extracted parasitics, before any repair there: setup WNS -185.7 ps at SS (1,624 of 31,439 endpoints, 90.1 ns summed), hold WNS -41.7 ps at FF (247 endpoints, on scan shift paths) (r13, `signoff` slack). Routed again from r27's repaired global route, before repair: setup WNS -104.4 ps at SS (480 of 31,723 endpoints, 13.97 ns summed), hold WNS -6.0 ps at FF (33 endpoints, scan inputs) (r29, `signoff` slack); after repair on its extracted parasitics, on the resizer's own figures: -24.7 ps and +5.0 ps, not yet routed clean (r30). | r10, r12, r13, r29, r30 | open: 104.4 ps short on the routed block; its repair is 14 router markers from clean |
+| Ring clock 100 MHz asynchronous, scan shift 100 MHz | constrained in `func` and `shift` SDCs; on the routed block, hold in `shift` misses as in `func` (-6.0 ps at FF, 33 scan inputs) | r29, `signoff` slack | open with hold |
+| Port budgets (probe 590/530, AGU 640, fill 470, store and invalidation 530, rename 590, retire 420 ps) | in the SDCs from the mean clock arrival, sourced again after the tree | `signoff` on r13, r29 | sdc, constrained and exceptions pass; clk reaches port registers up to 71.9 ps from their mean at SS (limit 58.8 ps, 76 of 1,526 over; 63.6 ps at TT, 59.0 at FF), and 1,388 of 15,027 clock pins are over 60 ps of slew at TT, worst 221 ps behind a slot's claim-gate leaf (r29; r13: 83.3 ps, 313 over, and 33 pins) | open with clocks |
 | Starting utilization 52% | 52.0% at the floorplan, 53.2% placed, 56.1% after the tree and hold repair (56.5% by `check_utilization`, which also counts taps) (r10); 56.8% routed (r13) | r10, r13 | see `runs/` |
 | About 50,000 placed cells, `STREAM_SLOTS` 12 to 24 | 127,926 placed cells at 12 slots (125,958 from synthesis), 138,789 after the tree | r01, r10 | planned size corrected |
 | 20 SRAM macros | 20 (16 `fakeram7_128x64`, 4 `fakeregfile_128x64`) | r10 | met |
 | SLVT at most 28% of cells | 16.6% after the tree | r10, `check_slvt` | met after the tree |
-| Signal routing M1 to M7, power on M8 and M9 | trial global route on the placed database: 46 tracks of overflow (r10); second global route after repair: 23 tracks, 1,778,096 um (r12; r11: 336 tracks); detailed route stopped after two passes: 10,157 violations, 1,460,106 um; `signoff` routing: no open, 9,406 rule markers and 904 shorts; lvs: 426 shorts; drc: 636 markers in the 97 windows drawn (r13) | r10, r12, r13 | open: detailed routing not converged |
+| Signal routing M1 to M7, power on M8 and M9 | trial global route on the placed database: 46 tracks of overflow (r10); second global route after repair: 23 tracks, 1,778,096 um (r12; r11: 336 tracks); detailed route stopped after two passes: 10,157 violations, 1,460,106 um; `signoff` routing: no open, 9,406 rule markers and 904 shorts; lvs: 426 shorts; drc: 636 markers in the 97 windows drawn (r13). r27's repaired global route: no overflow, 1,733,802 um; routed to no router violation in ten passes, 1,440,580 um; lvs and drc (97 windows) pass (r29) | r10, r12, r13, r27, r29 | ROUTING_STATUS |
 | Static IR drop within 3% per rail, 2 mW a macro | VDD 1.11%, VSS 0.93%, from the 40 pin shapes of each rail on M9; power 126.9 mW on the workload | r13, `signoff` ir and power | met on the unfinished route |
 | Three probes a cycle | 3,000 per kcycle in both windows | bench `workload` | met |
 | One fill a cycle | 1,000 per kcycle with the L1 answering in order of age; 999 with returns in any order, with all 2,000 requests of the window taken and one more fill in flight at its end than at its start | bench `workload` | met in order of age; 999 in any order |
 | Two training updates a cycle | 2,000 per kcycle in both windows | bench `workload` | met |
 | No probe or update lost except to bank conflicts | 0 in both windows | bench `workload` | met |
-| Full scan and clock gating | 16 chains on `clk`, one on `ring_clk`, each folded to start and end on the east edge; every chain shifts in simulation on the routed netlist (15,027 scan flops); the 17 `scan_out` ports have no buffer | r13, `scripts/scan_flush.sh`, `signoff` electrical | open with the port buffers |
+| Full scan and clock gating | 16 chains on `clk`, one on `ring_clk`, each folded to start and end on the east edge; every chain shifts in simulation on the routed netlist (15,027 scan flops) (r13); the 17 `scan_out` ports are buffered, and `signoff` electrical finds no port without a buffer (r29) | r13, r29, `scripts/scan_flush.sh`, `signoff` electrical | port buffers met; hold on the scan inputs open with slack |
 | Bench coverage 90% of lines and branches | 99.8% of lines, 99.4% of branches | `signoff --only coverage` | met |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 30 of 30, 20 of 20 | `signoff --only mutants` | met |
 
@@ -95,11 +84,14 @@ Open:
   placement stage's repair then inserted 274,060 buffers and legalization did not end, so the run was stopped
   (`runs/r22_slot_bands.rst`).
 - Setup on the global route is 22.7 ps short after the repair stage (r27, commit 4509da3), TNS 0.57 ns, 53
-  endpoints, most of them the rename lanes' predicted addresses (15) and slot `ptr` registers (12). Read again from
-  the saved database, hold at FF is -29.4 ps on a load pipe's `agu_addr` input path, against +3.0 ps in the repair's
-  own session, and -42.4 ps at SS on a bank tag register's scan input behind a delayed word gate; the two sessions'
-  hold figures differ on input-port paths for a reason not yet found, and hold is left to the repair on the routed
-  database.
+  endpoints, most of them the rename lanes' predicted addresses (15) and slot `ptr` registers (12). Its saved
+  database read -29.4 ps of hold at FF on input-port paths where the repair session read +3.0 ps: the SDC, read
+  before any parasitics, picks the port budgets' reference register on a database without them, and another
+  session picks another register. Read after the parasitics, as sign-off reads it, hold there is +3.5 ps at FF
+  (r29's record). The global-route stages still read the SDC first; `flow/eco.tcl` and `flow/report.tcl` no longer
+  do (commit 17ba2b1).
+- Routed, r27's block is 104.4 ps short at SS before repair (r29), against 22.7 ps on its global route: the routed
+  parasitics are worse than the global route's estimate on this block, though the router laid 17% less wire.
 - Detailed routing converges on r12's route once the router has more than two passes: 52,754 violations after the
   first pass, 10,383 and 8,655 after the next two, which lay every net again, then 321, 27 and none (r16). The
   first three passes take 37 to 53 minutes each at 10 threads, and the peak of 47.9 GB goes 3 to 5 GB into swap.
@@ -129,8 +121,10 @@ Open:
   -41.7 to +5.0 ps, and on r16's from -175.8 to -118.2 ps and -40.8 to +5.0 ps, on the resizer's own figures, which
   build its new nets on wire load models. Routing its changed nets alone (`flow/eco_route.tcl`, every other net
   held as special wiring) routed the gcd example cleanly (`make eco-route-cases`), but on r16's block the router's
-  first pass over 3,298 changed nets took 41 minutes and left 13,489 violations, and the run was stopped. The stage
-  therefore stays out of the chain, and the final stage reads `7_route.odb`. The 131 endpoints left after the repair
+  first pass over 3,298 changed nets took 41 minutes and left 13,489 violations, and the run was stopped. On r29's
+  block (r30) the repair changed 685 cells and 1,562 nets, and their route went from 9,520 violations after the
+  first pass to 14 after the 13th, where it stayed until it was stopped in the 21st. The stage therefore stays out
+  of the chain, and the final stage reads `7_route.odb`. The 131 endpoints left after the repair
   on r13's block end on the slots' claim and stride clock-gate enables and on the run-ahead engine's store-window
   registers, whose `st_addr` paths carry four hold buffers.
 - Padding every cell by a site each side (r14) cut the router's first-pass violations by 7% only, while it added 8%
@@ -143,10 +137,6 @@ Open:
   another slot, mostly the gate's own delay into its unbuffered cluster.
 - The slots' broadcast inputs (1,094 nets across x = 150 um, the largest kind) cross every cut of the slot array
   whatever the slots' order (r14). Fewer crossings need a change of the slot RTL or of the array's shape.
-- The 17 `scan_out` ports are driven straight by their chains' last flops in r13 and r16, since the ports are
-  buffered before the chains are stitched (`signoff` electrical, port_buffers). Commit edfec7d buffers them in the place stage;
-  on r13's global placement it added 17 buffers, and the flow checks, the scan flush and `signoff --early` passed,
-  but no routed run has been made with it, so the row stays in `signoff/pending`.
 - The ECO revision's layout adds 242 cells, within the limit of 300 added or moved (r19, on a copy of r13's
   routed database; signoff's `[frozen]` check and goal `eco_cells_changed` pass). The patch adds no register: the
   candidate registers keep the base netlist's meaning and the aged entry overrides them where they are read
@@ -179,7 +169,7 @@ Open:
 | `make scan-flush`, `make xprop`, `make dft-cases` | scan shift through every chain of the placed netlist, the four-state reset simulation, and their planted failures |
 | `make cts grt-first grt route final gds` | the stages after placement, each saving a database (`grt-first` is the first global route, `grt` the repairs on it and a second route); `FLOW_ROUTE_PASSES` (20 unless named) caps the detailed router's passes, and r13 ran `make gds FLOW_ROUTE_PASSES=2` |
 | `make grt-probe` | a floorplan's trial global route on the placed database, with overflow by 20 um tile, route wire over half-perimeter wire, and the strip's profile (density by 20 um of x, nets across each 25 um cut against the derated tracks, the slots' crossing nets by kind) |
-| `make eco` | timing repair on the routed database (not in the chain: it stops in its repair, see Open) |
+| `make eco` | timing repair on the routed database (not in the chain: its route of the changed nets has not yet ended clean, see Open) |
 | `make eco-route-cases` | `flow/eco_route.tcl`, which routes only the changed nets of an ECO and holds every other net's wiring, on the flow's own gcd example (built from `$FLOW_HOME` into `build/gcd`, or `ECO_ROUTE_HOME`), with the held nets' shapes compared before and after, and a planted stub and a plain `detailed_route` that must fail that comparison |
 | `make eco-cost` | the fill age grant change mapped by Yosys, cells and area a bank |
 | `make eco-prove`, `make eco-prove-cases` | each bank of the patched netlist proved against the patched RTL with Yosys, and a plan without bank 0's lost flags that must fail it |
