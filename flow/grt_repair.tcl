@@ -2,7 +2,6 @@ set start 6_1_grt.odb
 set corners {SS FF}
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/kanjira_lap.func.sdc
 set_dont_use $::env(FLOW_DONT_USE)
 set_wire_rc -clock -layer M5
 
@@ -16,6 +15,12 @@ source [file join [file dirname [info script]] grt_layers.tcl]
 # routed again: a full second route (r21) lost what the repair had won, from -63.4 ps after the repair to -219.0 ps
 # on the new route, since it laid the repaired paths' nets along new detours; in r07, on an earlier floorplan, the
 # incremental route after repair_design had not ended after 45 minutes
+estimate_parasitics -global_routing
+# the SDC is read on these parasitics, as sign-off reads it on its own: its port budgets take as reference the register
+# whose clock arrives nearest the mean, and a pick on a database without parasitics can sit far from it (r27's saved
+# route read hold at FF -29.4 ps with the SDC read first and +3.5 ps with it read after, run r29's record); the
+# parasitics are estimated again after it, for its set_load
+read_sdc $::env(PROJECT_ROOT)/constraints/kanjira_lap.func.sdc
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design

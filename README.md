@@ -19,10 +19,11 @@ the 320 ps slew limit at SS. The repair on the routed block (`make eco`, run r30
 violations from its 13th pass on and was stopped, so the final stage still reads `7_route.odb`. Figures below come
 from r29 and r30 where the row names them; other rows keep r10 (placement and the tree, flow of commit 287c72a), r12
 (the global-route stages, flow of commit 6e357b3), r13 and r16 (the earlier routed blocks), all on the frozen RTL.
-Commit 17ba2b1 makes the repair and report stages read the SDC after the parasitics, as sign-off does; the
-global-route stages still read it first (r29's database was made so), which picks the port budgets' reference
-register on a database without parasitics: on r27's global route that read hold at FF -29.4 ps where the pick on its
-parasitics reads +3.5 ps.
+Commits 17ba2b1 and the one after r29's record make the repair stages (at global route and on the routed block) and
+the report read the SDC after the parasitics, as sign-off does; r27 and r29 were made before, with the SDC read
+first, which picks the port budgets' reference register on a database without parasitics: on r27's global route
+that read hold at FF -29.4 ps where the pick on its parasitics reads +3.5 ps. The first global route still reads it
+first, since the router takes its clock nets from it.
 
 The functional ECO, the fill age grant revision, is specified (specification, Fill age grant revision), reviewed
 (`doc/design_review.rst`, E1 to E5), patched (`eco/fill_age_grant.patch`) and passes the testbench in both
@@ -88,8 +89,8 @@ Open:
   database read -29.4 ps of hold at FF on input-port paths where the repair session read +3.0 ps: the SDC, read
   before any parasitics, picks the port budgets' reference register on a database without them, and another
   session picks another register. Read after the parasitics, as sign-off reads it, hold there is +3.5 ps at FF
-  (r29's record). The global-route stages still read the SDC first; `flow/eco.tcl` and `flow/report.tcl` no longer
-  do (commit 17ba2b1).
+  (r29's record). `flow/eco.tcl`, `flow/report.tcl` (commit 17ba2b1) and `flow/grt_repair.tcl` now read it after
+  the parasitics; the first global route reads it first, since the router takes its clock nets from it.
 - Routed, r27's block is 104.4 ps short at SS before repair (r29), against 22.7 ps on its global route: the routed
   parasitics are worse than the global route's estimate on this block, though the router laid 17% less wire.
 - Detailed routing converges on r12's route once the router has more than two passes: 52,754 violations after the
