@@ -120,6 +120,60 @@ foreach obstruction $eco_route_obstructions {
 set eco_route_router [clock milliseconds]
 detailed_route -output_drc $eco_route_reports/eco_route_drc.rpt -verbose 1
 set eco_route_violations [detailed_route_num_drvs]
+
+# held nets in the way
+# a held net cannot move, so a marker between it and a routed net can stay for good: on r29's block the route of
+# r30's 1,562 changed nets held at 14 violations from its 13th pass to its 21st. The held nets that the router's
+# markers name are released (their held wiring taken off, their guides put back) and routed with the others, for
+# at most eco_route_release_rounds rounds (2 unless the caller sets it). Each round routes every routed net again
+if {![info exists eco_route_release_rounds]} {
+    set eco_route_release_rounds 2
+}
+set eco_route_released 0
+for {set round 1} {$eco_route_violations > 0 && $round <= $eco_route_release_rounds} {incr round} {
+    set release {}
+    set stream [open $eco_route_reports/eco_route_drc.rpt]
+    while {[gets $stream line] >= 0} {
+        # the names keep their escapes, as the database stores them, so the line is split, not read as a list
+        if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+            foreach source [split [string trim $sources] " "] {
+                if {[regexp {^net:(.+)$} $source -> name]} {
+                    set net [$eco_route_block findNet $name]
+                    if {$net ne "NULL" && [dict exists $eco_route_held $net]} {
+                        dict set release $net 1
+                    }
+                }
+            }
+        }
+    }
+    close $stream
+    if {[dict size $release] == 0} {
+        puts "eco_route: round $round: no held net is named in the markers"
+        break
+    }
+    foreach net [dict keys $release] {
+        set wire [dict get $eco_route_held $net]
+        $net destroySWires
+        $net clearSpecial
+        foreach iterm [$net getITerms] {
+            $iterm clearSpecial
+        }
+        odb::dbWire_destroy $wire
+        foreach guide [dict get $eco_route_guides $net] {
+            lassign $guide layer via_layer box congested jumper terminal
+            set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+            $restored setIsJumper $jumper
+            $restored setIsConnectedToTerm $terminal
+        }
+        dict unset eco_route_held $net
+        dict unset eco_route_guides $net
+        dict set eco_route_routed $net [$net getName]
+    }
+    incr eco_route_released [dict size $release]
+    puts "eco_route: round $round: $eco_route_violations violations, [dict size $release] held nets named in them are routed too"
+    detailed_route -output_drc $eco_route_reports/eco_route_drc.rpt -verbose 1
+    set eco_route_violations [detailed_route_num_drvs]
+}
 set eco_route_router [expr {([clock milliseconds] - $eco_route_router) / 1000.0}]
 
 # held nets back as ordinary nets
@@ -141,8 +195,9 @@ dict for {net wire} $eco_route_held {
 check_antennas -report_file $eco_route_reports/eco_route_antennas.rpt
 
 set unrouted [lmap net [dict keys $eco_route_routed] {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
-puts [format "eco_route: %d nets routed, %d held, %d violations, detailed route %.1f s, step %.1f s" \
-    [expr {[dict size $eco_route_routed] - [llength $unrouted]}] [dict size $eco_route_held] $eco_route_violations \
+puts [format "eco_route: %d nets routed (%d of them released), %d held, %d violations, detailed route %.1f s, step %.1f s" \
+    [expr {[dict size $eco_route_routed] - [llength $unrouted]}] $eco_route_released [dict size $eco_route_held] \
+    $eco_route_violations \
     $eco_route_router [expr {([clock milliseconds] - $eco_route_begin) / 1000.0}]]
 if {$eco_route_violations > 0 || [llength $unrouted] > 0} {
     error "eco_route: $eco_route_violations violations, unrouted: $unrouted"

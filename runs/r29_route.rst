@@ -75,8 +75,11 @@ Its database was not written, since the stage writes it only after a clean route
 stage now writes ``7_eco_unclean.odb`` before it stops on violations. r17 on r16's block had routed 3,298 changed
 nets and left 13,489 violations after its first pass; here, from 104 ps short where r16 was 176 ps short, the
 repair changed half as many nets, and the router came within 14 markers of clean. What the 14 are was not read (the router writes its
-marker report at its end); that the held nets beside them cannot move is the likely reason, and the next step is to
-release the held nets named in the markers and route them with the changed ones.
+marker report at its end); that the held nets beside them cannot move is the likely reason. ``flow/eco_route.tcl``
+now releases the held nets that the markers name and routes them with the changed ones, for at most two more
+rounds. Its parsing found every one of the 76 net names in the main route's pass-4 marker report in the database;
+``make eco-route-cases`` passes with it on the gcd example, where no marker arose, so the release itself has not run
+yet.
 
 Sign-off of r29
 ---------------
@@ -116,3 +119,9 @@ The clocks check::
 That pin hangs on ``u_slots/g_slot[7].gclk_leaf_2``, driven by the claim gate's leaf clone ``u_icg_leaf_2``
 (ICGx4) with 14 flops. r13 had 33 pins over the slew limit, before the gates were cloned at their leaves (commit
 857b93e); which of the 1,388 hang on gate leaves, and how long those nets are, was not counted.
+
+Behind the clock gates (a script on the final database, not committed): 414 clock-gate outputs drive 6,978 flops
+with no buffer between, and 133 of those nets span more than 30 um of half-perimeter, up to 142 um (slot 8's claim
+gate leaf 2, 14 flops; bank 7's entry word clocks, 21 flops, 104 um). An ICGx4 into 100 um or more of wire is the
+likely cause of the clock-pin slew misses; the next tree buffers below each gate whose net spans so far, or keeps
+its flops together.

@@ -125,7 +125,9 @@ Open:
   first pass over 3,298 changed nets took 41 minutes and left 13,489 violations, and the run was stopped. On r29's
   block (r30) the repair changed 685 cells and 1,562 nets, and their route went from 9,520 violations after the
   first pass to 14 after the 13th, where it stayed until it was stopped in the 21st. The stage therefore stays out
-  of the chain, and the final stage reads `7_route.odb`. The 131 endpoints left after the repair
+  of the chain, and the final stage reads `7_route.odb`. The step now releases the held nets that the router's
+  markers name and routes them with the changed ones, for at most two more rounds; that has not run on a block with
+  markers yet. The 131 endpoints left after the repair
   on r13's block end on the slots' claim and stride clock-gate enables and on the run-ahead engine's store-window
   registers, whose `st_addr` paths carry four hold buffers.
 - Padding every cell by a site each side (r14) cut the router's first-pass violations by 7% only, while it added 8%
