@@ -55,7 +55,7 @@ r25    df7449c   route pass 0  n/a                  n/a       n/a          n/a  
 r27    4509da3   global route  147,187 inst.        -22.7     -0.57        +3.0    0 i       n/a       n/a
 r28    none      clock tree    144,104 inst.        -7.3      -0.016       +8.5    n/a       n/a       n/a
 r28    none      global route  147,462 inst.        -23.3     -0.29        -7.1    0 i       n/a       n/a
-r29    4509da3   route         n/a                  -104.4 e  -13.97 e     -6.0    n/a       0 r       n/a
+r29    4509da3   route         n/a                  -104.4 e  -13.97 e     -6.0    n/a       0 r       19,232 of 46,365 um2 (56.4%)
 r30    17ba2b1   repair        n/a                  -24.7 w   -0.08 w      +5.0 w  n/a       14 p      n/a
 =====  ========  ============  ===================  ========  ===========  ======  ========  ========  ============================
 

@@ -85,16 +85,28 @@ Sign-off of r29
 ---------------
 
 ``signoff run signoff/kanjira_lap.toml --record -j 8`` on the final and GDS stages of this flow on r29's routed
-database (``7_route.odb``, no repair after routing), with the repair above running beside it. As it stood when
-this record was written::
+database (``7_route.odb``, no repair after routing), with r30's repair running beside it for its first 105
+minutes; it took 8,096 s and ended::
+
+    SIGNOFF FAIL kanjira_lap (not signed off): 24 passed; failed: routing, electrical; open: slack, clocks;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
 
     PASS  lock, size, design, structure, bench, coverage, equiv, lvs, gatesim, mutants, drc (97 of 484 windows),
-          rtl, parasitics, corners, power, placement, grid, crossings
+          rtl, parasitics, corners, power (126.8 mW), placement, grid, crossings, ir, exceptions, constrained, sdc,
+          macros, goals
+    FAIL  routing      6 of 7: its only failing item is the pending row, under which nothing fails any more
     FAIL  electrical   7 of 14: slew/func/SS 439 pins over 320 ps (worst g_bank[1].u_bank/_7045_/B, 428.2 ps),
                        121 at FF and 128 at TT, the same in shift; pending/port_buffers: nothing fails under the row
     OPEN  slack        29 of 36: setup/func/SS -104.4 ps, 480 of 31,723 endpoints, 13.97 ns in all;
                        hold/func/FF -6.0 ps, 33 endpoints (0.057 ns in all), at SS -5.8 ps (4), at TT -0.03 ps (1);
                        shift the same
+
+Routing and electrical failed only on their rows of ``signoff/pending``, which no longer failed: both rows are
+removed, so the same figures now give slack, clocks and electrical (slew) open. The routing check's tiled rule
+check drew markers in its first tiling (230 end-of-line keep-out, 61 metal spacing, 26 corner spacing, 15
+end-of-line spacing and 12 minimum width over five strips, 68 of the 72 in the first strip on M2 at y = 54.99 to
+55.01 um); how it settled them was not read, and every rule item passed in the end. Cell area 19,231.6 um2 (56.4% with the macros over the core); the run's figures
+are in ``runs/signoff.csv``.
 
 Worst setup paths at SS (``timing/func/SS/setup.rpt``)::
 

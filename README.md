@@ -6,21 +6,23 @@ the L1 data cache into a 1,024-word banked buffer, and three load pipes probe th
 addresses, so a correctly predicted load takes its data at issue. It is one flat block, `kanjira_lap`, in ASAP7 at
 850 MHz, with 20 SRAM macros, placed as a 4:1 strip between the scheduler (north) and the L1 data cache (south).
 
-![kanjira_lap routed, run r16](runs/r16_route.png)
+![kanjira_lap routed, run r29](runs/r29_route.png)
 
 The design is **not signed off**. Run r29 (`runs/r29_route.rst`) routed r27's repaired global route (flow of commit
 4509da3) to no violation in ten router passes (2 h 45 min at 10 threads, peak 47.8 GB, 1,440,580 um). A whole
-`signoff run --record` on its GDS and database, with no repair after routing (final stage of this flow on
-`7_route.odb`), passed lvs, drc, equiv, rtl, gatesim and the function checks, and found the 17 `scan_out` ports
-buffered (the `port_buffers` row of `signoff/pending` has nothing left to fail). Slack is open: setup -104.4 ps at SS
+`signoff run --record` at commit 17ba2b1 on its GDS and database, with no repair after routing (final stage of this flow on
+`7_route.odb`), passed routing, lvs, drc, equiv, rtl, gatesim, ir, power and the function checks (24 checks), and
+found the 17 `scan_out` ports buffered, so the routing and `port_buffers` rows have left `signoff/pending`. It ended
+`SIGNOFF FAIL` (failed: routing and electrical, each only for its pending row that no longer failed; open: slack and
+clocks), and its figures are in `runs/signoff.csv`. Slack is open: setup -104.4 ps at SS
 (480 of 31,723 endpoints, 13.97 ns in all) and hold -6.0 ps at FF (33 endpoints, scan inputs); 439 pins are over
-the 320 ps slew limit at SS. The repair on the routed block (`make eco`, run r30) took setup to -24.7 ps and hold to
+the 320 ps slew limit at SS; clock-pin slew and port skew miss (clocks). The repair on the routed block (`make eco`, run r30) took setup to -24.7 ps and hold to
 +5.0 ps on the resizer's own figures, with 685 cells changed, but routing its 1,562 changed nets alone stayed at 14
 violations from its 13th pass on and was stopped, so the final stage still reads `7_route.odb`. Figures below come
 from r29 and r30 where the row names them; other rows keep r10 (placement and the tree, flow of commit 287c72a), r12
 (the global-route stages, flow of commit 6e357b3), r13 and r16 (the earlier routed blocks), all on the frozen RTL.
-Commits 17ba2b1 and the one after r29's record make the repair stages (at global route and on the routed block) and
-the report read the SDC after the parasitics, as sign-off does; r27 and r29 were made before, with the SDC read
+Commits 17ba2b1 and 7fba073 make the repair stages (at global route and on the routed block) and
+the report read the SDC after the parasitics, as sign-off does; r27's repair, whose database r29 routed, read it
 first, which picks the port budgets' reference register on a database without parasitics: on r27's global route
 that read hold at FF -29.4 ps where the pick on its parasitics reads +3.5 ps. The first global route still reads it
 first, since the router takes its clock nets from it.
@@ -36,11 +38,11 @@ bank of the patched netlist against the patched RTL; its routing waits for the b
 | Core clock 850 MHz (1,176 ps), SS, 5% OCV, 35 ps setup uncertainty | after the tree, placement parasitics, propagated clocks: setup WNS -11.4 ps (37.7 ps summed, 9 endpoints, all from `st_addr` and `ren_pc` ports); hold WNS +9.5 ps at FF (r10). On the first global route's parasitics before repair: setup WNS -482.0 ps (r10). After repair and the second global route, on its parasitics: setup WNS -144.2 ps (18.7 ns summed), hold WNS -37.8 ps at FF (r12; r11 read -205.1 and -102.3 ps). On the routed block's extracted parasitics, before any repair there: setup WNS -185.7 ps at SS (1,624 of 31,439 endpoints, 90.1 ns summed), hold WNS -41.7 ps at FF (247 endpoints, on scan shift paths) (r13, `signoff` slack). Routed again from r27's repaired global route, before repair: setup WNS -104.4 ps at SS (480 of 31,723 endpoints, 13.97 ns summed), hold WNS -6.0 ps at FF (33 endpoints, scan inputs) (r29, `signoff` slack); after repair on its extracted parasitics, on the resizer's own figures: -24.7 ps and +5.0 ps, not yet routed clean (r30). | r10, r12, r13, r29, r30 | open: 104.4 ps short on the routed block; its repair is 14 router markers from clean |
 | Ring clock 100 MHz asynchronous, scan shift 100 MHz | constrained in `func` and `shift` SDCs; on the routed block, hold in `shift` misses as in `func` (-6.0 ps at FF, 33 scan inputs) | r29, `signoff` slack | open with hold |
 | Port budgets (probe 590/530, AGU 640, fill 470, store and invalidation 530, rename 590, retire 420 ps) | in the SDCs from the mean clock arrival, sourced again after the tree | `signoff` on r13, r29 | sdc, constrained and exceptions pass; clk reaches port registers up to 71.9 ps from their mean at SS (limit 58.8 ps, 76 of 1,526 over; 63.6 ps at TT, 59.0 at FF), and 1,388 of 15,027 clock pins are over 60 ps of slew at TT, worst 221 ps behind a slot's claim-gate leaf (r29; r13: 83.3 ps, 313 over, and 33 pins) | open with clocks |
-| Starting utilization 52% | 52.0% at the floorplan, 53.2% placed, 56.1% after the tree and hold repair (56.5% by `check_utilization`, which also counts taps) (r10); 56.8% routed (r13) | r10, r13 | see `runs/` |
+| Starting utilization 52% | 52.0% at the floorplan, 53.2% placed, 56.1% after the tree and hold repair (56.5% by `check_utilization`, which also counts taps) (r10); 56.8% routed (r13); 56.4% routed (r29, 19,231.6 um2 of cells) | r10, r13, r29 | see `runs/` |
 | About 50,000 placed cells, `STREAM_SLOTS` 12 to 24 | 127,926 placed cells at 12 slots (125,958 from synthesis), 138,789 after the tree | r01, r10 | planned size corrected |
 | 20 SRAM macros | 20 (16 `fakeram7_128x64`, 4 `fakeregfile_128x64`) | r10 | met |
 | SLVT at most 28% of cells | 16.6% after the tree | r10, `check_slvt` | met after the tree |
-| Signal routing M1 to M7, power on M8 and M9 | trial global route on the placed database: 46 tracks of overflow (r10); second global route after repair: 23 tracks, 1,778,096 um (r12; r11: 336 tracks); detailed route stopped after two passes: 10,157 violations, 1,460,106 um; `signoff` routing: no open, 9,406 rule markers and 904 shorts; lvs: 426 shorts; drc: 636 markers in the 97 windows drawn (r13). r27's repaired global route: no overflow, 1,733,802 um; routed to no router violation in ten passes, 1,440,580 um; lvs and drc (97 windows) pass (r29) | r10, r12, r13, r27, r29 | ROUTING_STATUS |
+| Signal routing M1 to M7, power on M8 and M9 | trial global route on the placed database: 46 tracks of overflow (r10); second global route after repair: 23 tracks, 1,778,096 um (r12; r11: 336 tracks); detailed route stopped after two passes: 10,157 violations, 1,460,106 um; `signoff` routing: no open, 9,406 rule markers and 904 shorts; lvs: 426 shorts; drc: 636 markers in the 97 windows drawn (r13). r27's repaired global route: no overflow, 1,733,802 um; routed to no router violation in ten passes, 1,440,580 um; `signoff` routing (no open, short or rule marker), lvs and drc (97 windows) pass (r29) | r10, r12, r13, r27, r29 | met on the block before repair after routing |
 | Static IR drop within 3% per rail, 2 mW a macro | VDD 1.11%, VSS 0.93%, from the 40 pin shapes of each rail on M9; power 126.9 mW on the workload | r13, `signoff` ir and power | met on the unfinished route |
 | Three probes a cycle | 3,000 per kcycle in both windows | bench `workload` | met |
 | One fill a cycle | 1,000 per kcycle with the L1 answering in order of age; 999 with returns in any order, with all 2,000 requests of the window taken and one more fill in flight at its end than at its start | bench `workload` | met in order of age; 999 in any order |
@@ -77,7 +79,9 @@ reference model and its tests; the two protocol models; the RTL of every unit, f
 for both modes; the flow through placement with its own checks; a floorplan whose trial global route leaves 46
 tracks of overflow (r10); hold met at FF after the clock tree (r10); the scan flush simulation of every chain on the
 clock-tree and routed netlists (r10, r13) and the four-state reset simulation of the RTL; equivalence, the RTL
-proof and the gate-level bench on the clock-tree and routed netlists (r10, r13).
+proof and the gate-level bench on the clock-tree and routed netlists (r10, r13, and r29's final netlist); the
+detailed route to no violation, with `signoff` routing, lvs and drc passing on the routed block, and the buffered
+`scan_out` ports (r29).
 
 Open:
 - Fences that put each stream slot in a band of its own across the slot array during global placement (r22,
