@@ -84,6 +84,11 @@ detailed route to no violation, with `signoff` routing, lvs and drc passing on t
 `scan_out` ports (r29).
 
 Open:
+- Slack, clocks and slew on the routed block (r29): setup -104.4 ps at SS, hold -6.0 ps at FF on scan inputs, 439
+  pins over the slew limit at SS, port registers up to 71.9 ps from the mean clock arrival (limit 58.8), and 1,388
+  clock pins over 60 ps of slew at TT. 414 clock-gate outputs drive 6,978 flops with no buffer between, and 133 of
+  those nets span more than 30 um (up to 142 um, a slot's claim-gate leaf of 14 flops), the likely cause of the
+  clock-pin slew; the tree does not yet buffer below a gate.
 - Fences that put each stream slot in a band of its own across the slot array during global placement (r22,
   `flow/slot_bands.tcl`, not in the chain) left too little room for the other cells of the west region: the
   placement stage's repair then inserted 274,060 buffers and legalization did not end, so the run was stopped
