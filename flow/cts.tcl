@@ -41,20 +41,26 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_pins] macro clock pins set aside"
 
 # clock gates at their leaves
-# each gate is cloned for every cluster of up to 24 of its flops, stands at the cluster's centre and drives it
-# alone, and the tree builder leaves the gated nets unbuffered: in r13 a gate feeding a subtree of its own was clocked
-# about 300 ps ahead of its flops, and the enable paths from those flops lost that time
-proc split_sinks {sinks limit} {
-    if {[llength $sinks] <= $limit} {
-        return [list $sinks]
-    }
+# each gate is cloned for every cluster of up to 24 of its flops whose pins span at most 30 um of half-perimeter,
+# stands at the cluster's centre and drives it alone, and the tree builder leaves the gated nets unbuffered: in r13 a
+# gate feeding a subtree of its own was clocked about 300 ps ahead of its flops, and the enable paths from those flops
+# lost that time. The span limit came with r29: split by count alone, 133 gated nets spanned over 30 um (up to 142 um,
+# 14 flops of one slot on an ICGx4), and 1,388 clock pins behind such nets were over the clock-pin slew limit at TT,
+# worst 221 ps
+proc split_sinks {sinks limit span} {
     set placed [lmap iterm $sinks {list $iterm {*}[pin_centre $iterm]}]
     set xs [lmap entry $placed {lindex $entry 1}]
     set ys [lmap entry $placed {lindex $entry 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= 1 || ([llength $sinks] <= $limit && $width + $height <= $span)} {
+        return [list $sinks]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
     set sorted [lmap entry [lsort -integer -index $axis $placed] {lindex $entry 0}]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_sinks [lrange $sorted $half end] $limit]]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+        [split_sinks [lrange $sorted $half end] $limit $span]]
 }
 
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
@@ -73,7 +79,7 @@ foreach inst [$block getInsts] {
         }
     }
     $inst swapMaster $gate_master
-    set groups [split_sinks $sinks 24]
+    set groups [split_sinks $sinks 24 [expr {30 * $dbu}]]
     lappend gated_nets [$output getName]
     incr gates
     for {set index 1} {$index < [llength $groups]} {incr index} {
@@ -100,7 +106,7 @@ foreach inst [$block getInsts] {
         $gate setPlacementStatus PLACED
     }
 }
-puts "cts: $gates clock gates, $clones clones added, each at up to 24 flops"
+puts "cts: $gates clock gates, $clones clones added, each at up to 24 flops within 30 um of half-perimeter"
 # the gated nets are named both as the database names them and without escapes: given the database's names alone the
 # tree builder skipped 78 and gave the other 336, whose names hold brackets, trees of one or two levels (r14)
 set_cts_config -skip_nets [lsort -unique [concat $gated_nets [lmap name $gated_nets {string map {\\ {}} $name}]]]

@@ -25,15 +25,7 @@ foreach corner $corners {
     read_spef -corner $corner $build/7_route.spef
 }
 
-proc report_slack {label} {
-    foreach {side corner} {max SS min FF} {
-        set scene [sta::find_scene $corner]
-        set wns [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
-        set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
-        puts [format "eco: %s %s wns %.1f ps, tns %.1f ps at %s" $label [expr {$side eq "max" ? "setup" : "hold"}] \
-            $wns $tns $corner]
-    }
-}
+source [file join [file dirname [info script]] eco_slack.tcl]
 
 report_slack before
 
@@ -114,20 +106,11 @@ check_placement -verbose
 # only the changed nets are routed, every other wire is held as it lies
 set eco_route_nets [dict keys $nets]
 set eco_route_reports $reports
-# a route that ends with violations stops the stage, and its database is kept apart for a look at them
+# a route that ends with violations stops the session, and its database is kept for flow/eco_resume.tcl, which routes
+# the nets named in the markers again in a session of its own
 if {[catch {source [file join [file dirname [info script]] eco_route.tcl]} message]} {
     write_db $build/7_eco_unclean.odb
     error $message
 }
 
-# the database is written ahead of the extraction, since extract_parasitics rewrites every wire and drops the router's
-# patches
-puts "eco: [llength [$block getInsts]] instances"
-write_db $build/7_eco.odb
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/7_eco.spef
-foreach corner $corners {
-    read_spef -corner $corner $build/7_eco.spef
-}
-report_slack after
+source [file join [file dirname [info script]] eco_finish.tcl]

@@ -55,21 +55,16 @@ foreach net [dict keys $eco_route_routed] {
 # each wire shape becomes a special box, a via at its own origin. The held pins are made special too and lose their
 # stored access points: with either left as it was, the router ends in DRT-0300 or in a segmentation fault while it
 # writes the access points back (dbITerm::setAccessPoint). Their stored guides are taken off, because the router
-# reads a special net's guides and stops with DRT-0218
+# reads a special net's guides and stops with DRT-0218. With obstruct set, the held segments also stand as
+# obstructions for the global route
 set eco_route_held {}
 set eco_route_guides {}
 set eco_route_obstructions {}
-set path_iterator [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-foreach net [$eco_route_block getNets] {
-    if {[$net isSpecial] || [dict exists $eco_route_routed $net]} {
-        continue
-    }
+proc eco_route_hold {net obstruct} {
+    set path_iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
     set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
     set swire [odb::dbSWire_create $net ROUTED]
     $path_iterator begin $wire
     while {[$path_iterator getNextPath $path]} {
@@ -86,8 +81,8 @@ foreach net [$eco_route_block getNets] {
                 set layer [$shape getTechLayer]
                 set box [$shape getBox]
                 odb::dbSBox_create $swire $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-                if {[$layer getRoutingLevel] > 0} {
-                    lappend eco_route_obstructions [odb::dbObstruction_create $eco_route_block $layer \
+                if {$obstruct && [$layer getRoutingLevel] > 0} {
+                    lappend ::eco_route_obstructions [odb::dbObstruction_create $::eco_route_block $layer \
                         [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
                 }
             }
@@ -98,7 +93,7 @@ foreach net [$eco_route_block getNets] {
         lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
             [$guide isJumper] [$guide isConnectedToTerm]]
     }
-    dict set eco_route_guides $net $guides
+    dict set ::eco_route_guides $net $guides
     $net clearGuides
     $wire detach
     $net setSpecial
@@ -106,98 +101,80 @@ foreach net [$eco_route_block getNets] {
         $iterm setSpecial
         $iterm clearPrefAccessPoints
     }
-    dict set eco_route_held $net $wire
-}
-puts "eco_route: [dict size $eco_route_routed] nets to route, [dict size $eco_route_held] held"
-
-# global route
-global_route -congestion_report_file $eco_route_reports/eco_route_congestion.rpt
-foreach obstruction $eco_route_obstructions {
-    odb::dbObstruction_destroy $obstruction
+    dict set ::eco_route_held $net $wire
 }
 
-# detailed route
-set eco_route_router [clock milliseconds]
-detailed_route -output_drc $eco_route_reports/eco_route_drc.rpt -verbose 1
-set eco_route_violations [detailed_route_num_drvs]
-
-# held nets in the way
-# a held net cannot move, so a marker between it and a routed net can stay for good: on r29's block the route of
-# r30's 1,562 changed nets held at 14 violations from its 13th pass to its 21st. The held nets that the router's
-# markers name are released (their held wiring taken off, their guides put back) and routed with the others, for
-# at most eco_route_release_rounds rounds (2 unless the caller sets it). Each round routes every routed net again
-if {![info exists eco_route_release_rounds]} {
-    set eco_route_release_rounds 2
-}
-set eco_route_released 0
-for {set round 1} {$eco_route_violations > 0 && $round <= $eco_route_release_rounds} {incr round} {
-    set release {}
-    set stream [open $eco_route_reports/eco_route_drc.rpt]
-    while {[gets $stream line] >= 0} {
-        # the names keep their escapes, as the database stores them, so the line is split, not read as a list
-        if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-            foreach source [split [string trim $sources] " "] {
-                if {[regexp {^net:(.+)$} $source -> name]} {
-                    set net [$eco_route_block findNet $name]
-                    if {$net ne "NULL" && [dict exists $eco_route_held $net]} {
-                        dict set release $net 1
-                    }
-                }
-            }
-        }
-    }
-    close $stream
-    if {[dict size $release] == 0} {
-        puts "eco_route: round $round: no held net is named in the markers"
-        break
-    }
-    foreach net [dict keys $release] {
-        set wire [dict get $eco_route_held $net]
-        $net destroySWires
-        $net clearSpecial
-        foreach iterm [$net getITerms] {
-            $iterm clearSpecial
-        }
-        odb::dbWire_destroy $wire
-        foreach guide [dict get $eco_route_guides $net] {
-            lassign $guide layer via_layer box congested jumper terminal
-            set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
-            $restored setIsJumper $jumper
-            $restored setIsConnectedToTerm $terminal
-        }
-        dict unset eco_route_held $net
-        dict unset eco_route_guides $net
-        dict set eco_route_routed $net [$net getName]
-    }
-    incr eco_route_released [dict size $release]
-    puts "eco_route: round $round: $eco_route_violations violations, [dict size $release] held nets named in them are routed too"
-    detailed_route -output_drc $eco_route_reports/eco_route_drc.rpt -verbose 1
-    set eco_route_violations [detailed_route_num_drvs]
-}
-set eco_route_router [expr {([clock milliseconds] - $eco_route_router) / 1000.0}]
-
-# held nets back as ordinary nets
-dict for {net wire} $eco_route_held {
+# a held net back as an ordinary net, with its stored guides; with keep its own wire is attached again, else destroyed
+proc eco_route_free {net keep} {
+    set wire [dict get $::eco_route_held $net]
     $net destroySWires
     $net clearSpecial
     foreach iterm [$net getITerms] {
         $iterm clearSpecial
     }
-    $wire attach $net
-    foreach guide [dict get $eco_route_guides $net] {
+    if {$keep} {
+        $wire attach $net
+    } else {
+        odb::dbWire_destroy $wire
+    }
+    foreach guide [dict get $::eco_route_guides $net] {
         lassign $guide layer via_layer box congested jumper terminal
         set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
         $restored setIsJumper $jumper
         $restored setIsConnectedToTerm $terminal
     }
+    dict unset ::eco_route_held $net
+    dict unset ::eco_route_guides $net
 }
+
+# one round: every net with a wire that is not to be routed is held, the nets to route are routed globally around
+# the held segments and then in detail, and the held nets are given back their own wires
+# at most eco_route_passes detailed passes (16 unless the caller sets it): the route of 1,562 changed nets on r29's
+# block reached 14 violations at its 13th pass and stayed there until it was stopped at its 21st (r30), and through
+# its 24th (r31)
+if {![info exists eco_route_passes]} {
+    set eco_route_passes 16
+}
+proc eco_route_round {round} {
+    set ::eco_route_obstructions {}
+    foreach net [$::eco_route_block getNets] {
+        if {[$net isSpecial] || [dict exists $::eco_route_routed $net] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        eco_route_hold $net 1
+    }
+    puts "eco_route: round $round: [dict size $::eco_route_routed] nets to route, [dict size $::eco_route_held] held"
+    global_route -congestion_report_file $::eco_route_reports/eco_route_congestion_$round.rpt
+    foreach obstruction $::eco_route_obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+    detailed_route -output_drc $::eco_route_reports/eco_route_drc.rpt -droute_end_iter [expr {$::eco_route_passes - 1}] \
+        -verbose 1
+    set violations [detailed_route_num_drvs]
+    foreach net [dict keys $::eco_route_held] {
+        eco_route_free $net 1
+    }
+    return $violations
+}
+
+set eco_route_router [clock milliseconds]
+set eco_route_all [dict keys $eco_route_routed]
+set eco_route_violations [eco_route_round 0]
+
+# nets in the markers
+# a held net cannot move, so a marker between it and a routed net can stay for good: on r29's block the route of
+# r31's 1,562 changed nets held at 14 M2 shorts from its 13th pass to its 24th, each between two nets. The nets that
+# the markers name are then routed again alone, held or routed before, in a session of its own (flow/eco_resume.tcl)
+# that reads the database written after this step fails: a second detailed_route in the same session keeps the
+# router's own copy of the design from the first, and stopped on guides that did not reach their pins (DRT-0218;
+# r31, and the gcd example with 30 buffers and one pass a round)
+set eco_route_router [expr {([clock milliseconds] - $eco_route_router) / 1000.0}]
 
 check_antennas -report_file $eco_route_reports/eco_route_antennas.rpt
 
-set unrouted [lmap net [dict keys $eco_route_routed] {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
-puts [format "eco_route: %d nets routed (%d of them released), %d held, %d violations, detailed route %.1f s, step %.1f s" \
-    [expr {[dict size $eco_route_routed] - [llength $unrouted]}] $eco_route_released [dict size $eco_route_held] \
-    $eco_route_violations \
+set unrouted [lmap net $eco_route_all {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
+puts [format "eco_route: %d nets routed, %d violations, detailed route %.1f s, step %.1f s" \
+    [expr {[llength $eco_route_all] - [llength $unrouted]}] $eco_route_violations \
     $eco_route_router [expr {([clock milliseconds] - $eco_route_begin) / 1000.0}]]
 if {$eco_route_violations > 0 || [llength $unrouted] > 0} {
     error "eco_route: $eco_route_violations violations, unrouted: $unrouted"

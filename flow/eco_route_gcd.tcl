@@ -1,6 +1,7 @@
 # eco_route.tcl on the flow's own routed gcd example, with buffers added and cells resized as a timing repair would
 # ECO_ROUTE_GCD names the gcd results folder and ECO_ROUTE_OUT a folder for this run's files. ECO_ROUTE_PLAIN=1 runs
-# a plain detailed_route in place of the step, and ECO_ROUTE_CASE names a script sourced after the route.
+# a plain detailed_route in place of the step, ECO_ROUTE_CASE names a script sourced after the route, and
+# ECO_ROUTE_PASSES caps the detailed passes of each round.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set results $::env(ECO_ROUTE_GCD)
 set out $::env(ECO_ROUTE_OUT)
@@ -68,7 +69,8 @@ proc read_shapes {file_name} {
 write_shapes $out/shapes_before.txt
 
 # edits
-# three nets get a buffer at their driver, and three cells are swapped for a stronger size
+# three nets (ECO_ROUTE_EDITS, if set) get a buffer at their driver, and three cells are swapped for a stronger size
+set edits [expr {[info exists ::env(ECO_ROUTE_EDITS)] ? $::env(ECO_ROUTE_EDITS) : 3}]
 remove_fillers
 set before {}
 foreach inst [$block getInsts] {
@@ -76,7 +78,7 @@ foreach inst [$block getInsts] {
 }
 set buffered 0
 foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getNets]] {
-    if {$buffered == 3} {
+    if {$buffered == $edits} {
         break
     }
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 3
@@ -149,6 +151,10 @@ if {[info exists ::env(ECO_ROUTE_PLAIN)] && $::env(ECO_ROUTE_PLAIN)} {
 } else {
     set eco_route_nets [dict keys $nets]
     set eco_route_reports $out
+    # ECO_ROUTE_PASSES caps the router's passes in each round, so that markers may be left for a release round
+    if {[info exists ::env(ECO_ROUTE_PASSES)]} {
+        set eco_route_passes $::env(ECO_ROUTE_PASSES)
+    }
     source $::env(PROJECT_ROOT)/flow/eco_route.tcl
 }
 puts [format "eco_route_gcd: route %.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]

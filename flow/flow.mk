@@ -99,13 +99,22 @@ $(FLOW_BUILD)/7_route.spef: $(FLOW_BUILD)/stamps/route_spef
 	set -o pipefail; EXTRACT_DB=7_route.odb EXTRACT_SPEF=$@ $(FLOW_OPENROAD) flow/extract.tcl 2>&1 | \
 	  tee $(FLOW_BUILD)/logs/7_route_spef.log | grep '^extract:'
 
-# timing repair on the routed database, with the nets on new and resized cells routed again alone
-# not in the chain until it has run on a full routed block: the final stage reads 7_route.odb
+# timing repair on the routed database, with the nets on new and resized cells routed again alone; the final stage
+# reads its database. A route that ends with violations leaves 7_eco_unclean.odb, and up to two sessions of
+# flow/eco_resume.tcl route the nets that its markers name again
+ECO_RESUME_ATTEMPTS := 2
 $(FLOW_BUILD)/stamps/eco: $(FLOW_BUILD)/7_route.spef flow-force
 	$(call flow_stamp,$(FLOW_BUILD)/7_route.odb $(FLOW_BUILD)/7_route.spef flow/setup.tcl flow/eco.tcl flow/eco_route.tcl \
-	  flow/grt_layers.tcl constraints/kanjira_lap.func.sdc)
+	  flow/eco_slack.tcl flow/eco_finish.tcl flow/eco_resume.tcl flow/grt_layers.tcl constraints/kanjira_lap.func.sdc)
 $(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/stamps/eco
-	set -o pipefail; $(FLOW_ROUTER) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/7_eco.log | grep '^eco'
+	rm -f $(FLOW_BUILD)/7_eco_unclean.odb $@
+	set -o pipefail; $(FLOW_ROUTER) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/7_eco.log | grep '^eco' || true
+	set -o pipefail; for attempt in $$(seq $(ECO_RESUME_ATTEMPTS)); do \
+	  test -f $@ && break; \
+	  test -f $(FLOW_BUILD)/7_eco_unclean.odb || { echo "eco: no database written, see $(FLOW_BUILD)/logs/7_eco.log"; exit 1; }; \
+	  ECO_RESUME_ATTEMPT=$$attempt $(FLOW_ROUTER) flow/eco_resume.tcl 2>&1 | \
+	    tee $(FLOW_BUILD)/logs/7_eco_resume_$$attempt.log | grep '^eco' || true; \
+	done; test -f $@ || { echo "eco: the route is not clean after $(ECO_RESUME_ATTEMPTS) more sessions"; exit 1; }
 
 # eco_route.tcl on the flow's own gcd example, built from $(FLOW_HOME) into ECO_ROUTE_HOME
 # the step must route the changed nets and leave every other net's shapes as they were; a held net given a stub,
@@ -124,8 +133,8 @@ eco-route-cases: $(ECO_ROUTE_GCD)/5_route.odb
 	$(call flow_expect_failure,ECO_ROUTE_OUT=$(ECO_ROUTE_HOME)/eco_route_stub ECO_ROUTE_CASE=tests/cases/eco_route/held_wire_stub.tcl $(ECO_ROUTE_RUN),held_wire_stub,FAIL held nets changed: _000_)
 	$(call flow_expect_failure,ECO_ROUTE_OUT=$(ECO_ROUTE_HOME)/eco_route_plain ECO_ROUTE_PLAIN=1 $(ECO_ROUTE_RUN),plain_detailed_route,FAIL held nets changed)
 
-$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/7_route.odb flow-force
-	$(call flow_stamp,$(FLOW_BUILD)/7_route.odb flow/setup.tcl flow/final.tcl)
+$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/7_eco.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/7_eco.odb flow/setup.tcl flow/final.tcl)
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/stamps/final
 	set -o pipefail; $(FLOW_OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_final.log | grep '^final:'
 

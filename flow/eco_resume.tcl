@@ -1,0 +1,57 @@
+# the repair's route resumed in a session of its own
+# flow/eco.tcl writes 7_eco_unclean.odb when the route of its changed nets ends with violations. This session reads
+# that database and the router's marker report, routes again the nets that the markers name (flow/eco_route.tcl, every
+# other net held as it lies) and ends the stage as flow/eco.tcl would (flow/eco_finish.tcl); with violations left it
+# writes 7_eco_unclean.odb again for the next attempt. A fresh session is needed, because a second detailed_route in
+# one session keeps the router's copy of the design from the first (flow/eco_route.tcl)
+set start 7_eco_unclean.odb
+set corners {SS FF}
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+set_dont_use $::env(FLOW_DONT_USE)
+
+set block [ord::get_db_block]
+set reports $build/reports
+set attempt $::env(ECO_RESUME_ATTEMPT)
+set_routing_layers -signal M2-M7 -clock M4-M7
+source [file join [file dirname [info script]] grt_layers.tcl]
+
+# the signal nets that the last route's markers name, held or routed there
+set markers $reports/eco_route_drc_before_$attempt.rpt
+file copy -force $reports/eco_route_drc.rpt $markers
+set eco_route_nets {}
+set stream [open $markers]
+while {[gets $stream line] >= 0} {
+    # the names keep their escapes, as the database stores them, so the line is split, not read as a list
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+        foreach source [split [string trim $sources] " "] {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $eco_route_nets $name] < 0} {
+                    lappend eco_route_nets $name
+                }
+            }
+        }
+    }
+}
+close $stream
+if {[llength $eco_route_nets] == 0} {
+    error "eco_resume: no signal net is named in $markers"
+}
+puts "eco_resume: attempt $attempt: [llength $eco_route_nets] nets named in the markers are routed again"
+
+set eco_route_reports $reports
+if {[catch {source [file join [file dirname [info script]] eco_route.tcl]} message]} {
+    write_db $build/7_eco_unclean.odb
+    error $message
+}
+file delete $build/7_eco_unclean.odb
+
+# the parasitics and constraints for the report at the end, read in the order of flow/eco.tcl
+source [file join [file dirname [info script]] eco_slack.tcl]
+source [file join [file dirname [info script]] eco_finish.tcl]
+read_sdc $::env(PROJECT_ROOT)/constraints/kanjira_lap.func.sdc
+foreach corner $corners {
+    read_spef -corner $corner $build/7_eco.spef
+}
+report_slack "after, constraints read on the parasitics"

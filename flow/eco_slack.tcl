@@ -1,0 +1,10 @@
+# setup at SS and hold at FF, worst and total, for the repair on the routed block (flow/eco.tcl, flow/eco_resume.tcl)
+proc report_slack {label} {
+    foreach {side corner} {max SS min FF} {
+        set scene [sta::find_scene $corner]
+        set wns [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+        set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+        puts [format "eco: %s %s wns %.1f ps, tns %.1f ps at %s" $label [expr {$side eq "max" ? "setup" : "hold"}] \
+            $wns $tns $corner]
+    }
+}
