@@ -205,6 +205,20 @@ proc tree_nets {} {
 # each item is a pin to feed from the tree, the pin whose latency counts and its target latency
 # every item is tried on the four tree nets within 80 um whose latency, with the delay measured on its present feed,
 # comes nearest the target, one net a round for all items at once, and keeps the net that measured nearest
+# a tree net takes a new pin only while it drives fewer than 30 inputs, the leaf clusters' size: without the cap the
+# port pass put 52 inputs on one leaf buffer (r32, clknet_leaf_264_clk_regs, the rename lanes' predicted addresses),
+# whose clock pins then read 203 ps of slew at SS on the global route, and r29's routed block had them 42 to 51 ps
+# late on a leaf of 64 um
+proc tree_net_room {net} {
+    set inputs 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr inputs
+        }
+    }
+    return [expr {$inputs < 30}]
+}
+
 proc place_feeds {items tree} {
     set tried {}
     set ranked {}
@@ -224,16 +238,20 @@ proc place_feeds {items tree} {
         lappend ranked [lrange [lsort -real -index 0 $scored] 0 3]
     }
     for {set round 0} {$round < 4} {incr round} {
+        set used {}
         foreach item $items candidates $ranked {
             set candidate [lindex $candidates $round]
-            if {$candidate ne ""} {
+            if {$candidate ne "" && [tree_net_room [lindex $candidate 1]]} {
                 [lindex $item 0] disconnect
                 [lindex $item 0] connect [lindex $candidate 1]
+            } else {
+                lset candidates $round ""
             }
+            lappend used $candidates
         }
         estimate_parasitics -placement
         set index 0
-        foreach item $items candidates $ranked {
+        foreach item $items candidates $used {
             lassign $item iterm measured target
             if {[lindex $candidates $round] ne ""} {
                 lset tried $index end+1 [list [expr {abs([lindex [latency $measured] 1] - $target)}] [$iterm getNet]]
@@ -241,9 +259,17 @@ proc place_feeds {items tree} {
             incr index
         }
     }
+    # the nearest trial whose net has room, the pin's own first net otherwise
     foreach item $items trials $tried {
         [lindex $item 0] disconnect
-        [lindex $item 0] connect [lindex [lsort -real -index 0 $trials] 0 1]
+        set chosen [lindex $trials 0 1]
+        foreach trial [lsort -real -index 0 $trials] {
+            if {[lindex $trial 1] eq [lindex $trials 0 1] || [tree_net_room [lindex $trial 1]]} {
+                set chosen [lindex $trial 1]
+                break
+            }
+        }
+        [lindex $item 0] connect $chosen
     }
     estimate_parasitics -placement
 }
