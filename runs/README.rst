@@ -57,6 +57,9 @@ r28    none      clock tree    144,104 inst.        -7.3      -0.016       +8.5 
 r28    none      global route  147,462 inst.        -23.3     -0.29        -7.1    0 i       n/a       n/a
 r29    4509da3   route         n/a                  -104.4 e  -13.97 e     -6.0    n/a       0 r       19,232 of 46,365 um2 (56.4%)
 r30    17ba2b1   repair        n/a                  -24.7 w   -0.08 w      +5.0 w  n/a       14 p      n/a
+r31    none      repair        n/a                  -24.7 w   -0.08 w      +5.0 w  n/a       14 p      n/a
+r32    none      clock tree    144,144 inst.        -11.1     -0.019       +9.6    n/a       n/a       n/a
+r32    none      global route  147,942 inst.        -43.2     -0.68        -9.2    0 i       n/a       n/a
 =====  ========  ============  ===================  ========  ===========  ======  ========  ========  ============================
 
 r03 ran on a working copy with part of the timing repair of r02 and decided
@@ -107,6 +110,10 @@ r29 ran the route stage (10 threads) on r27's database; its slack (e) and hold a
 sign-off run of its GDS. r30 ran ``flow/eco.tcl`` of 17ba2b1 on r29's routed block: slack (w) is the resizer's own
 figure after repair, and DRC marked p counts the router's violations on the changed nets when the run was stopped in
 its 21st pass.
+r31 repeated r30's repair (same figures) with a second routing round in the same session, which stopped at once
+(DRT-0218); p counts the first round's violations after its 24th pass. r32 ran the clock tree with the gates split by
+span (the tree of commit 043f2cb) on r27's placement, then the first route and the repair stage as committed, in a
+second checkout; its global-route slack and hold are the repair session's.
 
 Records:
 
@@ -148,6 +155,9 @@ Records:
 - ``r19_eco_layout.rst``: the patch without a new register, proved against the patched RTL; 242 cells added.
 - ``r29_route.rst``: r27's global route routed to no violation in ten passes, its sign-off run, the SDC read after
   the parasitics, and r30's repair on the routed block, whose changed nets' route stayed at 14 violations.
+- ``r31_eco_sessions.rst``: the repair's second routing round, which cannot run in the session of the first; the
+  clock gates split by span (r32), the port registers' clock arrival on the global route against the routed block,
+  and a trial that balanced them on the global route, which was dropped.
 
 ``signoff.csv`` is written by ``signoff run --record``, not by hand: it holds
 the figures of r13's whole sign-off run, which a later recorded run is

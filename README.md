@@ -18,7 +18,10 @@ clocks), and its figures are in `runs/signoff.csv`. Slack is open: setup -104.4 
 (480 of 31,723 endpoints, 13.97 ns in all) and hold -6.0 ps at FF (33 endpoints, scan inputs); 439 pins are over
 the 320 ps slew limit at SS; clock-pin slew and port skew miss (clocks). The repair on the routed block (`make eco`, run r30) took setup to -24.7 ps and hold to
 +5.0 ps on the resizer's own figures, with 685 cells changed, but routing its 1,562 changed nets alone stayed at 14
-violations from its 13th pass on and was stopped, so the final stage still reads `7_route.odb`. Figures below come
+violations from its 13th pass on and was stopped. A second routing round in the same session stops at once (DRT-0218,
+r31), so since commit 043f2cb the stage routes once a session and `flow/eco_resume.tcl` routes the nets that the
+markers name in sessions of their own, and the final stage reads the repaired database (`7_eco.odb`). That chain
+(r33) had not ended when these figures were written; no repaired block has been routed clean or signed off yet. Figures below come
 from r29 and r30 where the row names them; other rows keep r10 (placement and the tree, flow of commit 287c72a), r12
 (the global-route stages, flow of commit 6e357b3), r13 and r16 (the earlier routed blocks), all on the frozen RTL.
 Commits 17ba2b1 and 7fba073 make the repair stages (at global route and on the routed block) and
@@ -87,8 +90,18 @@ Open:
 - Slack, clocks and slew on the routed block (r29): setup -104.4 ps at SS, hold -6.0 ps at FF on scan inputs, 439
   pins over the slew limit at SS, port registers up to 71.9 ps from the mean clock arrival (limit 58.8), and 1,388
   clock pins over 60 ps of slew at TT. 414 clock-gate outputs drive 6,978 flops with no buffer between, and 133 of
-  those nets span more than 30 um (up to 142 um, a slot's claim-gate leaf of 14 flops), the likely cause of the
-  clock-pin slew; the tree does not yet buffer below a gate.
+  those nets span more than 30 um (up to 142 um, a slot's claim-gate leaf of 14 flops). Split by span as well as
+  count (commit 043f2cb, r32: 749 gates), the gated clock pins' worst slew at SS on the global route fell from 287 to
+  96 ps, but the repair at global route then delayed 243 gates (r27: 97) and ended 43.2 ps short of setup with hold
+  -9.2 ps at FF (r27: -22.7 and +3.0); r32 was not routed. The tree's feeds by trial had no load cap and put 52
+  inputs on one leaf buffer (203 ps of slew at SS); the cap of 30 is in the tree stage now and has not yet reached a
+  global route (`runs/r31_eco_sessions.rst`).
+- Port skew: on the global route each port register's clock arrival foretells the routed one (r27 against r29:
+  correlation 0.98, within 27 ps), while the placement estimate after the tree reads a spread of 45 ps where the
+  route has 142. A trial that fed strays again on the global route moved the mean with them and did not narrow the
+  spread (r32), and was dropped. The late registers are bank entry tags behind word clock gates that the repair at
+  global route delays, and the rename lanes' predicted addresses on an overloaded leaf; the early ones are the probe
+  pipes' and the ring's registers on free leaves.
 - Fences that put each stream slot in a band of its own across the slot array during global placement (r22,
   `flow/slot_bands.tcl`, not in the chain) left too little room for the other cells of the west region: the
   placement stage's repair then inserted 274,060 buffers and legalization did not end, so the run was stopped
@@ -133,10 +146,10 @@ Open:
   held as special wiring) routed the gcd example cleanly (`make eco-route-cases`), but on r16's block the router's
   first pass over 3,298 changed nets took 41 minutes and left 13,489 violations, and the run was stopped. On r29's
   block (r30) the repair changed 685 cells and 1,562 nets, and their route went from 9,520 violations after the
-  first pass to 14 after the 13th, where it stayed until it was stopped in the 21st. The stage therefore stays out
-  of the chain, and the final stage reads `7_route.odb`. The step now releases the held nets that the router's
-  markers name and routes them with the changed ones, for at most two more rounds; that has not run on a block with
-  markers yet. The 131 endpoints left after the repair
+  first pass to 14 after the 13th, where it stayed until it was stopped in the 21st. A second round in the same session, over the 28 nets that the 14 markers named, stopped at once with
+  DRT-0218 (r31): the router keeps its copy of the design from its first call. Commit 043f2cb routes once a session
+  and resumes in fresh ones (`flow/eco_resume.tcl`), and puts the stage in the chain; that path has not yet ended on
+  the block. The 131 endpoints left after the repair
   on r13's block end on the slots' claim and stride clock-gate enables and on the run-ahead engine's store-window
   registers, whose `st_addr` paths carry four hold buffers.
 - Padding every cell by a site each side (r14) cut the router's first-pass violations by 7% only, while it added 8%
@@ -179,9 +192,9 @@ Open:
 | `make model` | the Murphi protocol models (outside CI, needs `rumur`) |
 | `make model-test` | the Python reference model's tests |
 | `make scan-flush`, `make xprop`, `make dft-cases` | scan shift through every chain of the placed netlist, the four-state reset simulation, and their planted failures |
-| `make cts grt-first grt route final gds` | the stages after placement, each saving a database (`grt-first` is the first global route, `grt` the repairs on it and a second route); `FLOW_ROUTE_PASSES` (20 unless named) caps the detailed router's passes, and r13 ran `make gds FLOW_ROUTE_PASSES=2` |
+| `make cts grt-first grt route eco final gds` | the stages after placement, each saving a database (`grt-first` is the first global route, `grt` the repairs on it and a second route); `FLOW_ROUTE_PASSES` (20 unless named) caps the detailed router's passes, and r13 ran `make gds FLOW_ROUTE_PASSES=2` |
 | `make grt-probe` | a floorplan's trial global route on the placed database, with overflow by 20 um tile, route wire over half-perimeter wire, and the strip's profile (density by 20 um of x, nets across each 25 um cut against the derated tracks, the slots' crossing nets by kind) |
-| `make eco` | timing repair on the routed database (not in the chain: its route of the changed nets has not yet ended clean, see Open) |
+| `make eco` | timing repair on the routed database, in the chain between `route` and `final`: the changed nets are routed alone, and a route left with violations is resumed by `flow/eco_resume.tcl` in up to two more sessions, each routing the nets that the markers name |
 | `make eco-route-cases` | `flow/eco_route.tcl`, which routes only the changed nets of an ECO and holds every other net's wiring, on the flow's own gcd example (built from `$FLOW_HOME` into `build/gcd`, or `ECO_ROUTE_HOME`), with the held nets' shapes compared before and after, and a planted stub and a plain `detailed_route` that must fail that comparison |
 | `make eco-cost` | the fill age grant change mapped by Yosys, cells and area a bank |
 | `make eco-prove`, `make eco-prove-cases` | each bank of the patched netlist proved against the patched RTL with Yosys, and a plan without bank 0's lost flags that must fail it |
