@@ -113,7 +113,8 @@ The clock tree stage again on the same placement, in the second checkout::
     leaf loads        the largest buffer-driven clock nets drive 31 inputs, as the tree builder makes its leaves
                       (r27's tree has the same largest), against 52 in r32
 
-Its first global route and repair stage were running when this record was written.
+Its first global route: setup -312.9 ps, TNS -103.1 ns, overflow 40 (r32: -349.3 ps, -118.7 ns, 39; r27: -291.7 ps,
+-89.5 ns, 26). Its repair stage was running when this record was written.
 
 r33: the repair again, with the route resumed in fresh sessions (flow of commit 043f2cb)
 ----------------------------------------------------------------------------------------
@@ -121,5 +122,5 @@ r33: the repair again, with the route resumed in fresh sessions (flow of commit 
 ``flow/eco.tcl`` on r29's routed block, with the scripts of 043f2cb run from a frozen copy of ``flow/`` (a first start
 stopped when its script was edited while it ran, since OpenROAD reads a script as it goes), then up to two sessions of
 ``flow/eco_resume.tcl``, the final stage and the GDS. The repair's figures equal r30's and r31's; its route read
-9,520 violations after pass 0 and 2,180 after pass 1, as r31's did. The rest had not ended when this record was
-written.
+9,520 violations after pass 0 and 2,180 after pass 1, as r31's did, and 15 after its 12th pass. The rest (its last
+passes, the resume sessions, final and GDS) had not ended when this record was written.
