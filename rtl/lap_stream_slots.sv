@@ -578,7 +578,7 @@ module lap_stream_slots #(
     logic [1:0] useful_next;
 
     always_comb begin
-      if (report && report_match) begin
+      if (report && report_match && anchored) begin
         useful_report = useful == 2'd3 ? 2'd3 : useful + 2'd1;
       end else if (report && anchored) begin
         useful_report = useful - 2'd1;
@@ -794,7 +794,7 @@ module lap_stream_slots #(
         if (follow) begin
           faddr <= ptr_sum;
           bank <= bank_of(ptr_sum[14:3]);
-        end else if (advance) begin
+        end else if (advance && !wrap) begin
           faddr <= faddr_plus;
           bank <= bank_of(faddr_plus[14:3]);
         end
