@@ -85,7 +85,9 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # clock domain crossings
-# clk and ring_clk are asynchronous and every word that crosses is held until its synchronized request is seen, so it only has to settle within one core period and has no hold check
+# clk and ring_clk are asynchronous, so every crossing path is bounded to one core period and has no hold check
+# the core takes the configuration word two cycles after its synchronized request and the ring takes the snapshot
+# one ring cycle after its synchronized acknowledge, which leaves each held word a further period for clock skew
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -85,7 +85,8 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # clock domain crossings
-# clk and ring_clk are asynchronous and every word that crosses is held until its synchronized request is seen, so it only has to settle within one core period and has no hold check
+# clk and ring_clk are asynchronous and every flop takes its scan input while the chains shift, so every crossing
+# path is bounded to one ring period and has no hold check
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -851,24 +851,28 @@ request only when its request is low and the synchronized acknowledge is low,
 loading the held word from the configuration registers at that moment. It
 starts an update after a configuration write, in the first ring cycle after a
 ring reset, and when the synchronized reload request from the core is high. The
-core captures the word when the synchronized request is high and its
-acknowledge is low, raises its acknowledge, and drops it when the synchronized
-request falls. The core raises its reload request at every core reset and drops
+core captures the word two cycles after the synchronized request rises, raises
+its acknowledge in the next cycle, and drops it when the synchronized request
+falls. The core raises its reload request at every core reset and drops
 it at the next capture.
 
 Counter snapshots cross back the same way. The ring asks for counters 0 to 15
 in turn, holding the counter number with its request. The core copies that
 counter and its number into its 36-bit snapshot word only between seeing the
 request and raising its acknowledge, and the ring copies the snapshot into its
-own copy of the counter that the snapshot names when the synchronized
-acknowledge rises, then asks for the next number. Naming the counter in the
+own copy of the counter that the snapshot names one ring cycle after the
+synchronized acknowledge rises, then asks for the next number. Naming the counter in the
 snapshot keeps the copies right when a core reset answers one request twice. A ring read of a
 counter returns that copy, which is at most one round of 16 handshakes old
 (about 100 ring cycles).
 
-All signals that cross are held levels, each through a two-flop ``lap_sync``,
-and each side samples a held word one cycle after the synchronized request or
-acknowledge that qualifies it. Synchronizers that carry data are not reset.
+All signals that cross are held levels, each through a two-flop ``lap_sync``.
+Every crossing path is bounded to one core period. A held word leaves its
+synchronizer at most one cycle after the qualifier that was raised with it or
+after it, so the extra cycle on each side leaves the word a further core period
+(configuration) or ring period (snapshot) for clock skew. The counter number
+changes when the ring drops its request, at least two ring cycles before the
+next request. Synchronizers that carry data are not reset.
 
 Performance
 -----------

@@ -200,8 +200,20 @@ module lap_ring (
   );
 
   // the snapshot carries its counter number, because a core reset in the middle of
-  // a handshake can answer one request twice and the second answer may be taken for the next
-  assign count_done = count_request & count_ack_sync;
+  // a handshake can answer one request twice and the second answer may be taken for the next.
+  // It is taken one ring cycle after the synchronized acknowledge rises, when its own
+  // synchronizer holds the word that settled ahead of the acknowledge.
+  logic count_ack_seen;
+
+  assign count_done = count_request & count_ack_sync & count_ack_seen;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      count_ack_seen <= 1'b0;
+    end else begin
+      count_ack_seen <= count_ack_sync;
+    end
+  end
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
@@ -263,23 +275,28 @@ module lap_ring (
     .q   (config_word_sync)
   );
 
-  // the word is taken one cycle after the request is seen, because its bits may
-  // leave the synchronizer one cycle later than the request that was raised with them
+  // the word is taken two cycles after the request is seen synchronized: its bits may
+  // leave the synchronizer one cycle later than the request that was raised with them,
+  // and the second cycle leaves a core period for the clock skew between the two paths
+  logic config_request_late;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       config_request_seen <= 1'b0;
+      config_request_late <= 1'b0;
       config_ack <= 1'b0;
       reload <= 1'b1;
     end else begin
       config_request_seen <= config_request_sync;
-      config_ack <= config_request_seen;
+      config_request_late <= config_request_seen;
+      config_ack <= config_request_late;
       if (config_capture) begin
         reload <= 1'b0;
       end
     end
   end
 
-  assign config_capture = config_request_seen & ~config_ack;
+  assign config_capture = config_request_late & ~config_ack;
   assign config_distance = config_word_sync[9] ? 4'd8 : config_word_sync[9:6];
 
   always_ff @(posedge clk) begin

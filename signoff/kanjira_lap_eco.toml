@@ -82,7 +82,7 @@ reason = "request, acknowledge and reload levels of the two four-phase handshake
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.config_word", "u_ring.count_number", "u_ring.snapshot"]
-reason = "held words of the handshakes, each bit through a two-flop lap_sync and sampled one cycle after the synchronized request or acknowledge that qualifies it"
+reason = "held words of the handshakes, each bit through a two-flop lap_sync; the core takes the configuration word two core cycles after its synchronized request, the ring takes the snapshot one ring cycle after its synchronized acknowledge and changes the counter number at least two ring cycles before raising the request it goes with, and every crossing path is bounded to one core period"
 
 # the specification gives no budget for the ring and scan ports; these are the SDC's own, from a 10 ns ring clock
 # and half the core period for scan in functional mode, where scan_en holds the chains still
