@@ -45,9 +45,9 @@ Clock         Corner  Rise min (ps)  Rise max (ps)  Fall min (ps)  Fall max (ps)
 ``ring_clk``  FF      116.2          134.8          118.0          139.1
 ============  ======  =============  =============  =============  =============
 
-Views of r13. The earliest ``clk`` pin is a macro clock pin, since the tree
-reaches each bank's macros ahead of its registers (``specification.rst``,
-Floorplan and clocking).
+Views of r13, estimates. The earliest ``clk`` pin is a macro clock pin, since
+the tree reaches each bank's macros ahead of its registers
+(``specification.rst``, Floorplan and clocking).
 
 Port timing
 -----------
@@ -72,9 +72,9 @@ The Liberty models refer the same ports to the clock edge at the block's own
 contain the insertion delay. The budgets assume that the port registers are
 clocked together with the neighbours' registers, which the top-level tree
 achieves by reaching the block's clock pin earlier by the insertion delay. The
-tables give the worst bit of each bus in the views of r13, with outputs into
-5 fF. A negative setup time means that data may arrive after the edge at the
-pin.
+tables give the worst bit of each bus in the views of r13 as estimates, with
+outputs into 5 fF. A negative setup time means that data may arrive after the
+edge at the pin.
 
 ==================  ========  =============  ============  =============  ============  ================
 Input               Clock     Setup SS (ps)  Hold SS (ps)  Setup FF (ps)  Hold FF (ps)  Pin cap. SS (fF)
@@ -266,7 +266,7 @@ In ``shift`` both clocks run at 10 ns, and each scan port has 5,000 ps outside
 the block, half the period, because the scan network outside is registered at
 both ends of every chain. The Liberty models are made in ``func`` only, where
 the ports of the core chains have 588 ps outside and those of chain 16 have
-5,000 ps. The models give them as below (views of r13).
+5,000 ps. The models give them as below (views of r13, estimates).
 
 ==================  ========  =============  ============  ===========  ===========
 Port                Clock     Setup SS (ps)  Hold FF (ps)  Max SS (ps)  Min FF (ps)

@@ -343,7 +343,9 @@ Number  Name                   Bits    Default   Meaning
 0x16    ``FILLS_POISONED``     31:0    0         fills written with the valid bit clear because
                                                  a store, invalidation or flush poisoned the
                                                  entry, in the write cycle or before
-0x17    ``FILL_ERRORS``        31:0    0         returns with ``fill_rsp_error``
+0x17    ``FILL_ERRORS``        31:0    0         returns with ``fill_rsp_error`` taken after
+                                                 ``fill_idle`` has been seen high. Returns
+                                                 dropped before then are not counted
 0x18    ``FILLS_DELAYED``      31:0    0         fills written after waiting four or more cycles
                                                  for their bank
 0x19    ``TRAINS``             31:0    0         retiring loads applied to the table (a merged

@@ -86,7 +86,11 @@ Clock           Port            Period           Domain
 ==============  ==============  ===============  ==============================================
 
 Uncertainty is 35 ps for setup and 8 ps for hold on both clocks. Timing is
-signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
+signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF. The SRAM
+macros have a single typical Liberty view, which every corner reads under a 10%
+derate, so their timing at SS and FF is the typical view derated. Both
+crossings work at any ratio of the two clock periods. Latencies given in ring
+cycles hold at the rated periods.
 
 Resets
 ~~~~~~
@@ -117,11 +121,11 @@ A core reset alone:
   row of each macro a cycle. Retiring loads on the port in the first 128 cycles
   out of reset are not trained; the first trained one is on the port in cycle
   128;
-- makes the block drop every fill return, and send no fill request, until the
+- makes the block drop every fill return, and make no run-ahead pick, until the
   cycle after it has sampled ``fill_idle`` high. A return of a request made before the reset
   can therefore never be written under a reused ID;
-- asks the ring for a configuration reload, which arrives through the crossing
-  some 10 ring cycles later.
+- asks the ring for a configuration reload, which takes effect about three ring
+  cycles after the reset began, and not before the sixth cycle out of reset.
 
 A ring reset alone returns the ring's configuration registers to their defaults
 (prediction off), clears the ring stage and the counter copies, and starts one
@@ -262,8 +266,8 @@ T+6 as follows:
    and the slot keeps the stride that its own retiring instances confirm.
 2. Otherwise the lowest-numbered free slot is claimed: valid, unanchored,
    pointer at the start address, stride from the claim and not confirmed,
-   ``rseen`` clear, ``useful`` = 2, generation flipped from its last value,
-   run-ahead state and store count cleared.
+   ``rseen`` and ``referenced`` clear, ``useful`` = 2, generation flipped from
+   its last value, run-ahead state and store count cleared.
 3. With no free slot the claim is refused, and the least recently matched slot
    is aged: starting at the refusal hand, the first slot whose ``referenced``
    bit is clear loses one ``useful`` (and is released at 0), the ``referenced``
@@ -313,20 +317,22 @@ report that follows.
 Store window
 ~~~~~~~~~~~~
 
-The run-ahead window of an anchored slot is the set of elements from ``ptr``
-(inclusive) to ``faddr`` (exclusive) in the direction of the stride, compared
-at word granularity (address bits 47:3), words between elements included. A stride-0 slot's window is its one
+The run-ahead window of an anchored slot is the set of words from the word of
+``ptr`` (inclusive) to the word of ``faddr`` (exclusive) in the direction of
+the stride, compared on address bits 47:3. A stride-0 slot's window is its one
 word while ``fetched0`` is set. Each cycle the slot compares the store words of
 the store port register (``interface.rst``) with its window, and registers
 whether any store word lies inside it. A store in cycle T is thus compared in
 cycle T+1 and acts in cycle T+2: ``stores`` rises by one, saturating at 15, and
 a stride-0 slot clears ``fetched0``. The registered result is dropped if the
 slot was claimed in the compare cycle or is claimed or not valid in the next.
-When ``stores`` reaches the configured store limit (not 0), the slot is
-released. In the next cycle a confidence clear for its table entry (index and
-tag) is offered to the trainer through a one-entry buffer, the lowest-numbered
-slot first when several were released together. A clear that finds the buffer
-full in that cycle is not sent.
+A restride does not drop it. When a counted store brings ``stores`` to the
+configured store limit or above (limit not 0), the slot is released. In the
+next cycle a confidence clear for its table entry (index and tag) is offered
+to the trainer through a one-entry buffer, the lowest-numbered slot first when
+several were released together. A clear that finds the buffer
+full in that cycle is not sent. The buffer is not full in a cycle in which the
+trainer takes its entry.
 
 Run-ahead
 ---------
@@ -335,8 +341,11 @@ An anchored slot is eligible to fetch when run-ahead is enabled, it is not
 stopped, ``ahead`` is below the configured distance (at most 8), a stride-0
 slot has not yet fetched, and the buffer bank of its next word has a free fill
 entry. Each cycle the engine picks one eligible slot in rotation, starting
-after the slot it picked last, provided its fill request skid buffer can take
-an entry. The picked word's bank then allocates its lowest free fill entry.
+after the slot it picked last (slot 0 first after a core reset), provided its
+fill request skid buffer can take an entry. The pick takes the lowest-numbered
+entry of the word's bank that the engine's registered view shows free and that
+neither of its two latest picks holds, and the bank allocates it in the next
+cycle.
 
 A slot whose next word's bank already holds a word on the same row, in a fill
 entry or in one of the engine's two latest picks, is not eligible in that
@@ -353,24 +362,30 @@ element after its next one, so one slot can be picked in consecutive cycles.
 If the slot's ``faddr`` moved in the pick cycle (rename overtook the window, or
 an anchor or claim), the slot does not advance on the pick; the word picked
 from its old state is still fetched, unless it was the element after the next
-one, whose allocation is dropped. The element after the next one is offered
-only by a slot with a stride of 8 bytes or more in magnitude whose ``faddr``
-lies at least 2^18 bytes from either end of the address space, and only while
+one, whose allocation is dropped. Such a slot offers nothing in the cycle after
+that pick. A stride-0 slot's ``faddr`` does not move when rename overtakes it.
+The element after the next one is offered only by a slot with a stride of
+8 bytes or more in magnitude whose ``faddr`` in the cycle before the offer lies
+at least 2^18 bytes from either end of the address space, and only while
 ``ahead`` + 1 stays below the distance.
 
 A picked slot advances: ``ahead`` rises by one and ``faddr`` by the stride.
 Rename then lowers ``ahead`` by n, and if rename overtakes the window (``ahead``
 would fall below 0), ``ahead`` becomes 0 and ``faddr`` follows the new
 pointer. A slot whose next element lies in the same word as the element before
-it (strides below 8) advances by one element a cycle without a request, under
-the same conditions as a fetch. Right after an anchor this also skips the first
+it (strides below 8) advances by one element a cycle without a request,
+whenever it meets a fetch's conditions other than a free fill entry, the
+same-row rule, the rotation and the skid buffer, also in the cycle after a pick
+that did not advance it. Right after an anchor this also skips the first
 element's word when the element before it shares that word, so that word
 misses once. A stride-0 slot sets
 ``fetched0`` when it fetches, and clears it when a store falls on its word (as
 the store window says) or when a probe tagged with the slot and its generation
-misses, at the end of the probe's cycle T+4. An invalidation of
-its line is seen through the next probe miss. A slot whose ``faddr`` would wrap
-past either end of the 48-bit space is stopped until it is anchored again.
+misses, at the end of the probe's cycle T+4. A fetch that sets ``fetched0``
+wins over a clear in the same cycle. An invalidation of its line is seen
+through the next probe miss. A slot whose ``faddr`` would wrap past either end
+of the 48-bit space is stopped until it is anchored again. The element at
+``faddr`` is still fetched and ``ahead`` rises by one, but ``faddr`` stays.
 
 The request carries the word address and the fill ID (bank and entry). The
 skid buffer has two entries, its head drives ``fill_req_*`` from flops, and the
@@ -756,10 +771,11 @@ Training
 Path history and hash
 ~~~~~~~~~~~~~~~~~~~~~
 
-The path history h is 16 bits. Each trained retiring load shifts its PC bit 2
-into it, lane 0 first, as in the path-based address prediction summarized in
-the review of Register File Prefetching (ISCA 2022), section 2.2. Lane 0 hashes
-with h, and lane 1 with h after lane 0's load. For a PC p and history h:
+The path history h is 16 bits. Each trained retiring load, lane 0 first,
+shifts it left by one and takes its PC bit 2 into bit 0, as in the path-based
+address prediction summarized in the review of Register File Prefetching
+(ISCA 2022), section 2.2. Lane 0 hashes with h, and lane 1 with h after lane
+0's load. For a PC p and history h:
 
 - index[8:0] = p[10:2] ^ p[19:11] ^ h[8:0]
 - tag[15:0] = p[17:2] ^ p[33:18] ^ {h[7:0], h[15:8]}
@@ -811,8 +827,9 @@ After the update, an entry with conf at or above the configured threshold
 requests a claim with start address A + stride (48 bits) and its PC bits 33:2.
 A merged pair claims with lane 1's PC and address.
 Of two requests in one cycle, one is sent and the other is dropped; the entry's
-next update retries. A 16-bit turn register chooses which: while its bit 0 is 0
-the update of the older lane wins, while it is 1 the younger. A merged pair
+next update retries. A 16-bit turn register chooses which by its bit 0 in R4,
+cycle T+4 of the retire: while that bit is 0 the update of the older lane
+wins, while it is 1 the younger. A merged pair
 counts as the older lane. The register is set to 0xACE1 by a core reset, so it
 holds that value in the first cycle out of reset, and at the end of every
 cycle it shifts left by one, taking bit 15 ^ bit 13 ^ bit 12 ^ bit 10 into bit 0.
@@ -824,7 +841,10 @@ uses that bank, and in R3 sets conf to 0 if the entry is valid with the same
 tag. The configured threshold is registered in the trainer, so a new value
 applies one cycle after it reaches the core. The run-ahead enable and the
 distance act through the slots' registered fetch state, so they too apply one
-cycle after they reach the core.
+cycle after they reach the core. A retiring load is trained only if training is
+enabled in its cycle on the port, a rename group is predicted only if
+prediction is enabled in its cycle T+1, and a store counts against the store
+limit of its cycle T+2.
 
 Training is done only while the configuration enables it and the sweep is over.
 A retiring load that is not trained for those reasons is counted as ignored,
