@@ -884,7 +884,7 @@ own copy of the counter that the snapshot names one ring cycle after the
 synchronized acknowledge rises, then asks for the next number. Naming the counter in the
 snapshot keeps the copies right when a core reset answers one request twice. A ring read of a
 counter returns that copy, which is at most one round of 16 handshakes old
-(about 100 ring cycles).
+(112 ring cycles at the rated periods).
 
 All signals that cross are held levels, each through a two-flop ``lap_sync``.
 Every crossing path is bounded to one core period. A held word leaves its

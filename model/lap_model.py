@@ -377,6 +377,7 @@ class LapModel:
         self.priority = 0
         self.config = Config()
         self.config_seen = 0
+        self.config_late = 0
         self.config_ack = 0
         self.reload_request = 1
         self.counter_seen = 0
@@ -486,7 +487,7 @@ class LapModel:
         counter_request = self.counter_request
         counter_number = self.counter_number
         if self.counter_request:
-            if self.counter_ack_seen:
+            if self.counter_ack_sync[1] and self.counter_ack_seen:
                 number, value = self.snapshot
                 self.counter_copies[number] = value
                 counter_request = 0
@@ -510,15 +511,15 @@ class LapModel:
         cfg = self.config
         events = [0] * 16
 
-        # configuration crossing, the word is taken a cycle after the request that qualifies it
-        loaded, config_ack, reload_request = cfg, self.config_seen, self.reload_request
-        if self.config_seen and not self.config_ack:
+        # configuration crossing, the word is taken two cycles after the request that qualifies it
+        loaded, config_ack, reload_request = cfg, self.config_late, self.reload_request
+        if self.config_late and not self.config_ack:
             loaded = Config.from_word(self.config_word)
             reload_request = 0
 
-        # counter crossing
+        # counter crossing, the snapshot is loaded a cycle ahead of the acknowledge
         snapshot = self.snapshot
-        if self.counter_seen and not self.counter_ack:
+        if self.counter_request_sync[1] and not self.counter_seen:
             snapshot = (self.counter_number, self.counters[self.counter_number])
 
         # probe pipes and rename
@@ -624,9 +625,10 @@ class LapModel:
         self.fill_idle_seen = int(self.fill_idle_seen or ins["fill_idle"])
         self.priority = (self.priority + 1) % PIPES
         self.config, self.config_ack, self.reload_request = loaded, config_ack, reload_request
+        self.config_late = self.config_seen
         self.config_seen = self.config_request_sync[1]
         self.snapshot = snapshot
-        self.counter_ack = self.counter_seen
+        self.counter_ack = int(self.counter_request_sync[1] and self.counter_seen)
         self.counter_seen = self.counter_request_sync[1]
         self.counters = [(count + event) & MASK32 for count, event in zip(self.counters, events)]
 
@@ -898,10 +900,8 @@ class LapModel:
                 anchor = False
                 report = reports.get(s)
                 if report is not None and (before.anchored or before.confirmed):
-                    if report.equal:
-                        useful = min(3, useful + 1)
-                    elif before.anchored:
-                        useful -= 1
+                    if before.anchored:
+                        useful = min(3, useful + 1) if report.equal else useful - 1
                     if not before.anchored or not report.equal:
                         anchor = True
                         ptr = (ptr + report.difference) & MASK48
@@ -924,10 +924,12 @@ class LapModel:
                     else:
                         slot.ahead = ahead
                         if advance:
+                            # the advance that would wrap stops the slot and keeps faddr
                             faddr = before.faddr + before.stride
                             if faddr < 0 or faddr > MASK48:
                                 slot.stopped = 1
-                            slot.faddr = faddr & MASK48
+                            else:
+                                slot.faddr = faddr
                     if before.stride == 0:
                         if advance:
                             slot.fetched0 = 1

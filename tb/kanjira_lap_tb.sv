@@ -28,7 +28,7 @@ module kanjira_lap_tb;
   localparam int C_RELEASES = 14;
   localparam int C_ANCHORS = 15;
 
-  localparam int STREAMS = 96;
+  localparam int STREAMS = 192;
   localparam int MAX_SLOTS = 24;
   localparam longint STORE_REGION = 64'h0000_7F00_0000_0000;
 
@@ -686,6 +686,7 @@ module kanjira_lap_tb;
   bit          front_valid;
   packet_t     front_out;
   int          ring_answer_hop [int];
+  real         ring_taken_at [int];
 
   function automatic packet_t model_node(int node, packet_t packet);
     packet_t out;
@@ -1235,7 +1236,7 @@ module kanjira_lap_tb;
         if (requests_of.exists(fill_req_addr)) stream_repeats[sid]++;
         stream_fill_banks[sid][word_bank(fill_req_addr)] = 1'b1;
       end
-      requests_of[fill_req_addr] = 1;
+      requests_of[fill_req_addr] = at;
       problem = l1.accept(id, fill_req_addr, at);
       if (problem != "") fail(problem);
       last_transfer_id = id;
@@ -1596,6 +1597,7 @@ module kanjira_lap_tb;
         ring_lost[packet.ticket] = 1'b1;
         ring_done[packet.ticket] = 1'b1;
       end else begin
+        ring_taken_at[packet.ticket] = $realtime + ring_period_ns / 2.0;
         ring_pending = packet;
         ring_pending_valid = 1'b1;
         ring_pending_known = 1'b1;
@@ -2167,6 +2169,104 @@ module kanjira_lap_tb;
     wait_ring(25);
     wait_fills(20);
     if (stream_fill_count[sid] - previous != 4) fail($sformatf("run-ahead on again opened %0d fills, expected 4", stream_fill_count[sid] - previous));
+
+    // configuration latency: from the ring edge that takes a write of CTRL to the core edge after which
+    // renames are predicted, with a rename in every core cycle while the phase of the two clocks moves
+    begin
+      packet_t packet;
+      real     edge_at [16];
+      real     latency;
+      real     shortest;
+      real     longest;
+      int      ticket;
+      int      first;
+      int      limit;
+      shortest = 1.0e9;
+      longest = 0.0;
+      for (int round = 0; round < 12; round++) begin
+        ring_write(REG_CTRL, 32'd6);
+        wait_ring(20);
+        packet.write = 1'b1;
+        packet.hop = 0;
+        packet.number = REG_CTRL;
+        packet.data = 32'd7;
+        packet.ticket = ring_tickets;
+        packet.not_before = 0;
+        ticket = ring_tickets;
+        ring_tickets++;
+        ring_queue.push_back(packet);
+        first = -1;
+        limit = cycle + 200;
+        while (first < 0 && cycle < limit) begin
+          stage_rename(0, sid, 1'b0, 0);
+          edge_at[cycle % 16] = $realtime + period_ns / 2.0;
+          tick();
+          if (ren_log[(cycle - 2) % 16][0].got) first = cycle - 2;
+        end
+        if (first < 0 || !ring_taken_at.exists(ticket)) begin
+          fail("renames were not predicted again after CTRL was written with prediction on");
+          continue;
+        end
+        latency = edge_at[first % 16] - ring_taken_at[ticket];
+        if (latency <= 0.0) fail($sformatf("a rename was predicted %0.3f ns before the write of CTRL was taken", -latency));
+        if (latency < shortest) shortest = latency;
+        if (latency > longest) longest = latency;
+        run_cycles(3);
+      end
+      $display("ring: a write of CTRL reaches the core %0.3f to %0.3f ns after the ring edge that takes it (%0.2f to %0.2f ring cycles, %0.2f to %0.2f core cycles)",
+               shortest, longest, shortest / ring_period_ns, longest / ring_period_ns, shortest / period_ns, longest / period_ns);
+    end
+
+    // the ring reads the copy of PROBES in every ring cycle while a probe in every core cycle raises it,
+    // so the copy changes once a round of 16 handshakes
+    begin
+      packet_t packet;
+      int      first;
+      int      start;
+      int      last_change;
+      int      shortest;
+      int      longest;
+      int      rounds;
+      first = ring_tickets;
+      start = ring_cycle + 2;
+      for (int k = 0; k < 480; k++) begin
+        packet.write = 1'b0;
+        packet.hop = 0;
+        packet.number = 'h10 + C_PROBES;
+        packet.data = '0;
+        packet.ticket = ring_tickets;
+        packet.not_before = start + k;
+        ring_tickets++;
+        ring_queue.push_back(packet);
+      end
+      while (!ring_done.exists(first + 479)) begin
+        stage_probe(0, 48'h0000_7E00_0000, 3, 6'h1F, 1'b0, '0, 0);
+        tick();
+      end
+      last_change = -1;
+      shortest = 1000;
+      longest = 0;
+      rounds = 0;
+      for (int k = 1; k < 480; k++) begin
+        if (ring_answer[first + k] == ring_answer[first + k - 1]) continue;
+        if (last_change >= 0) begin
+          rounds++;
+          if (k - last_change < shortest) shortest = k - last_change;
+          if (k - last_change > longest) longest = k - last_change;
+        end
+        last_change = k;
+      end
+      if (rounds < 2) fail($sformatf("the copy of PROBES changed over only %0d rounds in 480 ring cycles", rounds));
+      $display("ring: the counter copies are renewed every %0d to %0d ring cycles, over %0d rounds of 16 handshakes", shortest, longest, rounds);
+
+      // at the bench's clocks the core answers each edge of the request within one ring period, so a handshake
+      // takes seven ring cycles: two synchronizer edges each way, the cycle in which the snapshot is copied after
+      // the synchronized acknowledge, and one each to drop and to raise the request
+      if (rounds >= 2 && (shortest != 112 || longest != 112)) begin
+        fail($sformatf("a round of 16 counter handshakes took %0d to %0d ring cycles, expected 112", shortest, longest));
+      end
+      drain_probes();
+    end
 
     // chain of three nodes
     for (int node = 0; node < 2; node++) begin
@@ -3013,6 +3113,7 @@ module kanjira_lap_tb;
   task automatic test_strides();
     longint      strides [9];
     int          sid;
+    int          slot;
     int          banks;
     int          previous;
     logic [44:0] word;
@@ -3141,6 +3242,25 @@ module kanjira_lap_tb;
     drain_probes();
     covered("O3", "a probe of a row never filled misses in every bank, next to a hit on a word of tag 0");
 
+    // slots stopped at either end of the address space count stores inside their windows
+    empty_slots();
+    ring_write(REG_DISTANCE, 32'd8);
+    ring_write(REG_STORE_LIMIT, 32'd1);
+    wait_ring(25);
+    snapshot();
+    keep_counters();
+    sid = new_stream(48'h0000_0066_0000, 64'h0000_0000_0004_0000, -4096, 3);
+    store_after_stop(sid, slot);
+    sid = new_stream(48'h0000_0067_0000, 64'h0001_0000_0000_0000 - 64'd65 * 4096, 4096, 3);
+    store_after_stop(sid, slot);
+    quiesce();
+    snapshot();
+    check_counters("stopped slots");
+    if (delta(C_RELEASES) != 2) fail($sformatf("RELEASES rose by %0d for a store on each of two stopped slots, expected 2", delta(C_RELEASES)));
+    if (delta(C_CLAIMS) != 4) fail($sformatf("CLAIMS rose by %0d for two loads claimed, released and claimed again, expected 4", delta(C_CLAIMS)));
+    covered("L3", "a slot stopped at either end of the address space is released by a store on a word it fetched");
+    ring_write(REG_STORE_LIMIT, 32'd4);
+
     // the whole buffer: 8 KB of consecutive words fill every bank and row once
     empty_slots();
     snapshot();
@@ -3230,6 +3350,108 @@ module kanjira_lap_tb;
     stage_retire_at(0, pc, address);
     tick();
     run_cycles(4);
+  endtask
+
+  // a load of stride 64 claims a slot and confirms its stride, unanchored with useful at 2
+  task automatic claim_confirmed(int sid);
+    for (int k = 0; k < 14; k++) begin
+      stage_retire(0, sid);
+      tick();
+    end
+    run_cycles(8);
+  endtask
+
+  // the matching anchoring report of an unanchored slot leaves useful at 2, so the first mismatch after it
+  // re-anchors the slot and the second releases it. The renames are seven cycles apart, each probed two cycles later.
+  task automatic anchor_then_mismatch(int sid, output int slot);
+    logic [47:0] pred;
+    logic [5:0]  tag;
+    logic [47:0] offset [3];
+    longint      fills;
+    int          at;
+
+    offset = '{48'd0, 48'(2 * stream_stride[sid]), 48'(-stream_stride[sid])};
+    slot = -1;
+    for (int round = 0; round < 3; round++) begin
+      at = cycle;
+      stage_rename(0, sid, 1'b0, 3);
+      tick();
+      tick();
+      pred = ren_log[at % 16][0].pred;
+      tag = ren_log[at % 16][0].tag;
+      if (round == 0) slot = tag[4:0];
+      stage_probe(0, pred, 3, tag, 1'b1, pred + offset[round], 0);
+      tick();
+      while (cycle < at + 7) tick();
+      if (round == 1 && stream_fill_count[sid] == 0) fail($sformatf("slot %0d requested no fill after its anchoring report", slot));
+    end
+
+    // the last report acts at the end of at+6, and a word picked in that cycle is requested in at+8
+    while (cycle < at + 10) tick();
+    fills = stream_fill_count[sid];
+    for (int k = 0; k < 4; k++) begin
+      stage_rename(0, sid, 1'b0, 2);
+      tick();
+      run_cycles(2);
+    end
+    run_cycles(30);
+    if (stream_fill_count[sid] != fills) begin
+      fail($sformatf("slot %0d requested %0d fills after its second mismatch", slot, stream_fill_count[sid] - fills));
+    end
+  endtask
+
+  // a slot of stride 4,096 or -4,096 whose element 64 is the last inside the address space runs ahead to it
+  // and stops with faddr kept there. A store on its element 59 in cycle S releases it at the end of S+2.
+  task automatic store_after_stop(int sid, output int slot);
+    logic [44:0] last;
+    int          since;
+    int          limit;
+    int          at;
+
+    establish(sid, 14);
+    slot = stream_tag[sid][4:0];
+    since = cycle;
+    while (stream_ren[sid] < 57) begin
+      stage_rename(0, sid, 1'b0, 1);
+      tick();
+    end
+    last = element_word(sid, 64);
+    limit = cycle + 100;
+    while (!(requests_of.exists(last) && requests_of[last] >= since) && cycle < limit) tick();
+    if (!requests_of.exists(last) || requests_of[last] < since) begin
+      fail($sformatf("slot %0d did not fetch element 64 at %h, the last before the end of the address space", slot, element(sid, 64)));
+    end
+    run_cycles(3);
+
+    // a rename in S+1 is compared while the slot is still valid, one in S+2 after its release
+    stage_store(0, element(sid, 59), 3);
+    tick();
+    stage_rename(0, sid, 1'b0, 1);
+    tick();
+    stage_rename(0, sid, 1'b0, 2);
+    tick();
+    run_cycles(2);
+    stage_rename(0, sid, 1'b0, 2);
+    tick();
+    run_cycles(6);
+
+    // the release offered a confidence clear, so one retire claims nothing and a second one claims the slot again
+    stage_retire(0, sid);
+    tick();
+    run_cycles(12);
+    stage_rename(0, sid, 1'b0, 2);
+    tick();
+    run_cycles(2);
+    stage_retire(0, sid);
+    tick();
+    run_cycles(12);
+    at = cycle;
+    stage_rename(0, sid, 1'b0, 3);
+    tick();
+    run_cycles(2);
+    if (ren_log[at % 16][0].got && ren_log[at % 16][0].tag[4:0] != slot) begin
+      fail($sformatf("the load released from slot %0d was claimed again in slot %0d", slot, ren_log[at % 16][0].tag[4:0]));
+    end
   endtask
 
   // stride confirmation
@@ -3400,6 +3622,7 @@ module kanjira_lap_tb;
   task automatic test_anchoring();
     int          sid;
     int          sid2;
+    int          slot;
     int          previous;
     logic [44:0] word;
 
@@ -3557,6 +3780,24 @@ module kanjira_lap_tb;
     stage_rename(0, sid, 1'b0, 2);
     tick();
     run_cycles(4);
+
+    // the matching anchoring report of an unanchored slot keeps useful at 2, so the second mismatch releases it
+    empty_slots();
+    ring_write(REG_THRESHOLD, 32'd2);
+    ring_write(REG_STORE_LIMIT, 32'd0);
+    wait_ring(25);
+    snapshot();
+    keep_counters();
+    sid = new_stream(48'h0000_0072_0000, 64'h0000_3A00_0000, 64, 3);
+    claim_confirmed(sid);
+    anchor_then_mismatch(sid, slot);
+    quiesce();
+    snapshot();
+    check_counters("usefulness at the anchor");
+    // the releasing mismatch counts as a re-anchor as well
+    if (delta(C_ANCHORS) != 3) fail($sformatf("ANCHORS rose by %0d for an anchor and two mismatches, expected 3", delta(C_ANCHORS)));
+    if (delta(C_RELEASES) != 1) fail($sformatf("RELEASES rose by %0d after the second mismatch of a slot anchored by a match, expected 1", delta(C_RELEASES)));
+    covered("O5", "a slot anchored by a matching report is released by its second mismatch");
     ring_write(REG_STORE_LIMIT, 32'd4);
 
     test_nested_loop();
@@ -4090,6 +4331,7 @@ module kanjira_lap_tb;
 
   // every slot: run-ahead, repeated claims, store limit, confidence clear, usefulness, stride 0, fill entries, aging
   task automatic test_eachslot();
+    int          slot;
     int          owned [$];
     int          fresh [$];
     int          bank_zero [$];
@@ -4353,6 +4595,50 @@ module kanjira_lap_tb;
     quiesce();
     snapshot();
     check_counters("eachslot");
+
+    // every slot: a matching anchoring report keeps useful at 2, and the second mismatch releases the slot.
+    // One retire of the load claims the slot again, so that the next load takes the slot above it.
+    empty_slots();
+    ring_write(REG_STORE_LIMIT, 32'd0);
+    wait_ring(25);
+    snapshot();
+    keep_counters();
+    for (int k = 0; k < owned.size(); k++) begin
+      sid = new_stream(48'h0000_006A_0000 + 48'(k * 'h100), 64'h0000_4200_0000 + longint'(k) * 64'h0010_0000, 64, 3);
+      claim_confirmed(sid);
+      anchor_then_mismatch(sid, slot);
+      if (slot != k) fail($sformatf("load %0d of the usefulness case was claimed in slot %0d", k, slot));
+      stage_retire(0, sid);
+      tick();
+      run_cycles(12);
+      stage_rename(0, sid, 1'b0, 3);
+      tick();
+    end
+    quiesce();
+    snapshot();
+    check_counters("usefulness on every slot");
+    if (delta(C_ANCHORS) != 3 * owned.size()) fail($sformatf("ANCHORS rose by %0d on %0d slots, expected three each", delta(C_ANCHORS), owned.size()));
+    if (delta(C_RELEASES) != owned.size()) fail($sformatf("RELEASES rose by %0d on %0d slots, expected one each", delta(C_RELEASES), owned.size()));
+    covered("O5", "every slot anchored by a matching report is released by its second mismatch");
+
+    // every slot: stopped at the bottom or the top of the address space, released by a store on a fetched word
+    empty_slots();
+    ring_write(REG_STORE_LIMIT, 32'd1);
+    wait_ring(25);
+    snapshot();
+    keep_counters();
+    for (int k = 0; k < owned.size(); k++) begin
+      if (k % 2 == 0) sid = new_stream(48'h0000_006B_0000 + 48'(k * 'h100), 64'h0000_0000_0004_0000 + longint'(k) * 8, -4096, 3);
+      else sid = new_stream(48'h0000_006B_0000 + 48'(k * 'h100), 64'h0001_0000_0000_0000 - 64'd65 * 4096 + longint'(k) * 8, 4096, 3);
+      store_after_stop(sid, slot);
+      if (slot != k) fail($sformatf("load %0d of the stopped slot case was claimed in slot %0d", k, slot));
+    end
+    quiesce();
+    snapshot();
+    check_counters("stopped slots on every slot");
+    if (delta(C_RELEASES) != owned.size()) fail($sformatf("RELEASES rose by %0d on %0d stopped slots, expected one each", delta(C_RELEASES), owned.size()));
+    covered("O7", "every slot stopped at an end of the address space is released by a store on a fetched word");
+    ring_write(REG_STORE_LIMIT, 32'd4);
   endtask
 
   // a confirmed, anchored slot of stride 16 is restrided to 4, then to -64 near the bottom of the address space,

@@ -87,17 +87,44 @@ def test_ring_out_is_low_from_the_first_cycle_in_reset():
     driver.ring_cycles(3)
 
 
-def test_configuration_is_taken_a_cycle_after_the_synchronized_request():
+def test_configuration_is_taken_two_cycles_after_the_synchronized_request():
     driver = ring()
     model = driver.model
     driver.wait_for(lambda: not (model.config_request or model.update_pending or model.config_ack or model.config_seen
-                                 or any(model.config_request_sync)), limit=400)
+                                 or model.config_late or any(model.config_request_sync)), limit=400)
     driver.ring_access(1, 0x00, data=5)
     driver.wait_for(lambda: model.config_request_sync[1] == 1, limit=200)
+    driver.cycle()
     driver.cycle()
     assert model.config.ctrl == 0 and model.config_ack == 0
     driver.cycle()
     assert model.config.ctrl == 5 and model.config_ack == 1
+
+
+def test_core_loads_the_snapshot_a_cycle_ahead_of_its_acknowledge():
+    driver = ring()
+    driver.configure(ctrl=0)
+    model = driver.model
+    driver.wait_for(lambda: model.counter_request_sync[1] and not model.counter_seen, limit=400)
+    number = model.counter_number
+    model.counters[number] = 0x55
+    driver.cycle()
+    assert model.snapshot == (number, 0x55) and model.counter_ack == 0
+    driver.cycle()
+    assert model.counter_ack == 1
+
+
+def test_ring_takes_the_snapshot_a_cycle_after_the_synchronized_acknowledge():
+    driver = ring()
+    model = driver.model
+    driver.wait_for(lambda: model.counter_request and model.counter_ack_sync[1] and not model.counter_ack_seen,
+                    limit=400)
+    number = model.counter_number
+    model.snapshot = (number, 0xABCD)
+    driver.ring_cycles()
+    assert model.counter_request == 1 and model.counter_copies[number] != 0xABCD
+    driver.ring_cycles()
+    assert model.counter_request == 0 and model.counter_copies[number] == 0xABCD
 
 
 def test_ring_copies_the_counter_that_the_snapshot_names():

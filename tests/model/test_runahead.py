@@ -1,7 +1,9 @@
 import random
 
+import pytest
+
 from lap_driver import L1, Driver, agus, probes, rename, stores
-from lap_model import FILL_REQUESTS, REQUESTED, FillEntry, buffer_location
+from lap_model import FILL_REQUESTS, RELEASES, REQUESTED, FillEntry, buffer_location
 
 
 def started(l1=None, **fields):
@@ -198,3 +200,28 @@ def test_look_ahead_pick_is_dropped_when_rename_overtakes():
     assert requested(driver) == [base >> 3] + [(base + SPREAD * k) >> 3 for k in range(2, 10)]
     slot = driver.model.slots[0]
     assert (slot.ptr, slot.ahead, slot.faddr) == (base + SPREAD * 2, 8, base + SPREAD * 10)
+
+
+# the slot stops after fetching elements 0 to 7, with faddr kept on element 7, so its window holds elements 0 to 6
+@pytest.mark.parametrize("stride, ptr", [(-4096, 0x7000), (4096, (1 << 48) - 8 * 4096)])
+@pytest.mark.parametrize("element, released", [(2, 1), (6, 1), (7, 0)])
+def test_store_on_a_stopped_slot_counts_inside_its_window(stride, ptr, element, released):
+    driver = started(l1=L1(latency=3), distance=8, store_limit=1)
+    anchored(driver, 0, ptr, stride, index=5, ttag=0x1234)
+    driver.run(30)
+    assert requested(driver) == [(ptr + stride * k) >> 3 for k in range(8)]
+    slot = driver.model.slots[0]
+    assert (slot.stopped, slot.ahead, slot.faddr) == (1, 8, ptr + 7 * stride)
+
+    driver.run(5)
+    driver.cycle(**stores((ptr + element * stride, 3)))
+    driver.cycle()
+    assert driver.model.slots[0].valid == 1
+    driver.cycle()
+    assert driver.model.slots[0].valid == 1 - released
+    assert driver.model.counters[RELEASES] == released
+    assert driver.model.unconf == ((5, 0x1234) if released else None)
+    driver.run(2)
+    driver.cycle(**rename(0x100 << 2))
+    driver.cycle()
+    assert driver.cycle()["ren_pred_valid"] == 1 - released

@@ -165,7 +165,7 @@ def test_unconfirmed_unanchored_slot_ignores_reports():
     assert driver.model.counters[ANCHORS] == 0
 
 
-@pytest.mark.parametrize("actual, useful", [(0x8000, 3), (0x8200, 2)])
+@pytest.mark.parametrize("actual, useful", [(0x8000, 2), (0x8200, 2)])
 def test_confirmed_unanchored_slot_anchors_on_its_first_report(actual, useful):
     driver = started()
     anchored(driver, 1, 0x1000, 0x8000, anchored=0, confirmed=1, gen=1)

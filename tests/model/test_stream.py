@@ -1,5 +1,5 @@
 from lap_driver import L1, Driver, agus, memory_word, probes, rename, retire
-from lap_model import ANCHORS, CLAIMS, PROBE_HITS, buffer_location, table_hash
+from lap_model import ANCHORS, CLAIMS, MASK48, PROBE_HITS, RELEASES, buffer_location, table_hash
 
 # pc bit 2 is clear, so the path history stays zero
 PC = 0x400100
@@ -154,3 +154,49 @@ def test_anchored_stream_runs_ahead_and_hits():
 
     driver.run(10)
     assert [word for _, word, _ in driver.l1.requests[8:]] == [element(31 + k) >> 3 for k in range(3)]
+
+
+def rename_and_probe(driver, difference):
+    # rename in cycle T, probe with the prediction in T+2 and the AGU address in T+3; returns in T+7
+    start = driver.model.cycle
+    driver.cycle(**rename(PC))
+    driver.cycle()
+    outputs = driver.model.core_outputs()
+    assert outputs["ren_pred_valid"] & 1
+    predicted = outputs["ren_pred_addr"] & MASK48
+    tag = outputs["ren_pred_tag"] & 0x3F
+    driver.cycle(**probes((0, predicted, tag, 3)))
+    driver.cycle(**agus((0, (predicted + difference) & MASK48)))
+    while driver.model.cycle < start + 7:
+        driver.cycle()
+
+
+def test_matching_anchor_leaves_usefulness_so_the_second_mismatch_releases():
+    stream = Stream()
+    driver = stream.driver
+    driver.configure(store_limit=0)
+    stream.learn()
+    stream.claim()
+    stream.confirm()
+    slot = stream.model.slots[0]
+    assert (slot.valid, slot.anchored, slot.confirmed, slot.useful) == (1, 0, 1, 2)
+
+    rename_and_probe(driver, 0)
+    slot = stream.model.slots[0]
+    assert (slot.anchored, slot.useful, stream.model.counters[ANCHORS]) == (1, 2, 1)
+    rename_and_probe(driver, 2 * STRIDE)
+    slot = stream.model.slots[0]
+    assert (slot.valid, slot.useful, stream.model.counters[ANCHORS]) == (1, 1, 2)
+    rename_and_probe(driver, -STRIDE)
+    assert stream.model.slots[0].valid == 0
+    assert stream.model.counters[RELEASES] == 1
+
+    # words picked before the release leave within two cycles
+    driver.run(2)
+    requests = len(driver.l1.requests)
+    for _ in range(4):
+        driver.cycle(**rename(PC))
+        driver.cycle()
+        assert driver.cycle()["ren_pred_valid"] == 0
+    driver.run(30)
+    assert len(driver.l1.requests) == requests
