@@ -6,7 +6,8 @@ TOP := kanjira_lap
 BUILD := build
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all lint bench mutants coverage model-test check check-function check-flow ci signoff clean
+.PHONY: all lint bench mutants coverage model-test check check-function check-flow ci signoff signoff-base signoff-eco \
+	final-checks eco-final-checks clean
 
 all: place
 
@@ -37,21 +38,51 @@ check:
 
 check-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) --no-print-directory eco-bench
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory xprop
 
 check-flow: flow-ci place flow-checks flow-cases scan-flush dft-cases
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(TOP)/4_place.odb --out $(BUILD)/signoff/early
 
-# the whole sign-off run on the routed block, in both modes at every corner
-signoff: $(BUILD)/$(TOP)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
-
 include flow/flow.mk
 include flow/views.mk
 include flow/dft.mk
 include model/model.mk
 include eco/eco.mk
+
+# both revisions from a clean checkout: each is built to GDS, judged by the whole sign-off run in both modes at every
+# corner and held to the own checks on its final database. The base revision must be built before anything else
+# runs, and every later step runs even after one fails, so that a single run shows every miss
+signoff: $(FLOW_BUILD)/6_final.gds
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-base || failed="$$failed signoff-base"; \
+	$(MAKE) --no-print-directory final-checks || failed="$$failed final-checks"; \
+	if $(MAKE) --no-print-directory eco-gds eco-synth; then \
+	  $(MAKE) --no-print-directory signoff-eco || failed="$$failed signoff-eco"; \
+	  $(MAKE) --no-print-directory eco-final-checks || failed="$$failed eco-final-checks"; \
+	else \
+	  failed="$$failed eco-gds"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: both revisions judged and checked"
+
+signoff-base: $(FLOW_BUILD)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) --out $(BUILD)/signoff/full
+
+signoff-eco: $(ECO_LAYOUT)/6_final.gds eco-synth
+	signoff run signoff/$(TOP)_eco.toml -D base=$(patsubst %/,%,$(dir $(ECO_BASE))) -D eco=$(ECO_BUILD) \
+	  --out $(BUILD)/signoff/eco_full
+
+# own checks on a revision's final database, and the four-state reset simulation of its rtl
+# -k runs every check after one fails
+final-checks: $(FLOW_BUILD)/6_final.odb
+	$(MAKE) --no-print-directory -k check-slvt check-utilization check-floorplan scan-flush xprop \
+	  FLOW_CHECK_DB=$< DFT_DB=$< DFT_SCAN=$(DFT_BUILD)/scan_final
+
+eco-final-checks: $(ECO_LAYOUT)/6_final.odb
+	$(MAKE) --no-print-directory -k check-slvt check-utilization check-floorplan scan-flush eco-xprop \
+	  FLOW_CHECK_DB=$< DFT_DB=$< DFT_SCAN=$(DFT_BUILD)/scan_eco
 
 ci:
 	bash .ci/run

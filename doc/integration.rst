@@ -302,8 +302,8 @@ File                             Contents                                       
 ``kanjira_lap.v``                final netlist, without taps, fill and decap     copy of ``6_final.v``
 ``kanjira_lap.spef``             extracted parasitics, one file for all corners  ``flow/views_spef.tcl``
 ``kanjira_lap.gds``              layout                                          copy of ``6_final.gds``
-``kanjira_lap.func.sdc``         constraints of functional mode                  copy from ``constraints/``
-``kanjira_lap.shift.sdc``        constraints of scan shift                       copy from ``constraints/``
+``kanjira_lap.func.sdc``         constraints of functional mode                  ``flow/views_sdc.tcl``
+``kanjira_lap.shift.sdc``        constraints of scan shift                       ``flow/views_sdc.tcl``
 ``kanjira_lap.pins``             pin order                                       ``flow/views_pins.tcl``
 ``kanjira_lap_<corner>.timing``  port figures of each model                      ``scripts/check_model_timing.tcl``
 ===============================  ==============================================  ==================================
@@ -313,12 +313,21 @@ the block's extracted parasitics and propagated clocks, one corner to a run. The
 platform's extraction rules hold a single process corner, so the one SPEF
 serves SS, TT and FF alike. A model lists ``VDD`` and ``VSS`` as plain input
 pins without ``pg_pin`` groups, and its ``area`` of 26,057.7 um2 is not the
-outline, which the abstract gives. Both SDC files source
-``/opt/signoff/sdc.tcl`` from the sign-off installation, which refers the port
-budgets to the registers' mean clock arrival, and need
-``set ::clock_tree_built 1`` before ``read_sdc`` for propagated clocks.
+outline, which the abstract gives.
 
-``make views`` checks the views before it ends.
+The SDC files are the constraints of ``constraints/`` as they read on the final
+database. The constraints count the port budgets from the registers' mean clock
+arrival, which a helper of the sign-off installation measures on the block, so
+they read only where that installation is. In the views each clock's budgets
+count instead from the clock pin of one register (``-reference_pin``), the one
+whose arrival lies nearest that mean at SS, TT and FF together, and a comment
+gives the mean at each corner. Sign-off picks the register at each corner on
+its own, so its reference can differ from the view's. The clocks are
+propagated. A view reads in OpenSTA with the netlist view and the kit's Liberty
+files alone.
+
+``make views`` checks the views before it ends, and ``make views-sdc-check``
+runs the check of the SDC files alone.
 
 ==================================  ==================================================================
 Check                               What it holds
@@ -337,6 +346,10 @@ Check                               What it holds
 ``scripts/check_pin_order.tcl``     the pin order lists every signal port exactly once, in order
                                     along its edge, with the database's edge, direction, layer and
                                     position
+``scripts/check_sdc_view.tcl``      each SDC file names nothing of the sign-off installation, reads
+                                    in OpenSTA with the netlist view and the kit's Liberty files
+                                    without an error or a warning and without opening another file,
+                                    and sets exactly what the constraints set on the final database
 ==================================  ==================================================================
 
 ``make views-cases`` damages one view at a time with a script from
@@ -354,4 +367,7 @@ Case                      Damage                                       Failure e
 ``liberty_ideal_clocks``  clock tree paths of ``clk`` set to zero      clk has no insertion delay
 ``pins_listed_twice``     ``rst_n`` listed twice                       rst_n is listed 2 times
 ``pins_missing``          ``fill_idle`` left out                       fill_idle is not listed
+``sdc_helper_sourced``    ``source /opt/signoff/sdc.tcl`` added        names /opt/signoff
+``sdc_unknown_pin``       ``clk`` reference register renamed           does not read
+``sdc_reference_lost``    reference registers dropped from ``shift``   lacks
 ========================  ===========================================  ==========================

@@ -53,6 +53,14 @@ eco-cost: $(ECO_BUILD)/rtl/applied $(ECO_COST_LIBRARIES)
 eco-bench: $(ECO_BUILD)/rtl/applied
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(BUILD)/signoff/eco_bench
 
+# the four-state reset simulation with the patched files in place of their frozen sources
+ECO_PATCHED := $(shell sed -n 's,^+++ b/,,p' $(ECO_PATCH))
+
+.PHONY: eco-xprop
+
+eco-xprop: $(ECO_BUILD)/rtl/applied
+	scripts/xprop.sh $(DFT_BUILD)/xprop_eco $(foreach file,$(ECO_PATCHED),$(file)=$(ECO_BUILD)/$(file))
+
 # layout of the revision, a script on the base revision's final database
 # ECO_BASE may name another routed database of the frozen rtl; ECO_ROUTE=0 stops after the placement of the new cells
 ECO_BASE ?= $(FLOW_BUILD)/6_final.odb

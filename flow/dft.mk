@@ -1,5 +1,6 @@
 DFT_BUILD := build/dft
 DFT_DB ?= build/kanjira_lap/4_place.odb
+DFT_SCAN ?= $(DFT_BUILD)/scan
 DFT_CASES := tests/cases/dft
 
 .PHONY: dft scan-flush scan-flush-icarus xprop dft-cases
@@ -8,7 +9,7 @@ dft: scan-flush scan-flush-icarus xprop dft-cases
 
 # verilator is two-state, so unknown bits show only in the slower icarus run
 scan-flush: $(DFT_DB)
-	scripts/scan_flush.sh $(DFT_DB) $(DFT_BUILD)/scan
+	scripts/scan_flush.sh $(DFT_DB) $(DFT_SCAN)
 
 scan-flush-icarus: $(DFT_DB)
 	SCAN_SIMULATOR=icarus scripts/scan_flush.sh $(DFT_DB) $(DFT_BUILD)/scan_icarus

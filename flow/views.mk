@@ -16,7 +16,7 @@ VIEWS_PAIRS := $(foreach corner,$(VIEWS_CORNERS),$(corner) $(VIEWS_DIR)/kanjira_
 VIEWS_NEEDS := $(if $(wildcard $(VIEWS_DB)),,$(VIEWS_DB))
 VIEWS_GDS_NEEDS := $(if $(wildcard $(FLOW_BUILD)/6_final.gds),,$(FLOW_BUILD)/6_final.gds)
 
-.PHONY: views views-check views-cases
+.PHONY: views views-check views-sdc-check views-cases
 
 views: $(VIEWS_FILES) views-check
 
@@ -42,6 +42,15 @@ $(VIEWS_LIBERTY): $(VIEWS_DIR)/kanjira_lap_%.lib: $(VIEWS_DIR)/stamps/liberty_%
 	@mkdir -p $(VIEWS_DIR)/logs
 	set -o pipefail; VIEWS_CORNER=$* $(VIEWS_OPENROAD) flow/views_liberty.tcl 2>&1 | tee $(VIEWS_DIR)/logs/liberty_$*.log | grep '^views:'
 
+# constraints with each port budget's reference register written out, one mode to a run
+# the run also writes what the constraints set on the database, which the view's check compares with
+$(VIEWS_MODES:%=$(VIEWS_DIR)/stamps/sdc_%): $(VIEWS_DIR)/stamps/sdc_%: $(VIEWS_DIR)/kanjira_lap.spef flow-force
+	$(call flow_stamp,$(VIEWS_DB) $(VIEWS_DIR)/kanjira_lap.spef flow/setup.tcl flow/views_sdc.tcl \
+	  constraints/kanjira_lap.$*.sdc /opt/signoff/sdc.tcl,mode $*)
+$(VIEWS_MODES:%=$(VIEWS_DIR)/kanjira_lap.%.sdc): $(VIEWS_DIR)/kanjira_lap.%.sdc: $(VIEWS_DIR)/stamps/sdc_%
+	@mkdir -p $(VIEWS_DIR)/logs
+	set -o pipefail; VIEWS_MODE=$* $(VIEWS_OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(VIEWS_DIR)/logs/sdc_$*.log | grep '^views:'
+
 # pin order
 $(VIEWS_DIR)/stamps/pins: $(VIEWS_NEEDS) flow-force
 	$(call flow_stamp,$(VIEWS_DB) flow/views_pins.tcl)
@@ -60,18 +69,23 @@ $(VIEWS_DIR)/stamps/gds: $(VIEWS_GDS_NEEDS) flow-force
 $(VIEWS_DIR)/kanjira_lap.gds: $(VIEWS_DIR)/stamps/gds
 	cp $(FLOW_BUILD)/6_final.gds $@
 
-$(VIEWS_MODES:%=$(VIEWS_DIR)/stamps/sdc_%): $(VIEWS_DIR)/stamps/sdc_%: flow-force
-	$(call flow_stamp,constraints/kanjira_lap.$*.sdc)
-$(VIEWS_MODES:%=$(VIEWS_DIR)/kanjira_lap.%.sdc): $(VIEWS_DIR)/kanjira_lap.%.sdc: $(VIEWS_DIR)/stamps/sdc_%
-	cp constraints/kanjira_lap.$*.sdc $@
-
 # checks of the views against the final database
 # each model is timed at its ports in a session of its own and compared with the next slower one
 define views_model_timing
 	set -o pipefail; CHECK_CORNER=$(1) CHECK_LIBERTY=$(VIEWS_DIR)/kanjira_lap_$(1).lib CHECK_TIMING=$(VIEWS_DIR)/kanjira_lap_$(1).timing $(2) \
 	  sta -no_init -exit scripts/check_model_timing.tcl 2>&1 | tee $(VIEWS_DIR)/logs/check_model_timing_$(1).log | grep '^check_model_timing:'
 endef
-views-check: $(VIEWS_FILES)
+
+# each constraints view is read by OpenSTA alone, with the hand-off netlist and the kit's Liberty and nothing of
+# the sign-off installation, and must set what the constraints set on the final database
+views_sdc_check = CHECK_SDC=$(or $(2),$(VIEWS_DIR)/kanjira_lap.$(1).sdc) CHECK_NETLIST=$(VIEWS_DIR)/kanjira_lap.v \
+	CHECK_DATABASE_SDC=$(VIEWS_DIR)/check/kanjira_lap.$(1).database.sdc \
+	CHECK_WRITTEN=$(or $(3),$(VIEWS_DIR)/check/kanjira_lap.$(1).view.sdc) sta -no_init -exit scripts/check_sdc_view.tcl
+views-sdc-check: $(VIEWS_MODES:%=$(VIEWS_DIR)/kanjira_lap.%.sdc) $(VIEWS_DIR)/kanjira_lap.v
+	set -o pipefail; $(call views_sdc_check,func) 2>&1 | tee $(VIEWS_DIR)/logs/check_sdc_func.log | grep '^check_sdc_view:'
+	set -o pipefail; $(call views_sdc_check,shift) 2>&1 | tee $(VIEWS_DIR)/logs/check_sdc_shift.log | grep '^check_sdc_view:'
+
+views-check: $(VIEWS_FILES) views-sdc-check
 	set -o pipefail; CHECK_LEF=$(VIEWS_DIR)/kanjira_lap.lef $(VIEWS_CHECK) scripts/check_lef.tcl 2>&1 \
 	  | tee $(VIEWS_DIR)/logs/check_lef.log | grep '^check_lef:'
 	set -o pipefail; CHECK_LIBERTY="$(VIEWS_PAIRS)" $(VIEWS_CHECK) scripts/check_liberty.tcl 2>&1 \
@@ -115,3 +129,9 @@ views-cases: views-check
 	$(call views_expect_failure,CHECK_PINS=$(VIEWS_DIR)/cases/kanjira_lap.pins $(VIEWS_CHECK) scripts/check_pin_order.tcl,pins_listed_twice,rst_n is listed 2 times)
 	$(call views_damage,pins_missing,$(VIEWS_DIR)/kanjira_lap.pins,kanjira_lap.pins)
 	$(call views_expect_failure,CHECK_PINS=$(VIEWS_DIR)/cases/kanjira_lap.pins $(VIEWS_CHECK) scripts/check_pin_order.tcl,pins_missing,fill_idle is not listed)
+	$(call views_damage,sdc_helper_sourced,$(VIEWS_DIR)/kanjira_lap.func.sdc,kanjira_lap.func.sdc)
+	$(call views_expect_failure,$(call views_sdc_check,func,$(VIEWS_DIR)/cases/kanjira_lap.func.sdc,$(VIEWS_DIR)/cases/kanjira_lap.func.view.sdc),sdc_helper_sourced,kanjira_lap.func.sdc names /opt/signoff)
+	$(call views_damage,sdc_unknown_pin,$(VIEWS_DIR)/kanjira_lap.func.sdc,kanjira_lap.func.sdc)
+	$(call views_expect_failure,$(call views_sdc_check,func,$(VIEWS_DIR)/cases/kanjira_lap.func.sdc,$(VIEWS_DIR)/cases/kanjira_lap.func.view.sdc),sdc_unknown_pin,kanjira_lap.func.sdc does not read)
+	$(call views_damage,sdc_reference_lost,$(VIEWS_DIR)/kanjira_lap.shift.sdc,kanjira_lap.shift.sdc)
+	$(call views_expect_failure,$(call views_sdc_check,shift,$(VIEWS_DIR)/cases/kanjira_lap.shift.sdc,$(VIEWS_DIR)/cases/kanjira_lap.shift.view.sdc),sdc_reference_lost,kanjira_lap.shift.sdc lacks)

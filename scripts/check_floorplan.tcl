@@ -140,13 +140,17 @@ if {[dict exists $banks 0 tag] && $table_east >= [[[dict get $banks 0 tag] getBB
 }
 
 # keep-outs: macro halos and eco pockets
+# the fill age grant revision places its cells in the pockets and takes their blockages out
 set pockets {}
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} {
         lappend pockets [rect [$blockage getBBox]]
     }
 }
-if {[llength $pockets] != 8} {
+set revised [expr {[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] fill_age_bank*]] > 0}]
+if {$revised && [llength $pockets] != 0} {
+    fail "[llength $pockets] eco pockets are left beside the fill age grant revision's cells"
+} elseif {!$revised && [llength $pockets] != 8} {
     fail "[llength $pockets] eco pockets, not one for each bank"
 }
 set halos [lmap inst $macros {
@@ -219,13 +223,17 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+# a routed wire is read with the decoder, whose layer follows the path through every via
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
         continue
     }
-    foreach shape [[$net getWire] getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top} {
-            fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+    $decoder begin [$net getWire]
+    while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top} {
+            fail "net [$net getName] is routed on [$layer getName]"
             break
         }
     }

@@ -17,13 +17,14 @@ if {$property eq "NULL"} {
 set start_area [$property getValue]
 
 # placed area, with taps, repair buffers and resized cells
+# the fill that a routed block carries in every free site is left out, or the figure would read as a full core
 set macro_area 0.0
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + [area $master]}]
-    } else {
+    } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
         set cell_area [expr {$cell_area + [area $master]}]
     }
 }

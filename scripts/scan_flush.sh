@@ -45,6 +45,13 @@ if ! yosys -q -s "$out/cells.ys" > "$out/cells.log" 2>&1; then
 fi
 models=(models/ICGx1_ASAP7_75t_R.v models/fakeram7_128x64.sv models/fakeregfile_128x64.sv)
 
+# the clock tree stage resizes the clock gates, so every other gate in the netlist takes the same model under its name
+gates=$(awk '$1 ~ /^ICG/ && $1 != "ICGx1_ASAP7_75t_R" { print $1 }' "$out/kanjira_lap.v" | sort -u)
+for gate in $gates; do
+    sed "s/\bICGx1_ASAP7_75t_R\b/$gate/" models/ICGx1_ASAP7_75t_R.v
+done > "$out/clock_gates.v"
+models+=("$out/clock_gates.v")
+
 # chains traced from each scan_out back to its scan_in
 python3 scripts/scan_chains.py "$out/kanjira_lap.v" "$out" "$out/cells.v" "${models[@]}"
 
