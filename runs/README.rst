@@ -60,6 +60,8 @@ r30    17ba2b1   repair        n/a                  -24.7 w   -0.08 w      +5.0 
 r31    none      repair        n/a                  -24.7 w   -0.08 w      +5.0 w  n/a       14 p      n/a
 r32    none      clock tree    144,144 inst.        -11.1     -0.019       +9.6    n/a       n/a       n/a
 r32    none      global route  147,942 inst.        -43.2     -0.68        -9.2    0 i       n/a       n/a
+r35    8ccd080   clock tree    140,246 inst.        -3.7      -0.004       +9.8    n/a       n/a       n/a
+r35    8ccd080   global route  140,876 inst.        -11.6     -0.020       +7.3    0 i       n/a       n/a
 =====  ========  ============  ===================  ========  ===========  ======  ========  ========  ============================
 
 r03 ran on a working copy with part of the timing repair of r02 and decided
@@ -158,6 +160,8 @@ Records:
 - ``r31_eco_sessions.rst``: the repair's second routing round, which cannot run in the session of the first; the
   clock gates split by span (r32), the port registers' clock arrival on the global route against the routed block,
   and a trial that balanced them on the global route, which was dropped.
+- ``r35_route.rst``: the whole flow again on the mended RTL; its repaired global route reads -11.6 ps, the best
+  so far. r33 and r34 did not end: their build folder was lost with the machine.
 
 ``signoff.csv`` is written by ``signoff run --record``, not by hand: it holds
 the figures of r13's whole sign-off run, which a later recorded run is

@@ -8,27 +8,28 @@ addresses, so a correctly predicted load takes its data at issue. It is one flat
 
 ![kanjira_lap routed, run r29](runs/r29_route.png)
 
-The design is **not signed off**. Run r29 (`runs/r29_route.rst`) routed r27's repaired global route (flow of commit
-4509da3) to no violation in ten router passes (2 h 45 min at 10 threads, peak 47.8 GB, 1,440,580 um). A whole
-`signoff run --record` at commit 17ba2b1 on its GDS and database, with no repair after routing (final stage of this flow on
-`7_route.odb`), passed routing, lvs, drc, equiv, rtl, gatesim, ir, power and the function checks (24 checks), and
-found the 17 `scan_out` ports buffered, so the routing and `port_buffers` rows have left `signoff/pending`. It ended
-`SIGNOFF FAIL` (failed: routing and electrical, each only for its pending row that no longer failed; open: slack and
-clocks), and its figures are in `runs/signoff.csv`. Slack is open: setup -104.4 ps at SS
-(480 of 31,723 endpoints, 13.97 ns in all) and hold -6.0 ps at FF (33 endpoints, scan inputs); 439 pins are over
-the 320 ps slew limit at SS; clock-pin slew and port skew miss (clocks). The repair on the routed block (`make eco`, run r30) took setup to -24.7 ps and hold to
-+5.0 ps on the resizer's own figures, with 685 cells changed, but routing its 1,562 changed nets alone stayed at 14
-violations from its 13th pass on and was stopped. A second routing round in the same session stops at once (DRT-0218,
-r31), so since commit 043f2cb the stage routes once a session and `flow/eco_resume.tcl` routes the nets that the
-markers name in sessions of their own, and the final stage reads the repaired database (`7_eco.odb`). That chain
-(r33) had not ended when these figures were written; no repaired block has been routed clean or signed off yet. Figures below come
-from r29 and r30 where the row names them; other rows keep r10 (placement and the tree, flow of commit 287c72a), r12
-(the global-route stages, flow of commit 6e357b3), r13 and r16 (the earlier routed blocks), all on the frozen RTL.
-Commits 17ba2b1 and 7fba073 make the repair stages (at global route and on the routed block) and
-the report read the SDC after the parasitics, as sign-off does; r27's repair, whose database r29 routed, read it
-first, which picks the port budgets' reference register on a database without parasitics: on r27's global route
-that read hold at FF -29.4 ps where the pick on its parasitics reads +3.5 ps. The first global route still reads it
-first, since the router takes its clock nets from it.
+The design is **not signed off**. The RTL changed after its freeze for three mends (commits 077ac4a and 8ccd080, see
+RTL freeze below), so the whole flow is running again from synthesis on it (run r35, `runs/r35_route.rst`, flow of
+commit 7955c7c): its repaired global route reads setup -11.6 ps at SS, TNS -0.020 ns, hold +7.3 ps at FF and no
+overflow, the best of any run so far, and its detailed route had not ended when these figures were written. No
+layout of this RTL has been routed or signed off, and neither revision has been signed off on it.
+
+The figures below from r13 to r30 are of the earlier RTL (commit 1fd39bf). Run r29 (`runs/r29_route.rst`) routed
+r27's repaired global route (flow of commit 4509da3) to no violation in ten router passes (2 h 45 min at 10
+threads, peak 47.8 GB, 1,440,580 um). A whole `signoff run --record` at commit 17ba2b1 on its GDS and database, with
+no repair after routing, passed routing, lvs, drc, equiv, rtl, gatesim, ir, power and the function checks (24
+checks) and ended `SIGNOFF FAIL` (failed: routing and electrical, each only for its pending row that no longer
+failed; open: slack and clocks); its figures are in `runs/signoff.csv`. Setup missed by 104.4 ps at SS (480 of
+31,723 endpoints), hold by 6.0 ps at FF (33 scan inputs), 439 pins were over the 320 ps slew limit at SS, and
+clock-pin slew and port skew missed. The repair on the routed block (`make eco`, r30) took setup to -24.7 ps and
+hold to +5.0 ps on the resizer's own figures, but routing its changed nets alone stayed at 14 violations, and a
+second routing round in the same session stops at once (DRT-0218, r31), so since commit 043f2cb the stage routes
+once a session and `flow/eco_resume.tcl` routes the nets that the markers name in sessions of their own. That
+chain (r33) and a clock tree with a load cap (r34) did not end: their build folder was lost with the machine they
+ran on. Other rows keep r10 (placement and the tree, flow of commit 287c72a), r12 (the global-route stages, flow of
+commit 6e357b3), r13 and r16 (the earlier routed blocks). The repair stages and the report read the SDC after the
+parasitics, as sign-off does (commits 17ba2b1 and 7fba073); the first global route reads it first, since the
+router takes its clock nets from it.
 
 The functional ECO, the fill age grant revision, is specified (specification, Fill age grant revision), reviewed
 (`doc/design_review.rst`, E1 to E5), patched (`eco/fill_age_grant.patch`) and passes the testbench in both
@@ -38,7 +39,7 @@ bank of the patched netlist against the patched RTL; its routing waits for the b
 
 | Target (specification) | Measured | Source | Status |
 |---|---|---|---|
-| Core clock 850 MHz (1,176 ps), SS, 5% OCV, 35 ps setup uncertainty | after the tree, placement parasitics, propagated clocks: setup WNS -11.4 ps (37.7 ps summed, 9 endpoints, all from `st_addr` and `ren_pc` ports); hold WNS +9.5 ps at FF (r10). On the first global route's parasitics before repair: setup WNS -482.0 ps (r10). After repair and the second global route, on its parasitics: setup WNS -144.2 ps (18.7 ns summed), hold WNS -37.8 ps at FF (r12; r11 read -205.1 and -102.3 ps). On the routed block's extracted parasitics, before any repair there: setup WNS -185.7 ps at SS (1,624 of 31,439 endpoints, 90.1 ns summed), hold WNS -41.7 ps at FF (247 endpoints, on scan shift paths) (r13, `signoff` slack). Routed again from r27's repaired global route, before repair: setup WNS -104.4 ps at SS (480 of 31,723 endpoints, 13.97 ns summed), hold WNS -6.0 ps at FF (33 endpoints, scan inputs) (r29, `signoff` slack); after repair on its extracted parasitics, on the resizer's own figures: -24.7 ps and +5.0 ps, not yet routed clean (r30). | r10, r12, r13, r29, r30 | estimate, open: 104.4 ps short on the routed block; its repair is 14 router markers from clean |
+| Core clock 850 MHz (1,176 ps), SS, 5% OCV, 35 ps setup uncertainty | On the mended RTL (r35): after the tree, setup WNS -3.7 ps, hold +9.8 ps at FF; on the repaired global route, setup WNS -11.6 ps (0.020 ns summed), hold +7.3 ps, no overflow; not yet routed. On the earlier RTL: after the tree, placement parasitics, propagated clocks: setup WNS -11.4 ps (37.7 ps summed, 9 endpoints, all from `st_addr` and `ren_pc` ports); hold WNS +9.5 ps at FF (r10). On the first global route's parasitics before repair: setup WNS -482.0 ps (r10). After repair and the second global route, on its parasitics: setup WNS -144.2 ps (18.7 ns summed), hold WNS -37.8 ps at FF (r12; r11 read -205.1 and -102.3 ps). On the routed block's extracted parasitics, before any repair there: setup WNS -185.7 ps at SS (1,624 of 31,439 endpoints, 90.1 ns summed), hold WNS -41.7 ps at FF (247 endpoints, on scan shift paths) (r13, `signoff` slack). Routed again from r27's repaired global route, before repair: setup WNS -104.4 ps at SS (480 of 31,723 endpoints, 13.97 ns summed), hold WNS -6.0 ps at FF (33 endpoints, scan inputs) (r29, `signoff` slack); after repair on its extracted parasitics, on the resizer's own figures: -24.7 ps and +5.0 ps, not yet routed clean (r30). | r10, r12, r13, r29, r30, r35 | estimate, open: 104.4 ps short on the routed block; its repair is 14 router markers from clean |
 | Ring clock 100 MHz asynchronous, scan shift 100 MHz | constrained in `func` and `shift` SDCs; on the routed block, hold in `shift` misses as in `func` (-6.0 ps at FF, 33 scan inputs) | r29, `signoff` slack | estimate, open with hold |
 | Port budgets (probe 590/530, AGU 640, fill 470, store and invalidation 530, rename 590, retire 420 ps) | in the SDCs from the mean clock arrival, sourced again after the tree | `signoff` on r13, r29 | sdc, constrained and exceptions pass; clk reaches port registers up to 71.9 ps from their mean at SS (limit 58.8 ps, 76 of 1,526 over; 63.6 ps at TT, 59.0 at FF), and 1,388 of 15,027 clock pins are over 60 ps of slew at TT, worst 221 ps behind a slot's claim-gate leaf (r29; r13: 83.3 ps, 313 over, and 33 pins) | estimate, open with clocks |
 | Starting utilization 52% | 52.0% at the floorplan, 53.2% placed, 56.1% after the tree and hold repair (56.5% by `check_utilization`, which also counts taps) (r10); 56.8% routed (r13); 56.4% routed (r29, 19,231.6 um2 of cells) | r10, r13, r29 | see `runs/` |
@@ -55,30 +56,33 @@ bank of the patched netlist against the patched RTL; its routing waits for the b
 | Bench coverage 90% of lines and branches | 99.8% of lines, 99.4% of branches | `signoff --only coverage` | met |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 30 of 30, 20 of 20 | `signoff --only mutants` | met |
 
-The bench figures, coverage and mutants come from `signoff run --only lock,design,bench`, `--only coverage` and
-`--only mutants` at commit db4a06d, which added the workload run's second window; the RTL is unchanged. Before that
-they came from `make check-function` on a clean clone of commit 94fdde5, and the whole sign-off run of r13 passed
-them again. That run also passed lock, design, size, equiv, rtl, structure, crossings, placement, macros, grid,
-power, ir, corners, parasitics, sdc, constrained, exceptions and goals, and gatesim (the bench on the synthesized and
-the routed netlists, before the second window was added); its figures are in `runs/signoff.csv`. `check_floorplan`
-passed on r10's placed database. The bench has since
-taken the fill age grant cases in its `conflicts` run (commit f8567b6), brought to the revised grant rule in
-commits 129d83e and 9861323. On that bench `signoff` on lock, design, bench, coverage and mutants gave the same
-figures, and lock, design and bench also pass on the fill age grant revision (`make eco-bench`). Gatesim has not
-run on that bench.
+The bench figures come from `signoff run --only lock,design,bench` at commit ee10093 (the mended RTL and its
+testbench), and coverage and mutants from `--only coverage` and `--only mutants` on the same RTL and testbench
+(commit a7f5042): 99.8% of lines, 99.4% of branches, 30 of 30 mutants and 20 of 20 in control logic. Lock, design and
+bench also pass on the fill age grant revision (`make eco-bench`, in CI since commit ee10093). Gatesim has not run on
+the mended RTL; on the earlier RTL the whole sign-off run of r13 passed it on the synthesized and routed netlists.
 
 ## RTL freeze
 
-The RTL is frozen at commit 1fd39bf: `rtl/` has not changed since, and r06 to r10 were built from it. Any later
-RTL change needs a reason from a report, a review or a failing test. At this netlist, the floorplan's 52% starting
-utilization (standard cells, macros and the scan allowance over the core) gives a core of 430.380 x 107.730 um
-(46,364.8 um2) and a die of 432.540 x 109.890 um (47,531.8 um2).
+The RTL was frozen at commit 1fd39bf, and r06 to r30 were built from it. Any later RTL change needs a reason from
+a report, a review or a failing test. Three have been made since, each with a testbench case that fails on the RTL
+before it (commit a7f5042):
+
+| Commit | Unit | Change |
+|---|---|---|
+| 077ac4a | `lap_stream_slots` | a matching report raises `useful` only for an anchored slot, so a slot anchored by a match is released by its second mismatch |
+| 077ac4a | `lap_stream_slots` | the advance that stops a slot at an end of the address space keeps `faddr`, so the stopped slot's store window holds the words from `ptr` up to it |
+| 8ccd080 | `lap_ring` | the ring copies a counter snapshot one ring cycle after its synchronized acknowledge rises, and the core takes the configuration word two cycles after its synchronized request, so each held word has a further clock period beyond its one-period bound |
+
+At r35's netlist the floorplan's 52% starting utilization (standard cells, macros and the scan allowance over the
+core) gives a core of 430.380 x 107.460 um (46,248.6 um2); at r10's it was 430.380 x 107.730 um.
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), including the second review's cases C1 to C5 (`doc/design_review.rst`); the
-reference model and its tests; the two protocol models; the RTL of every unit, frozen; the self-checking testbench
-(twelve runs, all passing, with coverage and mutants above their bars and the workload goals met); the constraints
+reference model and its tests; the two protocol models; the RTL of every unit, with the three mends above; the
+self-checking testbench (twelve runs, all passing in both revisions, with coverage and mutants above their bars and
+the workload goals met); the constraints
 for both modes; the flow through placement with its own checks; a floorplan whose trial global route leaves 46
 tracks of overflow (r10); hold met at FF after the clock tree (r10); the scan flush simulation of every chain on the
 clock-tree and routed netlists (r10, r13) and the four-state reset simulation of the RTL; equivalence, the RTL
@@ -87,7 +91,23 @@ detailed route to no violation, with `signoff` routing, lvs and drc passing on t
 `scan_out` ports (r29).
 
 Open:
-- Slack, clocks and slew on the routed block (r29): setup -104.4 ps at SS, hold -6.0 ps at FF on scan inputs, 439
+- The layout of the mended RTL (r35): its detailed route, the repair on the routed block, the final stage and GDS,
+  and a whole sign-off run of both revisions have not ended or run. Until they do, every layout figure below is of
+  the earlier RTL, and `signoff/pending` keeps r29's figures.
+- The fill age grant revision's patch analysis (`eco/patch.py`) stopped on r35's netlist before its routed
+  database existed (on a copy of the clock-tree database: no net of bank 5 pipe 2's request cone carries the
+  request), so the revision has no layout on the mended RTL.
+- The SDC hand-off views and their check (`make views-sdc-check`) have run only on a copy of r35's clock-tree
+  database with fill added, not on a final database.
+- A slot stopped at an end of the address space fetches the element at `faddr` but keeps `faddr` there, and the
+  store window stops short of `faddr`'s word, so a store on that last fetched word is not counted (specification,
+  Store window and Run-ahead).
+- When several slots are released by stores in one cycle, only the lowest-numbered slot's confidence clear is
+  offered; the others are never sent, which the specification's "the lowest-numbered slot first" leaves unsaid.
+- A mutant that holds the ring's synchronized acknowledge high in `count_done` (tried by hand, not drawn by
+  `signoff`) is expected to survive the bench: it differs only after a core reset cuts an acknowledge short, and the
+  copies stay right either way. No test covers it.
+- Slack, clocks and slew on the routed block of the earlier RTL (r29): setup -104.4 ps at SS, hold -6.0 ps at FF on scan inputs, 439
   pins over the slew limit at SS, port registers up to 71.9 ps from the mean clock arrival (limit 58.8), and 1,388
   clock pins over 60 ps of slew at TT. 414 clock-gate outputs drive 6,978 flops with no buffer between, and 133 of
   those nets span more than 30 um (up to 142 um, a slot's claim-gate leaf of 14 flops). Split by span as well as
@@ -168,15 +188,15 @@ Open:
   (specification, Layout). The stage's routing, timing on the new paths, the revision's synthesis (`make
   eco-synth`) and its whole sign-off run have not run, and sign-off's equivalence check has not yet compared the
   layout, whose candidate registers hold their base meaning, with the revision's synthesis.
-- The hand-off views (`make views`) have been built and checked on r13's unsigned database only, and none is
-  committed yet.
+- The other hand-off views (`make views`) have been built and checked on r13's unsigned database only, and none
+  is committed yet.
 - The block is about 2.5 times the planned size at the lowest slot count (`runs/r01_first_synthesis.rst`).
 - The locked goals read the workload run's first window, in which the L1 answers in order of age. The second
   window has returns in any order and wrong-path loads whose AGU address differs from their prediction
   (specification, Performance). It reads 3,000 probes, 999 fills and 2,000 training updates per kcycle with no
   other drops. The L1 took all 2,000 requests of that window, and 1,999 returns came back because the fills in
   flight rose from 9 to 10 over it.
-- CI took about 94 minutes at the last landing (`make check-flow` on a clean clone: synthesis, timing-driven
+- CI took about 82 minutes at the last landing (`make check-flow` on a clean clone: synthesis, timing-driven
   placement, the checks, the scan flush and `signoff --early`), against an aim of 20. With padding, r14's global
   placement took 70 minutes, about ten more than before.
 
@@ -184,14 +204,14 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: `signoff` on lock, design, bench, coverage and mutants, the model tests and the four-state reset simulation, beside the flow through placement with its checks, planted bad cases, the scan flush simulation and `signoff run --early` |
+| `make check` | the test command: `signoff` on lock, design, bench, coverage and mutants, the fill age grant revision's testbench (`make eco-bench`), the model tests and the four-state reset simulation, beside the flow through placement with its checks, planted bad cases, the scan flush simulation and `signoff run --early` |
 | `make bench` | the testbench through `signoff` |
 | `make eco-rtl eco-bench` | the fill age grant revision: the patched copy of `rtl/` in `build/eco/rtl`, and the testbench on it through `signoff/kanjira_lap_eco.toml` |
 | `make synth floorplan pdn place` | the flow stages; each saves a database under `build/kanjira_lap/` and reruns only when its inputs' content changes |
 | `make flow-report` | placed timing, worst paths and the layout picture |
 | `make model` | the Murphi protocol models (outside CI, needs `rumur`) |
 | `make model-test` | the Python reference model's tests |
-| `make scan-flush`, `make xprop`, `make dft-cases` | scan shift through every chain of the placed netlist, the four-state reset simulation, and their planted failures |
+| `make scan-flush`, `make xprop`, `make dft-cases` | scan shift through every chain of the placed netlist (another database by `DFT_DB`, its output folder by `DFT_SCAN`), the four-state reset simulation, and their planted failures |
 | `make cts grt-first grt route eco final gds` | the stages after placement, each saving a database (`grt-first` is the first global route, `grt` the repairs on it and a second route); `FLOW_ROUTE_PASSES` (20 unless named) caps the detailed router's passes, and r13 ran `make gds FLOW_ROUTE_PASSES=2` |
 | `make grt-probe` | a floorplan's trial global route on the placed database, with overflow by 20 um tile, route wire over half-perimeter wire, and the strip's profile (density by 20 um of x, nets across each 25 um cut against the derated tracks, the slots' crossing nets by kind) |
 | `make eco` | timing repair on the routed database, in the chain between `route` and `final`: the changed nets are routed alone, and a route left with violations is resumed by `flow/eco_resume.tcl` in up to two more sessions, each routing the nets that the markers name |
@@ -201,8 +221,8 @@ Open:
 | `make eco-layout` | the revision's layout on the base revision's final database (`ECO_BASE`), into `build/eco/layout`; `ECO_ROUTE=0` stops after placement, and `make eco-patch` makes only the patch |
 | `make eco-synth eco-gds` | the flow's synthesis of the patched RTL, and the revision's GDS |
 | `make eco-cases` | a copy of the base database with 301 cells moved, on which signoff's goal `eco_cells_changed` must fail |
-| `make signoff` | the whole sign-off run on the routed block |
-| `make views` | the hand-off views into `build/views/` from the final database as it stands (abstract, Liberty at SS, TT and FF, netlist, SPEF, GDS, both SDC files and the pin order), each checked against the database; outside CI, as it needs a routed database |
+| `make signoff` | both revisions from a clean checkout: the base GDS and `signoff run signoff/kanjira_lap.toml` (`make signoff-base`), the own checks on its final database (`make final-checks`: check_slvt, check_utilization, check_floorplan, the scan flush and the reset simulation), the fill age grant revision's layout, GDS and synthesis, `signoff run signoff/kanjira_lap_eco.toml` (`make signoff-eco`) and the same checks on its final database (`make eco-final-checks`, with `make eco-xprop` on the patched RTL); every step runs after a failure, and the run fails listing each failed step |
+| `make views` | the hand-off views into `build/views/` from the final database as it stands (abstract, Liberty at SS, TT and FF, netlist, SPEF, GDS, both SDC files, with each clock's reference register written out and read back alone in OpenSTA by `make views-sdc-check`, and the pin order), each checked against the database; outside CI, as it needs a routed database |
 | `make views-cases` | each view damaged in one way, and its check seen to fail |
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7
@@ -218,7 +238,7 @@ platform (`$FLOW_HOME`), OpenSTA (`sta`, for the views' timing check), Yosys wit
 | `model/` | Python reference model, Murphi models |
 | `constraints/` | one SDC per mode |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages |
-| `scripts/` | own checks (SLVT share, utilization, floorplan and scan) |
+| `scripts/` | own checks (SLVT share, utilization, floorplan, scan and the SDC views) |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and records |
