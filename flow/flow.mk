@@ -197,3 +197,5 @@ flow-cases: $(FLOW_BUILD)/4_1_global.odb $(FLOW_BUILD)/4_place.odb
 	$(call flow_expect_failure,CHECK_DB=$(FLOW_BUILD)/4_place.odb CHECK_CASE=$(FLOW_CASES)/floorplan_broken_chain.tcl openroad -no_init -exit scripts/check_floorplan.tcl,floorplan_broken_chain,forks or breaks)
 	$(call flow_expect_failure,CHECK_DB=$(FLOW_BUILD)/4_place.odb CHECK_CASE=$(FLOW_CASES)/floorplan_pocket.tcl openroad -no_init -exit scripts/check_floorplan.tcl,floorplan_pocket,lies in a keep-out)
 	$(call flow_expect_failure,CHECK_DB=$(FLOW_BUILD)/4_place.odb CHECK_CASE=$(FLOW_CASES)/floorplan_top_layer.tcl openroad -no_init -exit scripts/check_floorplan.tcl,floorplan_top_layer,outside M1 to M7)
+	$(call flow_expect_failure,CHECK_DB=$(FLOW_BUILD)/4_place.odb CHECK_CASE=$(FLOW_CASES)/floorplan_wire_m8.tcl openroad -no_init -exit scripts/check_floorplan.tcl,floorplan_wire_m8,is routed on M8)
+	$(call flow_expect_failure,CHECK_DB=$(FLOW_BUILD)/4_place.odb CHECK_CASE=$(FLOW_CASES)/floorplan_eco_pockets.tcl openroad -no_init -exit scripts/check_floorplan.tcl,floorplan_eco_pockets,eco pockets are left)
