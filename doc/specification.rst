@@ -666,9 +666,10 @@ The stage runs in three steps:
    below are mapped by Yosys (``eco/patch.tcl``) to the RVT cells that the
    flow uses, at SS.
 2. ``eco/layout.tcl`` creates the cells and makes the connections. Each bank's
-   new cells start in the pocket nearest its data macro, the pocket's blockage
-   is removed, and every other cell is locked while ``detailed_placement``
-   legalizes them. The patch adds no register, so the clock tree and the scan
+   new cells start as a compact block of rows in the middle of the pocket
+   nearest its data macro, the pocket's blockage is removed, and every other
+   cell is locked while ``detailed_placement`` legalizes them. The stage stops
+   if a new cell lies outside its pocket. The patch adds no register, so the clock tree and the scan
    chains are not touched.
 3. With ``ECO_ROUTE`` at 1 (the default), the router's state is read before
    the edits, the wires of every net whose pins changed and of every net on a
@@ -695,7 +696,9 @@ The base netlist differs from the RTL in two ways that the patch must follow:
   its gate was built as the request ANDed with another pipe winning, which no
   longer holds when every pipe is masked, the flag is also set by
   ``fill_aged`` and the request, so that a probe that loses to an aged fill
-  is still reported.
+  is still reported. Where no single net of the request logic carries the
+  request, the flag takes the OR (or AND) of the fewest such nets that form
+  it.
 - ``loaded[0]`` is not a register. It equals ``fill_pick[0]`` in the base
   revision, and synthesis merged the two, so the candidate registers hold
   the lowest returned entry and ``fill_pick[0]`` is also ``loaded[0]``. In
@@ -713,7 +716,10 @@ The base netlist differs from the RTL in two ways that the patch must follow:
   only. In the one cycle that the base logic of the candidate registers does
   not foresee, entry 0 returned while another entry is aged and written, its
   pins that read the write (or, where synthesis formed it so, the absence of
-  requests) take the write with that cycle removed.
+  requests) take the write with that cycle removed. Where the write exists
+  only as parts of the requests joined inside the gates that read the
+  candidate, the first such gate takes the write, or its absence, in place of
+  the part it reads.
 
 ``make eco-prove`` proves each bank of the patched netlist against the
 patched RTL's bank with Yosys (``eco/prove.py``, ``eco/prove.tcl``). The
@@ -722,7 +728,7 @@ bank's inputs are found through buffers and inverters to the top-level nets
 that the instance connects, and registers are matched by name, except that
 ``fill_pick[0]`` stands for ``loaded[0]``, the other candidate registers for
 the lowest returned entry, and ``fill_fresh`` is compared only where it is
-read. The proof assumes the invariant of ``eco/fill_age_invariant.sv``:
+read. Every clone of a clock gate is compared with its gate's enable. The proof assumes the invariant of ``eco/fill_age_invariant.sv``:
 
 - returned entries hold distinct wait counts of at most 4;
 - ``fill_pick`` is the aged entry when there is one, else the lowest returned
@@ -733,30 +739,33 @@ The same run proves that a core reset sets the invariant up and that every
 cycle keeps it, and that the invariant is satisfiable. ``make
 eco-prove-cases`` drops the lost flag reconnections of bank 0 from the plan
 (``tests/cases/eco/lost_flag.pattern``) and must see the proof fail on a lost
-flag.
+flag, and gives a clone of a bank 0 clock gate another enable
+(``tests/cases/eco/clock_gate_clone.tcl``), on which the proof must fail too.
 
-Run r19 made the patch and its placement on the routed database of run r13,
-with ``ECO_ROUTE=0``:
+Run r35's global-routed database (``6_grt.odb``, a copy standing in for the
+final one, which had not been made) took the patch and its placement with
+``ECO_ROUTE=0``:
 
 ====  ======================  ===========  ==============  ============  ===================
 Bank  Request nets replaced   Pins moved   Lost flags set  Cells added   Placed in x (um),
-                                           on an aged                    y 59.670 to 61.290
+                                           on an aged                    y 59.670 to 61.020
                                            entry
 ====  ======================  ===========  ==============  ============  ===================
-0     13                      73           3               30            206.928 to 209.790
-1     11                      77           3               28            234.414 to 237.276
-2     14                      83           2               30            261.954 to 264.762
-3     10 (3 by copies)        62           3               30            289.224 to 292.248
-4     13                      77           2               29            316.926 to 319.734
-5     14 (3 by copies)        116          3               33            344.196 to 347.220
-6     9                       60           2               26            371.898 to 374.382
-7     15 (3 by copies)        64           3               36            399.006 to 402.192
+0     10                      72           3               27            206.658 to 209.628
+1     8                       64           2               24            234.306 to 237.060
+2     14                      84           3               31            261.522 to 264.870
+3     15                      69           2               31            289.062 to 292.194
+4     17                      57           3               34            316.386 to 319.734
+5     8                       58           3               26            344.142 to 346.896
+6     8                       73           3               25            371.628 to 374.598
+7     11                      51           3               28            399.006 to 401.976
 ====  ======================  ===========  ==============  ============  ===================
 
-Every new cell lies in its bank's pocket. On that database ``signoff run
---only frozen,goals`` passes the ``[frozen]`` check (no start cell moved or
-removed, and the clock tree unchanged) and reads ``eco_cells_changed`` as
-242, within the 300 that the revision may add or move. The masks take about
+Every new cell lies in its bank's pocket, and ``make eco-prove`` proves
+every bank. On that database ``signoff run --only frozen,goals`` passes the
+``[frozen]`` check (no start cell moved or removed, and the clock tree
+unchanged) and reads ``eco_cells_changed`` as 226 (run r19 on run r13's
+routed database read 242), within the 300 that the revision may add or move. The masks take about
 half of the cells. Routing, the timing of the new paths, the revision's
 synthesis and its sign-off have not run, and the stage has no timing repair
 of its own. The candidate nets now drive the fill row, tag and data

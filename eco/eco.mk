@@ -151,6 +151,16 @@ eco-prove-cases: $(ECO_PATCH_BUILD)/plan.tcl $(ECO_BUILD)/rtl/applied $(ECO_MODE
 	@if grep -q "model found: FAIL" $(ECO_PROVE_CASE)/bank_0/same.txt && grep -q "p2_lost" $(ECO_PROVE_CASE)/bank_0/failed.txt; then \
 	  echo "case lost_flag: fails as expected ($$(tr '\n' ' ' < $(ECO_PROVE_CASE)/bank_0/failed.txt))"; \
 	else echo "case lost_flag: failed, but not on a lost flag"; exit 1; fi
+	mkdir -p $(ECO_PROVE_CLONE)
+	cat $(ECO_PATCH_BUILD)/plan.tcl $(ECO_CASES)/clock_gate_clone.tcl > $(ECO_PROVE_CLONE)/plan.tcl
+	@if $(MAKE) --no-print-directory eco-prove-case ECO_PROVE_CASE=$(ECO_PROVE_CLONE) > $(ECO_PROVE_CLONE)/prove.log 2>&1; then \
+	  echo "case clock_gate_clone: PASSED, expected a failure"; exit 1; fi
+	@if grep -q "u_icg.ENA" $(ECO_PROVE_CLONE)/bank_0/failed.txt; then \
+	  echo "case clock_gate_clone: fails as expected ($$(tr '\n' ' ' < $(ECO_PROVE_CLONE)/bank_0/failed.txt))"; \
+	else echo "case clock_gate_clone: failed, but not on the clone's enable"; exit 1; fi
+
+# a clone of a clock gate given another enable than its gate's
+ECO_PROVE_CLONE := $(ECO_BUILD)/cases/clock_gate_clone
 
 .PHONY: eco-prove-case
 eco-prove-case:

@@ -85,23 +85,58 @@ source $plan
 puts "eco: [llength $added] cells added, [dict size $touched] nets changed"
 
 # pockets
-# each bank's new cells start at the middle of the pocket nearest its data macro, and the pocket's blockage is
-# taken out so that the legalizer may use it
+# each bank's new cells start in a block of rows at the middle of the pocket nearest its data macro, a site apart,
+# and the pocket's blockage is taken out so that the legalizer may use it. Started at one point, they spread past
+# the pocket's edge
 set pockets [$block getBlockages]
-foreach inst $added {
-    regexp {^fill_age_bank(\d+)_} [$inst getName] -> bank
+set row [lindex [$block getRows] 0]
+set site_width [[$row getSite] getWidth]
+set row_height [[$row getSite] getHeight]
+set row_x [lindex [$row getOrigin] 0]
+set pocket_of {}
+for {set bank 0} {$bank < 8} {incr bank} {
     set macro [[find_inst "g_bank\[$bank\].u_bank/u_data/u_macro"] getBBox]
     set best {}
     foreach blockage $pockets {
         set box [$blockage getBBox]
         set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$macro xMin] + [$macro xMax]) / 2)}]
         if {$best eq {} || $distance < [lindex $best 0]} {
-            set best [list $distance $box]
+            set best [list $distance [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
-    set box [lindex $best 1]
-    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    $inst setPlacementStatus PLACED
+    lassign $best distance x0 y0 x1 y1
+    dict set pocket_of $bank [list $x0 $y0 $x1 $y1]
+
+    set cells {}
+    set total 0
+    set widest 0
+    foreach inst $added {
+        if {[string match fill_age_bank${bank}_* [$inst getName]]} {
+            lappend cells $inst
+            set width [[$inst getMaster] getWidth]
+            incr total [expr {$width + $site_width}]
+            set widest [expr {max($widest, $width + $site_width)}]
+        }
+    }
+    set rows [expr {($y1 - $y0) / $row_height}]
+    set span [expr {min($x1 - $x0, $total / $rows + $widest)}]
+    set first [expr {($x0 + $x1 - $span) / 2}]
+    set first [expr {$row_x + ($first - $row_x + $site_width - 1) / $site_width * $site_width}]
+    set x $first
+    set y $y0
+    foreach inst $cells {
+        set width [[$inst getMaster] getWidth]
+        if {$x + $width > min($first + $span, $x1)} {
+            set x $first
+            set y [expr {$y + $row_height}]
+        }
+        if {$y + $row_height > $y1} {
+            error "eco: the new cells of bank $bank do not fit in its pocket"
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set x [expr {$x + $width + $site_width}]
+    }
 }
 foreach blockage $pockets {
     odb::dbBlockage_destroy $blockage
@@ -143,6 +178,17 @@ for {set bank 0} {$bank < 8} {incr bank} {
         [expr {[tcl::mathfunc::min {*}$xs] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$xs] / double($dbu)}] \
         [expr {[tcl::mathfunc::min {*}$ys] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$ys] / double($dbu)}]]
 }
+
+# every new cell within its pocket
+foreach inst $added {
+    regexp {^fill_age_bank(\d+)_} [$inst getName] -> bank
+    lassign [dict get $pocket_of $bank] x0 y0 x1 y1
+    set box [$inst getBBox]
+    if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} {
+        error "eco: [$inst getName] lies outside the pocket of bank $bank"
+    }
+}
+
 global_connect
 
 if {$route} {

@@ -8,6 +8,7 @@ import random
 import re
 import sys
 from collections import defaultdict, deque
+from itertools import combinations
 from pathlib import Path
 
 BANKS = 8
@@ -179,10 +180,10 @@ def keyed(design, keys, member):
     return support
 
 
-def request_net(design, cone, port, bank, pipe, prefix):
+def request_net(design, cone, port, bank, pipe, prefix, rows):
     # the request of a pipe is its port valid and the valid bit of its row (specification, Probe pipeline)
     values = {}
-    candidates = sorted({design.output(name)[1] for name in cone})
+    candidates = sorted({design.output(name)[1] for name in cone} | {port} | rows)
     inside = set()
     queue = deque(candidates)
     while queue:
@@ -192,20 +193,52 @@ def request_net(design, cone, port, bank, pipe, prefix):
             queue.extend(net for pin, net in design.cells[driver[0]][1].items() if pin != driver[1])
     for net in candidates:
         design.evaluate(net, values, inside)
-    rows = [values.setdefault(f"prq_row[{pipe * 56 + bank * 7 + bit}]", random.getrandbits(SAMPLES)) for bit in range(7)]
+    row_bits = [values.setdefault(f"prq_row[{pipe * 56 + bank * 7 + bit}]", random.getrandbits(SAMPLES)) for bit in range(7)]
     expected = 0
     for row in range(128):
         flop = register(design, prefix, f"valid[{row}]")
         valid = ~values.setdefault(design.cells[flop][1]["QN"], random.getrandbits(SAMPLES)) & MASK
         match = MASK
         for bit in range(7):
-            match &= rows[bit] if row >> bit & 1 else ~rows[bit] & MASK
+            match &= row_bits[bit] if row >> bit & 1 else ~row_bits[bit] & MASK
         expected |= match & valid
     expected &= values.setdefault(port, random.getrandbits(SAMPLES))
     for net in candidates:
         if values[net] in (expected, ~expected & MASK):
-            return net, values[net] != expected
-    fail(f"bank {bank} pipe {pipe}: no net of the request cone carries the request")
+            return {"terms": [[net, values[net] != expected]], "join": "|"}
+
+    # synthesis may split the request and join its parts only in gates that read other pipes or the turn, as in a
+    # valid read of two halves ORed inside the grant. The request is then the OR of the fewest literals that imply
+    # it, or the AND of the fewest that it implies
+    covers = []
+    for target, join in ((expected, "|"), (~expected & MASK, "&")):
+        literals = {}
+        for net in candidates:
+            for inverted in (False, True):
+                value = ~values[net] & MASK if inverted else values[net]
+                if value and not value & ~target:
+                    literals.setdefault(value, [net, inverted if join == "|" else not inverted])
+        widest = [value for value in literals if not any(other != value and value | other == other for other in literals)]
+        covers.append((target, join, literals, sorted(widest, key=lambda value: literals[value])))
+    for size in range(2, 5):
+        for target, join, literals, widest in covers:
+            for chosen in combinations(widest, size):
+                union = 0
+                for value in chosen:
+                    union |= value
+                if union == target:
+                    return {"terms": [literals[value] for value in chosen], "join": join}
+    fail(f"bank {bank} pipe {pipe}: no net of the request cone or the row's valid read, alone or two to four joined, "
+         "carries the request")
+
+
+def request_value(design, request, values, logic):
+    value = 0 if request["join"] == "|" else MASK
+    for net, inverted in request["terms"]:
+        term = design.evaluate(net, values, logic)
+        term = ~term & MASK if inverted else term
+        value = value | term if request["join"] == "|" else value & term
+    return value
 
 
 def analyse_bank(design, bank):
@@ -226,6 +259,10 @@ def analyse_bank(design, bank):
     for entry in range(ENTRIES):
         keys[f"pick{entry}"] = pin_net(register(design, prefix, f"fill_pick[{entry}]"), "QN")
     support = keyed(design, keys, member)
+
+    # nets that read one pipe's row and no key, such as its valid read before the port valid joins it
+    row_keys = {f"row{pipe}_{bit}": f"prq_row[{pipe * 56 + bank * 7 + bit}]" for pipe in range(PIPES) for bit in range(7)}
+    row_support = keyed(design, row_keys, member)
 
     logic = {name for name in member if design.combinational(name)}
 
@@ -260,14 +297,16 @@ def analyse_bank(design, bank):
             for cell, pin in design.loads.get(net, ()):
                 if cell in member and cell not in cone:
                     boundary[net].append((cell, pin))
-        request, inverted = request_net(design, cone, port, bank, pipe, prefix)
+        rows = {net for net, read in row_support.items()
+                if not support.get(net) and {name.split("_")[0] for name in read} == {f"row{pipe}"}
+                and design.driver.get(net) and design.driver[net][0] in member}
+        request = request_net(design, cone, port, bank, pipe, prefix, rows)
 
         # the lost flag reads the request unmasked and the other pipes' requests masked, which gives the revision's
         # flag unless its gate takes the probe's own request as granted; such a flag is also set on an aged entry
         own_nets = {port} | {design.output(name)[1] for name in cone}
         mine = {net: 0 for net in resets}
-        wanted = design.evaluate(request, mine, logic)
-        wanted = ~wanted & MASK if inverted else wanted
+        wanted = request_value(design, request, mine, logic)
         inputs = {}
         for pin, net in cells[gate][1].items():
             if pin != design.output(gate)[0] and net in own_nets:
@@ -280,7 +319,7 @@ def analyse_bank(design, bank):
                 inputs[pin] = design.evaluate(net, values, logic)
         flagged = eval(design.functions[(design.master(gate), design.output(gate)[0])], {}, inputs) & MASK
         if flagged != wanted:
-            lost_flags.append({"pipe": pipe, "request": request, "inverted": inverted, "flop": lost})
+            lost_flags.append({"pipe": pipe, "request": request, "flop": lost})
 
         # each request net that leaves the cone is replaced, for every reader but the lost flag, by its value with
         # the port valid masked: its cofactor with the valid low while an entry is aged
@@ -342,6 +381,21 @@ def analyse_bank(design, bank):
     carried = {net: value & held != written & held for net, value in values.items()
                if value & held in (written & held, ~written & held) and design.driver.get(net) and design.driver[net][0] in logic}
 
+    # synthesis may also spread the write over nets of the port valids alone, each implied by the write (or implying
+    # its absence), and join them only in a gate that reads a candidate register as well. Such a part read there
+    # takes the write itself, which implies every part, so the gate sees exactly the write
+    pipes = {f"valid{pipe}" for pipe in range(PIPES)}
+    parts = {}
+    for net, value in values.items():
+        if not support.get(net) or not support[net] <= pipes or net in carried or value & held in (0, held):
+            continue
+        if not design.driver.get(net) or design.driver[net][0] not in logic:
+            continue
+        if not written & held & ~value:
+            parts[net] = False
+        elif not written & held & value:
+            parts[net] = True
+
     # readers of the merged register: the returned flag stays, the candidate moves, a buffer whole where it can
     def split(net, inverted):
         found = []
@@ -361,7 +415,7 @@ def analyse_bank(design, bank):
                 continue
             ends = reached(cell, pin)
             # the busy flag reads it as loaded[0] where a return is taken, and as the candidate beside the write
-            beside_write = any(other in carried for other in cells[cell][1].values())
+            beside_write = any(other in carried or other in parts for other in cells[cell][1].values())
             if ends & LOADED_ROLE and ends - LOADED_ROLE <= {"entry_busy[0]"} or ends == {"entry_busy[0]"} and not beside_write:
                 whole = False
             else:
@@ -377,6 +431,20 @@ def analyse_bank(design, bank):
                 ends = reached(cell, pin)
                 if ends and ends <= PICKS:
                     moves.append({"cell": cell, "pin": pin, "to": "write_n" if inverted else "write"})
+    for net, inverted in sorted(parts.items()):
+        for cell, pin in design.loads.get(net, ()):
+            if cell in logic and not (BUFFERS.match(design.master(cell)) or INVERTERS.match(design.master(cell))):
+                if design.output(cell)[1] in parts or design.output(cell)[1] in carried:
+                    continue
+                ends = reached(cell, pin)
+                if ends and ends <= PICKS:
+                    moves.append({"cell": cell, "pin": pin, "to": "write_n" if inverted else "write"})
+
+    # a pin that a move takes over is no reader of its mask
+    taken = {(move["cell"], move["pin"]) for move in moves}
+    for mask in masks:
+        mask["loads"] = [load for load in mask["loads"] if tuple(load) not in taken]
+    masks = [mask for mask in masks if mask["loads"]]
 
     # readers of the fresh flag take the candidate's, formed from the poison flags
     for cell, pin in design.loads.get(pin_net(fresh, "QN"), ()):
@@ -482,7 +550,8 @@ def write_bank(result, design, path):
     # a probe that loses its bank to an aged fill is reported lost
     for flag in result["lost"]:
         old = source(pin_of(design, flag["flop"], "D"))
-        request = ("~" if flag["inverted"] else "") + source(flag["request"])
+        terms = [("~" if inverted else "") + source(net) for net, inverted in flag["request"]["terms"]]
+        request = "(" + f" {flag['request']['join']} ".join(terms) + ")"
         output = sink(f"lost[{flag['pipe']}]")
         body.append(f"  assign {output} = {old} | patch_aged_0 & ~{source(result['ports']['rst'])} & {request};")
 

@@ -309,17 +309,21 @@ def main(netlist, liberty, plan, bank, gold, out):
     miter += ["  output same;", f"  output [{points - 1}:0] differ;", "  output holds;", "  output kept;"]
     miter += [f"  wire g_{wire};" for wire in wires] + [f"  wire t_{wire};" for wire in wires]
     miter += [f"  wire {escaped('next.' + bit)};" for bit in following]
-    compared_names = dict(checks)
+    # the tree's clones of a clock gate share its gold enable, so the gold output is taken once and every clone is
+    # compared with it
+    compared_names = {}
+    for name, wire in checks:
+        compared_names.setdefault(name, wire)
     connections = [f".{escaped(name)}({escaped(aliased.get(name, name))})" for name in gold_inputs]
-    connections += [f".{escaped(name)}(g_{wire})" for name, wire in checks]
+    connections += [f".{escaped(name)}(g_{wire})" for name, wire in compared_names.items()]
     connections += [f".{escaped(bit)}({escaped('next.' + bit)})" for bit in following if bit not in compared_names]
     miter.append("  gold u_gold (" + ", ".join(connections) + ");")
     miter.append("  gate u_gate (" + ", ".join(f".{escaped(name)}({escaped(name)})" for name in sorted(inputs)) + ", "
                  + ", ".join(f".{wire}(t_{wire})" for wire in wires) + ");")
-    for name, wire in checks:
+    for name, wire in compared_names.items():
         if name in following:
             miter.append(f"  assign {escaped('next.' + name)} = g_{wire};")
-    terms = [f"g_{wire} != t_{wire}" for _, wire in checks] + [f"!{relation.replace('{T}', 't_' + wire)}" for relation, wire, _ in relations]
+    terms = [f"g_{compared_names[name]} != t_{wire}" for name, wire in checks] + [f"!{relation.replace('{T}', 't_' + wire)}" for relation, wire, _ in relations]
     miter.append("  assign differ = {" + ", ".join(reversed(terms)) + "};")
     miter.append("  assign same = ~|differ;")
 

@@ -42,3 +42,29 @@ Detailed route
 --------------
 
 The route started at 01:11 with 16,202 violations in its first pass at 70%.
+
+The fill age grant revision on r35's global route
+-------------------------------------------------
+
+``make eco-patch``, ``eco-prove`` and ``eco-layout ECO_ROUTE=0`` ran on a copy of r35's ``6_grt.odb`` standing in
+for its final database. The first analysis stopped::
+
+    patch: FAIL bank 5 pipe 2: no net of the request cone carries the request
+
+In bank 5, pipe 2's request exists only as two nets (an OR3 and an AND3) that are joined inside gates that also read
+other pipes, the lost flag's own gate among them. With that mended, the proof bound one gold enable to every clone
+of a clock gate (the tree now clones gates, 672 in all) and stopped at ``check -assert``; and in bank 4 the fill
+write exists only as request parts inside the gates that read the candidate registers, so ``entry_busy`` and
+``loaded`` of entry 0 differed from the RTL. ``eco/patch.py`` now forms a request from the fewest nets that imply or
+are implied by it, and finds the write's parts; ``eco/prove.py`` compares every clone with its gate's enable;
+``eco/layout.tcl`` starts the cells as a block in the middle of the pocket, since from one point the legalizer
+put 5 cells up to two rows above it, and stops if a cell lies outside. Then::
+
+    patch: 226 cells to add
+    prove: bank 0 .. 7: patched netlist equals the patched rtl
+    case lost_flag: fails as expected (p2_lost.d[1] )
+    case clock_gate_clone: fails as expected (g_entry[1].u_data_gate.u_icg.ENA )
+    eco: 226 cells added, 512 nets changed
+    signoff --only frozen,goals: frozen 7 of 7, eco_cells_changed 226 (at most 300)
+
+Routing of the revision was not run: the base had no routed database yet.

@@ -34,8 +34,9 @@ router takes its clock nets from it.
 The functional ECO, the fill age grant revision, is specified (specification, Fill age grant revision), reviewed
 (`doc/design_review.rst`, E1 to E5), patched (`eco/fill_age_grant.patch`) and passes the testbench in both
 revisions through `signoff --only lock,design,bench`. Its layout stage (`make eco-layout`) has placed the patch on
-a copy of r13's database (r19), where it adds 242 cells against the bound of 300, and `make eco-prove` proves each
-bank of the patched netlist against the patched RTL; its routing waits for the base revision's signed-off database.
+a copy of r35's global-routed database, standing in for the final one (226 cells added against the bound of 300,
+`[frozen]` passing), and `make eco-prove` proves each bank of that patched netlist against the patched RTL; its
+routing waits for r35's final database. On the earlier RTL it had placed on r13's routed database (r19, 242 cells).
 
 | Target (specification) | Measured | Source | Status |
 |---|---|---|---|
@@ -94,9 +95,12 @@ Open:
 - The layout of the mended RTL (r35): its detailed route, the repair on the routed block, the final stage and GDS,
   and a whole sign-off run of both revisions have not ended or run. Until they do, every layout figure below is of
   the earlier RTL, and `signoff/pending` keeps r29's figures.
-- The fill age grant revision's patch analysis (`eco/patch.py`) stopped on r35's netlist before its routed
-  database existed (on a copy of the clock-tree database: no net of bank 5 pipe 2's request cone carries the
-  request), so the revision has no layout on the mended RTL.
+- The fill age grant revision on the mended RTL has been patched, proved and placed only on a copy of r35's
+  global-routed database. Its routing, the timing of its new paths, its synthesis and its sign-off have not run.
+  On r35's netlist the patch analysis needed three changes (commit below): a pipe's request formed from several
+  nets of its request logic, the fill write found as request parts inside the gates that read the candidate, and
+  clock-gate clones compared with their gate's enable in the proof. Its request and write matches rest on 256
+  random samples, so `make eco-prove` is the check that decides.
 - The SDC hand-off views and their check (`make views-sdc-check`) have run only on a copy of r35's clock-tree
   database with fill added, not on a final database.
 - A slot stopped at an end of the address space fetches the element at `faddr` but keeps `faddr` there, and the
