@@ -103,6 +103,15 @@ filler_placement $fill
 global_connect
 check_placement -verbose
 
+# the nets that the route stage's last markers name are routed again too, since a held net keeps its marker: r35's
+# route ended its 20 passes on one M5 spacing marker between clk and a probe address input
+source [file join [file dirname [info script]] eco_markers.tcl]
+set marked [eco_marker_nets $block $reports/7_route_drc.rpt]
+foreach name $marked {
+    dict set nets $name [$block findNet $name]
+}
+puts "eco: [llength $marked] nets named in the route's markers"
+
 # only the changed nets are routed, every other wire is held as it lies
 set eco_route_nets [dict keys $nets]
 set eco_route_reports $reports

@@ -19,22 +19,8 @@ source [file join [file dirname [info script]] grt_layers.tcl]
 # the signal nets that the last route's markers name, held or routed there
 set markers $reports/eco_route_drc_before_$attempt.rpt
 file copy -force $reports/eco_route_drc.rpt $markers
-set eco_route_nets {}
-set stream [open $markers]
-while {[gets $stream line] >= 0} {
-    # the names keep their escapes, as the database stores them, so the line is split, not read as a list
-    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-        foreach source [split [string trim $sources] " "] {
-            if {[regexp {^net:(.+)$} $source -> name]} {
-                set net [$block findNet $name]
-                if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $eco_route_nets $name] < 0} {
-                    lappend eco_route_nets $name
-                }
-            }
-        }
-    }
-}
-close $stream
+source [file join [file dirname [info script]] eco_markers.tcl]
+set eco_route_nets [eco_marker_nets $block $markers]
 if {[llength $eco_route_nets] == 0} {
     error "eco_resume: no signal net is named in $markers"
 }

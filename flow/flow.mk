@@ -105,7 +105,8 @@ $(FLOW_BUILD)/7_route.spef: $(FLOW_BUILD)/stamps/route_spef
 ECO_RESUME_ATTEMPTS := 2
 $(FLOW_BUILD)/stamps/eco: $(FLOW_BUILD)/7_route.spef flow-force
 	$(call flow_stamp,$(FLOW_BUILD)/7_route.odb $(FLOW_BUILD)/7_route.spef flow/setup.tcl flow/eco.tcl flow/eco_route.tcl \
-	  flow/eco_slack.tcl flow/eco_finish.tcl flow/eco_resume.tcl flow/grt_layers.tcl constraints/kanjira_lap.func.sdc)
+	  flow/eco_slack.tcl flow/eco_finish.tcl flow/eco_resume.tcl flow/eco_markers.tcl flow/grt_layers.tcl \
+	  $(FLOW_BUILD)/reports/7_route_drc.rpt constraints/kanjira_lap.func.sdc)
 $(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/stamps/eco
 	rm -f $(FLOW_BUILD)/7_eco_unclean.odb $@
 	set -o pipefail; $(FLOW_ROUTER) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/7_eco.log | grep '^eco' || true
