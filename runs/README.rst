@@ -62,6 +62,7 @@ r32    none      clock tree    144,144 inst.        -11.1     -0.019       +9.6 
 r32    none      global route  147,942 inst.        -43.2     -0.68        -9.2    0 i       n/a       n/a
 r35    8ccd080   clock tree    140,246 inst.        -3.7      -0.004       +9.8    n/a       n/a       n/a
 r35    8ccd080   global route  140,876 inst.        -11.6     -0.020       +7.3    0 i       n/a       n/a
+r35    8ccd080   route         140,876 inst.        n/a       n/a          n/a     n/a       1 r       n/a
 =====  ========  ============  ===================  ========  ===========  ======  ========  ========  ============================
 
 r03 ran on a working copy with part of the timing repair of r02 and decided

@@ -41,7 +41,26 @@ placement are the flow's own; the run does not show which of them, or the netlis
 Detailed route
 --------------
 
-The route started at 01:11 with 16,202 violations in its first pass at 70%.
+.. image:: r35_route.png
+
+Twenty passes at 10 threads took 1 h 48 min (peak 45.5 GB) and laid 1,147,562 um, 20% less wire than the global
+route planned and 20% less than r29's route::
+
+    violations by pass   40,316  6,979  5,337  185  6  2 ... 2  1
+    left                 violation type: Metal Spacing
+                         srcs: net:clk net:prb_addr[27]
+                         bbox = (216.2160, 109.4770) - (216.2400, 109.6200) on Layer M5
+
+The one marker lies on the north edge, between the clock input's wire and a probe address input's, where both
+come in from their pins. The repair on the routed block held every net that it did not change, so that marker
+would have stayed through the final stage. Commit aaa4b6a routes the nets that the route's last markers
+name again with the changed nets (``flow/eco_markers.tcl``), and the repair stage was started again with it.
+
+Repair on the routed block
+--------------------------
+
+``make gds`` from a frozen checkout of that commit: repair on the extracted parasitics, the route of the changed
+and marked nets, the final stage and the GDS. It had not ended when this record was written.
 
 The fill age grant revision on r35's global route
 -------------------------------------------------
