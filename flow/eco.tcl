@@ -111,6 +111,7 @@ foreach name $marked {
     dict set nets $name [$block findNet $name]
 }
 puts "eco: [llength $marked] nets named in the route's markers"
+puts "eco: port nets without their non-default rule: [eco_port_rules $block [dict keys $nets]]"
 
 # only the changed nets are routed, every other wire is held as it lies
 set eco_route_nets [dict keys $nets]

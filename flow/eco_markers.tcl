@@ -18,3 +18,18 @@ proc eco_marker_nets {block path} {
     close $stream
     return $names
 }
+
+# a port net loses its non-default rule before it is routed again
+# the clock ports' nets carry the trunk's double spacing, which no wire can keep at the pin, since the pins stand
+# one track apart: r35's route ended on an M5 spacing marker between the clk pin and prb_addr[27]'s
+proc eco_port_rules {block names} {
+    set cleared {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {[$net getBTermCount] > 0 && [$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            lappend cleared $name
+        }
+    }
+    return $cleared
+}

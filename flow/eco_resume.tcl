@@ -25,6 +25,7 @@ if {[llength $eco_route_nets] == 0} {
     error "eco_resume: no signal net is named in $markers"
 }
 puts "eco_resume: attempt $attempt: [llength $eco_route_nets] nets named in the markers are routed again"
+puts "eco_resume: port nets without their non-default rule: [eco_port_rules $block $eco_route_nets]"
 
 set eco_route_reports $reports
 if {[catch {source [file join [file dirname [info script]] eco_route.tcl]} message]} {
