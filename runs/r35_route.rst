@@ -59,8 +59,24 @@ name again with the changed nets (``flow/eco_markers.tcl``), and the repair stag
 Repair on the routed block
 --------------------------
 
-``make gds`` from a frozen checkout of that commit: repair on the extracted parasitics, the route of the changed
-and marked nets, the final stage and the GDS. It had not ended when this record was written.
+``make gds`` from a frozen checkout of that commit (10 threads). On the routed block's extracted parasitics::
+
+    eco: before setup wns -39.1 ps, tns -362.5 ps at SS
+    eco: before hold wns -0.0 ps, tns -0.0 ps at FF
+    eco: after repair setup wns 0.1 ps, tns 0.0 ps at SS
+    eco: after repair hold wns 5.0 ps, tns 0.0 ps at FF
+    eco: 67 new or resized cells
+    eco: 2 nets named in the route's markers
+    eco_route: 139 nets routed, 3 violations, detailed route 1737.2 s
+
+The routed block reads 39.1 ps short before repair, against r29's 104.4 ps, and the repair, on the resizer's own
+figures, meets setup and hold with 67 cells (r30: 685). Its route went 806, 73, 46, 13, 10, 10, then 3 for ten
+passes: two M2 shorts between a routed net and a held one in the slot array, and the clk marker again, with both
+of its nets routed anew. The clk net is the tree's root and carries the trunk's double-spacing rule
+(``CTS_NDR_0``), while its pin stands one M5 track (24 nm) from ``prb_addr[27]``'s, so no wire at the pin can keep
+the rule. Commit 515cc62 clears the rule on a port net that the repair or its resumed sessions route again. The
+chain was stopped after the repair's session had written ``7_eco_unclean.odb``, and the two resumed sessions,
+the final stage and the GDS were started from a frozen checkout of that commit.
 
 The fill age grant revision on r35's global route
 -------------------------------------------------
