@@ -64,6 +64,7 @@ r35    8ccd080   clock tree    140,246 inst.        -3.7      -0.004       +9.8 
 r35    8ccd080   global route  140,876 inst.        -11.6     -0.020       +7.3    0 i       n/a       n/a
 r35    8ccd080   route         140,876 inst.        n/a       n/a          n/a     n/a       1 r       n/a
 r35    aaa4b6a   repair        n/a                  +0.1 w    0.0 w        +5.0 w  n/a       3 p       n/a
+r35    515cc62   repair        n/a                  -32.3 e   -0.126 e     +5.1    n/a       0 r       n/a
 =====  ========  ============  ===================  ========  ===========  ======  ========  ========  ============================
 
 r03 ran on a working copy with part of the timing repair of r02 and decided

@@ -103,3 +103,25 @@ put 5 cells up to two rows above it, and stops if a cell lies outside. Then::
     signoff --only frozen,goals: frozen 7 of 7, eco_cells_changed 226 (at most 300)
 
 Routing of the revision was not run: the base had no routed database yet.
+
+The first resumed session (``flow/eco_resume.tcl`` of 515cc62) took the six nets of the three markers, cleared
+``clk``'s rule, and routed them to no violation (10, 4, then 0; 332 s of detailed route). On the parasitics
+extracted from that route, with the constraints read after them::
+
+    eco: after, constraints read on the parasitics setup wns -32.3 ps, tns -126.3 ps at SS
+    eco: after, constraints read on the parasitics hold wns 5.1 ps, tns 0.0 ps at FF
+
+The resizer's +0.1 ps rested on wire-load estimates for its new nets; routed, they leave setup 32.3 ps short, 7 ps
+better than before the repair. Hold is met at FF. The final stage read ``7_eco.odb`` (756,260 instances with fill).
+A second repair round on the repaired block, and the whole sign-off run of both revisions, are next; neither had
+started when this record was written. The session's lines before ``constraints read on the parasitics`` print an
+unconstrained slack (1e42 ps), since ``flow/eco_finish.tcl`` reports before the constraints are read again.
+
+================  ============  ======================
+Figure            Routed        Repaired, routed again
+================  ============  ======================
+setup WNS at SS   -39.1 ps      -32.3 ps
+setup TNS at SS   -0.363 ns     -0.126 ns
+hold WNS at FF    -0.0 ps       +5.1 ps
+route markers     1             0
+================  ============  ======================
