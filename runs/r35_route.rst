@@ -41,7 +41,7 @@ placement are the flow's own; the run does not show which of them, or the netlis
 Detailed route
 --------------
 
-.. image:: r35_route.png
+.. image:: r35_final.png
 
 Twenty passes at 10 threads took 1 h 48 min (peak 45.5 GB) and laid 1,147,562 um, 20% less wire than the global
 route planned and 20% less than r29's route::

@@ -6,7 +6,7 @@ the L1 data cache into a 1,024-word banked buffer, and three load pipes probe th
 addresses, so a correctly predicted load takes its data at issue. It is one flat block, `kanjira_lap`, in ASAP7 at
 850 MHz, with 20 SRAM macros, placed as a 4:1 strip between the scheduler (north) and the L1 data cache (south).
 
-![kanjira_lap routed, run r35, before its repair](runs/r35_route.png)
+![kanjira_lap routed and repaired, run r35](runs/r35_final.png)
 
 The design is **not signed off**. The RTL changed after its freeze for three mends (commits 077ac4a and 8ccd080, see
 RTL freeze below), so the whole flow is running again from synthesis on it (run r35, `runs/r35_route.rst`, flow of
