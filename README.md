@@ -110,6 +110,9 @@ Open:
   nets of its request logic, the fill write found as request parts inside the gates that read the candidate, and
   clock-gate clones compared with their gate's enable in the proof. Its request and write matches rest on 256
   random samples, so `make eco-prove` is the check that decides.
+- `make signoff` has not run end to end, and the own checks have not run on a final database: check_slvt,
+  check_utilization, check_floorplan and the scan flush were run on copies of r35's clock-tree and global-routed
+  databases with fill added, where they pass.
 - The SDC hand-off views and their check (`make views-sdc-check`) have run only on a copy of r35's clock-tree
   database with fill added, not on a final database.
 - A slot stopped at an end of the address space fetches the element at `faddr` but keeps `faddr` there, and the
