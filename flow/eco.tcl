@@ -1,5 +1,6 @@
-set start 7_route.odb
-set corners {SS FF}
+source [file join [file dirname [info script]] eco_round.tcl]
+set start $eco_from.odb
+set corners $eco_corners
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 set_dont_use $::env(FLOW_DONT_USE)
@@ -13,7 +14,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # single read leaves the fast corner's hold a few ps off; only new and resized cells move, and only the nets on their
 # pins are routed again
 foreach corner $corners {
-    read_spef -corner $corner $build/7_route.spef
+    read_spef -corner $corner $build/$eco_from.spef
 }
 # the constraints are read on the extracted parasitics, as sign-off reads them: the port budgets take as reference the
 # register whose clock arrives nearest the mean, and a register picked on a database without parasitics can sit far
@@ -22,17 +23,35 @@ foreach corner $corners {
 # until they are
 read_sdc $::env(PROJECT_ROOT)/constraints/kanjira_lap.func.sdc
 foreach corner $corners {
-    read_spef -corner $corner $build/7_route.spef
+    read_spef -corner $corner $build/$eco_from.spef
 }
 
 source [file join [file dirname [info script]] eco_slack.tcl]
 
 report_slack before
 
-# cells as routed
+# cells as routed, and the pins of each routed net
+# a net keeps its wire only while it joins the same pins: repair swaps the inputs of commutative gates (RSZ-0043),
+# which moves nets between pins of a cell that it does not otherwise change
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
+}
+proc eco_net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set routed_pins {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set routed_pins [$net getName] [eco_net_pins $net]
+    }
 }
 
 # repair on the extracted parasitics
@@ -44,20 +63,73 @@ remove_fillers
 source [file join [file dirname [info script]] grt_layers.tcl]
 global_route -start_incremental
 
-# setup repair is capped as at the earlier stages, and the hold buffers are freed for hold repair alone
+# slew, capacitance and fanout; ports held by case analysis in the SDC can be freed for it (flow/eco_round.tcl), since
+# sign-off limits the slew on nets that the case analysis holds constant
+foreach port $eco_design_free {
+    unset_case_analysis [get_ports $port]
+}
 repair_design
-repair_timing -setup -max_iterations 300 -verbose
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 5 -verbose
-set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+foreach port $eco_design_free {
+    set_case_analysis 0 [get_ports $port]
+}
+
+# setup repair is capped as at the earlier stages, and the hold buffers are freed for hold repair alone
+# in a round that swaps after the route (flow/eco_round.tcl), the incremental route is closed first: in r36's second
+# round, repaired while it was open, 48 nets had lost their wires after 20 swaps and 11 resizes, and were routed again
+proc eco_repair_timing {} {
+    repair_timing -setup -setup_margin $::eco_setup_margin {*}$::eco_setup_moves -max_iterations 300 -verbose
+    unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+    repair_timing -hold -hold_margin 5 -verbose
+    set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+}
+if {$eco_swap_routed} {
+    global_route -end_incremental -congestion_report_file $reports/${eco_to}_congestion.rpt
+}
+eco_repair_timing
 report_slack "after repair"
 
-# unchanged cells hold their places while the new and resized ones are legalized
+# a cell swapped only to another threshold voltage keeps its wires: the three flavours of a cell have the same
+# outline and pin shapes, which is checked here for each swap
+proc eco_same_layout {old new} {
+    if {[regsub {_ASAP7_75t_(L|R|SL)$} $old {}] ne [regsub {_ASAP7_75t_(L|R|SL)$} $new {}]} {
+        return 0
+    }
+    set db [ord::get_db]
+    set a [$db findMaster $old]
+    set b [$db findMaster $new]
+    if {[$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight]} {
+        return 0
+    }
+    foreach mterm [$a getMTerms] {
+        set other [$b findMTerm [$mterm getName]]
+        if {$other eq "NULL"} {
+            return 0
+        }
+        set shapes [lmap box [lmap pin [$mterm getMPins] {$pin getGeometry}] {
+            lmap shape $box {list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]}}]
+        set others [lmap box [lmap pin [$other getMPins] {$pin getGeometry}] {
+            lmap shape $box {list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]}}]
+        if {$shapes ne $others} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# unchanged cells, and cells swapped to another threshold voltage alone, hold their places while the new and
+# resized ones are legalized
 set changed {}
 set held {}
+set swapped {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    set master [[$inst getMaster] getName]
+    set same [expr {[dict exists $before $name] && [dict get $before $name] eq $master}]
+    if {!$same && [dict exists $before $name] && [eco_same_layout [dict get $before $name] $master]} {
+        set same 1
+        lappend swapped $inst
+    }
+    if {$same} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
@@ -66,7 +138,17 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
-puts "eco: [llength $changed] new or resized cells"
+puts "eco: round $eco_round: [llength $changed] new or resized cells, [llength $swapped] swapped in threshold voltage alone"
+set bare {}
+foreach inst $swapped {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] eq "NULL"} {
+            dict set bare [$net getName] 1
+        }
+    }
+}
+puts "eco: [dict size $bare] nets on swapped cells have no wire and are routed again"
 detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
@@ -83,6 +165,16 @@ foreach inst $changed {
         }
     }
 }
+set repinned 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $routed_pins $name] && ![dict exists $nets $name] && [$net getWire] ne "NULL" &&
+        [eco_net_pins $net] ne [dict get $routed_pins $name]} {
+        dict set nets $name $net
+        incr repinned
+    }
+}
+puts "eco: $repinned routed nets joined other pins after repair, and are routed again"
 set destroyed 0
 foreach net [dict values $nets] {
     set wire [$net getWire]
@@ -92,7 +184,9 @@ foreach net [dict values $nets] {
     }
 }
 puts "eco: wires of $destroyed nets taken up"
-global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+if {!$eco_swap_routed} {
+    global_route -end_incremental -congestion_report_file $reports/${eco_to}_congestion.rpt
+}
 
 # fill goes back ahead of the router, as at the route stage
 set fill {}
@@ -103,10 +197,14 @@ filler_placement $fill
 global_connect
 check_placement -verbose
 
-# the nets that the route stage's last markers name are routed again too, since a held net keeps its marker: r35's
-# route ended its 20 passes on one M5 spacing marker between clk and a probe address input
+# the nets that the route stage's last markers name are routed again too in round 1, since a held net keeps its
+# marker: r35's route ended its 20 passes on one M5 spacing marker between clk and a probe address input. Round 1's
+# database is written only once its route is clean, so round 2 has no markers to read
 source [file join [file dirname [info script]] eco_markers.tcl]
-set marked [eco_marker_nets $block $reports/7_route_drc.rpt]
+set marked {}
+if {$eco_round == 1} {
+    set marked [eco_marker_nets $block $reports/7_route_drc.rpt]
+}
 foreach name $marked {
     dict set nets $name [$block findNet $name]
 }
@@ -119,7 +217,7 @@ set eco_route_reports $reports
 # a route that ends with violations stops the session, and its database is kept for flow/eco_resume.tcl, which routes
 # the nets named in the markers again in a session of its own
 if {[catch {source [file join [file dirname [info script]] eco_route.tcl]} message]} {
-    write_db $build/7_eco_unclean.odb
+    write_db $build/${eco_to}_unclean.odb
     error $message
 }
 

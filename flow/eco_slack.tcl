@@ -1,6 +1,11 @@
-# setup at SS and hold at FF, worst and total, for the repair on the routed block (flow/eco.tcl, flow/eco_resume.tcl)
+# setup at SS and hold at every corner loaded, worst and total, for the repair on the routed block (flow/eco.tcl,
+# flow/eco_resume.tcl)
 proc report_slack {label} {
-    foreach {side corner} {max SS min FF} {
+    set checks {max SS}
+    foreach corner $::corners {
+        lappend checks min $corner
+    }
+    foreach {side corner} $checks {
         set scene [sta::find_scene $corner]
         set wns [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
         set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]

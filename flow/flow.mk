@@ -19,7 +19,7 @@ FLOW_OPENROAD := BUILD_DIR=$(FLOW_BUILD) PROJECT_ROOT=$(CURDIR) FLOW_DONT_USE="$
 FLOW_ROUTE_THREADS := 10
 FLOW_ROUTER := $(subst -threads $(FLOW_THREADS),-threads $(FLOW_ROUTE_THREADS),$(FLOW_OPENROAD))
 
-.PHONY: synth floorplan pdn place cts grt-first grt route eco eco-route-cases final gds grt-probe flow-ci flow-report check-slvt check-utilization check-floorplan flow-checks flow-cases flow-force
+.PHONY: synth floorplan pdn place cts grt-first grt route eco drc eco-route-cases final gds grt-probe flow-ci flow-report check-slvt check-utilization check-floorplan flow-checks flow-cases eco-drc-cases flow-force
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -29,7 +29,8 @@ cts: $(FLOW_BUILD)/5_cts.odb
 grt-first: $(FLOW_BUILD)/6_1_grt.odb
 grt: $(FLOW_BUILD)/6_grt.odb
 route: $(FLOW_BUILD)/7_route.odb
-eco: $(FLOW_BUILD)/7_eco.odb
+eco: $(FLOW_BUILD)/7_eco3.odb
+drc: $(FLOW_BUILD)/7_drc.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
@@ -99,23 +100,38 @@ $(FLOW_BUILD)/7_route.spef: $(FLOW_BUILD)/stamps/route_spef
 	set -o pipefail; EXTRACT_DB=7_route.odb EXTRACT_SPEF=$@ $(FLOW_OPENROAD) flow/extract.tcl 2>&1 | \
 	  tee $(FLOW_BUILD)/logs/7_route_spef.log | grep '^extract:'
 
-# timing repair on the routed database, with the nets on new and resized cells routed again alone; the final stage
-# reads its database. A route that ends with violations leaves 7_eco_unclean.odb, and up to two sessions of
+# timing repair on the routed database in three rounds (flow/eco_round.tcl), each with the nets on new and resized
+# cells routed again alone: round 1 reads the routed block and writes 7_eco, round 2 writes 7_eco2 and round 3 7_eco3,
+# which the final stage reads. A round whose route ends with violations leaves its _unclean database, and up to two sessions of
 # flow/eco_resume.tcl route the nets that its markers name again
 ECO_RESUME_ATTEMPTS := 2
-$(FLOW_BUILD)/stamps/eco: $(FLOW_BUILD)/7_route.spef flow-force
-	$(call flow_stamp,$(FLOW_BUILD)/7_route.odb $(FLOW_BUILD)/7_route.spef flow/setup.tcl flow/eco.tcl flow/eco_route.tcl \
-	  flow/eco_slack.tcl flow/eco_finish.tcl flow/eco_resume.tcl flow/eco_markers.tcl flow/grt_layers.tcl \
-	  $(FLOW_BUILD)/reports/7_route_drc.rpt constraints/kanjira_lap.func.sdc)
-$(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/stamps/eco
-	rm -f $(FLOW_BUILD)/7_eco_unclean.odb $@
-	set -o pipefail; $(FLOW_ROUTER) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/7_eco.log | grep '^eco' || true
+ECO_SCRIPTS := flow/setup.tcl flow/eco_round.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_slack.tcl flow/eco_finish.tcl \
+  flow/eco_resume.tcl flow/eco_markers.tcl flow/grt_layers.tcl constraints/kanjira_lap.func.sdc
+# $(1) round, $(2) database written, $(3) log name
+define eco_round
+	rm -f $(FLOW_BUILD)/$(2)_unclean.odb $(FLOW_BUILD)/$(2).odb
+	set -o pipefail; ECO_ROUND=$(1) $(FLOW_ROUTER) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(3).log | grep '^eco' || true
 	set -o pipefail; for attempt in $$(seq $(ECO_RESUME_ATTEMPTS)); do \
-	  test -f $@ && break; \
-	  test -f $(FLOW_BUILD)/7_eco_unclean.odb || { echo "eco: no database written, see $(FLOW_BUILD)/logs/7_eco.log"; exit 1; }; \
-	  ECO_RESUME_ATTEMPT=$$attempt $(FLOW_ROUTER) flow/eco_resume.tcl 2>&1 | \
-	    tee $(FLOW_BUILD)/logs/7_eco_resume_$$attempt.log | grep '^eco' || true; \
-	done; test -f $@ || { echo "eco: the route is not clean after $(ECO_RESUME_ATTEMPTS) more sessions"; exit 1; }
+	  test -f $(FLOW_BUILD)/$(2).odb && break; \
+	  test -f $(FLOW_BUILD)/$(2)_unclean.odb || { echo "eco: no database written, see $(FLOW_BUILD)/logs/$(3).log"; exit 1; }; \
+	  ECO_ROUND=$(1) ECO_RESUME_ATTEMPT=$$attempt $(FLOW_ROUTER) flow/eco_resume.tcl 2>&1 | \
+	    tee $(FLOW_BUILD)/logs/$(3)_resume_$$attempt.log | grep '^eco' || true; \
+	done; test -f $(FLOW_BUILD)/$(2).odb || { echo "eco: the route is not clean after $(ECO_RESUME_ATTEMPTS) more sessions"; exit 1; }
+endef
+$(FLOW_BUILD)/stamps/eco: $(FLOW_BUILD)/7_route.spef flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/7_route.odb $(FLOW_BUILD)/7_route.spef $(FLOW_BUILD)/reports/7_route_drc.rpt $(ECO_SCRIPTS))
+$(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/stamps/eco
+	$(call eco_round,1,7_eco,7_eco)
+$(FLOW_BUILD)/7_eco.spef: $(FLOW_BUILD)/7_eco.odb
+$(FLOW_BUILD)/stamps/eco2: $(FLOW_BUILD)/7_eco.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/7_eco.odb $(FLOW_BUILD)/7_eco.spef $(ECO_SCRIPTS))
+$(FLOW_BUILD)/7_eco2.odb: $(FLOW_BUILD)/stamps/eco2
+	$(call eco_round,2,7_eco2,7_eco2)
+$(FLOW_BUILD)/7_eco2.spef: $(FLOW_BUILD)/7_eco2.odb
+$(FLOW_BUILD)/stamps/eco3: $(FLOW_BUILD)/7_eco2.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/7_eco2.odb $(FLOW_BUILD)/7_eco2.spef $(ECO_SCRIPTS))
+$(FLOW_BUILD)/7_eco3.odb: $(FLOW_BUILD)/stamps/eco3
+	$(call eco_round,3,7_eco3,7_eco3)
 
 # eco_route.tcl on the flow's own gcd example, built from $(FLOW_HOME) into ECO_ROUTE_HOME
 # the step must route the changed nets and leave every other net's shapes as they were; a held net given a stub,
@@ -134,8 +150,20 @@ eco-route-cases: $(ECO_ROUTE_GCD)/5_route.odb
 	$(call flow_expect_failure,ECO_ROUTE_OUT=$(ECO_ROUTE_HOME)/eco_route_stub ECO_ROUTE_CASE=tests/cases/eco_route/held_wire_stub.tcl $(ECO_ROUTE_RUN),held_wire_stub,FAIL held nets changed: _000_)
 	$(call flow_expect_failure,ECO_ROUTE_OUT=$(ECO_ROUTE_HOME)/eco_route_plain ECO_ROUTE_PLAIN=1 $(ECO_ROUTE_RUN),plain_detailed_route,FAIL held nets changed)
 
-$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/7_eco.odb flow-force
-	$(call flow_stamp,$(FLOW_BUILD)/7_eco.odb flow/setup.tcl flow/final.tcl)
+# metal spacing and the router's rules over the whole die of the repaired block (flow/drc.sh, flow/eco_drc.py,
+# flow/drc_check.tcl): a clean block is taken as it is; else the nets at the markers are routed again and the block
+# checked again, up to three checks. Not yet in the chain: the final stage reads 7_eco3, and `make drc` has not run to
+# its end on the block
+DRC_PASSES := 3
+$(FLOW_BUILD)/stamps/drc: $(FLOW_BUILD)/7_eco3.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/7_eco3.odb $(FLOW_BUILD)/7_eco3.spef flow/drc.sh flow/drc_export.tcl flow/drc_check.tcl \
+	  flow/gds.py flow/eco_drc.py $(ECO_SCRIPTS))
+$(FLOW_BUILD)/7_drc.odb: $(FLOW_BUILD)/stamps/drc
+	FLOW_OPENROAD='$(FLOW_OPENROAD)' FLOW_ROUTER='$(FLOW_ROUTER)' flow/drc.sh $(FLOW_BUILD) $(DRC_PASSES)
+$(FLOW_BUILD)/7_drc.spef: $(FLOW_BUILD)/7_drc.odb
+
+$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/7_eco3.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/7_eco3.odb flow/setup.tcl flow/final.tcl)
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/stamps/final
 	set -o pipefail; $(FLOW_OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_final.log | grep '^final:'
 
@@ -185,7 +213,15 @@ define flow_expect_failure
 	@grep -q -- '$(3)' $(FLOW_BUILD)/logs/case.log || { echo "case $(2): failed without '$(3)'"; tail -5 $(FLOW_BUILD)/logs/case.log; exit 1; }
 	@echo "case $(2): fails as expected ($(3))"
 endef
-flow-cases: $(FLOW_BUILD)/4_1_global.odb $(FLOW_BUILD)/4_place.odb
+# flow/eco_drc.py on two planted M2 wires: corners 15.6 nm apart must fail M2.S.6 naming both nets, 141 nm apart pass
+DRC_CASE := $(FLOW_BUILD)/drc_case
+eco-drc-cases:
+	mkdir -p $(FLOW_BUILD)/logs
+	for kind in bad clean; do klayout -zz -rd out_dir=$(DRC_CASE) -rd kind=$$kind -r tests/cases/eco_drc/make_case.py || exit 1; done
+	set -o pipefail; python3 flow/eco_drc.py $(DRC_CASE)/clean.gds $(DRC_CASE)/clean.def $(DRC_CASE)/clean | tail -1
+	$(call flow_expect_failure,python3 flow/eco_drc.py $(DRC_CASE)/bad.gds $(DRC_CASE)/bad.def $(DRC_CASE)/bad,eco_drc_corner,eco_drc: M2.S.6 at (2.000, 1.013): a b)
+
+flow-cases: $(FLOW_BUILD)/4_1_global.odb $(FLOW_BUILD)/4_place.odb eco-drc-cases
 	$(call flow_expect_failure,FLOW_DB=4_1_global.odb CI_SDC=$(FLOW_CASES)/sdc_nomatch.sdc $(FLOW_OPENROAD) flow/ci_checks.tcl,sdc_nomatch,ci: FAIL func sdc)
 	$(call flow_expect_failure,FLOW_DB=4_1_global.odb CI_SDC=$(FLOW_CASES)/sdc_unconstrained.sdc $(FLOW_OPENROAD) flow/ci_checks.tcl,sdc_unconstrained,ci: FAIL check_setup)
 	$(call flow_expect_failure,FLOW_DB=4_1_global.odb CI_CASE=$(FLOW_CASES)/macro_overlap.tcl $(FLOW_OPENROAD) flow/ci_checks.tcl,macro_overlap,overlaps)
