@@ -65,6 +65,8 @@ r35    8ccd080   global route  140,876 inst.        -11.6     -0.020       +7.3 
 r35    8ccd080   route         140,876 inst.        n/a       n/a          n/a     n/a       1 r       n/a
 r35    aaa4b6a   repair        n/a                  +0.1 w    0.0 w        +5.0 w  n/a       3 p       n/a
 r35    515cc62   repair        n/a                  -32.3 e   -0.126 e     +5.1    n/a       0 r       n/a
+r36    f3e4f6a   repair 2      n/a                  -10.8 e   -0.072 e     +4.9    n/a       0 r       n/a
+r37    f3e4f6a   repair 3      n/a                  -0.76 e   -0.001 e     +5.0    n/a       n/a       n/a
 =====  ========  ============  ===================  ========  ===========  ======  ========  ========  ============================
 
 r03 ran on a working copy with part of the timing repair of r02 and decided
@@ -165,6 +167,8 @@ Records:
   and a trial that balanced them on the global route, which was dropped.
 - ``r35_route.rst``: the whole flow again on the mended RTL; its repaired global route reads -11.6 ps, the best
   so far. r33 and r34 did not end: their build folder was lost with the machine.
+- ``r36_repair_rounds.rst``: r35's whole sign-off run, the second and third repair rounds on its routed block, r37's
+  partial sign-off run (setup -0.76 ps) and the spacing stage's first check.
 
 ``signoff.csv`` is written by ``signoff run --record``, not by hand: it holds
 the figures of r13's whole sign-off run, which a later recorded run is

@@ -6,22 +6,19 @@ the L1 data cache into a 1,024-word banked buffer, and three load pipes probe th
 addresses, so a correctly predicted load takes its data at issue. It is one flat block, `kanjira_lap`, in ASAP7 at
 850 MHz, with 20 SRAM macros, placed as a 4:1 strip between the scheduler (north) and the L1 data cache (south).
 
-![kanjira_lap routed and repaired, run r35](runs/r35_final.png)
+![kanjira_lap routed and repaired in three rounds, run r37](runs/r37_final.png)
 
-The design is **not signed off**. The RTL changed after its freeze for three mends (commits 077ac4a and 8ccd080, see
-RTL freeze below), so the whole flow is running again from synthesis on it (run r35, `runs/r35_route.rst`, flow of
-commit 7955c7c): its repaired global route reads setup -11.6 ps at SS, TNS -0.020 ns, hold +7.3 ps at FF and no
-overflow, the best of any run so far. Its detailed route ended its 20 passes with one M5 spacing marker between
-`clk` and `prb_addr[27]` (1 h 48 min at 10 threads, 1,147,562 um). On its extracted parasitics setup reads
--39.1 ps at SS and hold -0.0 ps at FF before repair (r29: -104.4 and -6.0 ps); the repair on the routed block meets
-both on the resizer's own figures (+0.1 and +5.0 ps) with 67 cells, and its route of 139 nets, the marked ones
-among them (commit aaa4b6a), ended at three markers: two M2 shorts against held nets and the `clk` marker again,
-since the root clock net carries the trunk's double-spacing rule one track from its neighbour pin. Commit 515cc62
-clears that rule on port nets that the repair routes again; a resumed session routed the six marked nets to no
-violation. On the parasitics extracted from that route, setup reads -32.3 ps at SS (TNS 0.126 ns) and hold +5.1 ps
-at FF (our own report, `flow/eco_resume.tcl`), so setup is still open; the final stage has read the repaired
-database. A second repair round and the whole sign-off run of both revisions have not run. No layout of this RTL has been signed off, and
-neither revision has been signed off on it.
+The design is **not signed off**. Figures from commit 4015acb (`runs/r36_repair_rounds.rst`, `runs/r35_route.rst`).
+Run r35 routed the mended RTL (flow of 7955c7c); its whole sign-off run after one repair round on the routed block
+(commit 337b720) ended SIGNOFF FAIL: 23 checks pass, routing, drc and slack fail (setup -32.3 ps at SS), electrical
+open (48 scan-enable pins over the slew limit); hold passed at every corner and mode, clocks passed. The repair now
+runs in three rounds (commit f3e4f6a): on r37, the third round's result, `signoff run --only
+slack,electrical,clocks,lvs,drc` reads setup -0.76 ps at SS on one endpoint (`st_addr[4]` to the store window),
+hold +5.0 ps, and passes electrical, clocks and lvs; drc fails on 39 M2/M3 corner-spacing and M4 spacing markers in
+its 97 windows, each beside a net that the repair routed with every other net held as special wiring. The spacing
+stage that routes those nets again (`make drc`) found 120 deck markers and 688 router markers between two nets on
+r37 and has not run to its end. No whole sign-off run has been made on r37, and the fill age grant revision has not
+been laid out on it.
 
 The figures below from r13 to r30 are of the earlier RTL (commit 1fd39bf). Run r29 (`runs/r29_route.rst`) routed
 r27's repaired global route (flow of commit 4509da3) to no violation in ten router passes (2 h 45 min at 10
@@ -101,18 +98,17 @@ detailed route to no violation, with `signoff` routing, lvs and drc passing on t
 `scan_out` ports (r29).
 
 Open:
-- The layout of the mended RTL (r35): setup is 32.3 ps short at SS after one repair round on the routed block, and
-  a whole sign-off run of both revisions has not run. Until they do, every layout figure below is of
-  the earlier RTL, and `signoff/pending` keeps r29's figures.
+- The layout of the mended RTL (r37): setup 0.76 ps short at SS, and the repair's route leaves spacing and router
+  rule markers (`signoff/pending`); `make drc` is not in the chain and has not converged; no whole sign-off run of
+  r37, and none of the fill age grant revision on it.
 - The fill age grant revision on the mended RTL has been patched, proved and placed only on a copy of r35's
   global-routed database. Its routing, the timing of its new paths, its synthesis and its sign-off have not run.
   On r35's netlist the patch analysis needed three changes (commit below): a pipe's request formed from several
   nets of its request logic, the fill write found as request parts inside the gates that read the candidate, and
   clock-gate clones compared with their gate's enable in the proof. Its request and write matches rest on 256
   random samples, so `make eco-prove` is the check that decides.
-- `make signoff` has not run end to end, and the own checks have not run on a final database: check_slvt,
-  check_utilization, check_floorplan and the scan flush were run on copies of r35's clock-tree and global-routed
-  databases with fill added, where they pass.
+- `make signoff` has not run end to end. The own checks (check_slvt, check_utilization, check_floorplan, the scan
+  flush and the reset simulation) passed on r35's final database, run directly, not through make.
 - The SDC hand-off views and their check (`make views-sdc-check`) have run only on a copy of r35's clock-tree
   database with fill added, not on a final database.
 - A slot stopped at an end of the address space fetches the element at `faddr` but keeps `faddr` there, and the
