@@ -892,8 +892,9 @@ request and raising its acknowledge, and the ring copies the snapshot into its
 own copy of the counter that the snapshot names one ring cycle after the
 synchronized acknowledge rises, then asks for the next number. Naming the counter in the
 snapshot keeps the copies right when a core reset answers one request twice. A ring read of a
-counter returns that copy, which is at most one round of 16 handshakes old
-(112 ring cycles at the rated periods).
+counter returns that copy, which holds the counter's value from at most one
+round of 16 handshakes and one crossing before (about 117 ring cycles at the
+rated periods).
 
 All signals that cross are held levels, each through a two-flop ``lap_sync``.
 Every crossing path is bounded to one core period. A held word leaves its
