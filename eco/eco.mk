@@ -108,6 +108,8 @@ $(ECO_LAYOUT)/6_final.odb: $(ECO_BUILD)/stamps/layout
 	mkdir -p $(ECO_LAYOUT)
 	set -o pipefail; ECO_BASE=$(ECO_BASE) ECO_OUT=$(ECO_LAYOUT) ECO_PLAN=$(ECO_PATCH_BUILD)/plan.tcl ECO_ROUTE=$(ECO_ROUTE) \
 	  $(ECO_OPENROAD) eco/layout.tcl 2>&1 | tee $(ECO_LAYOUT)/layout.log | grep '^eco:'
+	test $(ECO_ROUTE) = 0 || grep -q '^eco: 0 violations after the detailed route' $(ECO_LAYOUT)/layout.log || \
+	  { echo "eco: the route has violations, see $(ECO_LAYOUT)/reports/eco_drc.rpt"; rm -f $@; exit 1; }
 
 $(ECO_BUILD)/stamps/gds: $(ECO_LAYOUT)/6_final.odb flow-force
 	$(call flow_stamp,$(ECO_LAYOUT)/6_final.odb flow/gds.py)

@@ -242,7 +242,11 @@ if {$route} {
     filler_placement -prefix fill_age_filler_ $fill
     global_connect
     check_placement -verbose
-    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+    # every net is routed again from its stored guides in one detailed route, with 20 passes as at the base's route
+    # stage: a route of the changed nets alone, every other net held as special wiring, left spacing markers
+    # against the held nets on the base revision (flow/reroute.tcl)
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 19 -verbose 1
+    puts "eco: [detailed_route_num_drvs] violations after the detailed route"
 }
 
 # the database and DEF are written before any extraction, which would drop the router's patches

@@ -16,6 +16,11 @@
 # repair_design: sign-off found 48 clock-gate SE pins of the ring's copy gates over the slew limit on r35's block,
 # which the flow had not timed under the constant
 set eco_round 1
+# every round repairs slew, capacitance and fanout and then hold, unless it says otherwise below
+set eco_repair_design 1
+set eco_repair_hold 1
+# a round of threshold-voltage swaps alone writes them out (flow/eco.tcl) for flow/vt_apply.tcl, and builds nothing
+set eco_swap_list 0
 if {[info exists ::env(ECO_ROUND)]} {
     set eco_round $::env(ECO_ROUND)
 }
@@ -46,6 +51,22 @@ switch -- $eco_round {
         set eco_corners {SS TT FF}
         set eco_design_free {scan_en}
         set eco_swap_routed 1
+    }
+    4 {
+        # after the detailed route of every net again (flow/reroute.tcl): threshold-voltage swaps alone, without
+        # pin swaps, and no repair that builds a net (slew, capacitance, fanout or hold buffers), so that no wire moves
+        # and the block stays as the full route left it. The swaps are written out and made on the routed database
+        # by flow/vt_apply.tcl; hold is reported for each corner there
+        set eco_from 7_reroute
+        set eco_to 7_eco4
+        set eco_setup_margin 5
+        set eco_setup_moves {-sequence vt_swap -skip_pin_swap}
+        set eco_corners {SS TT FF}
+        set eco_design_free {}
+        set eco_swap_routed 1
+        set eco_repair_design 0
+        set eco_repair_hold 0
+        set eco_swap_list 1
     }
     drc {
         # no repair: flow/eco_resume.tcl routes again the nets at the spacing markers of flow/eco_drc.py

@@ -19,7 +19,7 @@ FLOW_OPENROAD := BUILD_DIR=$(FLOW_BUILD) PROJECT_ROOT=$(CURDIR) FLOW_DONT_USE="$
 FLOW_ROUTE_THREADS := 10
 FLOW_ROUTER := $(subst -threads $(FLOW_THREADS),-threads $(FLOW_ROUTE_THREADS),$(FLOW_OPENROAD))
 
-.PHONY: synth floorplan pdn place cts grt-first grt route eco drc eco-route-cases final gds grt-probe flow-ci flow-report check-slvt check-utilization check-floorplan flow-checks flow-cases eco-drc-cases flow-force
+.PHONY: synth floorplan pdn place cts grt-first grt route eco reroute drc eco-route-cases final gds grt-probe flow-ci flow-report check-slvt check-utilization check-floorplan flow-checks flow-cases eco-drc-cases flow-force
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -29,7 +29,8 @@ cts: $(FLOW_BUILD)/5_cts.odb
 grt-first: $(FLOW_BUILD)/6_1_grt.odb
 grt: $(FLOW_BUILD)/6_grt.odb
 route: $(FLOW_BUILD)/7_route.odb
-eco: $(FLOW_BUILD)/7_eco3.odb
+eco: $(FLOW_BUILD)/7_eco4.odb
+reroute: $(FLOW_BUILD)/7_reroute.odb
 drc: $(FLOW_BUILD)/7_drc.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
@@ -100,10 +101,11 @@ $(FLOW_BUILD)/7_route.spef: $(FLOW_BUILD)/stamps/route_spef
 	set -o pipefail; EXTRACT_DB=7_route.odb EXTRACT_SPEF=$@ $(FLOW_OPENROAD) flow/extract.tcl 2>&1 | \
 	  tee $(FLOW_BUILD)/logs/7_route_spef.log | grep '^extract:'
 
-# timing repair on the routed database in three rounds (flow/eco_round.tcl), each with the nets on new and resized
-# cells routed again alone: round 1 reads the routed block and writes 7_eco, round 2 writes 7_eco2 and round 3 7_eco3,
-# which the final stage reads. A round whose route ends with violations leaves its _unclean database, and up to two sessions of
-# flow/eco_resume.tcl route the nets that its markers name again
+# timing repair on the routed database in rounds (flow/eco_round.tcl), each with the nets on new and resized cells
+# routed again alone: round 1 reads the routed block and writes 7_eco, round 2 writes 7_eco2 and round 3 7_eco3. Every
+# net is then routed again in one detailed route (7_reroute), and round 4 swaps threshold voltages on it alone (7_eco4),
+# which the final stage reads. A round whose route ends with violations leaves its _unclean database, and up to two
+# sessions of flow/eco_resume.tcl route the nets that its markers name again
 ECO_RESUME_ATTEMPTS := 2
 ECO_SCRIPTS := flow/setup.tcl flow/eco_round.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_slack.tcl flow/eco_finish.tcl \
   flow/eco_resume.tcl flow/eco_markers.tcl flow/grt_layers.tcl constraints/kanjira_lap.func.sdc
@@ -132,6 +134,34 @@ $(FLOW_BUILD)/stamps/eco3: $(FLOW_BUILD)/7_eco2.odb flow-force
 	$(call flow_stamp,$(FLOW_BUILD)/7_eco2.odb $(FLOW_BUILD)/7_eco2.spef $(ECO_SCRIPTS))
 $(FLOW_BUILD)/7_eco3.odb: $(FLOW_BUILD)/stamps/eco3
 	$(call eco_round,3,7_eco3,7_eco3)
+$(FLOW_BUILD)/7_eco3.spef: $(FLOW_BUILD)/7_eco3.odb
+
+# every net routed again in one detailed route from its stored guides (flow/reroute.tcl), since the rounds' own routes
+# leave spacing markers against the nets that they hold; a route that ends with violations stops the chain here
+$(FLOW_BUILD)/stamps/reroute: $(FLOW_BUILD)/7_eco3.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/7_eco3.odb flow/setup.tcl flow/reroute.tcl,passes $(FLOW_ROUTE_PASSES) threads $(FLOW_ROUTE_THREADS))
+$(FLOW_BUILD)/7_reroute.odb: $(FLOW_BUILD)/stamps/reroute
+	rm -f $@
+	set -o pipefail; FLOW_ROUTE_PASSES=$(FLOW_ROUTE_PASSES) $(FLOW_ROUTER) flow/reroute.tcl 2>&1 | \
+	  tee $(FLOW_BUILD)/logs/7_reroute.log | grep '^reroute:'
+	grep -q '^reroute: .* instances, 0 violations' $(FLOW_BUILD)/logs/7_reroute.log || \
+	  { echo "reroute: violations left, see $(FLOW_BUILD)/reports/7_reroute_drc.rpt"; rm -f $@; exit 1; }
+$(FLOW_BUILD)/stamps/reroute_spef: $(FLOW_BUILD)/7_reroute.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/7_reroute.odb flow/setup.tcl flow/extract.tcl)
+$(FLOW_BUILD)/7_reroute.spef: $(FLOW_BUILD)/stamps/reroute_spef
+	set -o pipefail; EXTRACT_DB=7_reroute.odb EXTRACT_SPEF=$@ $(FLOW_OPENROAD) flow/extract.tcl 2>&1 | \
+	  tee $(FLOW_BUILD)/logs/7_reroute_spef.log | grep '^extract:'
+
+# round 4 on the rerouted block: threshold-voltage swaps alone, found by the resizer (flow/eco.tcl, which writes
+# them out) and made again on the routed database by swapMaster (flow/vt_apply.tcl), so that no wire moves
+$(FLOW_BUILD)/stamps/eco4: $(FLOW_BUILD)/7_reroute.spef flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/7_reroute.odb $(FLOW_BUILD)/7_reroute.spef $(ECO_SCRIPTS) flow/vt_apply.tcl)
+$(FLOW_BUILD)/7_eco4.odb: $(FLOW_BUILD)/stamps/eco4
+	rm -f $@ $(FLOW_BUILD)/reports/7_eco4_swaps.tcl
+	set -o pipefail; ECO_ROUND=4 $(FLOW_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/7_eco4.log | grep '^eco'
+	set -o pipefail; ECO_ROUND=4 $(FLOW_OPENROAD) flow/vt_apply.tcl 2>&1 | tee $(FLOW_BUILD)/logs/7_eco4_apply.log | \
+	  grep '^eco\|^vt_apply'
+$(FLOW_BUILD)/7_eco4.spef: $(FLOW_BUILD)/7_eco4.odb
 
 # eco_route.tcl on the flow's own gcd example, built from $(FLOW_HOME) into ECO_ROUTE_HOME
 # the step must route the changed nets and leave every other net's shapes as they were; a held net given a stub,
@@ -150,10 +180,11 @@ eco-route-cases: $(ECO_ROUTE_GCD)/5_route.odb
 	$(call flow_expect_failure,ECO_ROUTE_OUT=$(ECO_ROUTE_HOME)/eco_route_stub ECO_ROUTE_CASE=tests/cases/eco_route/held_wire_stub.tcl $(ECO_ROUTE_RUN),held_wire_stub,FAIL held nets changed: _000_)
 	$(call flow_expect_failure,ECO_ROUTE_OUT=$(ECO_ROUTE_HOME)/eco_route_plain ECO_ROUTE_PLAIN=1 $(ECO_ROUTE_RUN),plain_detailed_route,FAIL held nets changed)
 
-# metal spacing and the router's rules over the whole die of the repaired block (flow/drc.sh, flow/eco_drc.py,
-# flow/drc_check.tcl): a clean block is taken as it is; else the nets at the markers are routed again and the block
-# checked again, up to three checks. Not yet in the chain: the final stage reads 7_eco3, and `make drc` has not run to
-# its end on the block
+# metal spacing and the router's rules over the whole die of round 3's block (flow/drc.sh, flow/eco_drc.py,
+# flow/drc_check.tcl): a clean block is taken as it is; else the nets at the markers are routed again, every other net
+# held, and the block checked again, up to three checks. Not in the chain: on r37's block the held route of the marked
+# nets left more markers than it mended (120 deck markers before, 532 after), and the chain routes every net again
+# instead (7_reroute)
 DRC_PASSES := 3
 $(FLOW_BUILD)/stamps/drc: $(FLOW_BUILD)/7_eco3.odb flow-force
 	$(call flow_stamp,$(FLOW_BUILD)/7_eco3.odb $(FLOW_BUILD)/7_eco3.spef flow/drc.sh flow/drc_export.tcl flow/drc_check.tcl \
@@ -162,8 +193,8 @@ $(FLOW_BUILD)/7_drc.odb: $(FLOW_BUILD)/stamps/drc
 	FLOW_OPENROAD='$(FLOW_OPENROAD)' FLOW_ROUTER='$(FLOW_ROUTER)' flow/drc.sh $(FLOW_BUILD) $(DRC_PASSES)
 $(FLOW_BUILD)/7_drc.spef: $(FLOW_BUILD)/7_drc.odb
 
-$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/7_eco3.odb flow-force
-	$(call flow_stamp,$(FLOW_BUILD)/7_eco3.odb flow/setup.tcl flow/final.tcl)
+$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/7_eco4.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/7_eco4.odb flow/setup.tcl flow/final.tcl)
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/stamps/final
 	set -o pipefail; $(FLOW_OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_final.log | grep '^final:'
 
