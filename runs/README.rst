@@ -67,6 +67,8 @@ r35    aaa4b6a   repair        n/a                  +0.1 w    0.0 w        +5.0 
 r35    515cc62   repair        n/a                  -32.3 e   -0.126 e     +5.1    n/a       0 r       n/a
 r36    f3e4f6a   repair 2      n/a                  -10.8 e   -0.072 e     +4.9    n/a       0 r       n/a
 r37    f3e4f6a   repair 3      n/a                  -0.76 e   -0.001 e     +5.0    n/a       n/a       n/a
+r38    ef120db   reroute       756,241 inst.        -2.6 x    -0.005 x     +4.6    n/a       0 r       n/a
+r38    ef120db   repair 4      756,241 inst.        +4.4 x    0.0 x        +4.6    n/a       0 r       18,877 of 46,249 um2 (55.7%)
 =====  ========  ============  ===================  ========  ===========  ======  ========  ========  ============================
 
 r03 ran on a working copy with part of the timing repair of r02 and decided
@@ -121,6 +123,9 @@ r31 repeated r30's repair (same figures) with a second routing round in the same
 (DRT-0218); p counts the first round's violations after its 24th pass. r32 ran the clock tree with the gates split by
 span (the tree of commit 043f2cb) on r27's placement, then the first route and the repair stage as committed, in a
 second checkout; its global-route slack and hold are the repair session's.
+r38 ran ``flow/reroute.tcl`` and round 4 (``flow/eco.tcl``, ``flow/vt_apply.tcl``) of ef120db on r37's ``7_eco3``;
+slack marked x is on our own extraction of its wires (``flow/extract.tcl``) with the constraints read on the
+parasitics, and its area is ``check_utilization``'s placed cells, and in brackets its utilization with the macros.
 
 Records:
 
@@ -169,6 +174,9 @@ Records:
   so far. r33 and r34 did not end: their build folder was lost with the machine.
 - ``r36_repair_rounds.rst``: r35's whole sign-off run, the second and third repair rounds on its routed block, r37's
   partial sign-off run (setup -0.76 ps) and the spacing stage's first check.
+
+- ``r38_reroute.rst``: every net routed again after the three repair rounds (no violation at pass 7), a fourth
+  round of threshold-voltage swaps made on the routed wires, and its partial sign-off runs.
 
 ``signoff.csv`` is written by ``signoff run --record``, not by hand: it holds
 the figures of r13's whole sign-off run, which a later recorded run is

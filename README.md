@@ -6,43 +6,34 @@ the L1 data cache into a 1,024-word banked buffer, and three load pipes probe th
 addresses, so a correctly predicted load takes its data at issue. It is one flat block, `kanjira_lap`, in ASAP7 at
 850 MHz, with 20 SRAM macros, placed as a 4:1 strip between the scheduler (north) and the L1 data cache (south).
 
-![kanjira_lap routed and repaired in three rounds, run r37](runs/r37_final.png)
+![kanjira_lap routed, repaired and routed again, run r38](runs/r38_final.png)
 
-The design is **not signed off**. Figures from commit 4015acb (`runs/r36_repair_rounds.rst`, `runs/r35_route.rst`).
-Run r35 routed the mended RTL (flow of 7955c7c); its whole sign-off run after one repair round on the routed block
-(commit 337b720) ended SIGNOFF FAIL: 23 checks pass, routing, drc and slack fail (setup -32.3 ps at SS), electrical
-open (48 scan-enable pins over the slew limit); hold passed at every corner and mode, clocks passed. The repair now
-runs in three rounds (commit f3e4f6a): on r37, the third round's result, `signoff run --only
-slack,electrical,clocks,lvs,drc` reads setup -0.76 ps at SS on one endpoint (`st_addr[4]` to the store window),
-hold +5.0 ps, and passes electrical, clocks and lvs; drc fails on 39 M2/M3 corner-spacing and M4 spacing markers in
-its 97 windows, each beside a net that the repair routed with every other net held as special wiring. The spacing
-stage that routes those nets again (`make drc`) found 120 deck markers and 688 router markers between two nets on
-r37 and has not run to its end. No whole sign-off run has been made on r37, and the fill age grant revision has not
-been laid out on it.
+The design is **not signed off**. Figures from commit ef120db (`runs/r38_reroute.rst`), on run r38: r35's routed
+block of the mended RTL (flow of 7955c7c), repaired in three rounds on the routed block (r37), every net then routed
+again in one detailed route from its stored guides (`flow/reroute.tcl`: no violation after pass 7), and a fourth round
+of six threshold-voltage swaps made on those wires (`flow/vt_apply.tcl`). On our extraction of its wires, setup is
++4.4 ps at SS and hold +10.3 / +11.5 / +4.6 ps at SS / TT / FF. `signoff run --only routing` and `--only drc` on
+the rerouted wires find no router marker and no deck marker (the drc and routing pending rows are removed);
+on r38's final database and GDS, `signoff run --only
+slack,electrical,clocks,lvs,drc` and `--only routing,antenna` pass slack (setup and hold at every corner and mode;
+the setup row is removed), routing, lvs and drc, and fail electrical on 47 to 51 pins over the 320 ps slew limit per
+corner (worst 385 ps at FF, in bank 0), which the full route brought and no repair follows (pending rows added);
+clocks had not ended when these figures were taken, and passed on r37. The project's own checks pass on r38's final database (`make final-checks`' targets run directly:
+15.3% SLVT, 55.74% utilization, the floorplan check, the scan flush of all 17 chains, the reset simulation). No whole
+sign-off run has been made on r38, and the fill age grant revision has not been laid out on it.
 
-The figures below from r13 to r30 are of the earlier RTL (commit 1fd39bf). Run r29 (`runs/r29_route.rst`) routed
-r27's repaired global route (flow of commit 4509da3) to no violation in ten router passes (2 h 45 min at 10
-threads, peak 47.8 GB, 1,440,580 um). A whole `signoff run --record` at commit 17ba2b1 on its GDS and database, with
-no repair after routing, passed routing, lvs, drc, equiv, rtl, gatesim, ir, power and the function checks (24
-checks) and ended `SIGNOFF FAIL` (failed: routing and electrical, each only for its pending row that no longer
-failed; open: slack and clocks); its figures are in `runs/signoff.csv`. Setup missed by 104.4 ps at SS (480 of
-31,723 endpoints), hold by 6.0 ps at FF (33 scan inputs), 439 pins were over the 320 ps slew limit at SS, and
-clock-pin slew and port skew missed. The repair on the routed block (`make eco`, r30) took setup to -24.7 ps and
-hold to +5.0 ps on the resizer's own figures, but routing its changed nets alone stayed at 14 violations, and a
-second routing round in the same session stops at once (DRT-0218, r31), so since commit 043f2cb the stage routes
-once a session and `flow/eco_resume.tcl` routes the nets that the markers name in sessions of their own. That
-chain (r33) and a clock tree with a load cap (r34) did not end: their build folder was lost with the machine they
-ran on. Other rows keep r10 (placement and the tree, flow of commit 287c72a), r12 (the global-route stages, flow of
-commit 6e357b3), r13 and r16 (the earlier routed blocks). The repair stages and the report read the SDC after the
-parasitics, as sign-off does (commits 17ba2b1 and 7fba073); the first global route reads it first, since the
-router takes its clock nets from it.
+The last whole sign-off run, `signoff run --record` at commit 337b720 on r35's block after one repair round (figures
+in `runs/signoff.csv`), ended SIGNOFF FAIL with 23 checks passing; routing, drc and slack failed (setup -32.3 ps) and
+electrical was open (`runs/r36_repair_rounds.rst`). Earlier RTL and
+runs (r01 to r32) are in `runs/README.rst`.
 
 The functional ECO, the fill age grant revision, is specified (specification, Fill age grant revision), reviewed
 (`doc/design_review.rst`, E1 to E5), patched (`eco/fill_age_grant.patch`) and passes the testbench in both
 revisions through `signoff --only lock,design,bench`. Its layout stage (`make eco-layout`) has placed the patch on
 a copy of r35's global-routed database, standing in for the final one (226 cells added against the bound of 300,
-`[frozen]` passing), and `make eco-prove` proves each bank of that patched netlist against the patched RTL; its
-routing waits for r35's final database. On the earlier RTL it had placed on r13's routed database (r19, 242 cells).
+`[frozen]` passing), and `make eco-prove` proves each bank of that patched netlist against the patched RTL. Its
+layout on r38's final database, where the stage routes every net again from its guides in one detailed route, has
+not run; the revision's synthesis (`make eco-synth`) has run at ef120db. On the earlier RTL it had placed on r13's routed database (r19, 242 cells).
 
 | Target (specification) | Measured | Source | Status |
 |---|---|---|---|
@@ -98,19 +89,21 @@ detailed route to no violation, with `signoff` routing, lvs and drc passing on t
 `scan_out` ports (r29).
 
 Open:
-- The layout of the mended RTL (r37): setup 0.76 ps short at SS, and the repair's route leaves spacing and router
-  rule markers (`signoff/pending`); `make drc` is not in the chain and has not converged; no whole sign-off run of
-  r37, and none of the fill age grant revision on it.
+- The layout of the mended RTL (r38) has no whole sign-off run yet; its partial runs are above. Its slew misses (51
+  pins at SS) need a slew repair ahead of the full route, with a margin for it, since only threshold-voltage swaps
+  follow that route; clocks has not been judged on it.
 - The fill age grant revision on the mended RTL has been patched, proved and placed only on a copy of r35's
-  global-routed database. Its routing, the timing of its new paths, its synthesis and its sign-off have not run.
+  global-routed database. Its routing, the timing of its new paths and its sign-off have not run; its synthesis
+  (`make eco-synth`) has.
   On r35's netlist the patch analysis needed three changes (commit below): a pipe's request formed from several
   nets of its request logic, the fill write found as request parts inside the gates that read the candidate, and
   clock-gate clones compared with their gate's enable in the proof. Its request and write matches rest on 256
   random samples, so `make eco-prove` is the check that decides.
 - `make signoff` has not run end to end. The own checks (check_slvt, check_utilization, check_floorplan, the scan
-  flush and the reset simulation) passed on r35's final database, run directly, not through make.
-- The SDC hand-off views and their check (`make views-sdc-check`) have run only on a copy of r35's clock-tree
-  database with fill added, not on a final database.
+  flush and the reset simulation) passed on r38's final database, run directly, not through make.
+- The hand-off views other than the SDC files (`make views`: abstract, Liberty, netlist, SPEF, GDS, pin order) have
+  not been built on r38's final database. The SDC views were, and `make views-sdc-check` passed on both (func and
+  shift, each read back alone in OpenSTA, at ef120db).
 - A slot stopped at an end of the address space fetches the element at `faddr` but keeps `faddr` there, and the
   store window stops short of `faddr`'s word, so a store on that last fetched word is not counted (specification,
   Store window and Run-ahead).
@@ -119,39 +112,6 @@ Open:
 - A mutant that holds the ring's synchronized acknowledge high in `count_done` (tried by hand, not drawn by
   `signoff`) is expected to survive the bench: it differs only after a core reset cuts an acknowledge short, and the
   copies stay right either way. No test covers it.
-- Slack, clocks and slew on the routed block of the earlier RTL (r29): setup -104.4 ps at SS, hold -6.0 ps at FF on scan inputs, 439
-  pins over the slew limit at SS, port registers up to 71.9 ps from the mean clock arrival (limit 58.8), and 1,388
-  clock pins over 60 ps of slew at TT. 414 clock-gate outputs drive 6,978 flops with no buffer between, and 133 of
-  those nets span more than 30 um (up to 142 um, a slot's claim-gate leaf of 14 flops). Split by span as well as
-  count (commit 043f2cb, r32: 749 gates), the gated clock pins' worst slew at SS on the global route fell from 287 to
-  96 ps, but the repair at global route then delayed 243 gates (r27: 97) and ended 43.2 ps short of setup with hold
-  -9.2 ps at FF (r27: -22.7 and +3.0); r32 was not routed. The tree's feeds by trial had no load cap and put 52
-  inputs on one leaf buffer (203 ps of slew at SS); the cap of 30 is in the tree stage now and has not yet reached a
-  global route (`runs/r31_eco_sessions.rst`).
-- Port skew: on the global route each port register's clock arrival foretells the routed one (r27 against r29:
-  correlation 0.98, within 27 ps), while the placement estimate after the tree reads a spread of 45 ps where the
-  route has 142. A trial that fed strays again on the global route moved the mean with them and did not narrow the
-  spread (r32), and was dropped. The late registers are bank entry tags behind word clock gates that the repair at
-  global route delays, and the rename lanes' predicted addresses on an overloaded leaf; the early ones are the probe
-  pipes' and the ring's registers on free leaves.
-- Fences that put each stream slot in a band of its own across the slot array during global placement (r22,
-  `flow/slot_bands.tcl`, not in the chain) left too little room for the other cells of the west region: the
-  placement stage's repair then inserted 274,060 buffers and legalization did not end, so the run was stopped
-  (`runs/r22_slot_bands.rst`).
-- Setup on the global route is 22.7 ps short after the repair stage (r27, commit 4509da3), TNS 0.57 ns, 53
-  endpoints, most of them the rename lanes' predicted addresses (15) and slot `ptr` registers (12). Its saved
-  database read -29.4 ps of hold at FF on input-port paths where the repair session read +3.0 ps: the SDC, read
-  before any parasitics, picks the port budgets' reference register on a database without them, and another
-  session picks another register. Read after the parasitics, as sign-off reads it, hold there is +3.5 ps at FF
-  (r29's record). `flow/eco.tcl`, `flow/report.tcl` (commit 17ba2b1) and `flow/grt_repair.tcl` now read it after
-  the parasitics; the first global route reads it first, since the router takes its clock nets from it.
-- Routed, r27's block is 104.4 ps short at SS before repair (r29), against 22.7 ps on its global route: the routed
-  parasitics are worse than the global route's estimate on this block, though the router laid 17% less wire.
-- Detailed routing converges on r12's route once the router has more than two passes: 52,754 violations after the
-  first pass, 10,383 and 8,655 after the next two, which lay every net again, then 321, 27 and none (r16). The
-  first three passes take 37 to 53 minutes each at 10 threads, and the peak of 47.9 GB goes 3 to 5 GB into swap.
-  The M2 end-of-line keep-out markers of the first passes (r14: 13,881) are the router's intermediate state, not a
-  fault of the placement.
 - The centre of the strip runs out of horizontal tracks. At x = 150 um, 3,244 nets cross a cut that holds about
   3,850 tracks on M2, M4 and M6 after global route's derating, while the vertical layers carry 37% of their capacity
   (r11). 1,819 of those nets run from slot logic to slot logic, since the slots' logic lies along some 180 um of the
@@ -162,55 +122,20 @@ Open:
   (0.15 in place of 0.3), which left 27 tracks of overflow on the first route and 23 on the second (r12). A probe
   with M2 derated by 0.45 in place of 0.6 gained 74 ps of setup on the route, but put 104,000 more tracks of demand
   on M2, where most of the router's violations lie, so it waits for a detailed-route pass.
-- Setup on the second global route's parasitics misses by 144.2 ps and hold by 37.8 ps at FF (r12). Hold was met on
-  the first route and lost on the second, because the clock nets were laid differently (in r11, on the worst path,
-  one clock-buffer stage takes 94 ps through a detoured net of 33 fF). Repairs made before a fresh route do not
-  stand, so the last timing repair belongs on the routed database. Routing only the changed nets again
-  (`global_route -start_incremental`) stopped in hold repair with GRT-0183, a heap underflow in the router (r12).
-- On the routed block (r13), before any repair there, setup misses by 185.7 ps at SS and hold by 41.7 ps at FF,
-  710 pins are over the 320 ps slew limit at SS, clk reaches port registers up to 83.3 ps from their mean (limit
-  58.8 ps), and 33 clock pins exceed 60 ps of slew at TT. The worst setup path ends on a slot's claim clock gate,
-  whose clock pin is reached 306 ps before the launching register's.
-- Repair on the routed block (`flow/eco.tcl`, `make eco`) runs on the parasitics extracted in a session of its own,
-  after `global_route -start_incremental` (r17): on r13's block it took setup from -185.7 to -130.6 ps and hold from
-  -41.7 to +5.0 ps, and on r16's from -175.8 to -118.2 ps and -40.8 to +5.0 ps, on the resizer's own figures, which
-  build its new nets on wire load models. Routing its changed nets alone (`flow/eco_route.tcl`, every other net
-  held as special wiring) routed the gcd example cleanly (`make eco-route-cases`), but on r16's block the router's
-  first pass over 3,298 changed nets took 41 minutes and left 13,489 violations, and the run was stopped. On r29's
-  block (r30) the repair changed 685 cells and 1,562 nets, and their route went from 9,520 violations after the
-  first pass to 14 after the 13th, where it stayed until it was stopped in the 21st. A second round in the same session, over the 28 nets that the 14 markers named, stopped at once with
-  DRT-0218 (r31): the router keeps its copy of the design from its first call. Commit 043f2cb routes once a session
-  and resumes in fresh ones (`flow/eco_resume.tcl`), and puts the stage in the chain; that path has not yet ended on
-  the block. The 131 endpoints left after the repair
-  on r13's block end on the slots' claim and stride clock-gate enables and on the run-ahead engine's store-window
-  registers, whose `st_addr` paths carry four hold buffers.
-- Padding every cell by a site each side (r14) cut the router's first-pass violations by 7% only, while it added 8%
-  of routed wire and left 1,268 tracks of overflow on the first global route against r12's 27, so it was taken out
-  again. Filler cells without decap cut pin access from 13 to about 2 minutes (12 minutes in r16 at 10 threads). A
-  region that held the trainer in the table row left 3,218 tracks of trial overflow there (r15), and was dropped.
-- The clock's insertion delay is 333.8 to 440.5 ps at SS on placement parasitics (r15), above the aim of 300 ps.
-  The latest flop sits behind about a dozen buffer stages over some 240 um of the strip. Clock gates now stand at
-  their leaves (commit 857b93e), but a slot's claim gate is still clocked 208 ps ahead of a launching flop in
-  another slot, mostly the gate's own delay into its unbuffered cluster.
 - The slots' broadcast inputs (1,094 nets across x = 150 um, the largest kind) cross every cut of the slot array
   whatever the slots' order (r14). Fewer crossings need a change of the slot RTL or of the array's shape.
-- The ECO revision's layout adds 242 cells, within the limit of 300 added or moved (r19, on a copy of r13's
-  routed database; signoff's `[frozen]` check and goal `eco_cells_changed` pass). The patch adds no register: the
-  candidate registers keep the base netlist's meaning and the aged entry overrides them where they are read
-  (specification, Layout). The stage's routing, timing on the new paths, the revision's synthesis (`make
-  eco-synth`) and its whole sign-off run have not run, and sign-off's equivalence check has not yet compared the
-  layout, whose candidate registers hold their base meaning, with the revision's synthesis.
-- The other hand-off views (`make views`) have been built and checked on r13's unsigned database only, and none
-  is committed yet.
 - The block is about 2.5 times the planned size at the lowest slot count (`runs/r01_first_synthesis.rst`).
 - The locked goals read the workload run's first window, in which the L1 answers in order of age. The second
   window has returns in any order and wrong-path loads whose AGU address differs from their prediction
   (specification, Performance). It reads 3,000 probes, 999 fills and 2,000 training updates per kcycle with no
   other drops. The L1 took all 2,000 requests of that window, and 1,999 returns came back because the fills in
   flight rose from 9 to 10 over it.
-- CI took about 82 minutes at the last landing (`make check-flow` on a clean clone: synthesis, timing-driven
+- CI took 5,486 s (about 91 minutes) at the last landing (`make check-flow` on a clean clone: synthesis, timing-driven
   placement, the checks, the scan flush and `signoff --early`), against an aim of 20. With padding, r14's global
   placement took 70 minutes, about ten more than before.
+- Earlier runs' open findings (clock-tree insertion delay, port skew, slot fences, cell padding, the routing and
+  repair history of r12 to r32, the other hand-off views built on r13's database) are in their records under
+  `runs/`; none of them has been run again on r38 unless said above.
 
 ## Use
 
@@ -224,9 +149,10 @@ Open:
 | `make model` | the Murphi protocol models (outside CI, needs `rumur`) |
 | `make model-test` | the Python reference model's tests |
 | `make scan-flush`, `make xprop`, `make dft-cases` | scan shift through every chain of the placed netlist (another database by `DFT_DB`, its output folder by `DFT_SCAN`), the four-state reset simulation, and their planted failures |
-| `make cts grt-first grt route eco final gds` | the stages after placement, each saving a database (`grt-first` is the first global route, `grt` the repairs on it and a second route); `FLOW_ROUTE_PASSES` (20 unless named) caps the detailed router's passes, and r13 ran `make gds FLOW_ROUTE_PASSES=2` |
+| `make cts grt-first grt route eco reroute final gds` | the stages after placement, each saving a database (`grt-first` is the first global route, `grt` the repairs on it and a second route); `FLOW_ROUTE_PASSES` (20 unless named) caps the detailed router's passes, and r13 ran `make gds FLOW_ROUTE_PASSES=2` |
 | `make grt-probe` | a floorplan's trial global route on the placed database, with overflow by 20 um tile, route wire over half-perimeter wire, and the strip's profile (density by 20 um of x, nets across each 25 um cut against the derated tracks, the slots' crossing nets by kind) |
-| `make eco` | timing repair on the routed database, in the chain between `route` and `final`: the changed nets are routed alone, and a route left with violations is resumed by `flow/eco_resume.tcl` in up to two more sessions, each routing the nets that the markers name |
+| `make eco` | timing repair on the routed database, in the chain between `route` and `final`: three rounds (`flow/eco_round.tcl`) whose changed nets are routed alone, a route left with violations resumed by `flow/eco_resume.tcl` in up to two more sessions; then every net routed again in one detailed route (`make reroute`, `flow/reroute.tcl`), and a fourth round of threshold-voltage swaps made by swapMaster on those wires (`flow/vt_apply.tcl`) |
+| `make drc` | outside the chain: the deck's spacing rules and the router's check over the whole die of round 3's block, and the marked nets routed again with the others held; on r37 that made more markers than it mended, and `make reroute` took its place |
 | `make eco-route-cases` | `flow/eco_route.tcl`, which routes only the changed nets of an ECO and holds every other net's wiring, on the flow's own gcd example (built from `$FLOW_HOME` into `build/gcd`, or `ECO_ROUTE_HOME`), with the held nets' shapes compared before and after, and a planted stub and a plain `detailed_route` that must fail that comparison |
 | `make eco-cost` | the fill age grant change mapped by Yosys, cells and area a bank |
 | `make eco-prove`, `make eco-prove-cases` | each bank of the patched netlist proved against the patched RTL with Yosys, and a plan without bank 0's lost flags that must fail it |
