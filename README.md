@@ -38,13 +38,13 @@ not run; the revision's synthesis (`make eco-synth`) has run at ef120db. On the 
 | Target (specification) | Measured | Source | Status |
 |---|---|---|---|
 | Core clock 850 MHz (1,176 ps), SS, 5% OCV, 35 ps setup uncertainty | r38 (every net routed again after three repair rounds, then six threshold-voltage swaps): setup +4.4 ps at SS and hold +4.6 ps at FF on our extraction, and `signoff` slack passes every setup and hold item in both modes (partial run). On the mended RTL (r35): after the tree, setup WNS -3.7 ps, hold +9.8 ps at FF; on the repaired global route, setup WNS -11.6 ps (0.020 ns summed), hold +7.3 ps, no overflow; on the routed block's extracted parasitics before repair, setup WNS -39.1 ps (0.36 ns summed), hold -0.0 ps at FF, and after repair and its route, -32.3 ps (0.126 ns summed) and +5.1 ps on the parasitics extracted from that route (r35, not yet a sign-off run). On the earlier RTL: after the tree, placement parasitics, propagated clocks: setup WNS -11.4 ps (37.7 ps summed, 9 endpoints, all from `st_addr` and `ren_pc` ports); hold WNS +9.5 ps at FF (r10). On the first global route's parasitics before repair: setup WNS -482.0 ps (r10). After repair and the second global route, on its parasitics: setup WNS -144.2 ps (18.7 ns summed), hold WNS -37.8 ps at FF (r12; r11 read -205.1 and -102.3 ps). On the routed block's extracted parasitics, before any repair there: setup WNS -185.7 ps at SS (1,624 of 31,439 endpoints, 90.1 ns summed), hold WNS -41.7 ps at FF (247 endpoints, on scan shift paths) (r13, `signoff` slack). Routed again from r27's repaired global route, before repair: setup WNS -104.4 ps at SS (480 of 31,723 endpoints, 13.97 ns summed), hold WNS -6.0 ps at FF (33 endpoints, scan inputs) (r29, `signoff` slack); after repair on its extracted parasitics, on the resizer's own figures: -24.7 ps and +5.0 ps, not yet routed clean (r30). | r10, r12, r13, r29, r30, r35, r38 | met at `signoff` slack on r38 (partial run); no whole run yet |
-| Ring clock 100 MHz asynchronous, scan shift 100 MHz | constrained in `func` and `shift` SDCs; on the routed block, hold in `shift` misses as in `func` (-6.0 ps at FF, 33 scan inputs) | r29, `signoff` slack | estimate, open with hold |
-| Port budgets (probe 590/530, AGU 640, fill 470, store and invalidation 530, rename 590, retire 420 ps) | in the SDCs from the mean clock arrival, sourced again after the tree | `signoff` on r13, r29 | sdc, constrained and exceptions pass; clk reaches port registers up to 71.9 ps from their mean at SS (limit 58.8 ps, 76 of 1,526 over; 63.6 ps at TT, 59.0 at FF), and 1,388 of 15,027 clock pins are over 60 ps of slew at TT, worst 221 ps behind a slot's claim-gate leaf (r29; r13: 83.3 ps, 313 over, and 33 pins) | estimate, open with clocks |
+| Ring clock 100 MHz asynchronous, scan shift 100 MHz | constrained in `func` and `shift` SDCs; on the routed block, hold in `shift` misses as in `func` (-6.0 ps at FF, 33 scan inputs) | r29, r38, `signoff` slack | met at `signoff` slack on r38 (partial run: `shift` setup and hold pass at every corner) |
+| Port budgets (probe 590/530, AGU 640, fill 470, store and invalidation 530, rename 590, retire 420 ps) | in the SDCs from the mean clock arrival, sourced again after the tree | `signoff` on r13, r29 | sdc, constrained and exceptions pass; clk reaches port registers up to 71.9 ps from their mean at SS (limit 58.8 ps, 76 of 1,526 over; 63.6 ps at TT, 59.0 at FF), and 1,388 of 15,027 clock pins are over 60 ps of slew at TT, worst 221 ps behind a slot's claim-gate leaf (r29; r13: 83.3 ps, 313 over, and 33 pins) | `signoff` clocks passed on r35 (whole run) and r37 (partial run); not judged on r38 |
 | Starting utilization 52% | 52.0% at the floorplan, 53.2% placed, 56.1% after the tree and hold repair (56.5% by `check_utilization`, which also counts taps) (r10); 56.8% routed (r13); 56.4% routed (r29, 19,231.6 um2 of cells) | r10, r13, r29 | see `runs/` |
 | About 50,000 placed cells, `STREAM_SLOTS` 12 to 24 | 127,926 placed cells at 12 slots (125,958 from synthesis), 138,789 after the tree | r01, r10 | planned size corrected |
 | 20 SRAM macros | 20 (16 `fakeram7_128x64`, 4 `fakeregfile_128x64`) | r10 | met |
 | SLVT at most 28% of cells | 16.6% after the tree | r10, `check_slvt` | met after the tree |
-| Signal routing M1 to M7, power on M8 and M9 | trial global route on the placed database: 46 tracks of overflow (r10); second global route after repair: 23 tracks, 1,778,096 um (r12; r11: 336 tracks); detailed route stopped after two passes: 10,157 violations, 1,460,106 um; `signoff` routing: no open, 9,406 rule markers and 904 shorts; lvs: 426 shorts; drc: 636 markers in the 97 windows drawn (r13). r27's repaired global route: no overflow, 1,733,802 um; routed to no router violation in ten passes, 1,440,580 um; `signoff` routing (no open, short or rule marker), lvs and drc (97 windows) pass (r29) | r10, r12, r13, r27, r29 | met on the block before repair after routing |
+| Signal routing M1 to M7, power on M8 and M9 | trial global route on the placed database: 46 tracks of overflow (r10); second global route after repair: 23 tracks, 1,778,096 um (r12; r11: 336 tracks); detailed route stopped after two passes: 10,157 violations, 1,460,106 um; `signoff` routing: no open, 9,406 rule markers and 904 shorts; lvs: 426 shorts; drc: 636 markers in the 97 windows drawn (r13). r27's repaired global route: no overflow, 1,733,802 um; routed to no router violation in ten passes, 1,440,580 um; `signoff` routing (no open, short or rule marker), lvs and drc (97 windows) pass (r29) | r10, r12, r13, r27, r29, r38 | met: r38's final block passes `signoff` routing (1,147,600 um), drc and lvs (partial runs) |
 | Static IR drop within 3% per rail, 2 mW a macro | VDD 1.11%, VSS 0.93%, from the 40 pin shapes of each rail on M9; power 126.9 mW on the workload | r13, `signoff` ir and power | met on the unfinished route |
 | Three probes a cycle | 3,000 per kcycle in both windows | bench `workload` | met |
 | One fill a cycle | 1,000 per kcycle with the L1 answering in order of age; 999 with returns in any order, with all 2,000 requests of the window taken and one more fill in flight at its end than at its start | bench `workload` | met in order of age; 999 in any order |
