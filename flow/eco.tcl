@@ -29,6 +29,7 @@ foreach corner $corners {
 source [file join [file dirname [info script]] eco_slack.tcl]
 
 report_slack before
+eco_slew_count before $reports/${eco_to}_slew_before.rpt
 
 # cells as routed, and the pins of each routed net
 # a net keeps its wire only while it joins the same pins: repair swaps the inputs of commutative gates (RSZ-0043),
@@ -70,17 +71,20 @@ if {$eco_repair_design} {
     foreach port $eco_design_free {
         unset_case_analysis [get_ports $port]
     }
-    repair_design
+    repair_design -slew_margin $eco_slew_margin
     foreach port $eco_design_free {
         set_case_analysis 0 [get_ports $port]
     }
+    eco_slew_count "after repair_design" $reports/${eco_to}_slew_repair.rpt
 }
 
 # setup repair is capped as at the earlier stages, and the hold buffers are freed for hold repair alone
 # in a round that swaps after the route (flow/eco_round.tcl), the incremental route is closed first: in r36's second
 # round, repaired while it was open, 48 nets had lost their wires after 20 swaps and 11 resizes, and were routed again
 proc eco_repair_timing {} {
-    repair_timing -setup -setup_margin $::eco_setup_margin {*}$::eco_setup_moves -max_iterations 300 -verbose
+    if {$::eco_repair_setup} {
+        repair_timing -setup -setup_margin $::eco_setup_margin {*}$::eco_setup_moves -max_iterations 300 -verbose
+    }
     if {$::eco_repair_hold} {
         unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
         repair_timing -hold -hold_margin 5 -verbose

@@ -1,6 +1,7 @@
 # the databases, setup margin, moves and corners of a repair round on the routed block, chosen by ECO_ROUND (1 when
 # unset). Round 1 repairs the routed block (7_route) and writes 7_eco; round 2 repairs round 1's result and writes
-# 7_eco2; round 3 repairs that and writes 7_eco3, which the final stage reads.
+# 7_eco2; round 3 repairs that and writes 7_eco3. Every net is then routed again (flow/reroute.tcl, 7_reroute); round 4
+# swaps threshold voltages on those wires (7_eco4) and round 5 repairs slew (7_eco5), which the final stage reads.
 # The repair times the nets that it builds without wires, since only the other nets carry extracted parasitics, so
 # its estimate is optimistic: r35's first round read +0.1 ps of setup after repair and -32.3 ps once its 139 nets were
 # routed and extracted, worst at a claim gate's enable. Round 2 therefore repairs setup to a margin by resizing and
@@ -18,7 +19,10 @@
 set eco_round 1
 # every round repairs slew, capacitance and fanout and then hold, unless it says otherwise below
 set eco_repair_design 1
+set eco_repair_setup 1
 set eco_repair_hold 1
+# repair_design's slew target below each pin's limit, in percent
+set eco_slew_margin 0
 # a round of threshold-voltage swaps alone writes them out (flow/eco.tcl) for flow/vt_apply.tcl, and builds nothing
 set eco_swap_list 0
 if {[info exists ::env(ECO_ROUND)]} {
@@ -67,6 +71,24 @@ switch -- $eco_round {
         set eco_repair_design 0
         set eco_repair_hold 0
         set eco_swap_list 1
+    }
+    5 {
+        # slew on the final wires: the full route of every net laid some nets longer than the routes that round 3's
+        # repair had timed, and r38's block read 47 to 51 pins over the 320 ps limit at each corner in sign-off, on
+        # two nets (128 loads of a bank's word-select buffer on M2 and M3, 385 ps at FF; a probe result bit to the
+        # three pipes, 325 ps). Round 4 swaps threshold voltages alone and cannot mend a wire's own delay: a probe on
+        # r38's block that swapped both drivers to SLVT left the bank's pins at 382 ps. So this round repairs slew,
+        # capacitance and fanout with a margin under the limit, as round 1 does, routes the nets that it changed
+        # alone with every other wire held (flow/eco_route.tcl), and repairs neither setup nor hold, so that
+        # nothing else moves
+        set eco_from 7_eco4
+        set eco_to 7_eco5
+        set eco_corners {SS TT FF}
+        set eco_design_free {scan_en}
+        set eco_swap_routed 0
+        set eco_slew_margin 10
+        set eco_repair_setup 0
+        set eco_repair_hold 0
     }
     drc {
         # no repair: flow/eco_resume.tcl routes again the nets at the spacing markers of flow/eco_drc.py

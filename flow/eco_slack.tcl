@@ -13,3 +13,12 @@ proc report_slack {label} {
             $wns $tns $corner]
     }
 }
+
+# pins over their slew limit at any loaded corner, counted from report_check_types into a report of the round's own
+proc eco_slew_count {label file} {
+    report_check_types -max_slew -violators -digits 1 > $file
+    set stream [open $file]
+    set count [regexp -all -line {\(VIOLATED\)$} [read $stream]]
+    close $stream
+    puts "eco: $label $count pins over their slew limit ([file tail $file])"
+}

@@ -29,7 +29,7 @@ cts: $(FLOW_BUILD)/5_cts.odb
 grt-first: $(FLOW_BUILD)/6_1_grt.odb
 grt: $(FLOW_BUILD)/6_grt.odb
 route: $(FLOW_BUILD)/7_route.odb
-eco: $(FLOW_BUILD)/7_eco4.odb
+eco: $(FLOW_BUILD)/7_eco5.odb
 reroute: $(FLOW_BUILD)/7_reroute.odb
 drc: $(FLOW_BUILD)/7_drc.odb
 final: $(FLOW_BUILD)/6_final.odb
@@ -103,8 +103,8 @@ $(FLOW_BUILD)/7_route.spef: $(FLOW_BUILD)/stamps/route_spef
 
 # timing repair on the routed database in rounds (flow/eco_round.tcl), each with the nets on new and resized cells
 # routed again alone: round 1 reads the routed block and writes 7_eco, round 2 writes 7_eco2 and round 3 7_eco3. Every
-# net is then routed again in one detailed route (7_reroute), and round 4 swaps threshold voltages on it alone (7_eco4),
-# which the final stage reads. A round whose route ends with violations leaves its _unclean database, and up to two
+# net is then routed again in one detailed route (7_reroute), round 4 swaps threshold voltages on it alone (7_eco4), and
+# round 5 repairs slew on its wires (7_eco5), which the final stage reads. A round whose route ends with violations leaves its _unclean database, and up to two
 # sessions of flow/eco_resume.tcl route the nets that its markers name again
 ECO_RESUME_ATTEMPTS := 2
 ECO_SCRIPTS := flow/setup.tcl flow/eco_round.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_slack.tcl flow/eco_finish.tcl \
@@ -163,6 +163,13 @@ $(FLOW_BUILD)/7_eco4.odb: $(FLOW_BUILD)/stamps/eco4
 	  grep '^eco\|^vt_apply'
 $(FLOW_BUILD)/7_eco4.spef: $(FLOW_BUILD)/7_eco4.odb
 
+# round 5: slew repair with a margin on the final wires, the nets that it changes routed alone (flow/eco_round.tcl)
+$(FLOW_BUILD)/stamps/eco5: $(FLOW_BUILD)/7_eco4.spef flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/7_eco4.odb $(FLOW_BUILD)/7_eco4.spef $(ECO_SCRIPTS))
+$(FLOW_BUILD)/7_eco5.odb: $(FLOW_BUILD)/stamps/eco5
+	$(call eco_round,5,7_eco5,7_eco5)
+$(FLOW_BUILD)/7_eco5.spef: $(FLOW_BUILD)/7_eco5.odb
+
 # eco_route.tcl on the flow's own gcd example, built from $(FLOW_HOME) into ECO_ROUTE_HOME
 # the step must route the changed nets and leave every other net's shapes as they were; a held net given a stub,
 # and a plain detailed_route, which moves untouched nets, must both fail that comparison
@@ -193,8 +200,8 @@ $(FLOW_BUILD)/7_drc.odb: $(FLOW_BUILD)/stamps/drc
 	FLOW_OPENROAD='$(FLOW_OPENROAD)' FLOW_ROUTER='$(FLOW_ROUTER)' flow/drc.sh $(FLOW_BUILD) $(DRC_PASSES)
 $(FLOW_BUILD)/7_drc.spef: $(FLOW_BUILD)/7_drc.odb
 
-$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/7_eco4.odb flow-force
-	$(call flow_stamp,$(FLOW_BUILD)/7_eco4.odb flow/setup.tcl flow/final.tcl)
+$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/7_eco5.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/7_eco5.odb flow/setup.tcl flow/final.tcl)
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/stamps/final
 	set -o pipefail; $(FLOW_OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_final.log | grep '^final:'
 
