@@ -272,3 +272,4 @@ if {[llength $eco_route_nets] == 0} {
 }
 
 source [file join [file dirname [info script]] eco_finish.tcl]
+eco_slew_count after $reports/${eco_to}_slew_after.rpt

@@ -10,4 +10,3 @@ foreach corner $corners {
     read_spef -corner $corner $build/$eco_to.spef
 }
 report_slack after
-eco_slew_count after $reports/${eco_to}_slew_after.rpt

@@ -49,3 +49,4 @@ foreach corner $corners {
     read_spef -corner $corner $build/$eco_to.spef
 }
 report_slack "after, constraints read on the parasitics"
+eco_slew_count after $reports/${eco_to}_slew_after.rpt

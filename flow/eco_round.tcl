@@ -1,7 +1,8 @@
 # the databases, setup margin, moves and corners of a repair round on the routed block, chosen by ECO_ROUND (1 when
 # unset). Round 1 repairs the routed block (7_route) and writes 7_eco; round 2 repairs round 1's result and writes
 # 7_eco2; round 3 repairs that and writes 7_eco3. Every net is then routed again (flow/reroute.tcl, 7_reroute); round 4
-# swaps threshold voltages on those wires (7_eco4) and round 5 repairs slew (7_eco5), which the final stage reads.
+# swaps threshold voltages on those wires (7_eco4) and round 5 repairs slew (7_eco5). Every net is routed again once
+# more (7_reroute2), and round 6 swaps threshold voltages on those wires (7_eco6), which the final stage reads.
 # The repair times the nets that it builds without wires, since only the other nets carry extracted parasitics, so
 # its estimate is optimistic: r35's first round read +0.1 ps of setup after repair and -32.3 ps once its 139 nets were
 # routed and extracted, worst at a claim gate's enable. Round 2 therefore repairs setup to a margin by resizing and
@@ -89,6 +90,21 @@ switch -- $eco_round {
         set eco_slew_margin 10
         set eco_repair_setup 0
         set eco_repair_hold 0
+    }
+    6 {
+        # after the second full route (7_reroute2, flow/reroute.tcl on round 5's database): threshold-voltage swaps
+        # alone, as in round 4, since round 5's route of its changed nets with the others held left spacing markers
+        # (r39) and every net is routed again after it
+        set eco_from 7_reroute2
+        set eco_to 7_eco6
+        set eco_setup_margin 5
+        set eco_setup_moves {-sequence vt_swap -skip_pin_swap}
+        set eco_corners {SS TT FF}
+        set eco_design_free {}
+        set eco_swap_routed 1
+        set eco_repair_design 0
+        set eco_repair_hold 0
+        set eco_swap_list 1
     }
     drc {
         # no repair: flow/eco_resume.tcl routes again the nets at the spacing markers of flow/eco_drc.py

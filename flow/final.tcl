@@ -1,4 +1,4 @@
-set start 7_eco5.odb
+set start 7_eco6.odb
 source [file join [file dirname [info script]] setup.tcl]
 
 set block [ord::get_db_block]

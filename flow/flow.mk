@@ -29,7 +29,7 @@ cts: $(FLOW_BUILD)/5_cts.odb
 grt-first: $(FLOW_BUILD)/6_1_grt.odb
 grt: $(FLOW_BUILD)/6_grt.odb
 route: $(FLOW_BUILD)/7_route.odb
-eco: $(FLOW_BUILD)/7_eco5.odb
+eco: $(FLOW_BUILD)/7_eco6.odb
 reroute: $(FLOW_BUILD)/7_reroute.odb
 drc: $(FLOW_BUILD)/7_drc.odb
 final: $(FLOW_BUILD)/6_final.odb
@@ -104,8 +104,9 @@ $(FLOW_BUILD)/7_route.spef: $(FLOW_BUILD)/stamps/route_spef
 # timing repair on the routed database in rounds (flow/eco_round.tcl), each with the nets on new and resized cells
 # routed again alone: round 1 reads the routed block and writes 7_eco, round 2 writes 7_eco2 and round 3 7_eco3. Every
 # net is then routed again in one detailed route (7_reroute), round 4 swaps threshold voltages on it alone (7_eco4), and
-# round 5 repairs slew on its wires (7_eco5), which the final stage reads. A round whose route ends with violations leaves its _unclean database, and up to two
-# sessions of flow/eco_resume.tcl route the nets that its markers name again
+# round 5 repairs slew on its wires (7_eco5); every net is routed again once more (7_reroute2) and round 6 swaps
+# threshold voltages on those wires (7_eco6), which the final stage reads. A round whose route ends with violations
+# leaves its _unclean database, and up to two sessions of flow/eco_resume.tcl route the nets that its markers name again
 ECO_RESUME_ATTEMPTS := 2
 ECO_SCRIPTS := flow/setup.tcl flow/eco_round.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_slack.tcl flow/eco_finish.tcl \
   flow/eco_resume.tcl flow/eco_markers.tcl flow/grt_layers.tcl constraints/kanjira_lap.func.sdc
@@ -170,6 +171,30 @@ $(FLOW_BUILD)/7_eco5.odb: $(FLOW_BUILD)/stamps/eco5
 	$(call eco_round,5,7_eco5,7_eco5)
 $(FLOW_BUILD)/7_eco5.spef: $(FLOW_BUILD)/7_eco5.odb
 
+# every net routed again once more after round 5, whose route of its changed nets with the others held left 35
+# spacing markers in sign-off's drc windows (r39), and round 6 swaps threshold voltages on those wires, as round 4
+$(FLOW_BUILD)/stamps/reroute2: $(FLOW_BUILD)/7_eco5.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/7_eco5.odb flow/setup.tcl flow/reroute.tcl,passes $(FLOW_ROUTE_PASSES) threads $(FLOW_ROUTE_THREADS))
+$(FLOW_BUILD)/7_reroute2.odb: $(FLOW_BUILD)/stamps/reroute2
+	rm -f $@
+	set -o pipefail; REROUTE_FROM=7_eco5 REROUTE_TO=7_reroute2 FLOW_ROUTE_PASSES=$(FLOW_ROUTE_PASSES) $(FLOW_ROUTER) \
+	  flow/reroute.tcl 2>&1 | tee $(FLOW_BUILD)/logs/7_reroute2.log | grep '^reroute:'
+	grep -q '^reroute: .* instances, 0 violations' $(FLOW_BUILD)/logs/7_reroute2.log || \
+	  { echo "reroute: violations left, see $(FLOW_BUILD)/reports/7_reroute2_drc.rpt"; rm -f $@; exit 1; }
+$(FLOW_BUILD)/stamps/reroute2_spef: $(FLOW_BUILD)/7_reroute2.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/7_reroute2.odb flow/setup.tcl flow/extract.tcl)
+$(FLOW_BUILD)/7_reroute2.spef: $(FLOW_BUILD)/stamps/reroute2_spef
+	set -o pipefail; EXTRACT_DB=7_reroute2.odb EXTRACT_SPEF=$@ $(FLOW_OPENROAD) flow/extract.tcl 2>&1 | \
+	  tee $(FLOW_BUILD)/logs/7_reroute2_spef.log | grep '^extract:'
+$(FLOW_BUILD)/stamps/eco6: $(FLOW_BUILD)/7_reroute2.spef flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/7_reroute2.odb $(FLOW_BUILD)/7_reroute2.spef $(ECO_SCRIPTS) flow/vt_apply.tcl)
+$(FLOW_BUILD)/7_eco6.odb: $(FLOW_BUILD)/stamps/eco6
+	rm -f $@ $(FLOW_BUILD)/reports/7_eco6_swaps.tcl
+	set -o pipefail; ECO_ROUND=6 $(FLOW_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/7_eco6.log | grep '^eco'
+	set -o pipefail; ECO_ROUND=6 $(FLOW_OPENROAD) flow/vt_apply.tcl 2>&1 | tee $(FLOW_BUILD)/logs/7_eco6_apply.log | \
+	  grep '^eco\|^vt_apply'
+$(FLOW_BUILD)/7_eco6.spef: $(FLOW_BUILD)/7_eco6.odb
+
 # eco_route.tcl on the flow's own gcd example, built from $(FLOW_HOME) into ECO_ROUTE_HOME
 # the step must route the changed nets and leave every other net's shapes as they were; a held net given a stub,
 # and a plain detailed_route, which moves untouched nets, must both fail that comparison
@@ -200,8 +225,8 @@ $(FLOW_BUILD)/7_drc.odb: $(FLOW_BUILD)/stamps/drc
 	FLOW_OPENROAD='$(FLOW_OPENROAD)' FLOW_ROUTER='$(FLOW_ROUTER)' flow/drc.sh $(FLOW_BUILD) $(DRC_PASSES)
 $(FLOW_BUILD)/7_drc.spef: $(FLOW_BUILD)/7_drc.odb
 
-$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/7_eco5.odb flow-force
-	$(call flow_stamp,$(FLOW_BUILD)/7_eco5.odb flow/setup.tcl flow/final.tcl)
+$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/7_eco6.odb flow-force
+	$(call flow_stamp,$(FLOW_BUILD)/7_eco6.odb flow/setup.tcl flow/final.tcl)
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/stamps/final
 	set -o pipefail; $(FLOW_OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_BUILD)/logs/6_final.log | grep '^final:'
 

@@ -7,7 +7,16 @@
 # is an ordinary net of one detailed route, as at the route stage, so that each spacing is checked in full. Each
 # net's stored guides are those of its last global route (the route stage's, or the repair's incremental route for a
 # net that the repair changed); the wires are taken up first and the router lays every net again along them.
-set start 7_eco3.odb
+# REROUTE_FROM and REROUTE_TO name the databases (7_eco3 and 7_reroute when unset): the chain routes every net again
+# after round 3, and again after round 5's slew repair (7_eco5 in, 7_reroute2 out), whose held route left 35 corner and
+# edge spacing markers in sign-off's drc windows on r39
+set reroute_from 7_eco3
+set reroute_to 7_reroute
+if {[info exists ::env(REROUTE_FROM)]} {
+    set reroute_from $::env(REROUTE_FROM)
+    set reroute_to $::env(REROUTE_TO)
+}
+set start $reroute_from.odb
 source [file join [file dirname [info script]] setup.tcl]
 
 set block [ord::get_db_block]
@@ -34,13 +43,13 @@ if {[llength $unguided] > 0} {
     error "reroute: [llength $unguided] nets have no stored guide: [lrange $unguided 0 19]"
 }
 
-# FLOW_ROUTE_PASSES passes, as at the route stage; the last pass's markers are written to 7_reroute_drc.rpt
+# FLOW_ROUTE_PASSES passes, as at the route stage; the last pass's markers are written to the reports folder
 set passes $::env(FLOW_ROUTE_PASSES)
 puts "reroute: $passes detailed-route passes"
-detailed_route -output_drc $reports/7_reroute_drc.rpt -drc_report_iter_step 1 -droute_end_iter [expr {$passes - 1}] \
+detailed_route -output_drc $reports/${reroute_to}_drc.rpt -drc_report_iter_step 1 -droute_end_iter [expr {$passes - 1}] \
     -verbose 1
 set violations [detailed_route_num_drvs]
-check_antennas -report_file $reports/7_reroute_antennas.txt
+check_antennas -report_file $reports/${reroute_to}_antennas.txt
 
 puts "reroute: [llength [$block getInsts]] instances, $violations violations after the last pass"
-write_db $build/7_reroute.odb
+write_db $build/$reroute_to.odb
