@@ -69,6 +69,8 @@ r36    f3e4f6a   repair 2      n/a                  -10.8 e   -0.072 e     +4.9 
 r37    f3e4f6a   repair 3      n/a                  -0.76 e   -0.001 e     +5.0    n/a       n/a       n/a
 r38    ef120db   reroute       756,241 inst.        -2.6 x    -0.005 x     +4.6    n/a       0 r       n/a
 r38    ef120db   repair 4      756,241 inst.        +4.4 x    0.0 x        +4.6    n/a       0 r       18,877 of 46,249 um2 (55.7%)
+r39    afd21b2   repair 5      756,155 inst.        +4.5 x    0.0 x        +4.6    n/a       0 r       n/a
+r40    95865c3   reroute 2     756,155 inst.        n/a       n/a          n/a     n/a       0 r       n/a
 =====  ========  ============  ===================  ========  ===========  ======  ========  ========  ============================
 
 r03 ran on a working copy with part of the timing repair of r02 and decided
@@ -126,6 +128,8 @@ second checkout; its global-route slack and hold are the repair session's.
 r38 ran ``flow/reroute.tcl`` and round 4 (``flow/eco.tcl``, ``flow/vt_apply.tcl``) of ef120db on r37's ``7_eco3``;
 slack marked x is on our own extraction of its wires (``flow/extract.tcl``) with the constraints read on the
 parasitics, and its area is ``check_utilization``'s placed cells, and in brackets its utilization with the macros.
+r39 ran round 5 of afd21b2 (``flow/eco.tcl``, then one ``flow/eco_resume.tcl`` session) on r38's ``7_eco4``; slack
+marked x as for r38. Its DRC counts the router's markers after the resume; sign-off's deck found 35 spacing markers.
 
 Records:
 
@@ -177,6 +181,9 @@ Records:
 
 - ``r38_reroute.rst``: every net routed again after the three repair rounds (no violation at pass 7), a fourth
   round of threshold-voltage swaps made on the routed wires, and its partial sign-off runs.
+- ``r39_slew.rst``: slew repaired on the final wires by a fifth round, its whole sign-off run (drc and routing fail
+  on the held route's spacing markers; slack, electrical and clocks pass), and r40, every net routed again after it
+  (no violation at pass 7).
 
 ``signoff.csv`` is written by ``signoff run --record``, not by hand: it holds
 the figures of r13's whole sign-off run, which a later recorded run is

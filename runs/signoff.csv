@@ -13,16 +13,16 @@ kanjira_lap,bench_probes_per_kcycle,3000
 kanjira_lap,bench_probes_per_kcycle_ooo,3000
 kanjira_lap,bench_trains_per_kcycle,2000
 kanjira_lap,bench_trains_per_kcycle_ooo,2000
-kanjira_lap,cell_area_um2,18668.6
+kanjira_lap,cell_area_um2,18672.8
 kanjira_lap,core_area_um2,46248.6
 kanjira_lap,die_area_um2,47415
 kanjira_lap,excepted_endpoints,244
 kanjira_lap,exceptions,18
-kanjira_lap,hold_slack_ns,0.005059
+kanjira_lap,hold_slack_ns,0.004593
 kanjira_lap,max_delays_ns,11.176
 kanjira_lap,period_ns,1.176
-kanjira_lap,power_mw,125.903
-kanjira_lap,setup_slack_ns,-0.032343
+kanjira_lap,power_mw,125.906
+kanjira_lap,setup_slack_ns,0.004486
 kanjira_lap,synth_cells,125517
 kanjira_lap,timed_endpoints,64916
-kanjira_lap,wire_length_um,1.14768e+06
+kanjira_lap,wire_length_um,1.14761e+06

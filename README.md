@@ -6,26 +6,28 @@ the L1 data cache into a 1,024-word banked buffer, and three load pipes probe th
 addresses, so a correctly predicted load takes its data at issue. It is one flat block, `kanjira_lap`, in ASAP7 at
 850 MHz, with 20 SRAM macros, placed as a 4:1 strip between the scheduler (north) and the L1 data cache (south).
 
-![kanjira_lap routed, repaired and routed again, run r38](runs/r38_final.png)
+![kanjira_lap routed, repaired, routed again and repaired for slew, run r39](runs/r39_final.png)
 
-The design is **not signed off**. Figures from commit ef120db (`runs/r38_reroute.rst`), on run r38: r35's routed
-block of the mended RTL (flow of 7955c7c), repaired in three rounds on the routed block (r37), every net then routed
-again in one detailed route from its stored guides (`flow/reroute.tcl`: no violation after pass 7), and a fourth round
-of six threshold-voltage swaps made on those wires (`flow/vt_apply.tcl`). On our extraction of its wires, setup is
-+4.4 ps at SS and hold +10.3 / +11.5 / +4.6 ps at SS / TT / FF. `signoff run --only routing` and `--only drc` on
-the rerouted wires find no router marker and no deck marker (the drc and routing pending rows are removed);
-on r38's final database and GDS, `signoff run --only
-slack,electrical,clocks,lvs,drc` and `--only routing,antenna` pass slack (setup and hold at every corner and mode;
-the setup row is removed), routing, lvs and drc, and fail electrical on 47 to 51 pins over the 320 ps slew limit per
-corner (worst 385 ps at FF, in bank 0), which the full route brought and no repair follows (pending rows added);
-clocks had not ended when these figures were taken, and passed on r37. The project's own checks pass on r38's final database (`make final-checks`' targets run directly:
-15.3% SLVT, 55.74% utilization, the floorplan check, the scan flush of all 17 chains, the reset simulation). No whole
-sign-off run has been made on r38, and the fill age grant revision has not been laid out on it.
+The design is **not signed off**. Figures from commit afd21b2 (`runs/r39_slew.rst`), on run r39: r38's block
+(r35's routed block of the mended RTL, three repair rounds, every net routed again, six threshold-voltage swaps)
+with a fifth round that repairs slew on the final wires (`repair_design` with a 10% margin: 28 nets, 35 buffers, one
+resize) and routes the nets that it changed with every other net held. On our extraction, setup +4.5 ps at SS and
+hold +10.3 / +11.5 / +4.6 ps at SS / TT / FF. The whole sign-off run on r39's final database and GDS (`signoff run
+--record -j 4`) passed lock, size, design, structure, equiv, bench, coverage, lvs, placement, gatesim, mutants, grid,
+rtl, crossings, power, macros, electrical (no pin over the slew limit, where r38 had 47 to 51 per corner),
+parasitics, slack (every setup and hold item in both modes) and corners, and failed drc on 35 spacing markers (10
+M2 and 23 M3 corner-to-corner, 2 M4) and routing on 68 of the router's rule markers (corner spacing on M2 to M4,
+end-of-line on M4 and M5), both along the nets that round 5 routed with the others held; clocks, exceptions,
+constrained, sdc, ir and goals passed: SIGNOFF FAIL with 26 checks passing (figures in `runs/signoff.csv`).
+So every net is routed again after round 5 (`7_reroute2`, commit 95865c3) and a sixth round swaps threshold
+voltages on those wires. r40 routed every net again after round 5 with no router violation after pass 7 (2 h 14
+min); its extraction, round 6, final stage and sign-off have not run. The project's own checks last passed on r38's
+final database (15.3% SLVT, 55.74% utilization, the floorplan check, the scan flush of all 17 chains, the reset simulation), and
+`make views` built every hand-off view on r39's and passed its checks.
 
-The last whole sign-off run, `signoff run --record` at commit 337b720 on r35's block after one repair round (figures
-in `runs/signoff.csv`), ended SIGNOFF FAIL with 23 checks passing; routing, drc and slack failed (setup -32.3 ps) and
-electrical was open (`runs/r36_repair_rounds.rst`). Earlier RTL and
-runs (r01 to r32) are in `runs/README.rst`.
+The whole sign-off run before r39, at commit 337b720 on r35's block after one repair round, ended SIGNOFF FAIL with
+23 checks passing; routing, drc and slack failed (setup -32.3 ps) and electrical was open
+(`runs/r36_repair_rounds.rst`). Earlier RTL and runs (r01 to r38) are in `runs/README.rst`.
 
 The functional ECO, the fill age grant revision, is specified (specification, Fill age grant revision), reviewed
 (`doc/design_review.rst`, E1 to E5), patched (`eco/fill_age_grant.patch`) and passes the testbench in both
@@ -37,15 +39,15 @@ not run; the revision's synthesis (`make eco-synth`) has run at ef120db. On the 
 
 | Target (specification) | Measured | Source | Status |
 |---|---|---|---|
-| Core clock 850 MHz (1,176 ps), SS, 5% OCV, 35 ps setup uncertainty | r38 (every net routed again after three repair rounds, then six threshold-voltage swaps): setup +4.4 ps at SS and hold +4.6 ps at FF on our extraction, and `signoff` slack passes every setup and hold item in both modes (partial run). On the mended RTL (r35): after the tree, setup WNS -3.7 ps, hold +9.8 ps at FF; on the repaired global route, setup WNS -11.6 ps (0.020 ns summed), hold +7.3 ps, no overflow; on the routed block's extracted parasitics before repair, setup WNS -39.1 ps (0.36 ns summed), hold -0.0 ps at FF, and after repair and its route, -32.3 ps (0.126 ns summed) and +5.1 ps on the parasitics extracted from that route (r35, not yet a sign-off run). On the earlier RTL: after the tree, placement parasitics, propagated clocks: setup WNS -11.4 ps (37.7 ps summed, 9 endpoints, all from `st_addr` and `ren_pc` ports); hold WNS +9.5 ps at FF (r10). On the first global route's parasitics before repair: setup WNS -482.0 ps (r10). After repair and the second global route, on its parasitics: setup WNS -144.2 ps (18.7 ns summed), hold WNS -37.8 ps at FF (r12; r11 read -205.1 and -102.3 ps). On the routed block's extracted parasitics, before any repair there: setup WNS -185.7 ps at SS (1,624 of 31,439 endpoints, 90.1 ns summed), hold WNS -41.7 ps at FF (247 endpoints, on scan shift paths) (r13, `signoff` slack). Routed again from r27's repaired global route, before repair: setup WNS -104.4 ps at SS (480 of 31,723 endpoints, 13.97 ns summed), hold WNS -6.0 ps at FF (33 endpoints, scan inputs) (r29, `signoff` slack); after repair on its extracted parasitics, on the resizer's own figures: -24.7 ps and +5.0 ps, not yet routed clean (r30). | r10, r12, r13, r29, r30, r35, r38 | met at `signoff` slack on r38 (partial run); no whole run yet |
-| Ring clock 100 MHz asynchronous, scan shift 100 MHz | constrained in `func` and `shift` SDCs; on the routed block, hold in `shift` misses as in `func` (-6.0 ps at FF, 33 scan inputs) | r29, r38, `signoff` slack | met at `signoff` slack on r38 (partial run: `shift` setup and hold pass at every corner) |
-| Port budgets (probe 590/530, AGU 640, fill 470, store and invalidation 530, rename 590, retire 420 ps) | in the SDCs from the mean clock arrival, sourced again after the tree | `signoff` on r13, r29 | sdc, constrained and exceptions pass; clk reaches port registers up to 71.9 ps from their mean at SS (limit 58.8 ps, 76 of 1,526 over; 63.6 ps at TT, 59.0 at FF), and 1,388 of 15,027 clock pins are over 60 ps of slew at TT, worst 221 ps behind a slot's claim-gate leaf (r29; r13: 83.3 ps, 313 over, and 33 pins) | `signoff` clocks passed on r35 (whole run) and r37 (partial run); not judged on r38 |
+| Core clock 850 MHz (1,176 ps), SS, 5% OCV, 35 ps setup uncertainty | r39 (r38 with slew repaired by a fifth round): setup +4.5 ps at SS and hold +4.6 ps at FF on our extraction, and `signoff` slack passes every setup and hold item in both modes (whole run, which fails drc). r38 (every net routed again after three repair rounds, then six threshold-voltage swaps): setup +4.4 ps at SS and hold +4.6 ps at FF on our extraction, and `signoff` slack passes every setup and hold item in both modes (partial run). On the mended RTL (r35): after the tree, setup WNS -3.7 ps, hold +9.8 ps at FF; on the repaired global route, setup WNS -11.6 ps (0.020 ns summed), hold +7.3 ps, no overflow; on the routed block's extracted parasitics before repair, setup WNS -39.1 ps (0.36 ns summed), hold -0.0 ps at FF, and after repair and its route, -32.3 ps (0.126 ns summed) and +5.1 ps on the parasitics extracted from that route (r35, not yet a sign-off run). On the earlier RTL: after the tree, placement parasitics, propagated clocks: setup WNS -11.4 ps (37.7 ps summed, 9 endpoints, all from `st_addr` and `ren_pc` ports); hold WNS +9.5 ps at FF (r10). On the first global route's parasitics before repair: setup WNS -482.0 ps (r10). After repair and the second global route, on its parasitics: setup WNS -144.2 ps (18.7 ns summed), hold WNS -37.8 ps at FF (r12; r11 read -205.1 and -102.3 ps). On the routed block's extracted parasitics, before any repair there: setup WNS -185.7 ps at SS (1,624 of 31,439 endpoints, 90.1 ns summed), hold WNS -41.7 ps at FF (247 endpoints, on scan shift paths) (r13, `signoff` slack). Routed again from r27's repaired global route, before repair: setup WNS -104.4 ps at SS (480 of 31,723 endpoints, 13.97 ns summed), hold WNS -6.0 ps at FF (33 endpoints, scan inputs) (r29, `signoff` slack); after repair on its extracted parasitics, on the resizer's own figures: -24.7 ps and +5.0 ps, not yet routed clean (r30). | r10, r12, r13, r29, r30, r35, r38, r39 | met at `signoff` slack on r38 (partial run) and r39 (whole run, failing drc); not yet on the final block |
+| Ring clock 100 MHz asynchronous, scan shift 100 MHz | constrained in `func` and `shift` SDCs; on the routed block, hold in `shift` misses as in `func` (-6.0 ps at FF, 33 scan inputs) | r29, r38, r39, `signoff` slack | met at `signoff` slack on r38 (partial run) and r39 (whole run): `shift` setup and hold pass at every corner |
+| Port budgets (probe 590/530, AGU 640, fill 470, store and invalidation 530, rename 590, retire 420 ps) | in the SDCs from the mean clock arrival, sourced again after the tree | `signoff` on r13, r29 | sdc, constrained and exceptions pass; clk reaches port registers up to 71.9 ps from their mean at SS (limit 58.8 ps, 76 of 1,526 over; 63.6 ps at TT, 59.0 at FF), and 1,388 of 15,027 clock pins are over 60 ps of slew at TT, worst 221 ps behind a slot's claim-gate leaf (r29; r13: 83.3 ps, 313 over, and 33 pins) | `signoff` clocks passed on r35 (whole run), r37 (partial run) and r39 (whole run, 16 of 16) |
 | Starting utilization 52% | 52.0% at the floorplan, 53.2% placed, 56.1% after the tree and hold repair (56.5% by `check_utilization`, which also counts taps) (r10); 56.8% routed (r13); 56.4% routed (r29, 19,231.6 um2 of cells) | r10, r13, r29 | see `runs/` |
 | About 50,000 placed cells, `STREAM_SLOTS` 12 to 24 | 127,926 placed cells at 12 slots (125,958 from synthesis), 138,789 after the tree | r01, r10 | planned size corrected |
 | 20 SRAM macros | 20 (16 `fakeram7_128x64`, 4 `fakeregfile_128x64`) | r10 | met |
 | SLVT at most 28% of cells | 16.6% after the tree | r10, `check_slvt` | met after the tree |
-| Signal routing M1 to M7, power on M8 and M9 | trial global route on the placed database: 46 tracks of overflow (r10); second global route after repair: 23 tracks, 1,778,096 um (r12; r11: 336 tracks); detailed route stopped after two passes: 10,157 violations, 1,460,106 um; `signoff` routing: no open, 9,406 rule markers and 904 shorts; lvs: 426 shorts; drc: 636 markers in the 97 windows drawn (r13). r27's repaired global route: no overflow, 1,733,802 um; routed to no router violation in ten passes, 1,440,580 um; `signoff` routing (no open, short or rule marker), lvs and drc (97 windows) pass (r29) | r10, r12, r13, r27, r29, r38 | met: r38's final block passes `signoff` routing (1,147,600 um), drc and lvs (partial runs) |
-| Static IR drop within 3% per rail, 2 mW a macro | VDD 1.11%, VSS 0.93%, from the 40 pin shapes of each rail on M9; power 126.9 mW on the workload | r13, `signoff` ir and power | met on the unfinished route |
+| Signal routing M1 to M7, power on M8 and M9 | trial global route on the placed database: 46 tracks of overflow (r10); second global route after repair: 23 tracks, 1,778,096 um (r12; r11: 336 tracks); detailed route stopped after two passes: 10,157 violations, 1,460,106 um; `signoff` routing: no open, 9,406 rule markers and 904 shorts; lvs: 426 shorts; drc: 636 markers in the 97 windows drawn (r13). r27's repaired global route: no overflow, 1,733,802 um; routed to no router violation in ten passes, 1,440,580 um; `signoff` routing (no open, short or rule marker), lvs and drc (97 windows) pass (r29) | r10, r12, r13, r27, r29, r38, r39 | r38's final block passed `signoff` routing (1,147,600 um), drc and lvs (partial runs); r39's, with round 5's held route, fails drc (35 spacing markers) and passes lvs; open until the block routed again after round 5 (r40) is judged |
+| Static IR drop within 3% per rail, 2 mW a macro | VDD 1.12%, VSS 1.34%, from the 40 pin shapes of each rail on M9; power 125.91 mW on the workload (r39); r13: VDD 1.11%, VSS 0.93%, 126.9 mW | r13, r39, `signoff` ir and power | met at `signoff` ir and power on r39 (whole run) |
 | Three probes a cycle | 3,000 per kcycle in both windows | bench `workload` | met |
 | One fill a cycle | 1,000 per kcycle with the L1 answering in order of age; 999 with returns in any order, with all 2,000 requests of the window taken and one more fill in flight at its end than at its start | bench `workload` | met in order of age; 999 in any order |
 | Two training updates a cycle | 2,000 per kcycle in both windows | bench `workload` | met |
@@ -89,21 +91,21 @@ detailed route to no violation, with `signoff` routing, lvs and drc passing on t
 `scan_out` ports (r29).
 
 Open:
-- The layout of the mended RTL (r38) has no whole sign-off run yet; its partial runs are above. Its slew misses (51
-  pins at SS) need a slew repair ahead of the full route, with a margin for it, since only threshold-voltage swaps
-  follow that route; clocks has not been judged on it.
+- The layout of the mended RTL is not signed off. r39's whole run fails drc on its fifth round's held route (above);
+  r40 routes every net again after that round and swaps threshold voltages on the result (r40: no router violation after pass 7; not yet extracted or judged). Its
+  sign-off, and a slew check of its new wires, are to run.
 - The fill age grant revision on the mended RTL has been patched, proved and placed only on a copy of r35's
-  global-routed database. Its routing, the timing of its new paths and its sign-off have not run; its synthesis
-  (`make eco-synth`) has.
+  global-routed database. Its layout on r39's final database was stopped in the fourth pass of its full route (194
+  violations after pass 2), once r39 failed drc. Its routing, the timing of its new paths and its sign-off on the
+  final base have not run; its synthesis (`make eco-synth`) has.
   On r35's netlist the patch analysis needed three changes (commit below): a pipe's request formed from several
   nets of its request logic, the fill write found as request parts inside the gates that read the candidate, and
   clock-gate clones compared with their gate's enable in the proof. Its request and write matches rest on 256
   random samples, so `make eco-prove` is the check that decides.
 - `make signoff` has not run end to end. The own checks (check_slvt, check_utilization, check_floorplan, the scan
   flush and the reset simulation) passed on r38's final database, run directly, not through make.
-- The hand-off views other than the SDC files (`make views`: abstract, Liberty, netlist, SPEF, GDS, pin order) have
-  not been built on r38's final database. The SDC views were, and `make views-sdc-check` passed on both (func and
-  shift, each read back alone in OpenSTA, at ef120db).
+- The hand-off views have been built on r39's final database (`make views` at afd21b2: abstract, Liberty at SS,
+  TT and FF, netlist, SPEF, GDS, both SDC files, pin order; every check passed), not yet on the final block.
 - A slot stopped at an end of the address space fetches the element at `faddr` but keeps `faddr` there, and the
   store window stops short of `faddr`'s word, so a store on that last fetched word is not counted (specification,
   Store window and Run-ahead).
@@ -151,7 +153,7 @@ Open:
 | `make scan-flush`, `make xprop`, `make dft-cases` | scan shift through every chain of the placed netlist (another database by `DFT_DB`, its output folder by `DFT_SCAN`), the four-state reset simulation, and their planted failures |
 | `make cts grt-first grt route eco reroute final gds` | the stages after placement, each saving a database (`grt-first` is the first global route, `grt` the repairs on it and a second route); `FLOW_ROUTE_PASSES` (20 unless named) caps the detailed router's passes, and r13 ran `make gds FLOW_ROUTE_PASSES=2` |
 | `make grt-probe` | a floorplan's trial global route on the placed database, with overflow by 20 um tile, route wire over half-perimeter wire, and the strip's profile (density by 20 um of x, nets across each 25 um cut against the derated tracks, the slots' crossing nets by kind) |
-| `make eco` | timing repair on the routed database, in the chain between `route` and `final`: three rounds (`flow/eco_round.tcl`) whose changed nets are routed alone, a route left with violations resumed by `flow/eco_resume.tcl` in up to two more sessions; then every net routed again in one detailed route (`make reroute`, `flow/reroute.tcl`), and a fourth round of threshold-voltage swaps made by swapMaster on those wires (`flow/vt_apply.tcl`) |
+| `make eco` | timing repair on the routed database, in the chain between `route` and `final`: three rounds (`flow/eco_round.tcl`) whose changed nets are routed alone, a route left with violations resumed by `flow/eco_resume.tcl` in up to two more sessions; then every net routed again in one detailed route (`make reroute`, `flow/reroute.tcl`), a fourth round of threshold-voltage swaps made by swapMaster on those wires (`flow/vt_apply.tcl`), a fifth that repairs slew with a 10% margin, every net routed again once more (`7_reroute2`), and a sixth round of swaps as the fourth |
 | `make drc` | outside the chain: the deck's spacing rules and the router's check over the whole die of round 3's block, and the marked nets routed again with the others held; on r37 that made more markers than it mended, and `make reroute` took its place |
 | `make eco-route-cases` | `flow/eco_route.tcl`, which routes only the changed nets of an ECO and holds every other net's wiring, on the flow's own gcd example (built from `$FLOW_HOME` into `build/gcd`, or `ECO_ROUTE_HOME`), with the held nets' shapes compared before and after, and a planted stub and a plain `detailed_route` that must fail that comparison |
 | `make eco-cost` | the fill age grant change mapped by Yosys, cells and area a bank |
