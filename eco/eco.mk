@@ -101,6 +101,7 @@ $(ECO_PATCH_BUILD)/plan.tcl: $(ECO_BUILD)/stamps/patch $(ECO_MODELS) $(ECO_COST_
 	  yosys -q -l $(ECO_PATCH_BUILD)/mapped_$$bank.log -c eco/patch.tcl || exit 1; \
 	done
 	python3 eco/patch.py plan $(ECO_PATCH_BUILD)
+	python3 eco/patch.py check $(ECO_PATCH_BUILD)/base.v $@ || { rm -f $@; exit 1; }
 
 $(ECO_BUILD)/stamps/layout: $(ECO_PATCH_BUILD)/plan.tcl flow-force
 	$(call flow_stamp,$(ECO_BASE) $(ECO_PATCH_BUILD)/plan.tcl eco/layout.tcl flow/setup.tcl,route $(ECO_ROUTE))
@@ -160,6 +161,20 @@ eco-prove-cases: $(ECO_PATCH_BUILD)/plan.tcl $(ECO_BUILD)/rtl/applied $(ECO_MODE
 	@if grep -q "u_icg.ENA" $(ECO_PROVE_CLONE)/bank_0/failed.txt; then \
 	  echo "case clock_gate_clone: fails as expected ($$(tr '\n' ' ' < $(ECO_PROVE_CLONE)/bank_0/failed.txt))"; \
 	else echo "case clock_gate_clone: failed, but not on the clone's enable"; exit 1; fi
+
+# the plan check, on the plan with one more move planted on a register's scan input and on one on a hold buffer that
+# carries a register's output to the next scan input alone: each must fail it
+ECO_SCAN_CASE := $(ECO_BUILD)/cases/scan_move
+.PHONY: eco-patch-cases
+eco-patch-cases: $(ECO_PATCH_BUILD)/plan.tcl
+	python3 $(ECO_CASES)/scan_move.py $(ECO_PATCH_BUILD)/base.v $< $(ECO_SCAN_CASE)
+	@for case in si hold; do \
+	  if python3 eco/patch.py check $(ECO_PATCH_BUILD)/base.v $(ECO_SCAN_CASE)/$$case.tcl > $(ECO_SCAN_CASE)/$$case.log 2>&1; then \
+	    echo "case scan_move $$case: PASSED, expected a failure"; exit 1; fi; \
+	  if grep -q "moved pins reach a scan input" $(ECO_SCAN_CASE)/$$case.log; then \
+	    echo "case scan_move $$case: fails as expected ($$(cat $(ECO_SCAN_CASE)/$$case.log))"; \
+	  else echo "case scan_move $$case: failed, but not on a scan input"; cat $(ECO_SCAN_CASE)/$$case.log; exit 1; fi; \
+	done
 
 # a clone of a clock gate given another enable than its gate's
 ECO_PROVE_CLONE := $(ECO_BUILD)/cases/clock_gate_clone

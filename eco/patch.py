@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # usage: patch.py analyse NETLIST LIBERTY_DIR OUT_DIR
 #        patch.py plan OUT_DIR
+#        patch.py check NETLIST PLAN
 
 import gzip
 import json
@@ -101,6 +102,26 @@ class Design:
             if (master, pin) in self.functions:
                 return pin, net
         return None, None
+
+    def scan_path(self, cell, pin):
+        """True for a scan input, and for a buffer or inverter whose loads are all on scan paths: a hold buffer
+        that the repair put between a register and the next register's scan input carries only the chain"""
+        if pin == "SI":
+            return True
+        master = self.master(cell)
+        if not (BUFFERS.match(master) or INVERTERS.match(master)):
+            return False
+        loads = self.loads.get(self.output(cell)[1], ())
+        return bool(loads) and all(self.scan_path(load, load_pin) for load, load_pin in loads)
+
+    def scan_reached(self, cell, pin):
+        """True for a scan input, and for a buffer or inverter from whose output some scan input is reached"""
+        if pin == "SI":
+            return True
+        master = self.master(cell)
+        if not (BUFFERS.match(master) or INVERTERS.match(master)):
+            return False
+        return any(self.scan_reached(load, load_pin) for load, load_pin in self.loads.get(self.output(cell)[1], ()))
 
     def evaluate(self, net, values, inside):
         if net in values:
@@ -364,7 +385,7 @@ def analyse_bank(design, bank):
     for entry in range(1, ENTRIES):
         net = pin_net(register(design, prefix, f"fill_pick[{entry}]"), "QN")
         for cell, pin in design.loads.get(net, ()):
-            if pin != "SI":
+            if not design.scan_path(cell, pin):
                 moves.append({"cell": cell, "pin": pin, "to": f"pick_n[{entry}]"})
 
     # the fill write, and every net of the bank that carries it or its complement while a candidate is held, which
@@ -401,7 +422,11 @@ def analyse_bank(design, bank):
         found = []
         whole = True
         for cell, pin in design.loads.get(net, ()):
-            if pin == "SI" or cell.startswith("fill_age_"):
+            if cell.startswith("fill_age_"):
+                continue
+            if design.scan_path(cell, pin):
+                # the chain keeps the register's own output, so a buffer that also feeds it cannot move whole
+                whole = False
                 continue
             master = design.master(cell)
             move = {"cell": cell, "pin": pin, "to": "pick" if inverted else "pick_n[0]"}
@@ -448,7 +473,7 @@ def analyse_bank(design, bank):
 
     # readers of the fresh flag take the candidate's, formed from the poison flags
     for cell, pin in design.loads.get(pin_net(fresh, "QN"), ()):
-        if pin != "SI":
+        if not design.scan_path(cell, pin):
             moves.append({"cell": cell, "pin": pin, "to": "fresh_n"})
 
     def qn(name):
@@ -576,6 +601,43 @@ def analyse(netlist, liberty, out):
               f"lost flag set on an aged entry in pipes {[flag['pipe'] for flag in result['lost']]}")
 
 
+def check(netlist, plan_path):
+    """every pin that the plan moves is read by functional logic alone: a moved pin from which a scan input is
+    reached through buffers or inverters would hand the chain the patch's signal in place of the register's"""
+    design = Design(read_netlist(netlist), *read_functions_cells(netlist))
+    bad = []
+    moved = 0
+    for line in Path(plan_path).read_text().splitlines():
+        found = re.match(r"eco_connect \{(.+?)\} (\w+) ", line)
+        if not found:
+            continue
+        cell, pin = found.groups()
+        moved += 1
+        if cell not in design.cells:
+            fail(f"{cell}: moved by the plan, but not in {netlist}")
+        if design.scan_reached(cell, pin):
+            bad.append(f"{cell}/{pin}")
+    if not moved:
+        fail(f"{plan_path}: no pin moved")
+    if bad:
+        fail(f"{len(bad)} moved pins reach a scan input: {', '.join(bad[:5])}")
+    print(f"patch: {moved} moved pins, none reaching a scan input")
+
+
+def read_functions_cells(netlist):
+    """outputs and buffer functions for the check, from the cell names alone: every standard cell's output is Y,
+    QN or Q, and only buffers and inverters are followed"""
+    functions = {}
+    outputs = defaultdict(set)
+    for master, pins in read_netlist(netlist).values():
+        for pin in pins:
+            if pin in ("Y", "QN", "Q", "CON", "SN", "GCLK"):
+                outputs[master].add(pin)
+                if BUFFERS.match(master) or INVERTERS.match(master):
+                    functions[(master, pin)] = "A"
+    return functions, outputs
+
+
 def tcl(text):
     return "{" + text + "}"
 
@@ -635,5 +697,7 @@ if __name__ == "__main__":
         analyse(*sys.argv[2:])
     elif len(sys.argv) == 3 and sys.argv[1] == "plan":
         plan(sys.argv[2])
+    elif len(sys.argv) == 4 and sys.argv[1] == "check":
+        check(sys.argv[2], sys.argv[3])
     else:
-        fail("usage: patch.py analyse NETLIST LIBERTY_DIR OUT_DIR | plan OUT_DIR")
+        fail("usage: patch.py analyse NETLIST LIBERTY_DIR OUT_DIR | plan OUT_DIR | check NETLIST PLAN")
