@@ -70,7 +70,10 @@ r37    f3e4f6a   repair 3      n/a                  -0.76 e   -0.001 e     +5.0 
 r38    ef120db   reroute       756,241 inst.        -2.6 x    -0.005 x     +4.6    n/a       0 r       n/a
 r38    ef120db   repair 4      756,241 inst.        +4.4 x    0.0 x        +4.6    n/a       0 r       18,877 of 46,249 um2 (55.7%)
 r39    afd21b2   repair 5      756,155 inst.        +4.5 x    0.0 x        +4.6    n/a       0 r       n/a
-r40    95865c3   reroute 2     756,155 inst.        n/a       n/a          n/a     n/a       0 r       n/a
+r40    95865c3   reroute 2     756,155 inst.        -9.7 x    -0.018 x     +4.5    n/a       0 r       n/a
+r40    95865c3   repair 6      756,155 inst.        +3.8 x    0.0 x        +4.5    n/a       0 r       18,881 of 46,249 um2 (55.7%)
+r41    95865c3   ECO layout    758,429 inst.        n/a       n/a          n/a     n/a       0 r       18,907 of 46,249 um2 (55.8%)
+r41b   edcd399   ECO placed    756,381 inst.        n/a       n/a          n/a     n/a       n/a       n/a
 =====  ========  ============  ===================  ========  ===========  ======  ========  ========  ============================
 
 r03 ran on a working copy with part of the timing repair of r02 and decided
@@ -130,6 +133,11 @@ slack marked x is on our own extraction of its wires (``flow/extract.tcl``) with
 parasitics, and its area is ``check_utilization``'s placed cells, and in brackets its utilization with the macros.
 r39 ran round 5 of afd21b2 (``flow/eco.tcl``, then one ``flow/eco_resume.tcl`` session) on r38's ``7_eco4``; slack
 marked x as for r38. Its DRC counts the router's markers after the resume; sign-off's deck found 35 spacing markers.
+r40 ran the extraction, round 6 (``flow/eco.tcl``, ``flow/vt_apply.tcl``), final stage and GDS of 95865c3 on its
+``7_reroute2``; its reroute row's slack is on the extraction of that route before round 6, slack marked x as for r38.
+r41 laid the fill age grant revision out on r40's final database (``make eco-layout``, 95865c3); its area is
+``check_utilization``'s. r41b placed the plan of edcd399, which leaves scan paths alone, on the same database
+(``ECO_ROUTE=0``); its full route was stopped in its first pass.
 
 Records:
 
@@ -184,6 +192,10 @@ Records:
 - ``r39_slew.rst``: slew repaired on the final wires by a fifth round, its whole sign-off run (drc and routing fail
   on the held route's spacing markers; slack, electrical and clocks pass), and r40, every net routed again after it
   (no violation at pass 7).
+
+- ``r40_final.rst``: round 6 on the block routed again after round 5, its final database's own checks, views and
+  whole sign-off run; the fill age grant revision laid out on it (r41), the scan paths that its patch broke, its
+  sign-off run, and r41b.
 
 ``signoff.csv`` is written by ``signoff run --record``, not by hand: it holds
 the figures of r13's whole sign-off run, which a later recorded run is

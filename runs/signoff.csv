@@ -18,11 +18,11 @@ kanjira_lap,core_area_um2,46248.6
 kanjira_lap,die_area_um2,47415
 kanjira_lap,excepted_endpoints,244
 kanjira_lap,exceptions,18
-kanjira_lap,hold_slack_ns,0.004593
+kanjira_lap,hold_slack_ns,0.0045
 kanjira_lap,max_delays_ns,11.176
 kanjira_lap,period_ns,1.176
-kanjira_lap,power_mw,125.906
-kanjira_lap,setup_slack_ns,0.004486
+kanjira_lap,power_mw,125.908
+kanjira_lap,setup_slack_ns,0.003966
 kanjira_lap,synth_cells,125517
 kanjira_lap,timed_endpoints,64916
 kanjira_lap,wire_length_um,1.14761e+06
