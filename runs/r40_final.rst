@@ -123,3 +123,26 @@ on r40's database instead (``eco/layout.tcl`` with ``ECO_ROUTE=0``, 756,381 inst
   compared a bank, no gold register left free).
 
 Its route, timing and sign-off have not run: they wait for the timing repair above.
+
+r41 probe: repair of the patch on its routed wires
+--------------------------------------------------
+
+A probe script outside the tree (the first part of ``flow/eco.tcl``: r41's routed database, our extraction of it
+read at SS and FF, the constraints read on the parasitics, then ``repair_design -slew_margin 10`` and
+``repair_timing -setup -setup_margin 5``; no route after it, so new nets are timed without wires), 6 threads, two
+sessions side by side:
+
+- Before repair, on our extraction: setup -450.2 ps at SS (257.6 ns summed), hold +12.7 / +4.1 ps at SS / FF, 472
+  pins over their slew limit: the same worst slack and slew count as r41's sign-off run.
+- repair_design: 60 nets over their slew or capacitance limit, 135 buffers inserted and 8 cells resized; 61 pins
+  still over on the estimate.
+- repair_timing without buffering (gate cloning and buffer removal off too): 1,009 endpoints, 202 cells resized (175
+  threshold-voltage swaps), setup +5.5 ps on the estimate; 135 cells added and 170 changed in size in all.
+- repair_timing with every move: setup +5.5 ps, 143 cells added and 181 changed in size.
+
+So sizing and threshold voltage close setup on the estimate, but the slew repair's 135 buffers with the patch's 226
+cells exceed the revision's bound of 300 cells added or moved (``[[goal]] eco_cells_changed``). Stronger patch
+cells, and moves that keep the base's buffer trees, are to be tried before buffers.
+The worst slew pins (823 ps at SS) are on one patch net of bank 6, ``fill_age_bank6_n33``, which an AO21x1
+(``fill_age_bank6_19``) drives to 26 moved pins and one patch gate; one of the moved pins is the input of the base's
+buffer ``place15330``, and the others were readers that the plan moves one by one.
