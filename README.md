@@ -19,7 +19,7 @@ TT / FF. The project's own checks on the same database pass (r40: 15.3% SLVT, 55
 check, the scan flush of all 17 chains, the reset simulation), and `make views` built every hand-off view from it
 and passed its checks.
 
-The fill age grant revision is **not signed off**. Laid out on r40's final database (r41, `runs/r40_final.rst`:
+The fill age grant revision is **not signed off**. Laid out on r40's final database (r41, flow of 95865c3, `runs/r40_final.rst`:
 226 cells added, every net routed to no violation after pass 4), its sign-off run passed frozen, lvs, drc, gatesim,
 mutants, bench, coverage, placement, crossings, macros and power among others, and it fails in three ways:
 
@@ -33,8 +33,9 @@ mutants, bench, coverage, placement, crossings, macros and power among others, a
   (2,064 registers' next states differ in equiv, 3,902 in rtl). `make eco-prove` proves each bank of the patch
   against the patched RTL, but that is our check, not sign-off's.
 - The patch is not timed: `signoff` slack reads setup -450.2 ps at SS in `func` (1,742 endpoints) through the patch's
-  RVT gates, which drive up to 15 loads, and electrical finds 472 pins over the slew limit at SS. The layout stage
-  has no timing repair yet.
+  RVT gates (one AO21x1 drives 26 moved pins), and electrical finds 472 pins over the slew limit at SS. The layout
+  stage has no timing repair yet. A probe (r41) closed setup on the estimate by resizing alone, but its slew repair
+  took 135 buffers, beyond the 74 that the bound of 300 cells added or moved leaves beside the patch.
 
 The whole sign-off run before r40, at commit afd21b2 on r39 (the same block with its fifth round's nets routed with
 the others held), ended SIGNOFF FAIL on drc and routing spacing markers along those nets (`runs/r39_slew.rst`).
