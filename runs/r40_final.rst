@@ -139,8 +139,10 @@ sessions side by side:
 - repair_timing without buffering (gate cloning and buffer removal off too): 1,009 endpoints, 202 cells resized (175
   threshold-voltage swaps), setup +5.5 ps on the estimate; 135 cells added and 170 changed in size in all.
 - repair_timing with every move: setup +5.5 ps, 143 cells added and 181 changed in size.
+- A third session, later, with no repair_design: repair_timing without buffering alone took setup to +2.3 ps on the
+  extracted wires with no cell added and 338 changed in size, and left 251 pins over their slew limit (472 before).
 
-So sizing and threshold voltage close setup on the estimate, but the slew repair's 135 buffers with the patch's 226
+So sizing and threshold voltage close setup, but the slew repair's 135 buffers with the patch's 226
 cells exceed the revision's bound of 300 cells added or moved (``[[goal]] eco_cells_changed``). Stronger patch
 cells, and moves that keep the base's buffer trees, are to be tried before buffers.
 The worst slew pins (823 ps at SS) are on one patch net of bank 6, ``fill_age_bank6_n33``, which an AO21x1

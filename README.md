@@ -34,8 +34,9 @@ mutants, bench, coverage, placement, crossings, macros and power among others, a
   against the patched RTL, but that is our check, not sign-off's.
 - The patch is not timed: `signoff` slack reads setup -450.2 ps at SS in `func` (1,742 endpoints) through the patch's
   RVT gates (one AO21x1 drives 26 moved pins), and electrical finds 472 pins over the slew limit at SS. The layout
-  stage has no timing repair yet. A probe (r41) closed setup on the estimate by resizing alone, but its slew repair
-  took 135 buffers, beyond the 74 that the bound of 300 cells added or moved leaves beside the patch.
+  stage has no timing repair yet. Probes on r41 closed setup by resizing alone (+2.3 ps, no cell added, 251 pins still over the
+  slew limit), and a slew repair took 135 buffers, beyond the 74 that the bound of 300 cells added or moved leaves
+  beside the patch.
 
 The whole sign-off run before r40, at commit afd21b2 on r39 (the same block with its fifth round's nets routed with
 the others held), ended SIGNOFF FAIL on drc and routing spacing markers along those nets (`runs/r39_slew.rst`).
