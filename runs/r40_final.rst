@@ -140,7 +140,7 @@ sessions side by side:
   threshold-voltage swaps), setup +5.5 ps on the estimate; 135 cells added and 170 changed in size in all.
 - repair_timing with every move: setup +5.5 ps, 143 cells added and 181 changed in size.
 - A third session, later, with no repair_design: repair_timing without buffering alone took setup to +2.3 ps on the
-  extracted wires with no cell added and 338 changed in size, and left 251 pins over their slew limit (472 before).
+  estimate with no cell added and 338 changed in size, and left 251 pins over their slew limit (472 before).
 
 So sizing and threshold voltage close setup, but the slew repair's 135 buffers with the patch's 226
 cells exceed the revision's bound of 300 cells added or moved (``[[goal]] eco_cells_changed``). Stronger patch
