@@ -4106,6 +4106,37 @@ module kanjira_lap_tb;
     end
     covered("S4", "two pairs of loads retiring in alternate cycles all claim slots");
 
+    // a confident load on lane 1 beside a lane 0 load below the threshold claims on either turn, and the lane 0
+    // load gets no slot; the lane 1 load has three updates alone first, the lane 0 load its first in the meeting
+    empty_slots();
+    turn_start();
+    for (int side = 0; side < 2; side++) begin
+      int below;
+      int lone;
+      logic [15:0] turn;
+      below = new_stream(48'h0000_0092_0000 + 48'(side * 'h2_0000) + table_bank_bits(2), 64'h0000_5300_0000 + longint'(side) * 64'h0010_0000, 24, 3);
+      lone = new_stream(48'h0000_0093_0000 + 48'(side * 'h2_0000) + table_bank_bits(1), 64'h0000_5400_0000 + longint'(side) * 64'h0010_0000, 40, 3);
+      turn_updates[lone] = 0;
+      for (int k = 0; k < 3; k++) begin
+        stage_retire(1, lone);
+        turn_updates[lone]++;
+        tick();
+      end
+      // meet on turn bit 0 = side, so that the lane 1 request meets both values of the bit
+      for (int k = 0; k < 32; k++) begin
+        turn = turn_at(cycle + 4);
+        if (turn[0] == side[0]) break;
+        tick();
+      end
+      if (turn[0] != side[0]) fail($sformatf("the turn register did not give bit 0 = %0d in 32 cycles", side));
+      meet(below, lone);
+      tick();
+      run_cycles(10);
+      if (turn_claimed.size() != side + 1 || turn_claimed[side] != lone) fail($sformatf("the model gives the claim on turn bit 0 = %0d to the lane 0 load", side));
+      check_turn_claims('{below, lone});
+    end
+    covered("S4", "a confident load on lane 1 claims beside a lane 0 load below the threshold, on either turn");
+
     // a confidence clear reaches its own table bank only, beside entries of the same row and tag on the other three
     for (int round = 0; round < 2; round++) begin
       int          loads [4];
