@@ -10,7 +10,8 @@ addresses, so a correctly predicted load takes its data at issue. It is one flat
 
 The base revision is **signed off**: `signoff run signoff/kanjira_lap.toml --record -j 4` on run r40's final
 database and GDS ended **SIGNOFF PASS** with 28 checks passing and none pending (`runs/r40_final.rst`; flow of commit
-95865c3, sign-off configuration and RTL as at commit 2f08761, unchanged since). r40 is r35's routed block of the
+95865c3, sign-off configuration and RTL as at commit 2f08761, unchanged since; the testbench has one more case since,
+commit 1c2862b, which has not run on r40's netlists). r40 is r35's routed block of the
 mended RTL after five repair rounds, every net routed again (no router violation after pass 7), and a sixth round of
 two threshold-voltage swaps on those wires. `signoff` reads setup slack +3.97 ps and hold +4.5 ps over every corner
 and both modes, 125.908 mW, and drc, lvs, routing, electrical (no pin over the slew limit), clocks, ir and gatesim
@@ -66,11 +67,17 @@ against the patched RTL (r41b's plan, on r40's netlist); its synthesis (`make ec
 | Bench coverage 90% of lines and branches | 99.8% of lines, 99.4% of branches | `signoff --only coverage` | met |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 30 of 30, 20 of 20 | `signoff --only mutants` | met |
 
-The bench figures come from `signoff run --only lock,design,bench` at commit ee10093 (the mended RTL and its
-testbench), and coverage and mutants from `--only coverage` and `--only mutants` on the same RTL and testbench
-(commit a7f5042): 99.8% of lines, 99.4% of branches, 30 of 30 mutants and 20 of 20 in control logic. Lock, design and
-bench also pass on the fill age grant revision (`make eco-bench`, in CI since commit ee10093). r40's whole sign-off
-run passed bench, coverage, mutants and gatesim (24 of 24 items) on the mended RTL and its netlists.
+The bench, coverage and mutant figures come from `signoff run --only lock,design,bench,coverage,mutants` on the mended
+RTL and the testbench of commit 1c2862b: the bench figures in the table, 99.8% of lines, 99.4% of branches, 30 of 30
+mutants and 20 of 20 in control logic. Lock, design and bench also pass on the fill age grant revision (`make
+eco-bench`, in CI; run at 1c2862b). r40's whole sign-off run passed bench, coverage, mutants and gatesim (24 of 24
+items) on the mended RTL and its netlists with the testbench before commit 1c2862b; that commit's new case (below) has
+not run on the netlists.
+
+A case of the training run meets a confident load on lane 1 with a lane 0 load below the threshold, once on each value
+of the turn register's bit 0, and requires the slot for the lane 1 load and none for the other. A fault applied by
+hand to a copy of the RTL, `pick1 = request[1] & (~request[1] | turn[0])` in `lap_trainer` (not drawn by `signoff`),
+fails the training run at commit 1c2862b (lane 0's PC predicted where no slot may match, lane 1's not predicted).
 
 ## RTL freeze
 
@@ -104,6 +111,8 @@ Open:
   added or moved (226 are the patch), and a revision RTL or reference netlist that keeps the registers that the
   layout keeps; neither has been written. The patch analysis's request and write matches rest on 256 random samples, so `make eco-prove` is the
   check that decides among our own.
+- The testbench of commit 1c2862b (one case more in the training run) has passed on the RTL of both revisions, not
+  on r40's netlists: `signoff` gatesim has not run with it.
 - `make signoff` has not run end to end. The base revision's sign-off, own checks and views ran stage by stage (r40),
   not through make.
 - A slot stopped at an end of the address space fetches the element at `faddr` but keeps `faddr` there, and the
