@@ -375,10 +375,10 @@ would fall below 0), ``ahead`` becomes 0 and ``faddr`` follows the new
 pointer. A slot whose next element lies in the same word as the element before
 it (strides below 8) advances by one element a cycle without a request,
 whenever it meets a fetch's conditions other than a free fill entry, the
-same-row rule, the rotation and the skid buffer, also in the cycle after a pick
-that did not advance it. Right after an anchor this also skips the first
-element's word when the element before it shares that word, so that word
-misses once. A stride-0 slot sets
+same-row rule, the rotation, the skid buffer and, after a core reset,
+``fill_idle``, also in the cycle after a pick that did not advance it. Right
+after an anchor this also skips the first element's word when the element
+before it shares that word, so that word misses once. A stride-0 slot sets
 ``fetched0`` when it fetches, and clears it when a store falls on its word (as
 the store window says) or when a probe tagged with the slot and its generation
 misses, at the end of the probe's cycle T+4. A fetch that sets ``fetched0``
